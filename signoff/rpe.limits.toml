@@ -1,0 +1,103 @@
+# Chemainus-RPE sign-off limits, from the specification
+
+kind = "block"
+kit = "asap7"
+
+# about 48,000 placed instances planned; the bar is twice that
+cells = 96000
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# SRAM power at full rate, for IR drop
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_64x64 = 3.0
+
+# functional clocks: setup uncertainty 3% of each period, hold 10 ps
+[[timing.clock]]
+name = "clk_lnk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+# the divided clocks, and their forwarded copies at the DRAM and fabric ports
+[[timing.clock]]
+name = ["clk_mem", "dram_clk"]
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.060]
+
+[[timing.clock]]
+name = ["clk_fab", "fab_clk"]
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.010, 0.120]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.150]
+
+# scan shift at 100 MHz, dividers bypassed
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# drivers and loads on every port, clocks and resets included
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# PHY beat and sync pulse, at the notch
+[[timing.port]]
+name = ["phy_*", "lnk_sync"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+# ack, nak and tokens to the transmit engine
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+# DRAM controller port, from the forwarded dram_clk
+[[timing.port]]
+name = "dram_*"
+modes = ["func"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.800]
+
+# management fabric port, from the forwarded fab_clk
+[[timing.port]]
+name = "fab_*"
+modes = ["func"]
+input_ns = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+
+# register ring, on clk_ring
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 2.500]
+output_ns = [0.0, 2.500]
+
+# every port in scan shift: 30% of the period each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.000]
+output_ns = [0.0, 3.000]
+
+# throughput: one beat a clk_lnk cycle, sustained for packets of 64 bytes or more
+[[goal]]
+figure = "bench_sustained_beats_per_kcycle"
+min = 1000
