@@ -8,7 +8,7 @@ BUILD ?= build
 THREADS ?= 4
 SLOTS ?= 3
 
-.PHONY: all bench model synth equiv floorplan place check-floorplan early ci signoff clean
+.PHONY: all bench model synth equiv floorplan place check-floorplan signoff-sources early ci signoff clean
 
 all: place
 
@@ -17,8 +17,19 @@ include tools/synth.mk
 include tools/layout.mk
 include model/model.mk
 
-# CI: sources, bench, flow through global placement, equivalence, early sign-off
-ci: bench place check-floorplan equiv early
+PLACED_DEF ?= $(BUILD)/flow/results/asap7/rpe/base/3_place.def
+SIGNOFF_CHECKS ?= lock,design,bench
+
+# sign-off groups that need only the sources
+signoff-sources:
+	signoff run signoff/rpe.toml --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/sources
+
+# constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run signoff/rpe.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# CI: sources and bench, flow through global placement, equivalence, early sign-off
+ci: signoff-sources place check-floorplan equiv early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked from the requirements and the plan alone. Each row below is a case that
+broke the plan as first written, with the fix now in the plan and the test or run
+that covers it. A second reading of the plan against the requirements gave the
+cases marked S1 to S6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``fab_ready`` low, 33 management writes of one payload segment each
+       fill channel 3's 64-word macro at two words a packet, so packet 33 is
+       nak'd while the transmitter still holds tokens, and the freed words later
+       return twice the tokens spent.
+     - serious
+     - Channel 3 holds 32 two-word records, one header token per record and no
+       data token.
+     - bench run ``test=stalls`` (40 management writes with ``fab_ready`` low and
+       a token balance check); token model in the protocol models
+   * - R2
+     - With the write pointer under ``rst_lnk_n`` and the read pointer under
+       ``rst_mem_n``, a reset of one side alone makes the dispatcher send stale
+       entries or resend delivered ones and return extra tokens.
+     - serious
+     - Both pointers of a queue live in the draining domain under its reset; the
+       link side keeps in-use counts and reloads them after its own reset.
+     - bench runs ``test=rst_lnk``, ``test=rst_mem``, ``test=rst_fab``; reset
+       cases of the protocol models
+   * - R3
+     - A ring reset in the middle of a write to a clk_fab register clears the
+       request data while the domain already sees the request, so the register
+       takes zeros or a mix of old and new bits.
+     - serious
+     - The crossing's request, data and acknowledge registers are outside
+       ``rst_ring_n``; in reset the node ignores ``ring_in``; an access to a
+       domain in reset completes at once with a defined value.
+     - bench run ``test=rst_ring``
+   * - R4
+     - A dispatcher that holds a presented packet until its ready lets one
+       channel whose ready stays low stop the other two, and the block can
+       deadlock.
+     - serious
+     - A channel is offered only if its ready was high in the last cycle, and an
+       offer whose ready fell may be withdrawn.
+     - bench run ``test=stalls`` (``dram_ready[0]`` low under traffic on all
+       three channels)
+   * - R5
+     - In shift mode the test mux skips the divider's clock-to-output, so the
+       divided sinks arrive 40 to 150 ps before the clk_lnk sinks of the single
+       shift clock.
+     - serious
+     - A delay matched to the divider's clock-to-output at both corners sits on
+       each mux's bypass leg; the skew script runs in both modes.
+     - skew report in ``shift`` at the slow and fast corners on the routed
+       database (not run yet)
+   * - R6
+     - Divider flops clocked near the pin read 320 ps of skew against the other
+       clk_lnk sinks, and logic reading them needs about 250 ps of hold delay.
+     - serious
+     - The divider flops stay out of clk_lnk's balance group with a written
+       reason; ``lnk_sync`` is captured in a balanced port register; balanced
+       phase registers give the clk_lnk units the phase.
+     - phase-tracking assertions in the clock generator, run in every bench
+       run; bench run ``test=sync``
+   * - R7
+     - A sink window of 280 to 340 ps misses the 350 ps insertion limit once
+       derated, and the divider path in RVT takes 122 to 152 ps.
+     - serious
+     - Window of 275 to 325 ps at the slow corner without derates; divider,
+       muxes and divided trunks in SLVT, counted in the 28% share.
+     - insertion and skew script on each routed database (not run yet)
+   * - R8
+     - Sixteen 48-byte packets back to back need 25 to 26 payload segments of
+       staging against 24, and every stage added before the checker needs
+       about 2.7 more.
+     - serious
+     - 40 payload segments, a room check that counts tentative entries, and
+       added stages only after the checker.
+     - bench run ``test=bursts``
+   * - R9
+     - With one ack per packet, a burst of 16-byte packets ends two packets a
+       beat and the eighth ack leaves 11 cycles after its last beat.
+     - serious
+     - Cumulative acks with the highest accepted sequence number; a nak carries
+       the expected number.
+     - bench run ``test=acklat``; protocol models
+   * - R10
+     - With only clk_lnk and clk_ring in the abstract, DRAM data from a clk_mem
+       register is timed at the top as a 1 ns clk_lnk arc, and nothing gives the
+       neighbours the clk_mem phase.
+     - serious
+     - ``dram_clk`` and ``fab_clk`` are forwarded as generated clocks on their
+       ports, and the DRAM and fabric budgets count from them.
+     - sign-off timing with the forwarded clocks; abstract and Liberty views
+       (not built yet)
+   * - R11
+     - An L of 170 x 150 um less the notch gives 50.1% for the plan's own area,
+       and hold buffers at the macro inputs were under-booked.
+     - minor
+     - Write masks tied high in the RAM wrappers, hold buffers booked, first
+       outline 175 x 150 um with a 55 x 65 um notch.
+     - cell count at first synthesis and utilization at first placement
+       (run records)
+   * - S1
+     - Eight 16-byte packets then eight 80-byte packets in one channel: the short
+       headers take 16 cycles to write, and the long packets behind them fill 48
+       payload segments against 40, so a packet with valid tokens is nak'd.
+     - serious
+     - Payload lines are written in packet order independently of headers that
+       wait; a header is written after its line.
+     - bench run ``test=bursts`` (mixed bursts)
+   * - S2
+     - A controller that grants channels 0 and 1 in alternate cycles, or that
+       raises ready only after seeing valid, never completes a transfer with a
+       dispatcher that offers only channels whose ready was high last cycle.
+     - serious
+     - The interface specification requires that ready never waits for valid
+       and stays high until a transfer on its channel; the bench's controller
+       model obeys and asserts both rules.
+     - bench assertions on the DRAM model in every run
+   * - S3
+     - A memory-side reset with a channel 0 packet still in staging returns its
+       token in the reset's return, then again when the packet is queued and
+       freed after the reset, so the in-use count goes below zero.
+     - serious
+     - A drain-side reset discards that side's packets in staging and in the
+       packer, and its tokens are returned only once these are gone.
+     - bench run ``test=rst_mem`` with packets in staging
+   * - S4
+     - Channel 3's write pointer on clk_fab cannot follow two records written in
+       two clk_mem cycles of one clk_fab period, so the second overwrites the
+       first, which was already acked.
+     - serious
+     - Channel 3's write pointer is a clk_mem register cleared by the clk_fab
+       reset; a record takes two clk_mem cycles and the pointer advances after
+       its last word.
+     - bench run ``test=stalls`` (back-to-back management packets)
+   * - S5
+     - A replayed packet 6 in front of a new packet 7 is dropped by a rollback of
+       the staging write pointer, which also removes packet 7 after it was
+       accepted and acked.
+     - serious
+     - Each staged packet has its own start position and keep or drop mark; a
+       drop releases only that packet.
+     - bench run ``test=errors`` (replay followed at once by a new packet)
+   * - S6
+     - A 2-bit counter restarted at zero makes clk_fab rise on clk_mem's falling
+       edges, while divide-by-2 and divide-by-4 generated clocks assume common
+       rising edges, so a 1 ns path is signed off at 2 ns.
+     - serious
+     - clk_fab toggles only at clk_mem rising edges, so every clk_fab rising edge
+       is a clk_mem rising edge; the generated clocks are defined to match.
+     - bench run ``test=sync`` checks the edges at the ports; phase assertions
