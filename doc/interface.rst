@@ -365,11 +365,15 @@ it is high, ``dram_hdr`` holds the packet's header word and ``dram_data`` its li
 (all zeros without payload). ``dram_hdr`` and ``dram_data`` are zero while
 ``dram_valid`` is zero.
 
-The block offers channel c only if ``dram_ready[c]`` was high in the previous
-clk_mem cycle, choosing round robin among such channels that hold packets. If
-``dram_ready[c]`` is low while channel c is offered, the block may withdraw the
-offer and offer another channel; the withdrawn packet is offered again later, and
-nothing is lost or repeated.
+The block offers channel c in a cycle only if ``dram_ready[c]`` was high in the
+previous clk_mem cycle and ``MEM_CTRL`` enables it. Because the queue macros
+answer one cycle after their address, the choice for cycle k is made at the start
+of cycle k-1: round robin, starting after the channel being offered (or else the
+last one transferred), among enabled channels that hold packets and whose ready
+was high in cycle k-2. If the chosen channel's ready is low in cycle k-1, cycle k
+has no offer. If ``dram_ready[c]`` is low while channel c is offered, the block
+may withdraw the offer and offer another channel; the withdrawn packet is offered
+again later, and nothing is lost or repeated.
 
 The controller must follow two rules, which the testbench checks:
 
