@@ -410,7 +410,7 @@ access outstanding and waits for its frame to come back.
    * - 30
      - done: set by the node that executed the access
    * - 29
-     - error: the target domain was in reset, or the address is unmapped
+     - error: the target domain was in reset, the address is unmapped, or the frame was refused
    * - 28:24
      - hops: nodes still to pass before the target
    * - 23:8
@@ -418,16 +418,40 @@ access outstanding and waits for its frame to come back.
    * - 7:0
      - register address
 
-A frame with done set, or with hops not zero, leaves the node one clk_ring cycle
-after it arrived, with hops decreased by one where it was not zero. A frame with
-hops zero and done clear is executed here: the node performs the access in the
-register's clock domain and then sends the frame on with done set, the error bit
-as found, and the data word replaced by the read value (reads) or unchanged
-(writes). A frame that arrives while an access is executing is passed on as
-above, and the executing frame's response follows after it.
+A frame with done set, or with hops not zero, is passed on with hops decreased by
+one where it was not zero. A frame with hops zero and done clear is executed
+here: the node performs the access in the register's clock domain and then sends
+the frame on with done set and the data word replaced by the read value (reads)
+or unchanged (writes). The answer's error bit is set if the domain was in reset,
+the address is unmapped or the frame was refused, and is clear otherwise.
 
-An access to a domain in reset completes at once: reads return zero with the
-error bit set, and writes are dropped with the error bit set.
+A passing word normally leaves the node one clk_ring cycle after it arrived. The
+answer is sent in the first cycle in which the node has no word to pass on, and a
+word that arrives while the answer's data word is sent, with the words that
+follow it without a gap, leaves two cycles after it arrived.
+
+.. list-table:: Ring cases
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a frame for this node arrives while an access is executing
+     - not executed; passed on one cycle later with done and error set and its
+       data word unchanged (refused, so the master retries)
+   * - a frame for this node whose data word does not follow in the next cycle
+     - not executed; answered with done and error set and a zero data word
+   * - words arriving while the node is in reset, and until the first cycle with
+       ``ring_in_valid`` low after the reset ends
+     - dropped
+   * - an access to a domain that is in reset
+     - completes at once: reads return zero, writes are dropped, error set
+   * - an access already handed to a domain when that domain's reset starts
+     - completes once; a write is performed whole or dropped; if the domain took
+       it in reset, the answer has error set and read data zero
+
+At power-up all four resets must be asserted together for at least 8 clk_ring
+cycles after ``lnk_sync`` has started the dividers, so that the crossing
+registers start from a defined state.
 
 .. list-table:: Registers
    :header-rows: 1
