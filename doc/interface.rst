@@ -269,6 +269,16 @@ one of these is seen:
 - ``len`` greater than 8, or greater than 1 on channel 3 (known at the header).
 
 A packet with a framing error is discarded. Its sequence number is not trusted.
+A START in byte 0 of the trailer position closes the open packet with a framing
+error and opens a new one.
+
+The block resolves at most ``SLOTS`` packets per beat (3 in this build). If more
+packets have segments in one beat, the first packet that finds no slot is
+reported as one framing error and the rest of that beat is ignored. With three
+slots this can only happen in a beat that already holds framing errors, so the
+frame error counter can then count fewer events than there were. With two slots
+it happens whenever three packets touch one beat, which needs packets shorter
+than 32 bytes; those packets are nak'd and replayed.
 
 Queue words
 ~~~~~~~~~~~
