@@ -2,38 +2,97 @@
   "top": "rpe",
   "files": [
     "rtl/rpe_pkg.sv",
-    "rtl/rpe_clkmux.sv",
     "rtl/rpe_clkgen.sv",
-    "rtl/rpe_sync.sv",
-    "rtl/rpe_rst_sync.sv",
+    "rtl/rpe_clkmux.sv",
+    "rtl/rpe_counter.sv",
+    "rtl/rpe_crc.sv",
+    "rtl/rpe_dataq.sv",
+    "rtl/rpe_fabdisp.sv",
+    "rtl/rpe_hdrq.sv",
+    "rtl/rpe_memdisp.sv",
+    "rtl/rpe_packer.sv",
     "rtl/rpe_ram_128x64.sv",
     "rtl/rpe_ram_64x64.sv",
+    "rtl/rpe_reg_port.sv",
+    "rtl/rpe_regs.sv",
+    "rtl/rpe_ring.sv",
+    "rtl/rpe_rst_sync.sv",
+    "rtl/rpe_scanner.sv",
+    "rtl/rpe_seqchk.sv",
+    "rtl/rpe_stage.sv",
+    "rtl/rpe_sync.sv",
+    "rtl/rpe_token_count.sv",
+    "rtl/rpe_tokens.sv",
     "rtl/rpe.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_lnk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ring", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_lnk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_lnk_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_lnk_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_mem_n", "active": "low", "sync": false},
-    {"port": "rst_fab_n", "active": "low", "sync": false},
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_mem_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rpe_tb",
-    "files": ["models/fakeregfile_128x64.v", "models/fakeregfile_64x64.v", "tb/rpe_tb.sv"],
+    "files": [
+      "models/fakeregfile_128x64.v",
+      "models/fakeregfile_64x64.v",
+      "tb/rpe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rpe_ref_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rpe_func.sdc"]},
-  "goal": {"figure": "bench_sustained_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rpe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -17,6 +17,10 @@ package rpe_pkg;
   localparam int DATAQ_LINES   = 128;
   localparam int LINE_BITS     = 512;
 
+  // staging buffer
+  localparam int STAGE_PACKETS  = 16;
+  localparam int STAGE_SEGMENTS = 40;
+
   // fixed data queue partitions for channels 0 to 2
   localparam int DQ_BASE0 = 0;
   localparam int DQ_BASE1 = 43;
