@@ -194,11 +194,12 @@ module rpe #(
   logic [2:0][SLOTS-1:0] dat_room;
   logic [3:0][1:0]       hdr_taken;
   logic [2:0][1:0]       dat_taken;
-  logic [15:0][63:0]     entry_word;
-  logic [15:0]           entry_ended;
-  logic [15:0]           entry_judged;
-  logic [15:0]           entry_keep;
-  logic [3:0][9:0][63:0] stage_ring;
+  logic [STAGE_PACKETS-1:0][63:0] entry_word;
+  logic [STAGE_PACKETS-1:0][3:0]  entry_span;
+  logic [STAGE_PACKETS-1:0]       entry_ended;
+  logic [STAGE_PACKETS-1:0]       entry_judged;
+  logic [STAGE_PACKETS-1:0]       entry_keep;
+  logic [BEAT_SEGS-1:0][STAGE_SEGMENTS/BEAT_SEGS-1:0][63:0] stage_ring;
   logic                  entry_release;
   logic [3:0]            entry_release_idx;
   logic [3:0]            segment_release;
@@ -251,6 +252,7 @@ module rpe #(
     .judge_keep        (judge_keep),
     .judge_idx         (judge_idx),
     .entry_word        (entry_word),
+    .entry_span        (entry_span),
     .entry_ended       (entry_ended),
     .entry_judged      (entry_judged),
     .entry_keep        (entry_keep),
@@ -270,6 +272,7 @@ module rpe #(
     .fab_rst           (fab_rst),
     .quiesce           (lnk_quiesce),
     .entry_word        (entry_word),
+    .entry_span        (entry_span),
     .entry_ended       (entry_ended),
     .entry_judged      (entry_judged),
     .entry_keep        (entry_keep),

@@ -16,11 +16,12 @@ module rpe_packer
   input  logic                  fab_rst,
   output logic                  quiesce,
 
-  input  logic [15:0][63:0]     entry_word,
-  input  logic [15:0]           entry_ended,
-  input  logic [15:0]           entry_judged,
-  input  logic [15:0]           entry_keep,
-  input  logic [3:0][9:0][63:0] ring,
+  input  logic [STAGE_PACKETS-1:0][63:0] entry_word,
+  input  logic [STAGE_PACKETS-1:0][3:0]  entry_span,
+  input  logic [STAGE_PACKETS-1:0]       entry_ended,
+  input  logic [STAGE_PACKETS-1:0]       entry_judged,
+  input  logic [STAGE_PACKETS-1:0]       entry_keep,
+  input  logic [BEAT_SEGS-1:0][STAGE_SEGMENTS/BEAT_SEGS-1:0][63:0] ring,
   input  logic [SLOTS-1:0]      judge_valid,
   input  logic [SLOTS-1:0]      judge_keep,
   input  logic [SLOTS-1:0][3:0] judge_idx,
@@ -36,13 +37,12 @@ module rpe_packer
   output logic [511:0]          dq_wdata
 );
 
-  localparam int SEGMENTS = 40;
-  localparam int ROWS     = SEGMENTS / BEAT_SEGS;
+  localparam int ROWS = STAGE_SEGMENTS / BEAT_SEGS;
 
   function automatic logic [5:0] ring_add(logic [5:0] position, logic [3:0] step);
     logic [6:0] sum;
     sum = {1'b0, position} + {3'b0, step};
-    return (sum >= 7'(SEGMENTS)) ? 6'(sum - 7'(SEGMENTS)) : sum[5:0];
+    return (sum >= 7'(STAGE_SEGMENTS)) ? 6'(sum - 7'(STAGE_SEGMENTS)) : sum[5:0];
   endfunction
 
   function automatic logic [3:0][ROWS-1:0] pull_rows(logic [5:0] position);
@@ -57,7 +57,7 @@ module rpe_packer
   endfunction
 
   // link reset with lines still owed their headers
-  logic [15:0] owed;
+  logic [STAGE_PACKETS-1:0] owed;
   logic        flushing;
 
   always_ff @(posedge clk) begin
@@ -76,12 +76,14 @@ module rpe_packer
 
   logic [1:0]  line_vc;
   logic [3:0]  line_len;
+  logic [3:0]  line_span;
   logic        line_ended;
   logic        line_judged;
   logic        line_keep;
 
   assign line_vc     = entry_word[line_ptr[3:0]][21:20];
   assign line_len    = entry_word[line_ptr[3:0]][27:24];
+  assign line_span   = entry_span[line_ptr[3:0]];
 
   // a decision made this cycle is seen before it reaches the entry marks
   assign line_ended = entry_ended[line_ptr[3:0]];
@@ -131,21 +133,29 @@ module rpe_packer
 
   always_comb begin
     line_domain_rst = (line_vc == 2'd3) ? fab_rst : mem_rst;
-    line_skip       = !second_pull && line_judged
-                      && (!line_keep || (line_len == 4'd0) || line_domain_rst);
+    // An entry without payload in the ring is passed as soon as it ends.
+    line_skip       = !second_pull
+                      && ((line_ended && (line_span == 4'd0))
+                          || (line_judged && (!line_keep || line_domain_rst)));
     line_start      = !second_pull && !mem_phase && (line_judged ? line_keep : line_ended)
-                      && !line_domain_rst && (line_vc != 2'd3) && (line_len != 4'd0);
+                      && !line_domain_rst && (line_vc != 2'd3) && (line_span != 4'd0);
     line_finish     = second_pull && mem_phase && line_judged;
     line_mgmt       = !second_pull && line_judged && line_keep && !line_domain_rst
-                      && (line_vc == 2'd3) && (line_len != 4'd0) && !mgmt_full;
+                      && (line_vc == 2'd3) && (line_span != 4'd0) && !mgmt_full;
     line_advance    = line_finish || line_skip || line_mgmt;
     line_write      = line_finish && line_keep && !mem_rst;
-    line_pos_next   = ring_add(line_pos, line_len);
-    // A line's segments are released at its first pull. New payload reaches the
-    // ring two cycles after its allocation, after the second pull has read it.
+    line_pos_next   = ring_add(line_pos, line_span);
+    // The first pull frees the four segments that it has read. The rest stay
+    // until the second pull, which can wait a clk_mem cycle for the verdict.
     segment_release = '0;
-    if (!quiesce && (line_start || line_skip || line_mgmt)) begin
-      segment_release = line_len;
+    if (!quiesce) begin
+      if (line_skip || line_mgmt) begin
+        segment_release = line_span;
+      end else if (line_start) begin
+        segment_release = (line_span > 4'd4) ? 4'd4 : line_span;
+      end else if (line_finish) begin
+        segment_release = (line_span > 4'd4) ? line_span - 4'd4 : 4'd0;
+      end
     end
   end
 

@@ -5,7 +5,7 @@ module rpe_link_tb;
   import rpe_pkg::*;
 
   localparam int SLOTS    = 3;
-  localparam int PACKETS  = 8192;
+  localparam int PACKETS  = 65536;
   localparam int HDR_CAP [4] = '{64, 64, 64, 32};
   localparam int DAT_CAP [3] = '{43, 43, 42};
 
@@ -81,6 +81,7 @@ module rpe_link_tb;
   logic [3:0][1:0]       hdr_taken;
   logic [2:0][1:0]       dat_taken;
   logic [15:0][63:0]     entry_word;
+  logic [15:0][3:0]      entry_span;
   logic [15:0]           entry_ended;
   logic [15:0]           entry_judged;
   logic [15:0]           entry_keep;
@@ -104,14 +105,14 @@ module rpe_link_tb;
     .clk(clk), .quiesce(lnk_quiesce), .mem_rst(mem_rst), .fab_rst(fab_rst),
     .slot(slot), .staged(stage_staged), .staged_entry(stage_entry), .staged_idx(stage_idx),
     .judge_valid(judge_valid), .judge_keep(judge_keep), .judge_idx(judge_idx),
-    .entry_word(entry_word), .entry_ended(entry_ended), .entry_judged(entry_judged),
+    .entry_word(entry_word), .entry_span(entry_span), .entry_ended(entry_ended), .entry_judged(entry_judged),
     .entry_keep(entry_keep), .ring(stage_ring), .entry_release(entry_release), .entry_release_idx(entry_release_idx),
     .segment_release(segment_release)
   );
 
   rpe_packer #(.SLOTS(SLOTS)) u_packer (
     .clk(clk), .lnk_rst(lnk_rst), .mem_phase(mem_phase), .mem_rst(mem_rst), .fab_rst(fab_rst),
-    .quiesce(lnk_quiesce), .entry_word(entry_word), .entry_ended(entry_ended), .entry_judged(entry_judged),
+    .quiesce(lnk_quiesce), .entry_word(entry_word), .entry_span(entry_span), .entry_ended(entry_ended), .entry_judged(entry_judged),
     .entry_keep(entry_keep), .ring(stage_ring), .judge_valid(judge_valid),
     .judge_keep(judge_keep), .judge_idx(judge_idx), .entry_release(entry_release),
     .entry_release_idx(entry_release_idx), .segment_release(segment_release),
@@ -137,6 +138,7 @@ module rpe_link_tb;
   bit          pkt_accepted [PACKETS];
   bit          pkt_delivered [PACKETS];
   bit          pkt_lost_ok [PACKETS];
+  bit          pkt_written [PACKETS];
   int          pkt_count;
   int          epoch_base;
 
@@ -155,6 +157,7 @@ module rpe_link_tb;
     pkt_accepted[number]  = 0;
     pkt_delivered[number] = 0;
     pkt_lost_ok[number]   = 0;
+    pkt_written[number]   = 0;
   endfunction
 
   function automatic logic [63:0] header_word(int number);
@@ -618,6 +621,7 @@ module rpe_link_tb;
         end
         if (hq_wen[c] && !mem_rst) begin
           q_hdr[c].push_back(hq_wdata);
+          pkt_written[number_of(hq_wdata)] = 1;
           if (hq_wdata[27:24] != 4'd0) begin
             q_lines_due[c]++;
             if (q_lines_due[c] > q_lines_written[c]) begin
@@ -633,6 +637,7 @@ module rpe_link_tb;
           rec_open   = !hq3_last;
           if (hq3_last) begin
             q_hdr[3].push_back(hq_wdata);
+            pkt_written[number_of(hq_wdata)] = 1;
             q_rec_word1.push_back('0);
           end
         end else begin
@@ -641,6 +646,7 @@ module rpe_link_tb;
             errors++;
           end
           q_hdr[3].push_back(rec_header);
+          pkt_written[number_of(rec_header)] = 1;
           q_rec_word1.push_back(hq_wdata);
           rec_open = 0;
         end
@@ -865,6 +871,163 @@ module rpe_link_tb;
     end
   endtask
 
+
+  // peak staging use of a burst, in payload segments
+  int min_free;
+
+  always @(posedge clk) begin
+    if (!lnk_quiesce && (int'(u_stage.free_segments) < min_free)) begin
+      min_free = u_stage.free_segments;
+    end
+  end
+
+  // sixteen packets of the given sizes in one channel, from empty, at one clk_mem phase
+  task automatic mix_burst(int sizes[16], int phase, string name, output int peak);
+    int first;
+    int naks_before;
+    string text;
+    naks_before = naks_seen;
+    first = pkt_count;
+    text = "";
+    for (int i = 0; i < 16; i++) begin
+      void'(new_packet(2'd0, sizes[i] - 2));
+      text = {text, $sformatf(" %0d", 8 * sizes[i])};
+    end
+    while (phase_count[0] != phase[0]) @(posedge clk);
+    min_free = STAGE_SEGMENTS;
+    run_packets(name, first, pkt_count, 2000);
+    peak = STAGE_SEGMENTS - min_free;
+    if (naks_seen != naks_before) begin
+      $error("%s: %0d naks, peak %0d segments, bytes%s", name, naks_seen - naks_before, peak, text);
+      errors++;
+    end
+  endtask
+
+  // Worst mixes: k packets of one size then 16 - k of another, and two sizes
+  // alternating, every pair of sizes, both clk_mem phases.
+  task automatic mix_search();
+    int worst;
+    int worst_run;
+    string worst_name;
+    worst = 0;
+    for (int a = 2; a <= 10; a++) begin
+      for (int b = 2; b <= 10; b++) begin
+        for (int k = 0; k <= 16; k++) begin
+          for (int phase = 0; phase < 2; phase++) begin
+            int sizes[16];
+            int peak;
+            string name;
+            if ((k > 0 && k < 16) || (k == 0 && a == 2)) begin
+              for (int i = 0; i < 16; i++) sizes[i] = (i < k) ? a : b;
+              name = $sformatf("mix %0d x %0d then %0d x %0d bytes phase %0d", k, 8 * a, 16 - k,
+                               8 * b, phase);
+              mix_burst(sizes, phase, name, peak);
+              if (peak > worst) begin
+                worst = peak;
+                worst_name = name;
+              end
+            end
+          end
+        end
+        for (int phase = 0; phase < 2; phase++) begin
+          int sizes[16];
+          int peak;
+          string name;
+          for (int i = 0; i < 16; i++) sizes[i] = (i % 2) ? b : a;
+          name = $sformatf("mix %0d and %0d bytes alternating phase %0d", 8 * a, 8 * b, phase);
+          mix_burst(sizes, phase, name, peak);
+          if (peak > worst) begin
+            worst = peak;
+            worst_name = name;
+          end
+        end
+      end
+    end
+    $display("FIGURE stage_peak_segments %0d (%s)", worst, worst_name);
+  endtask
+
+  // Link reset in mid-traffic. Packets in the queues still drain, packets in
+  // staging and the packer are lost, and the transmitter restarts with no tokens
+  // and sequence 0. A packet is on the wire in the first cycle after the reset.
+  task automatic link_reset(int number, int delay, int length);
+    int first;
+    int second;
+    int lost;
+    int staged_segments;
+    int owed_lines;
+    int held;
+    logic [2:0][6:0] used_at_reload;
+    logic [2:0][5:0] lines_at_reload;
+    first = pkt_count;
+    for (int i = 0; i < 150; i++) begin
+      void'(new_packet(2'(i % 3), 1 + ($urandom() % 4)));
+    end
+    tx_last = pkt_count;
+    wait_cycles(delay);
+    staged_segments = STAGE_SEGMENTS - u_stage.free_segments;
+    owed_lines      = $countones(u_packer.owed);
+    held            = q_hdr[0].size() + q_hdr[1].size() + q_hdr[2].size();
+    lnk_rst <= 1'b1;
+    @(posedge clk);
+    tx_fifo.delete();
+    open_number = -1;
+    for (int c = 0; c < 4; c++) tok_hdr[c] = 0;
+    for (int c = 0; c < 3; c++) tok_dat[c] = 0;
+    tx_next = tx_last;
+    wait_cycles(length);
+
+    // a new epoch, its first packet on the wire as the reset ends
+    epoch_base = pkt_count;
+    second     = pkt_count;
+    for (int i = 0; i < 100; i++) begin
+      void'(new_packet(2'(i % 3), $urandom() % 9));
+    end
+    tx_acked = second;
+    queue_packet(second, 1'b0);
+    tx_next = second + 1;
+    tx_last = pkt_count;
+    lnk_rst <= 1'b0;
+    @(posedge clk);
+    #0.1;
+    if (slot_next[0].valid !== 1'b1 || slot_next[0].first !== 1'b1) begin
+      $error("link reset %0d: no packet in the first cycle after the reset", number);
+      errors++;
+    end
+    while (lnk_quiesce) @(posedge clk);
+    if (u_stage.free_segments != 6'(STAGE_SEGMENTS) || u_stage.free_packets != 5'(STAGE_PACKETS)
+        || (|u_packer.owed)) begin
+      $error("link reset %0d: staging not empty after the flush", number);
+      errors++;
+    end
+    used_at_reload = hq_used;
+    lines_at_reload = dq_used;
+    @(posedge clk);
+    #0.1;
+    begin
+      int counts [3][2];
+      counts[0] = '{u_tokens.g_mem[0].u_hdr.count, u_tokens.g_mem[0].u_dat.count};
+      counts[1] = '{u_tokens.g_mem[1].u_hdr.count, u_tokens.g_mem[1].u_dat.count};
+      counts[2] = '{u_tokens.g_mem[2].u_hdr.count, u_tokens.g_mem[2].u_dat.count};
+      for (int c = 0; c < 3; c++) begin
+        if (counts[c][0] != used_at_reload[c] || counts[c][1] != lines_at_reload[c]) begin
+          $error("link reset %0d: channel %0d counts %0d %0d after the reload, queue holds %0d %0d",
+                 number, c, counts[c][0], counts[c][1], used_at_reload[c], lines_at_reload[c]);
+          errors++;
+        end
+      end
+    end
+    lost = 0;
+    for (int n = first; n < second; n++) begin
+      if (!pkt_written[n]) begin
+        pkt_lost_ok[n] = 1;
+        lost++;
+      end
+    end
+    $display("link reset %0d: %0d staged segments, %0d lines owed, %0d queued, %0d packets lost",
+             number, staged_segments, owed_lines, held, lost);
+    run_packets($sformatf("link reset %0d", number), first, pkt_count, 20000);
+  endtask
+
   int seed;
   int cycles_start;
   int beats_start;
@@ -891,6 +1054,17 @@ module rpe_link_tb;
     beats_on       = 1;
     reset_all();
     check_tokens("reset");
+
+    if ($test$plusargs("mixes")) begin
+      mix_search();
+      $display("%0d packets delivered", delivered);
+      if (errors == 0) begin
+        $display("PASS");
+      end else begin
+        $error("FAIL: %0d errors", errors);
+      end
+      $finish;
+    end
 
     // bursts of every size, both clk_mem phases, four alignments
     for (int segments = 2; segments <= 10; segments++) begin
@@ -1012,6 +1186,16 @@ module rpe_link_tb;
           $display("reset %0d: %0d accepted packets flushed", r, lost);
         end
       join
+    end
+
+    // link resets in mid-traffic, with a slow controller so that the queues hold entries
+    mem_ready_rate = 150;
+    fab_ready_rate = 1000;
+    gap_rate       = 0;
+    idle_rate      = 0;
+    drops_allowed  = 1;
+    for (int r = 0; r < 8; r++) begin
+      link_reset(r, 20 + $urandom() % 60, 4 + $urandom() % 8);
     end
 
     $display("%0d packets delivered", delivered);
