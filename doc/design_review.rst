@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. Each row below is a case that
 broke the plan as first written, with the fix now in the plan and the test or run
 that covers it. A second reading of the plan against the requirements gave the
-cases marked S1 to S6.
+cases marked S1 to S6, and the search over mixed bursts in the link unit's bench
+gave S7, which changed the staging depth.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +161,13 @@ cases marked S1 to S6.
      - clk_fab toggles only at clk_mem rising edges, so every clk_fab rising edge
        is a clk_mem rising edge; the generated clocks are defined to match.
      - bench run ``test=sync`` checks the edges at the ports; phase assertions
+   * - S7
+     - Seven to eleven packets of 24 to 40 bytes followed by packets of 64 to 80
+       bytes, all in one channel from empty: each packet with payload costs one
+       line write per clk_mem cycle, so the long packets' payload waits behind
+       the short ones and needs 48 to 56 segments against 40.
+     - serious
+     - Staging holds 64 payload segments, and segments are reserved as they
+       arrive rather than for the whole packet at its header.
+     - unit bench search over two-size bursts at both clk_mem phases; bench run
+       ``test=bursts`` (mixed bursts)

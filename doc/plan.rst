@@ -158,11 +158,11 @@ select of the next set.
 Staging and flow control
 ------------------------
 
-Staging holds 16 packets and 40 payload segments in flops. Each packet is written
-tentatively as its segments arrive and carries its own start position and a
-keep or drop mark from the checker. A dropped packet releases only its own
-entries, and the packer skips it. The room check at cycle 5 counts tentative
-entries.
+Staging holds 16 packets and 64 payload segments in flops. Each packet is written
+tentatively as its segments arrive and records the span of payload segments it
+has written, with a keep or drop mark from the checker. A dropped packet releases
+only its own entries, and the packer skips it. The room check at cycle 5 counts
+tentative entries.
 
 The packer writes one header and one 512-bit line per clk_mem cycle. Lines are
 written in packet order independently of headers that wait for their write, and
@@ -177,19 +177,23 @@ is one clk_mem cycle, so the packer keeps up with them and staging stays nearly
 empty. Shorter packets arrive faster than one per clk_mem cycle and are absorbed
 by staging for the length of a burst.
 
-For a burst of 16 equal packets in one channel from empty, packets of size s
-segments arrive every s/4 cycles and leave every 2 cycles. The worst case is
-48-byte packets (6 segments, 4 of payload): they arrive every 1.5 cycles, and by
-the last arrival, at about cycle 24, some 26 payload segments wait. 40 segments
-leave room for 14 more, about five cycles of arrivals, which covers the register
-stages that may be added after the checker. 16 packet entries cover 16-byte
-packets, which need no payload space but arrive two a cycle.
+For a burst of 16 equal packets in one channel from empty, packets of s segments
+arrive every s/4 cycles and leave every 2 cycles. 40- and 48-byte packets are the
+worst equal sizes, with about 21 payload segments waiting when the burst ends.
 
-A burst of eight 16-byte packets followed by eight 80-byte packets shows why lines
-must not wait for headers: the eight short headers take 16 cycles to write, and
-the long packets behind them would otherwise fill 48 payload segments. Writing
-each long packet's line as soon as the line port is free keeps payload use to
-one or two packets.
+Mixed bursts are worse, because every packet with payload costs one line write,
+however short its payload. Ten 24-byte packets followed by six 80-byte packets
+arrive in 36 clk_lnk cycles but need 32 cycles of line writes after the first
+packet is judged, and the long packets' payload piles up behind the short ones.
+Counted with no pipeline latency this mix needs 48 payload segments, and with
+the pipeline's latencies up to about 56. A first sizing of 40 segments gave room
+naks on such mixes in the unit bench's search over two-size bursts, so staging
+holds 64 segments. 16 packet entries cover 16-byte packets, which need no payload
+space but arrive two a cycle.
+
+The short-then-long burst also shows why lines must not wait for headers: eight
+16-byte packets take 16 cycles to write their headers, and eight 80-byte packets
+behind them would otherwise fill 48 payload segments.
 
 Tokens
 ~~~~~~
@@ -289,7 +293,7 @@ Size
    * - sequence checker
      - 150
      - 800
-   * - staging
+   * - staging (planned with 40 segments)
      - 3,900
      - 6,500
    * - packer

@@ -19,7 +19,7 @@ package rpe_pkg;
 
   // staging buffer
   localparam int STAGE_PACKETS  = 16;
-  localparam int STAGE_SEGMENTS = 40;
+  localparam int STAGE_SEGMENTS = 64;
 
   // fixed data queue partitions for channels 0 to 2
   localparam int DQ_BASE0 = 0;
