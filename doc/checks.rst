@@ -1,0 +1,249 @@
+Project checks
+==============
+
+Sign-off judges timing, layout and the testbench, but several targets of the
+specification fall outside it: clock insertion and skew, the cross-ratio report,
+utilization on the L, the SLVT share, the four-state reset run and the scan shift
+run. Each of these has a short script of our own and a make target in
+``tools/checks.mk``. ``make checks`` runs all six and fails if any one fails, and
+``make checks-bad`` runs each check on a small bad input that it must fail on.
+
+A check that cannot run fails. A missing database, netlist or SDC, a session that
+crashes and a report that has no verdict all count as failures, never as a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+     - passes when
+   * - ``check-clock-skew``
+     - ``scripts/clock_skew.tcl``
+     - ``CHECK_DEF``, both SDC files, slow and fast Liberty
+     - every row passes in both modes at both corners
+   * - ``check-cross-ratio``
+     - ``scripts/cross_ratio_report.tcl``
+     - the same
+     - every group is timed for setup and hold, every multicycle path has a reason
+   * - ``check-utilization``
+     - ``scripts/utilization.tcl``
+     - ``CHECK_DEF``, the outline in ``flow/outline.tcl``
+     - 50% to 54%
+   * - ``check-vt-share``
+     - ``scripts/vt_share.tcl``
+     - ``CHECK_DEF``
+     - SLVT at most 28%
+   * - ``check-reset-xcheck``
+     - ``tb/xcheck/rpe_xcheck_tb.sv``
+     - the RTL of ``design.json``, and ``XCHECK_NETLIST`` when given
+     - no control output unknown after reset
+   * - ``check-scan-shift``
+     - ``scripts/scan_chains.py``, ``tb/scan/rpe_scan_tb.sv``
+     - ``SCAN_NETLIST``
+     - all eight chains shift a pattern through at their traced length
+
+``CHECK_DEF`` defaults to the final database as DEF, and ``SCAN_NETLIST`` to the
+final netlist. Both can be set on the command line to check an earlier stage, for
+example ``make check-utilization CHECK_DEF=build/flow/results/asap7/rpe/base/3_place.def``.
+The layout checks run in OpenROAD through the flow's ``run`` target, so they read
+the same LEF and Liberty files as the flow. Their logs are in
+``build/checks/flow/logs``.
+
+Clock insertion and skew
+------------------------
+
+The script times each mode (``func`` with ``constraints/rpe_func.sdc``, ``shift``
+with ``constraints/rpe_shift.sdc``) at each corner in a session of its own, with
+clocks propagated. One session per corner is needed because a divided clock's
+latency mixes the corners when several are loaded at once. Parasitics come from
+``CHECK_SPEF_SLOW`` and ``CHECK_SPEF_FAST`` when they are set, from extraction when
+the database is routed, and otherwise from placement. The first line of each
+session says which was used.
+
+Every register and macro clock pin is a sink. For each sink the script takes the
+latest and the earliest arrival of the rising edge, once with the 5% derates of
+the SDC and once with them removed, and reports both sets of rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - measured as
+     - limit
+   * - insertion, clk_lnk tree
+     - latest arrival at a sink whose clock net leads back to the clk_lnk pin
+       through buffers and inverters only
+     - 350 ps at the slow corner
+   * - insertion, divided tree
+     - latest arrival at a sink behind a test mux
+     - 420 ps at the slow corner
+   * - skew, one clock's group
+     - latest arrival minus earliest arrival over the clock's sinks
+     - 80 ps
+   * - skew, cross-ratio pairs
+     - for each register pair whose launch and capture clocks differ among
+       clk_lnk, clk_mem and clk_fab, the larger of late launch minus early capture
+       and late capture minus early launch
+     - 80 ps
+
+Sinks are sorted into trees by structure rather than by clock name, so the
+insertion limits apply in ``shift`` too, where clk_lnk reaches every sink. At the
+fast corner insertion is reported without a limit. The skew figures take no
+credit for common path pessimism, so a pair that shares most of its tree reads
+somewhat worse than it would in a timing report.
+
+The divider flops ``u_clkgen.mem_div`` and ``u_clkgen.fab_div`` are left out of
+clk_lnk's balance group. They are the sources of the generated clocks, not data
+registers, and they are clocked near the pin on purpose so that the divided trees
+can start early. The script prints a note for each one it leaves out, and still
+checks their insertion.
+
+Cross-ratio pairs are found from the timed paths between each pair of ratio
+clocks. Each endpoint's launch registers come from its whole fanin, so every pair
+is measured and not only the worst path of each endpoint. ``shift`` has a single
+ratio clock and reports no pairs.
+
+Run it with ``make check-clock-skew``. The output is one table for all modes and
+corners, followed by ``PASS`` or ``FAIL`` on the last line.
+
+Cross-ratio report
+------------------
+
+This is the report that the requirements' second exit criterion asks for. It uses
+the same sessions and pairs as the skew check, and groups the pairs by launch
+clock, capture clock, launch register group and capture register group. A
+register group is an instance name with its bit and generate indices replaced by
+``[*]`` (``u_packer.line_q[*]`` or ``u_dataq.g_ram[*].u_ram.u_mem``).
+
+Each line gives the number of pairs, the worst skew without and with derates, and
+the worst setup and hold slack of the group with the SDC's derates. A group
+without a timed setup or hold path fails, because no exception may remove a path
+among the ratio clocks.
+
+The script also reads the mode's SDC as text. Every ``set_multicycle_path`` must
+have its reason in the comment line right above it, and the report prints each
+multicycle path with that reason. One without a reason fails the check. Only the
+SDC file itself is read, not files that it sources.
+
+Run it with ``make check-cross-ratio``.
+
+Utilization
+-----------
+
+Utilization is the area of the standard cells and taps plus the macros, over the
+core area of the L. Fill and decap cells are left out, because they only occupy
+what placement left free. The core area is taken from ``flow/outline.tcl``, and
+the check first makes sure that the database's die is that outline. With the
+outline of 175 x 150 um less the 55 x 65 um notch, the core is 21,944 um2, so
+the window of 50% to 54% is 10,972 to 11,850 um2 of cells and macros.
+
+Run it with ``make check-utilization``. It works on a placed or a final database.
+
+SLVT share
+----------
+
+The share counts SLVT instances over all standard-cell instances other than fill,
+decap and taps. The flavour is read from the end of the cell name (``_L``, ``_R``,
+``_SL``), and a cell whose name has none of these stops the check. Macros are not
+standard cells and are not counted.
+
+Run it with ``make check-vt-share``.
+
+Four-state reset
+----------------
+
+The testbench ``tb/xcheck/rpe_xcheck_tb.sv`` runs the block in the simulator's
+four-state mode from an unknown start. It follows the power-up sequence of the
+interface specification: all four resets asserted, ``lnk_sync`` high for one
+clk_lnk cycle, the resets held for 12 more clk_ring cycles and then released
+together. From four clk_ring edges after the release, every control output is
+sampled at each clk_lnk falling edge for 400 cycles.
+
+.. list-table:: Control outputs
+   :header-rows: 1
+
+   * - interface
+     - outputs
+   * - transmit engine
+     - ``tx_ack_valid``, ``tx_ack_nak``, ``tx_tok_hdr[3:0]``, ``tx_tok_dat[2:0]``
+   * - DRAM controller
+     - ``dram_valid[2:0]``, ``dram_clk``
+   * - fabric
+     - ``fab_valid``, ``fab_last``, ``fab_clk``
+   * - register ring
+     - ``ring_out_valid``
+
+The design's own assertions are turned off until the reset synchronizers hold
+known values, because before that their ``disable iff`` conditions are unknown as
+well and every assertion would fire at the first edge. They are on again while the
+resets are still asserted.
+
+``make check-reset-xcheck`` runs the RTL, with the kit's cell models for the
+cells that the clock and reset wrappers instantiate. With ``XCHECK_NETLIST=FILE``
+it also runs that netlist. Timing checks are off in both runs. The kit models
+only its RVT cells, so LVT and SLVT copies are made by name in
+``build/checks/xcheck/cells``.
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` traces each chain of a stitched netlist from
+``scan_in[i]`` to ``scan_out[i]`` through the scan flops' ``SI`` pins, the lockup
+latches and any buffers or inverters, and prints its length and parity. The scan
+flop has only an inverted output, so a chain with an odd number of flops inverts.
+A chain that branches or ends early fails here already.
+
+The testbench ``tb/scan/rpe_scan_tb.sv`` then runs the netlist in Verilator with
+``test_mode`` and ``scan_en`` at 1 and both clock pins at 100 MHz in phase. It
+shifts a pseudo-random pattern into all eight chains for the longest chain's
+length plus 64 cycles, and checks that each bit comes out of ``scan_out[i]``
+exactly the chain's length later, inverted where the parity says so. The cell
+models are built by Yosys from the slow-corner Liberty files, so they follow the
+same functions that timing uses. The macros use the models in ``models/``.
+
+Run it with ``make check-scan-shift``. A run of the current netlist prints a line
+per chain:
+
+.. code-block:: text
+
+   SCAN chain 0: 1051 flops, 69 bits compared, 0 wrong
+
+Bad inputs
+----------
+
+``make checks-bad`` runs every check on a small input under
+``tests/cases/checks/`` and passes only if each check fails, and fails for the
+expected reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - expected failure
+   * - ``check-bad-clock-skew``
+     - ``clock_mem_late.sdc``, the functional SDC with 200 ps of source latency on
+       clk_mem
+     - a cross-ratio pair row with clk_mem fails
+   * - ``check-bad-cross-ratio``
+     - ``multicycle_no_reason.sdc``, a multicycle path with no comment above it
+     - multicycle without a reason
+   * - ``check-bad-utilization``
+     - ``utilization_sparse.def``, three macros and a few cells on the L
+     - utilization outside 50% to 54%
+   * - ``check-bad-vt-share``
+     - ``vt_slvt_heavy.def``, two SLVT cells in five, with fill, decap and a tap
+       that must not count
+     - SLVT share 40%
+   * - ``check-bad-reset-xcheck``
+     - ``xcheck_unreset_ack.sv``, a stand-in block whose ack valid register has
+       no reset
+     - ``tx_ack_valid`` unknown
+   * - ``check-bad-scan-shift``
+     - ``scan_enable_tied.v``, eight chains of two flops where one flop of
+       chain 5 has its scan enable tied low
+     - chain 5 shifts wrong bits although its trace is whole
+
+The clock and cross-ratio cases need a database with clock trees in
+``CHECK_DEF``.

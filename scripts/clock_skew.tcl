@@ -1,0 +1,198 @@
+# Clock insertion and skew against the specification's targets
+
+source [file join [file dirname [file normalize [info script]]] clock_session.tcl]
+
+if {![info exists ::env(CHECK_SESSION)]} {
+  run_sessions [file normalize [info script]] "clock insertion and skew (ps)" \
+    {mode corner derates item count value limit result detail}
+}
+
+if {[catch {lassign [load_session] mode corner} message]} {
+  puts "error $message"
+  exit 1
+}
+
+# Targets
+# Set after the SDC is read, which runs in this scope and may use the same names.
+set insertion_limits {clk_lnk 350 divided 420}
+set skew_limit 80
+set ratio_clocks {clk_lnk clk_mem clk_fab}
+
+# The divider flops are the sources of the generated clocks, not data registers,
+# and are clocked at the pin on purpose, about 300 ps ahead of the rest of
+# clk_lnk. They are left out of clk_lnk's balance group, and their insertion is
+# still checked.
+set balance_exclusions {u_clkgen.mem_div* u_clkgen.fab_div*}
+
+# Clock tree of a sink
+# The sink's clock net is followed back through buffers and inverters. A tree
+# that reaches the clk_lnk port that way is clk_lnk's own, one that stops at a
+# gate (the test mux) is a divided tree. This holds in both modes.
+proc sink_tree {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set port [get_ports -quiet -of_objects $net]
+    if {[llength $port] && [get_property $port direction] eq "input"} {
+      return [get_name $port]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return undriven
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      return divided
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return undriven
+}
+
+set failures 0
+proc row {args} {
+  puts "| [join $args { | }]"
+}
+proc judge {ok} {
+  upvar failures failures
+  if {!$ok} {
+    incr failures
+    return FAIL
+  }
+  return pass
+}
+
+set sinks [all_registers -clock_pins]
+if {![llength $sinks]} {
+  puts "error no register clock pins in the design"
+  exit 1
+}
+set trees [dict create]
+set groups [dict create]
+set unclocked {}
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  dict set trees $name [sink_tree $pin]
+  set clocks [clock_names $pin]
+  if {![llength $clocks]} {
+    lappend unclocked $name
+  }
+  foreach clock $clocks {
+    dict lappend groups $clock $name
+  }
+}
+if {[llength $unclocked]} {
+  puts "note [llength $unclocked] clock pins reached by no clock: [lrange $unclocked 0 4]"
+}
+
+set derated [sink_arrivals]
+remove_derates
+set plain [sink_arrivals]
+
+# Insertion
+# Limits apply at the slow corner, by the tree that feeds the sink.
+foreach {label arrivals} [list without $plain with $derated] {
+  foreach tree {clk_lnk divided} {
+    set count 0
+    set latest -inf
+    set worst ""
+    dict for {name tree_name} $trees {
+      if {$tree_name ne $tree} continue
+      incr count
+      set late [lindex [dict get $arrivals $name] 0]
+      if {$late > $latest} {
+        set latest $late
+        set worst $name
+      }
+    }
+    if {!$count} continue
+    set limit [dict get $insertion_limits $tree]
+    if {$corner eq "slow"} {
+      set result [judge [expr {$latest <= $limit}]]
+    } else {
+      set limit -
+      set result report
+    }
+    row $mode $corner $label "insertion, $tree tree" $count [format %.0f $latest] $limit $result \
+      "latest $worst"
+  }
+}
+set stray [lsort -unique [dict values $trees]]
+foreach tree $stray {
+  if {$tree in {clk_lnk divided clk_ring}} continue
+  incr failures
+  puts "error sinks on a tree from $tree"
+}
+
+# Balance groups
+dict for {clock members} $groups {
+  if {$clock eq "clk_lnk"} {
+    set kept {}
+    foreach name $members {
+      set excluded 0
+      foreach pattern $balance_exclusions {
+        if {[string match $pattern $name]} {
+          set excluded 1
+        }
+      }
+      if {$excluded} {
+        puts "note $name left out of clk_lnk's balance group (divider flop, clocked at the pin)"
+      } else {
+        lappend kept $name
+      }
+    }
+    set members $kept
+  }
+  foreach {label arrivals} [list without $plain with $derated] {
+    set latest -inf
+    set earliest inf
+    foreach name $members {
+      lassign [dict get $arrivals $name] late early
+      if {$late > $latest} {
+        set latest $late
+        set latest_pin $name
+      }
+      if {$early < $earliest} {
+        set earliest $early
+        set earliest_pin $name
+      }
+    }
+    set skew [expr {$latest - $earliest}]
+    row $mode $corner $label "skew, $clock group" [llength $members] \
+      [format %.0f $skew] $skew_limit [judge [expr {$skew <= $skew_limit}]] \
+      "latest [format %.0f $latest] $latest_pin, earliest [format %.0f $earliest] $earliest_pin"
+  }
+}
+
+# Cross-ratio pairs
+# Launch and capture clock pins of every register pair whose clocks differ.
+set pairs [cross_ratio_pairs $ratio_clocks]
+if {![llength $pairs]} {
+  row $mode $corner - "cross-ratio pairs" 0 - $skew_limit - "none in this mode"
+}
+set worst [dict create]
+set counts [dict create]
+foreach pair $pairs {
+  lassign $pair launch capture launch_pin capture_pin
+  foreach {label arrivals} [list without $plain with $derated] {
+    set skew [pair_skew $arrivals $launch_pin $capture_pin]
+    set key [list $label $launch $capture]
+    if {![dict exists $worst $key] || $skew > [lindex [dict get $worst $key] 0]} {
+      dict set worst $key [list $skew $launch_pin $capture_pin]
+    }
+    dict incr counts $key
+  }
+}
+foreach key [lsort [dict keys $worst]] {
+  lassign $key label launch capture
+  lassign [dict get $worst $key] skew launch_pin capture_pin
+  set arrivals [expr {$label eq "with" ? $derated : $plain}]
+  set launch_times [lmap value [dict get $arrivals $launch_pin] { format %.0f $value }]
+  set capture_times [lmap value [dict get $arrivals $capture_pin] { format %.0f $value }]
+  row $mode $corner $label "skew, $launch to $capture pairs" [dict get $counts $key] \
+    [format %.0f $skew] $skew_limit [judge [expr {$skew <= $skew_limit}]] \
+    "launch [join $launch_times /] $launch_pin, capture [join $capture_times /] $capture_pin"
+}
+
+puts "session done"
+exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,81 @@
+// Stitched netlist in miniature whose chain 5 has one flop with its scan enable tied low
+module rpe (clk_lnk, lnk_sync, rst_lnk_n, phy_data, phy_ctl, phy_valid, tx_ack_valid, tx_ack_nak,
+  tx_ack_seq, tx_tok_hdr, tx_tok_dat, dram_clk, rst_mem_n, dram_valid, dram_ready, dram_hdr, dram_data,
+  fab_clk, rst_fab_n, fab_valid, fab_ready, fab_last, fab_data, clk_ring, rst_ring_n, ring_in_valid,
+  ring_in_data, ring_out_valid, ring_out_data, test_mode, scan_en, scan_in, scan_out);
+ input clk_lnk;
+ input lnk_sync;
+ input rst_lnk_n;
+ input [255:0] phy_data;
+ input [31:0] phy_ctl;
+ input phy_valid;
+ output tx_ack_valid;
+ output tx_ack_nak;
+ output [11:0] tx_ack_seq;
+ output [3:0] tx_tok_hdr;
+ output [2:0] tx_tok_dat;
+ output dram_clk;
+ input rst_mem_n;
+ output [2:0] dram_valid;
+ input [2:0] dram_ready;
+ output [63:0] dram_hdr;
+ output [511:0] dram_data;
+ output fab_clk;
+ input rst_fab_n;
+ output fab_valid;
+ input fab_ready;
+ output fab_last;
+ output [63:0] fab_data;
+ input clk_ring;
+ input rst_ring_n;
+ input ring_in_valid;
+ input [31:0] ring_in_data;
+ output ring_out_valid;
+ output [31:0] ring_out_data;
+ input test_mode;
+ input scan_en;
+ input [7:0] scan_in;
+ output [7:0] scan_out;
+
+ wire chain0_first;
+ wire chain0_second;
+ wire chain1_first;
+ wire chain1_second;
+ wire chain2_first;
+ wire chain2_second;
+ wire chain3_first;
+ wire chain3_second;
+ wire chain4_first;
+ wire chain4_second;
+ wire chain5_first;
+ wire chain5_second;
+ wire chain6_first;
+ wire chain6_second;
+ wire chain7_first;
+ wire chain7_second;
+
+ SDFHx1_ASAP7_75t_R chain0_flop0 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_first));
+ SDFHx1_ASAP7_75t_R chain0_flop1 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(chain0_first), .QN(chain0_second));
+ BUFx2_ASAP7_75t_R scan_out_buffer_0 (.A(chain0_second), .Y(scan_out[0]));
+ SDFHx1_ASAP7_75t_R chain1_flop0 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_first));
+ SDFHx1_ASAP7_75t_R chain1_flop1 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(chain1_first), .QN(chain1_second));
+ BUFx2_ASAP7_75t_R scan_out_buffer_1 (.A(chain1_second), .Y(scan_out[1]));
+ SDFHx1_ASAP7_75t_R chain2_flop0 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_first));
+ SDFHx1_ASAP7_75t_R chain2_flop1 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(chain2_first), .QN(chain2_second));
+ BUFx2_ASAP7_75t_R scan_out_buffer_2 (.A(chain2_second), .Y(scan_out[2]));
+ SDFHx1_ASAP7_75t_R chain3_flop0 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_first));
+ SDFHx1_ASAP7_75t_R chain3_flop1 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(chain3_first), .QN(chain3_second));
+ BUFx2_ASAP7_75t_R scan_out_buffer_3 (.A(chain3_second), .Y(scan_out[3]));
+ SDFHx1_ASAP7_75t_R chain4_flop0 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_first));
+ SDFHx1_ASAP7_75t_R chain4_flop1 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(chain4_first), .QN(chain4_second));
+ BUFx2_ASAP7_75t_R scan_out_buffer_4 (.A(chain4_second), .Y(scan_out[4]));
+ SDFHx1_ASAP7_75t_R chain5_flop0 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_first));
+ SDFHx1_ASAP7_75t_R chain5_flop1 (.CLK(clk_lnk), .D(phy_valid), .SE(1'b0), .SI(chain5_first), .QN(chain5_second));
+ BUFx2_ASAP7_75t_R scan_out_buffer_5 (.A(chain5_second), .Y(scan_out[5]));
+ SDFHx1_ASAP7_75t_R chain6_flop0 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_first));
+ SDFHx1_ASAP7_75t_R chain6_flop1 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(chain6_first), .QN(chain6_second));
+ BUFx2_ASAP7_75t_R scan_out_buffer_6 (.A(chain6_second), .Y(scan_out[6]));
+ SDFHx1_ASAP7_75t_R chain7_flop0 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(scan_in[7]), .QN(chain7_first));
+ SDFHx1_ASAP7_75t_R chain7_flop1 (.CLK(clk_lnk), .D(phy_valid), .SE(scan_en), .SI(chain7_first), .QN(chain7_second));
+ BUFx2_ASAP7_75t_R scan_out_buffer_7 (.A(chain7_second), .Y(scan_out[7]));
+endmodule

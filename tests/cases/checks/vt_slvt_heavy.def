@@ -1,0 +1,18 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rpe ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 0 150000 ) ( 120000 150000 ) ( 120000 85000 ) ( 175000 85000 ) ( 175000 0 ) ;
+COMPONENTS 9 ;
+    - u_dataq.g_ram\[0\].u_ram.u_mem fakeregfile_128x64 + FIXED ( 1080 11904 ) FN ;
+    - tap_0 TAPCELL_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
+    - fill_0 DECAPx10_ASAP7_75t_R + PLACED ( 9000 1080 ) N ;
+    - fill_1 FILLERxp5_ASAP7_75t_R + PLACED ( 12000 1080 ) N ;
+    - cell_0 BUFx2_ASAP7_75t_R + PLACED ( 5000 1080 ) N ;
+    - cell_1 SDFHx1_ASAP7_75t_R + PLACED ( 6000 1080 ) N ;
+    - cell_2 INVx1_ASAP7_75t_L + PLACED ( 7000 1080 ) N ;
+    - cell_3 BUFx4_ASAP7_75t_SL + PLACED ( 8000 1080 ) N ;
+    - cell_4 NAND2x1_ASAP7_75t_SL + PLACED ( 8500 1080 ) N ;
+END COMPONENTS
+END DESIGN
