@@ -1,0 +1,172 @@
+# The project's own checks of the targets that sign-off does not measure
+#
+# The layout checks run in openroad through the flow's run target, so they read
+# the flow's LEF and Liberty. The reset check runs in Poppy, the scan check in
+# Verilator on cell models that Yosys builds from the Liberty files.
+
+CHECKS_DIR      ?= $(BUILD)/checks
+CHECKS_FLOW     := $(abspath $(CHECKS_DIR)/flow)
+CHECKS_RESULTS  := $(BUILD)/flow/results/asap7/rpe/base
+CHECKS_OPENROAD := $(shell command -v openroad)
+CHECK_DEF       ?= $(CHECKS_RESULTS)/final.def
+CHECK_MODES     ?= func $(abspath constraints/rpe_func.sdc) shift $(abspath constraints/rpe_shift.sdc)
+CHECK_CORNERS   ?= slow fast
+SCAN_NETLIST    ?= $(CHECKS_RESULTS)/6_final.v
+XCHECK_NETLIST  ?=
+CHECK_SEED      ?= 1
+CHECKS_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+CHECKS_NLDM       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECKS_CELL_LIBS  := $(foreach vt,L R SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(CHECKS_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
+CHECKS_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+CHECKS_MACRO_MODELS := models/fakeregfile_128x64.v models/fakeregfile_64x64.v
+CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# openroad on a script, with the flow's environment; the log lands in the checks' folder
+CHECKS_RUN = mkdir -p $(CHECKS_FLOW) && $(MAKE) --no-print-directory -s -C $(CHECKS_FLOW) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(CHECKS_FLOW) FLOW_VARIANT=checks \
+  OPENROAD_EXE=$(CHECKS_OPENROAD) NUM_CORES=4 run
+
+comma := ,
+
+# A bad input must fail, and for the reason given.
+# $(1): name, $(2): command, $(3): text the output must hold
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if $(2) > $(CHECKS_DIR)/bad/$(1).log 2>&1; then \
+	  echo "$(1): passed, but must fail (see $(CHECKS_DIR)/bad/$(1).log)"; exit 1; \
+	elif ! grep -q "$(3)" $(CHECKS_DIR)/bad/$(1).log; then \
+	  echo "$(1): failed without '$(3)' (see $(CHECKS_DIR)/bad/$(1).log)"; exit 1; \
+	else \
+	  echo "$(1): failed as expected ($(3))"; \
+	fi
+endef
+
+.PHONY: checks checks-bad check-clock-skew check-cross-ratio check-utilization check-vt-share \
+  check-reset-xcheck check-scan-shift check-bad-clock-skew check-bad-cross-ratio check-bad-utilization \
+  check-bad-vt-share check-bad-reset-xcheck check-bad-scan-shift
+
+# Every check runs, and the target fails if any of them failed.
+checks:
+	@failed=""; \
+	for check in check-clock-skew check-cross-ratio check-utilization check-vt-share check-reset-xcheck check-scan-shift; do \
+	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+checks-bad: check-bad-clock-skew check-bad-cross-ratio check-bad-utilization check-bad-vt-share \
+  check-bad-reset-xcheck check-bad-scan-shift
+
+# Clock insertion and skew
+check-clock-skew:
+	$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/clock_skew.tcl) RUN_LOG_NAME_STEM=clock_skew \
+	  CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_MODES="$(CHECK_MODES)" CHECK_CORNERS="$(CHECK_CORNERS)"
+
+# Cross-ratio path report
+check-cross-ratio:
+	$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/cross_ratio_report.tcl) RUN_LOG_NAME_STEM=cross_ratio \
+	  CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_MODES="$(CHECK_MODES)" CHECK_CORNERS="$(CHECK_CORNERS)"
+
+# Utilization on the L
+check-utilization:
+	$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/utilization.tcl) RUN_LOG_NAME_STEM=utilization \
+	  CHECK_DEF=$(abspath $(CHECK_DEF))
+
+# SLVT share
+check-vt-share:
+	$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/vt_share.tcl) RUN_LOG_NAME_STEM=vt_share \
+	  CHECK_DEF=$(abspath $(CHECK_DEF))
+
+# Four-state reset simulation, of the RTL and, when XCHECK_NETLIST is given, of that
+# netlist. The RTL's wrappers instantiate kit cells, so both runs read the kit's
+# cell models, with timing checks off. The kit models RVT only, so LVT and SLVT
+# copies are made by name, without a second copy of its primitives.
+CHECKS_XCHECK_CELLS := $(CHECKS_DIR)/xcheck/cells
+
+$(CHECKS_XCHECK_CELLS)/done: $(CHECKS_CELL_MODELS)
+	@rm -rf $(CHECKS_XCHECK_CELLS)
+	@mkdir -p $(CHECKS_XCHECK_CELLS)
+	@for model in $(CHECKS_CELL_MODELS); do \
+	  name=$$(basename $$model .v); \
+	  cp $$model $(CHECKS_XCHECK_CELLS)/$$name.v; \
+	  for vt in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model \
+	      > $(CHECKS_XCHECK_CELLS)/$${name}_$$vt.v; \
+	  done; \
+	done
+	@touch $@
+
+# $(1): design files, $(2): log
+define reset_xcheck
+	poppy sim -nospecify $(addprefix -v ,$(wildcard $(CHECKS_XCHECK_CELLS)/*.v)) $(1) tb/xcheck/rpe_xcheck_tb.sv \
+	  --top rpe_xcheck_tb --seed $(CHECK_SEED) --threads $(THREADS) > $(2) 2>&1 \
+	  || { tail -20 $(2); echo "reset xcheck: FAIL ($(2))"; exit 1; }
+	grep "^XCHECK" $(2)
+	grep -q "^XCHECK PASS" $(2) || { echo "reset xcheck: no verdict ($(2))"; exit 1; }
+endef
+
+check-reset-xcheck: $(CHECKS_XCHECK_CELLS)/done
+	$(call reset_xcheck,$(CHECKS_RTL) $(CHECKS_MACRO_MODELS),$(CHECKS_DIR)/xcheck/rtl.log)
+ifneq ($(XCHECK_NETLIST),)
+	$(call reset_xcheck,$(CHECKS_MACRO_MODELS) $(XCHECK_NETLIST),$(CHECKS_DIR)/xcheck/netlist.log)
+endif
+
+# Scan shift simulation of the stitched netlist
+$(CHECKS_DIR)/scan/cells.v: $(CHECKS_CELL_LIBS)
+	@mkdir -p $(CHECKS_DIR)/scan/lib
+	for lib in $(CHECKS_CELL_LIBS); do \
+	  case $$lib in \
+	    *.gz) zcat $$lib > $(CHECKS_DIR)/scan/lib/$$(basename $$lib .gz) ;; \
+	    *) cp $$lib $(CHECKS_DIR)/scan/lib/ ;; \
+	  esac; \
+	done
+	yosys -q -p "$(foreach lib,$(CHECKS_CELL_LIBS),read_liberty -ignore_miss_func $(CHECKS_DIR)/scan/lib/$(notdir $(lib:.gz=));) write_verilog -noattr $@" \
+	  > $(CHECKS_DIR)/scan/cells.log 2>&1 || { cat $(CHECKS_DIR)/scan/cells.log; exit 1; }
+
+# $(1): netlist, $(2): work folder
+define scan_shift
+	test -r $(1) || { echo "scan shift: cannot read $(1)"; exit 1; }
+	@mkdir -p $(2)
+	python3 scripts/scan_chains.py $(1) --plusargs $(2)/chains.args
+	verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  -Wno-UNOPTFLAT --top-module rpe_scan_tb -Mdir $(2)/obj -o rpe_scan \
+	  $(CHECKS_DIR)/scan/cells.v $(CHECKS_MACRO_MODELS) $(1) tb/scan/rpe_scan_tb.sv > $(2)/build.log 2>&1 \
+	  || { tail -20 $(2)/build.log; echo "scan shift: build failed"; exit 1; }
+	$(2)/obj/rpe_scan $$(cat $(2)/chains.args) > $(2)/run.log 2>&1; status=$$?; \
+	  grep "^SCAN" $(2)/run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^SCAN PASS" $(2)/run.log; then echo "scan shift: FAIL"; exit 1; fi
+endef
+
+check-scan-shift: $(CHECKS_DIR)/scan/cells.v
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS_DIR)/scan/design)
+
+# Bad inputs
+# The clock case adds 200 ps of source latency to clk_mem, which must show as
+# cross-ratio skew. It and the cross-ratio case need a database with clock trees
+# in CHECK_DEF.
+check-bad-clock-skew:
+	$(call expect_failure,clock_skew,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/clock_skew.tcl) \
+	  RUN_LOG_NAME_STEM=bad_clock_skew CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_CORNERS=slow \
+	  CHECK_MODES="func $(abspath tests/cases/checks/clock_mem_late.sdc)",clk_mem.* pairs.*FAIL)
+
+check-bad-cross-ratio:
+	$(call expect_failure,cross_ratio,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/cross_ratio_report.tcl) \
+	  RUN_LOG_NAME_STEM=bad_cross_ratio CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_CORNERS=slow \
+	  CHECK_MODES="func $(abspath tests/cases/checks/multicycle_no_reason.sdc)",without a reason)
+
+check-bad-utilization:
+	$(call expect_failure,utilization,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/utilization.tcl) \
+	  RUN_LOG_NAME_STEM=bad_utilization CHECK_DEF=$(abspath tests/cases/checks/utilization_sparse.def),limits 50 to 54%)
+
+check-bad-vt-share:
+	$(call expect_failure,vt_share,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/vt_share.tcl) \
+	  RUN_LOG_NAME_STEM=bad_vt_share CHECK_DEF=$(abspath tests/cases/checks/vt_slvt_heavy.def),SLVT share 40.00%)
+
+check-bad-reset-xcheck:
+	$(call expect_failure,reset_xcheck,poppy sim -nospecify tests/cases/checks/xcheck_unreset_ack.sv tb/xcheck/rpe_xcheck_tb.sv \
+	  --top rpe_xcheck_tb --seed $(CHECK_SEED) --threads $(THREADS),XCHECK unknown tx_ack_valid)
+
+check-bad-scan-shift: $(CHECKS_DIR)/scan/cells.v
+	$(call expect_failure,scan_shift,$(CHECKS_MAKE) check-scan-shift \
+	  SCAN_NETLIST=tests/cases/checks/scan_enable_tied.v CHECKS_DIR=$(CHECKS_DIR)/bad,SCAN chain 5: 2 flops$(comma) [0-9]* bits compared$(comma) [1-9])
