@@ -15,6 +15,7 @@ all: place
 include tools/sim.mk
 include tools/synth.mk
 include tools/layout.mk
+include tools/checks.mk
 include model/model.mk
 
 PLACED_DEF ?= $(BUILD)/flow/results/asap7/rpe/base/3_place.def
