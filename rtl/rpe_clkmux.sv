@@ -1,4 +1,5 @@
-// Test clock mux
+// Test mux for clocks and resets, built from kit cells so that the select
+// cannot be merged into the data paths and the output pin has a fixed name
 module rpe_clkmux (
   input  logic clk_func,
   input  logic clk_test,
@@ -6,6 +7,19 @@ module rpe_clkmux (
   output logic clk_out
 );
 
-  assign clk_out = test_mode ? clk_test : clk_func;
+  logic func_select;
+
+  INVx2_ASAP7_75t_R u_select (
+    .A (test_mode),
+    .Y (func_select)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk_func),
+    .A2 (func_select),
+    .B1 (clk_test),
+    .B2 (test_mode),
+    .Y  (clk_out)
+  );
 
 endmodule

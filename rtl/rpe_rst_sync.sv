@@ -16,6 +16,15 @@ module rpe_rst_sync (
     held <= meta;
   end
 
-  assign rst_out = test_mode ? ~rst_in_n : held;
+  logic rst_pin;
+
+  assign rst_pin = ~rst_in_n;
+
+  rpe_clkmux u_bypass (
+    .clk_func  (held),
+    .clk_test  (rst_pin),
+    .test_mode (test_mode),
+    .clk_out   (rst_out)
+  );
 
 endmodule
