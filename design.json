@@ -65,13 +65,25 @@
     "files": [
       "models/fakeregfile_128x64.v",
       "models/fakeregfile_64x64.v",
+      "tb/rpe_ref_pkg.sv",
       "tb/rpe_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=acklat",
+      "+test=bursts",
+      "+test=errors +seed=2",
+      "+test=wrap +seed=3",
+      "+test=stalls +seed=4",
+      "+test=rst_lnk +seed=5",
+      "+test=rst_mem +seed=6",
+      "+test=rst_fab +seed=7",
+      "+test=rst_ring +seed=8",
+      "+test=sync +seed=9",
+      "+test=ring +seed=10"
     ]
   },
   "spec": "doc/interface.rst",
