@@ -1,0 +1,65 @@
+# Chemainus-RPE layout flow configuration
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = rpe
+export DESIGN_NICKNAME = rpe
+export PLATFORM        = asap7
+
+# Netlist and constraints
+# The netlist comes from the project's own synthesis, so the flow reads it as
+# it is. Both may be given on make's command line.
+SYNTH_NETLIST ?= $(PROJECT_DIR)/build/synth/rpe.v
+FLOW_SDC      ?= $(PROJECT_DIR)/constraints/rpe_func.sdc
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE            = $(FLOW_SDC)
+
+# Libraries and corners
+# LVT comes first, so taps, ties, fill and hold buffers are LVT; RVT and SLVT
+# cells of the netlist are read too.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64
+MACRO_LEFS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+MACRO_LIBS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform sets this list after reading the design, so it is overridden.
+# DFFHQx4 has no scan twin. Scan flops stay free, so repair can size them.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+export DONT_USE_CELLS
+
+# Floorplan
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(SCAN_SWAP_TCL)
+export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+SCAN_SWAP_TCL   ?= $(FLOW_DIR)/scan_swap.tcl
+SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_STITCH_TCL
+
+# Placement
+# At full size cells take about 45% of the rows' free area, so a target
+# density of 0.58 keeps logic together and leaves room for repair and hold
+# buffers.
+export PLACE_DENSITY                 = 0.58
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export BUFFER_PORTS_ARGS             = -buffer_cell BUFx2_ASAP7_75t_L
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place_post.tcl
+
+# Routing
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Finishing
+export GDS_ALLOW_EMPTY = fake.*
