@@ -1,0 +1,53 @@
+# Layout flow through placement (OpenROAD-flow-scripts on laypnr), and the floorplan check
+
+FLOW_WORK    ?= $(BUILD)/flow
+FLOW_THREADS ?= 8
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/rpe/base
+FLOW_REPORTS := $(FLOW_WORK)/reports
+FLOW_NETLIST ?= $(BUILD)/synth/rpe.v
+FLOW_SDC     ?= constraints/rpe_func.sdc
+LAYPNR       := $(shell command -v laypnr)
+OPENROAD     := $(shell command -v openroad)
+
+# The netlist and constraints are copied in as the flow's synthesis results,
+# and -o keeps the flow from remaking them. laypnr runs every step; openroad
+# only draws the picture, since it cannot read laypnr's databases.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+FLOW_INPUTS := flow/config.mk $(wildcard flow/*.tcl) $(FLOW_NETLIST) $(FLOW_SDC)
+
+.PHONY: floorplan place check-floorplan
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(FLOW_RESULTS)/3_place.def
+
+# Floorplan, macros, taps, power grid and scan flops
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_INPUTS)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan
+
+# Global placement with scan stitching, repair and detailed placement, then
+# the DEF, the netlists, the report and the picture
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.odb scripts/place_report.tcl scripts/layout_image.tcl
+	rm -f $(FLOW_RESULTS)/3_*
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/place_report.tcl) RUN_LOG_NAME_STEM=3_place_report \
+	  PLACE_REPORT=$(abspath $(FLOW_REPORTS))/rpe_place.rpt
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(OPENROAD) \
+	  RUN_SCRIPT=$(abspath scripts/layout_image.tcl) RUN_LOG_NAME_STEM=3_place_image \
+	  LAYOUT_IMAGE=$(abspath $(FLOW_REPORTS))/rpe_place.png
+	cat $(FLOW_REPORTS)/rpe_place.rpt
+
+$(FLOW_RESULTS)/3_place.v $(FLOW_RESULTS)/3_3_place_gp.v: $(FLOW_RESULTS)/3_place.def ;
+
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DEF=$(abspath $<)
