@@ -359,7 +359,7 @@ freed, so the counts stay balanced.
 A queue entry is freed when its packet has been transferred on the DRAM or fabric
 port, which also frees its line. The block counts entries in use from acceptance
 to freeing, so a packet sent without a token (an overrun) finds no free entry and
-is dropped with a nak. Staging holds 16 packets and 40 payload segments, counted
+is dropped with a nak. Staging holds 16 packets and 64 payload segments, counted
 from the moment a packet is written tentatively; a packet that finds no room is
 treated the same way.
 

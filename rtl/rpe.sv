@@ -186,12 +186,12 @@ module rpe #(
   logic                  lnk_quiesce;
   logic [SLOTS-1:0]      stage_staged;
   logic [SLOTS-1:0]      stage_entry;
-  logic [SLOTS-1:0][3:0] stage_idx;
+  logic [SLOTS-1:0][$clog2(STAGE_PACKETS)-1:0] stage_idx;
   logic [SLOTS-1:0]      judge_valid;
   logic [SLOTS-1:0]      judge_keep;
-  logic [SLOTS-1:0][3:0] judge_idx;
-  logic [3:0][SLOTS-1:0] hdr_room;
-  logic [2:0][SLOTS-1:0] dat_room;
+  logic [SLOTS-1:0][$clog2(STAGE_PACKETS)-1:0] judge_idx;
+  logic [3:0][2*SLOTS-1:0] hdr_room;
+  logic [2:0][2*SLOTS-1:0] dat_room;
   logic [3:0][1:0]       hdr_taken;
   logic [2:0][1:0]       dat_taken;
   logic [STAGE_PACKETS-1:0][63:0] entry_word;
@@ -201,7 +201,7 @@ module rpe #(
   logic [STAGE_PACKETS-1:0]       entry_keep;
   logic [BEAT_SEGS-1:0][STAGE_SEGMENTS/BEAT_SEGS-1:0][63:0] stage_ring;
   logic                  entry_release;
-  logic [3:0]            entry_release_idx;
+  logic [$clog2(STAGE_PACKETS)-1:0] entry_release_idx;
   logic [3:0]            segment_release;
 
   rpe_seqchk #(

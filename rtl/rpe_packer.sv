@@ -24,9 +24,9 @@ module rpe_packer
   input  logic [BEAT_SEGS-1:0][STAGE_SEGMENTS/BEAT_SEGS-1:0][63:0] ring,
   input  logic [SLOTS-1:0]      judge_valid,
   input  logic [SLOTS-1:0]      judge_keep,
-  input  logic [SLOTS-1:0][3:0] judge_idx,
+  input  logic [SLOTS-1:0][$clog2(STAGE_PACKETS)-1:0] judge_idx,
   output logic                  entry_release,
-  output logic [3:0]            entry_release_idx,
+  output logic [$clog2(STAGE_PACKETS)-1:0] entry_release_idx,
   output logic [3:0]            segment_release,
 
   output logic [3:0]            hq_wen,
@@ -37,20 +37,24 @@ module rpe_packer
   output logic [511:0]          dq_wdata
 );
 
-  localparam int ROWS = STAGE_SEGMENTS / BEAT_SEGS;
+  localparam int ROWS     = STAGE_SEGMENTS / BEAT_SEGS;
+  localparam int POS_BITS = $clog2(STAGE_SEGMENTS);
+  localparam int ROW_BITS = $clog2(ROWS);
+  localparam int IDX_BITS = $clog2(STAGE_PACKETS);
 
-  function automatic logic [5:0] ring_add(logic [5:0] position, logic [3:0] step);
-    logic [6:0] sum;
-    sum = {1'b0, position} + {3'b0, step};
-    return (sum >= 7'(STAGE_SEGMENTS)) ? 6'(sum - 7'(STAGE_SEGMENTS)) : sum[5:0];
+  function automatic logic [POS_BITS-1:0] ring_add(logic [POS_BITS-1:0] position, logic [3:0] step);
+    logic [POS_BITS:0] sum;
+    sum = {1'b0, position} + (POS_BITS + 1)'(step);
+    return (sum >= (POS_BITS + 1)'(STAGE_SEGMENTS)) ? POS_BITS'(sum - (POS_BITS + 1)'(STAGE_SEGMENTS))
+                                                    : sum[POS_BITS-1:0];
   endfunction
 
-  function automatic logic [3:0][ROWS-1:0] pull_rows(logic [5:0] position);
+  function automatic logic [3:0][ROWS-1:0] pull_rows(logic [POS_BITS-1:0] position);
     for (int b = 0; b < BEAT_SEGS; b++) begin
-      logic [3:0] row;
-      row = position[5:2];
+      logic [ROW_BITS-1:0] row;
+      row = position[POS_BITS-1:2];
       if (b < int'(position[1:0])) begin
-        row = (row == 4'(ROWS - 1)) ? 4'd0 : row + 4'd1;
+        row = (row == ROW_BITS'(ROWS - 1)) ? '0 : row + 1'b1;
       end
       pull_rows[b] = ROWS'(1) << row;
     end
@@ -67,8 +71,8 @@ module rpe_packer
   assign quiesce = lnk_rst || flushing;
 
   // line writer
-  logic [4:0]           line_ptr;
-  logic [5:0]           line_pos;
+  logic [IDX_BITS:0]   line_ptr;
+  logic [POS_BITS-1:0] line_pos;
   logic [3:0][ROWS-1:0] line_rows;
   logic                 second_pull;
   logic                 mgmt_full;
@@ -81,18 +85,18 @@ module rpe_packer
   logic        line_judged;
   logic        line_keep;
 
-  assign line_vc     = entry_word[line_ptr[3:0]][21:20];
-  assign line_len    = entry_word[line_ptr[3:0]][27:24];
-  assign line_span   = entry_span[line_ptr[3:0]];
+  assign line_vc     = entry_word[line_ptr[IDX_BITS-1:0]][21:20];
+  assign line_len    = entry_word[line_ptr[IDX_BITS-1:0]][27:24];
+  assign line_span   = entry_span[line_ptr[IDX_BITS-1:0]];
 
   // a decision made this cycle is seen before it reaches the entry marks
-  assign line_ended = entry_ended[line_ptr[3:0]];
+  assign line_ended = entry_ended[line_ptr[IDX_BITS-1:0]];
 
   always_comb begin
-    line_judged = entry_judged[line_ptr[3:0]];
-    line_keep   = entry_keep[line_ptr[3:0]];
+    line_judged = entry_judged[line_ptr[IDX_BITS-1:0]];
+    line_keep   = entry_keep[line_ptr[IDX_BITS-1:0]];
     for (int k = 0; k < SLOTS; k++) begin
-      if (judge_valid[k] && (judge_idx[k] == line_ptr[3:0])) begin
+      if (judge_valid[k] && (judge_idx[k] == line_ptr[IDX_BITS-1:0])) begin
         line_judged = 1'b1;
         line_keep   = judge_keep[k];
       end
@@ -129,7 +133,7 @@ module rpe_packer
   logic line_mgmt;
   logic line_advance;
   logic line_write;
-  logic [5:0] line_pos_next;
+  logic [POS_BITS-1:0] line_pos_next;
 
   always_comb begin
     line_domain_rst = (line_vc == 2'd3) ? fab_rst : mem_rst;
@@ -163,14 +167,14 @@ module rpe_packer
     if (quiesce) begin
       line_ptr        <= '0;
       line_pos        <= '0;
-      line_rows       <= pull_rows(6'd0);
+      line_rows       <= pull_rows('0);
       second_pull     <= 1'b0;
       dq_wen          <= '0;
     end else begin
       second_pull     <= line_start || (second_pull && !line_finish);
       dq_wen          <= line_write ? 3'(1 << line_vc) : 3'd0;
       if (line_advance) begin
-        line_ptr  <= line_ptr + 5'd1;
+        line_ptr  <= line_ptr + 1'b1;
         line_pos  <= line_pos_next;
         line_rows <= pull_rows(line_pos_next);
       end
@@ -192,7 +196,7 @@ module rpe_packer
   end
 
   // header writer
-  logic [4:0] head_ptr;
+  logic [IDX_BITS:0] head_ptr;
   logic       mgmt_second;
 
   logic [63:0] head_word;
@@ -203,11 +207,11 @@ module rpe_packer
   logic        head_passed;
   logic        head_domain_rst;
 
-  assign head_word       = entry_word[head_ptr[3:0]];
+  assign head_word       = entry_word[head_ptr[IDX_BITS-1:0]];
   assign head_vc         = head_word[21:20];
   assign head_len        = head_word[27:24];
-  assign head_judged     = entry_judged[head_ptr[3:0]];
-  assign head_keep       = entry_keep[head_ptr[3:0]];
+  assign head_judged     = entry_judged[head_ptr[IDX_BITS-1:0]];
+  assign head_keep       = entry_keep[head_ptr[IDX_BITS-1:0]];
   assign head_passed     = head_ptr != line_ptr;
   assign head_domain_rst = (head_vc == 2'd3) ? fab_rst : mem_rst;
 
@@ -223,7 +227,7 @@ module rpe_packer
     mgmt_next    = mgmt_second;
     if (quiesce) begin
       mgmt_next = 1'b0;
-      if ((|owed) && owed[head_ptr[3:0]]) begin
+      if ((|owed) && owed[head_ptr[IDX_BITS-1:0]]) begin
         if (mem_phase) begin
           head_write   = !mem_rst;
           head_advance = 1'b1;
@@ -255,13 +259,13 @@ module rpe_packer
     if (quiesce && !(|owed)) begin
       head_ptr <= '0;
     end else if (head_advance) begin
-      head_ptr <= head_ptr + 5'd1;
+      head_ptr <= head_ptr + 1'b1;
     end
     mgmt_second <= mgmt_next;
   end
 
   assign entry_release     = head_advance && !quiesce;
-  assign entry_release_idx = head_ptr[3:0];
+  assign entry_release_idx = head_ptr[IDX_BITS-1:0];
 
   // queue write registers; the write lands at the clk_mem edge that ends the next cycle
   always_ff @(posedge clk) begin
@@ -294,10 +298,10 @@ module rpe_packer
       owed <= '0;
     end else begin
       if (line_write && !quiesce) begin
-        owed[line_ptr[3:0]] <= 1'b1;
+        owed[line_ptr[IDX_BITS-1:0]] <= 1'b1;
       end
       if (head_write) begin
-        owed[head_ptr[3:0]] <= 1'b0;
+        owed[head_ptr[IDX_BITS-1:0]] <= 1'b0;
       end
     end
   end

@@ -16,16 +16,16 @@ module rpe_seqchk
   input  verdict_t [SLOTS-1:0]  verdict,
   input  logic [SLOTS-1:0]      staged,
   input  logic [SLOTS-1:0]      staged_entry,
-  input  logic [SLOTS-1:0][3:0] staged_idx,
+  input  logic [SLOTS-1:0][$clog2(STAGE_PACKETS)-1:0] staged_idx,
 
-  input  logic [3:0][SLOTS-1:0] hdr_room,
-  input  logic [2:0][SLOTS-1:0] dat_room,
+  input  logic [3:0][2*SLOTS-1:0] hdr_room,
+  input  logic [2:0][2*SLOTS-1:0] dat_room,
   output logic [3:0][1:0]       hdr_taken,
   output logic [2:0][1:0]       dat_taken,
 
   output logic [SLOTS-1:0]      judge_valid,
   output logic [SLOTS-1:0]      judge_keep,
-  output logic [SLOTS-1:0][3:0] judge_idx,
+  output logic [SLOTS-1:0][$clog2(STAGE_PACKETS)-1:0] judge_idx,
 
   output logic                  tx_ack_valid,
   output logic                  tx_ack_nak,
@@ -42,9 +42,10 @@ module rpe_seqchk
   output logic                  nak_pending
 );
 
-  // expected sequence number and its successors
-  logic [SLOTS:0][11:0] expect_seq;
-  logic [11:0]          expect_prev;
+  // Expected sequence number and its successors. Up to SLOTS accepts a beat
+  // move E by up to SLOTS, so the next set is taken from E to E + 2 * SLOTS.
+  logic [SLOTS:0][11:0]   expect_seq;
+  logic [11:0]            expect_prev;
   logic [2*SLOTS:0][11:0] expect_next;
 
   always_comb begin
@@ -73,74 +74,127 @@ module rpe_seqchk
     end
   end
 
-  // Judgment in stream order. The accepts so far, in all and per channel, are
-  // kept one-hot, so each later slot selects its comparison and room flag.
-  logic [SLOTS-1:0] accept;
-  logic [SLOTS-1:0] is_bad;
-  logic [SLOTS-1:0] is_match;
-  logic [SLOTS-1:0] is_replay;
-  logic [SLOTS:0]   taken;
+  // Queue room for the m-th accept of a channel in this beat. The counts take
+  // the accepts of the last beat a cycle late, so those are skipped here.
+  logic [3:0][7:0]       hdr_room_wide;
+  logic [2:0][7:0]       dat_room_wide;
+  logic [3:0][SLOTS-1:0] hdr_fit;
+  logic [2:0][SLOTS-1:0] dat_fit;
 
   always_comb begin
-    logic [SLOTS-1:0]      offset;
-    logic [3:0][SLOTS-1:0] hdr_offset;
-    logic [2:0][SLOTS-1:0] dat_offset;
-    offset     = SLOTS'(1);
-    hdr_offset = {4{SLOTS'(1)}};
-    dat_offset = {3{SLOTS'(1)}};
+    for (int c = 0; c < 4; c++) begin
+      hdr_room_wide[c] = 8'(hdr_room[c]);
+    end
+    for (int c = 0; c < 3; c++) begin
+      dat_room_wide[c] = 8'(dat_room[c]);
+    end
+    for (int m = 0; m < SLOTS; m++) begin
+      for (int c = 0; c < 4; c++) begin
+        hdr_fit[c][m] = hdr_room_wide[c][3'(hdr_taken[c]) + 3'(m)];
+      end
+      for (int c = 0; c < 3; c++) begin
+        dat_fit[c][m] = dat_room_wide[c][3'(dat_taken[c]) + 3'(m)];
+      end
+    end
+  end
+
+  // Judgment in stream order. For every pattern of accepts among the slots
+  // ahead, each slot's outcome is prepared from registers alone, so the chain
+  // through the slots is only a select per slot.
+  logic [SLOTS-1:0]                 is_bad;
+  logic [SLOTS-1:0][2**SLOTS-1:0]   outcome;
+
+  always_comb begin
+    outcome = '0;
     for (int k = 0; k < SLOTS; k++) begin
       logic [1:0] vc;
       logic       has_line;
       logic       domain_ok;
-      logic       room_ok;
       vc        = verdict[k].vc;
       has_line  = (vc != 2'd3) && (verdict[k].len != 4'd0);
       domain_ok = (vc == 2'd3) ? !fab_rst : !mem_rst;
-      room_ok   = |(hdr_room[vc] & hdr_offset[vc]);
-      for (int c = 0; c < 3; c++) begin
-        if (has_line && (vc == 2'(c))) begin
-          room_ok = room_ok && (|(dat_room[c] & dat_offset[c]));
+      is_bad[k] = verdict[k].frame_err || (verdict[k].crc_err && crc_check_en);
+      for (int p = 0; p < 2 ** k; p++) begin
+        int  ahead;
+        int  hdr_ahead;
+        int  dat_ahead;
+        logic room_ok;
+        ahead     = 0;
+        hdr_ahead = 0;
+        dat_ahead = 0;
+        for (int i = 0; i < k; i++) begin
+          if (p[i]) begin
+            ahead++;
+            if (verdict[i].vc == vc) begin
+              hdr_ahead++;
+              if ((verdict[i].len != 4'd0) && has_line) begin
+                dat_ahead++;
+              end
+            end
+          end
         end
-      end
-      is_bad[k]    = verdict[k].frame_err || (verdict[k].crc_err && crc_check_en);
-      is_match[k]  = |(seq_match[k] & offset);
-      is_replay[k] = |(seq_behind[k] & offset);
-      accept[k]    = verdict[k].valid && !is_bad[k] && is_match[k] && staged[k]
-                     && domain_ok && room_ok;
-      if (accept[k]) begin
-        offset         = offset << 1;
-        hdr_offset[vc] = hdr_offset[vc] << 1;
+        room_ok = hdr_fit[vc][hdr_ahead];
         for (int c = 0; c < 3; c++) begin
           if (has_line && (vc == 2'(c))) begin
-            dat_offset[c] = dat_offset[c] << 1;
+            room_ok = room_ok && dat_fit[c][dat_ahead];
           end
         end
+        outcome[k][p] = verdict[k].valid && !is_bad[k] && staged[k] && domain_ok && room_ok
+                        && seq_match[k][ahead];
       end
     end
   end
 
-  // accepts per queue, to the token counts
+  logic [SLOTS-1:0] accept;
+  logic [SLOTS-1:0] is_match;
+  logic [SLOTS-1:0] is_replay;
+
   always_comb begin
-    hdr_taken = '0;
-    dat_taken = '0;
+    accept = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      for (int c = 0; c < 4; c++) begin
-        if (accept[k] && (verdict[k].vc == 2'(c))) begin
-          hdr_taken[c] = hdr_taken[c] + 2'd1;
-          if ((c < 3) && (verdict[k].len != 4'd0)) begin
-            dat_taken[c % 3] = dat_taken[c % 3] + 2'd1;
-          end
-        end
+      logic [SLOTS-1:0] ahead;
+      ahead     = SLOTS'(accept & ((SLOTS'(1) << k) - 1'b1));
+      accept[k] = outcome[k][ahead];
+    end
+    // the comparisons at each slot's own offset, selected like the outcome
+    for (int k = 0; k < SLOTS; k++) begin
+      logic [SLOTS-1:0]     ahead;
+      logic [2**SLOTS-1:0]  match_at;
+      logic [2**SLOTS-1:0]  behind_at;
+      for (int p = 0; p < 2 ** SLOTS; p++) begin
+        match_at[p]  = seq_match[k][$countones(p & ((1 << k) - 1))];
+        behind_at[p] = seq_behind[k][$countones(p & ((1 << k) - 1))];
       end
+      ahead        = SLOTS'(accept & ((SLOTS'(1) << k) - 1'b1));
+      is_match[k]  = match_at[ahead];
+      is_replay[k] = behind_at[ahead];
     end
   end
 
-  // expected sequence update, a select by the accept count
+  // The expected-sequence update selects on the last slot's accept alone, from
+  // two candidates chosen by the accepts ahead of it.
+  logic [SLOTS:0][11:0] expect_stay;
+  logic [SLOTS:0][11:0] expect_step;
+  logic [11:0]          prev_stay;
+  logic [11:0]          prev_step;
+
   always_comb begin
-    taken = '0;
-    for (int n = 0; n <= SLOTS; n++) begin
-      taken[n] = ($countones(accept) == n);
+    int early;
+    early = 0;
+    for (int i = 0; i < SLOTS - 1; i++) begin
+      early += int'(accept[i]);
     end
+    for (int j = 0; j <= SLOTS; j++) begin
+      expect_stay[j] = expect_next[j + early];
+      expect_step[j] = expect_next[j + early + 1];
+    end
+    prev_stay = expect_prev;
+    for (int n = 1; n < SLOTS; n++) begin
+      if (early == n) begin
+        prev_stay = expect_next[n - 1];
+      end
+    end
+    prev_step = expect_next[early];
   end
 
   always_ff @(posedge clk) begin
@@ -150,16 +204,33 @@ module rpe_seqchk
       end
       expect_prev <= 12'hfff;
     end else begin
-      for (int j = 0; j <= SLOTS; j++) begin
-        for (int n = 0; n <= SLOTS; n++) begin
-          if (taken[n]) begin
-            expect_seq[j] <= expect_next[j + n];
+      expect_seq  <= accept[SLOTS-1] ? expect_step : expect_stay;
+      expect_prev <= accept[SLOTS-1] ? prev_step : prev_stay;
+    end
+  end
+
+  // accepts per queue, to the token counts a cycle later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hdr_taken <= '0;
+      dat_taken <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        logic [1:0] hdr_count;
+        logic [1:0] dat_count;
+        hdr_count = '0;
+        dat_count = '0;
+        for (int k = 0; k < SLOTS; k++) begin
+          if (accept[k] && (verdict[k].vc == 2'(c))) begin
+            hdr_count = hdr_count + 2'd1;
+            if (verdict[k].len != 4'd0) begin
+              dat_count = dat_count + 2'd1;
+            end
           end
         end
-      end
-      for (int n = 1; n <= SLOTS; n++) begin
-        if (taken[n]) begin
-          expect_prev <= expect_next[n - 1];
+        hdr_taken[c] <= hdr_count;
+        if (c < 3) begin
+          dat_taken[c % 3] <= dat_count;
         end
       end
     end

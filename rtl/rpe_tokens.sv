@@ -13,8 +13,8 @@ module rpe_tokens
 
   input  logic [3:0][1:0]       hdr_taken,
   input  logic [2:0][1:0]       dat_taken,
-  output logic [3:0][SLOTS-1:0] hdr_room,
-  output logic [2:0][SLOTS-1:0] dat_room,
+  output logic [3:0][2*SLOTS-1:0] hdr_room,
+  output logic [2:0][2*SLOTS-1:0] dat_room,
 
   input  logic [2:0]            hq_free,
   input  logic [2:0]            dq_free,

@@ -72,22 +72,22 @@ module rpe_link_tb;
   logic                  lnk_quiesce;
   logic [SLOTS-1:0]      stage_staged;
   logic [SLOTS-1:0]      stage_entry;
-  logic [SLOTS-1:0][3:0] stage_idx;
+  logic [SLOTS-1:0][$clog2(STAGE_PACKETS)-1:0] stage_idx;
   logic [SLOTS-1:0]      judge_valid;
   logic [SLOTS-1:0]      judge_keep;
-  logic [SLOTS-1:0][3:0] judge_idx;
-  logic [3:0][SLOTS-1:0] hdr_room;
-  logic [2:0][SLOTS-1:0] dat_room;
+  logic [SLOTS-1:0][$clog2(STAGE_PACKETS)-1:0] judge_idx;
+  logic [3:0][2*SLOTS-1:0] hdr_room;
+  logic [2:0][2*SLOTS-1:0] dat_room;
   logic [3:0][1:0]       hdr_taken;
   logic [2:0][1:0]       dat_taken;
-  logic [15:0][63:0]     entry_word;
-  logic [15:0][3:0]      entry_span;
-  logic [15:0]           entry_ended;
-  logic [15:0]           entry_judged;
-  logic [15:0]           entry_keep;
-  logic [3:0][9:0][63:0] stage_ring;
+  logic [STAGE_PACKETS-1:0][63:0] entry_word;
+  logic [STAGE_PACKETS-1:0][3:0]  entry_span;
+  logic [STAGE_PACKETS-1:0]       entry_ended;
+  logic [STAGE_PACKETS-1:0]       entry_judged;
+  logic [STAGE_PACKETS-1:0]       entry_keep;
+  logic [BEAT_SEGS-1:0][STAGE_SEGMENTS/BEAT_SEGS-1:0][63:0] stage_ring;
   logic                  entry_release;
-  logic [3:0]            entry_release_idx;
+  logic [$clog2(STAGE_PACKETS)-1:0] entry_release_idx;
   logic [3:0]            segment_release;
 
   rpe_seqchk #(.SLOTS(SLOTS)) u_seqchk (
@@ -943,6 +943,26 @@ module rpe_link_tb;
         end
       end
     end
+    // random mixes, each at both clk_mem phases
+    for (int n = 0; n < 300; n++) begin
+      int sizes[16];
+      string text;
+      text = "";
+      for (int i = 0; i < 16; i++) begin
+        sizes[i] = 2 + ($urandom() % 9);
+        text = {text, $sformatf(" %0d", 8 * sizes[i])};
+      end
+      for (int phase = 0; phase < 2; phase++) begin
+        int peak;
+        string name;
+        name = $sformatf("random mix of bytes%s phase %0d", text, phase);
+        mix_burst(sizes, phase, name, peak);
+        if (peak > worst) begin
+          worst = peak;
+          worst_name = name;
+        end
+      end
+    end
     $display("FIGURE stage_peak_segments %0d (%s)", worst, worst_name);
   endtask
 
@@ -994,7 +1014,7 @@ module rpe_link_tb;
       errors++;
     end
     while (lnk_quiesce) @(posedge clk);
-    if (u_stage.free_segments != 6'(STAGE_SEGMENTS) || u_stage.free_packets != 5'(STAGE_PACKETS)
+    if (int'(u_stage.free_segments) != STAGE_SEGMENTS || int'(u_stage.free_packets) != STAGE_PACKETS
         || (|u_packer.owed)) begin
       $error("link reset %0d: staging not empty after the flush", number);
       errors++;
