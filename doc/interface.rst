@@ -324,6 +324,15 @@ message: a nak with the current E if any packet of the beat caused a nak, else a
 ack with E - 1 if any packet was accepted or was a replay, else nothing. A nak
 acknowledges every packet before E too.
 
+When a beat holds an error followed by an accepted packet, the beat's nak
+carries E after the whole beat and the nak-pending flag ends clear, because the
+accepted packet cleared it.
+
+A link reset discards packets that were accepted and acked but are still in
+staging, so the transmit engine must treat everything it sent before the reset
+as possibly lost and restart from sequence 0. The neighbour must hold
+``rst_lnk_n`` until no packet sent before the reset can still arrive.
+
 The message for a packet leaves at most 10 clk_lnk cycles after the packet's
 last beat at ``phy_data``: if that beat is sampled at edge n, ``tx_ack_valid``
 is sampled high by the transmit engine at an edge no later than n+10.

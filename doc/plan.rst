@@ -161,8 +161,11 @@ Staging and flow control
 Staging holds 16 packets and 64 payload segments in flops. Each packet is written
 tentatively as its segments arrive and records the span of payload segments it
 has written, with a keep or drop mark from the checker. A dropped packet releases
-only its own entries, and the packer skips it. The room check at cycle 5 counts
-tentative entries.
+only its own entries, and the packer skips it. Room is decided when a packet's
+segments are written tentatively, counting the tentative entries of earlier
+packets and of earlier slots in the same beat, and the checker reads that result
+at cycle 5. Dropped entries stay counted until the head of staging passes them,
+at one dropped packet per cycle.
 
 The packer writes one header and one 512-bit line per clk_mem cycle. Lines are
 written in packet order independently of headers that wait for their write, and
