@@ -1,10 +1,11 @@
-// Register ring node on clk_ring. Frames for other nodes, and answered ones,
-// leave one cycle after they arrive. A frame addressed here is taken off the
-// ring, executed in the register's home domain through a toggle handshake and
-// sent on with done set once the answer is back. The answer waits for an idle
-// input cycle, and words that arrive while its data word goes out are held
-// back one cycle in the hold register, up to the next cycle with nothing to
-// pass on.
+// Register ring node on clk_ring. Words are taken into a port register and
+// leave through the output multiplexer in the next cycle. A frame for another
+// node, or one already answered, is passed on. A frame addressed here is taken
+// off the ring, executed in the register's home domain through a toggle
+// handshake and sent on with done set once the answer is back. The answer
+// waits for an idle input cycle, and words that arrive while its data word
+// goes out are held back one cycle in the hold register, up to the next cycle
+// with nothing to pass on.
 module rpe_ring (
   input  logic             clk_ring,
   input  logic             ring_rst,
@@ -66,21 +67,33 @@ module rpe_ring (
 
   assign pending = req_toggle ^ ack_seen;
 
+  // port register
+  // The pins go straight into flops, so every word is taken at exactly one
+  // edge. The outputs are decoded from registers rather than registered
+  // again, which keeps a passing word at one cycle through the node.
+  logic        port_valid;
+  logic [31:0] port_data;
+
+  always_ff @(posedge clk_ring) begin
+    port_valid <= ring_in_valid;
+    port_data  <= ring_in_data;
+  end
+
   // input framing
   // After reset, words are dropped up to the first idle input cycle, so a
   // frame cut by the reset is never taken for a new one.
-  logic skip;
+  logic drop;
   logic expect_data;
   logic in_word;
   logic in_command;
   logic in_data;
 
-  assign in_word    = ring_in_valid & ~ring_rst & ~skip;
+  assign in_word    = port_valid & ~drop;
   assign in_command = in_word & ~expect_data;
   assign in_data    = in_word & expect_data;
 
   always_ff @(posedge clk_ring) begin
-    skip <= (ring_rst | skip) & ring_in_valid;
+    drop <= ring_rst | (drop & port_valid);
     if (ring_rst) begin
       expect_data <= 1'b0;
     end else begin
@@ -96,8 +109,8 @@ module rpe_ring (
   logic       refuse;
   logic       forward;
 
-  assign in_hops      = ring_in_data[28:24];
-  assign for_here     = ~ring_in_data[DONE_BIT] & (in_hops == 5'd0);
+  assign in_hops      = port_data[28:24];
+  assign for_here     = ~port_data[DONE_BIT] & (in_hops == 5'd0);
   assign take_command = in_command & for_here & (state == IDLE);
   assign refuse       = in_command & for_here & (state != IDLE);
   assign take_data    = in_data & (state == DATA);
@@ -108,7 +121,7 @@ module rpe_ring (
   logic [31:0] forward_word;
 
   always_comb begin
-    forward_word = ring_in_data;
+    forward_word = port_data;
     if (in_command & (in_hops != 5'd0)) begin
       forward_word[28:24] = in_hops - 5'd1;
     end
@@ -187,12 +200,12 @@ module rpe_ring (
   // frame under execution
   always_ff @(posedge clk_ring) begin
     if (take_command) begin
-      command     <= ring_in_data;
+      command     <= port_data;
       error_found <= 1'b0;
     end
 
     if (take_data) begin
-      data <= ring_in_data;
+      data <= port_data;
     end
 
     // frame cut short: answered with an error, nothing executed
@@ -239,7 +252,7 @@ module rpe_ring (
     end
   end
 
-  // output and hold registers
+  // output multiplexer and hold register
   logic [31:0] answer;
 
   always_comb begin
@@ -248,38 +261,35 @@ module rpe_ring (
     answer[ERROR_BIT] = error_found;
   end
 
+  always_comb begin
+    if (ring_rst) begin
+      ring_out_valid = 1'b0;
+      ring_out_data  = '0;
+    end else if (hold_valid | (state == SEND_DATA)) begin
+      ring_out_valid = 1'b1;
+      ring_out_data  = hold_valid ? hold_data : data;
+    end else if (forward) begin
+      ring_out_valid = 1'b1;
+      ring_out_data  = forward_word;
+    end else if (state == SEND_COMMAND) begin
+      ring_out_valid = 1'b1;
+      ring_out_data  = answer;
+    end else begin
+      ring_out_valid = 1'b0;
+      ring_out_data  = '0;
+    end
+  end
+
   always_ff @(posedge clk_ring) begin
     if (ring_rst) begin
-      ring_out_valid <= 1'b0;
-      ring_out_data  <= '0;
-      hold_valid     <= 1'b0;
+      hold_valid <= 1'b0;
     end else if (hold_valid | (state == SEND_DATA)) begin
-      ring_out_valid <= 1'b1;
-      ring_out_data  <= hold_valid ? hold_data : data;
-      hold_valid     <= forward;
-    end else if (forward) begin
-      ring_out_valid <= 1'b1;
-      ring_out_data  <= forward_word;
-    end else if (state == SEND_COMMAND) begin
-      ring_out_valid <= 1'b1;
-      ring_out_data  <= answer;
-    end else begin
-      ring_out_valid <= 1'b0;
-      ring_out_data  <= '0;
+      hold_valid <= forward;
     end
   end
 
   always_ff @(posedge clk_ring) begin
     hold_data <= forward_word;
   end
-
-  // checks
-  // The hold register fills only while an answer's data word goes out and
-  // drains at the next word that is not passed on, before any new access.
-  a_hold_only_when_idle : assert property (@(posedge clk_ring) disable iff (ring_rst !== 1'b0)
-    !hold_valid || state == IDLE);
-
-  a_data_follows_command : assert property (@(posedge clk_ring) disable iff (ring_rst !== 1'b0)
-    state != DATA || expect_data);
 
 endmodule

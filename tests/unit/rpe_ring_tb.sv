@@ -151,22 +151,38 @@ module rpe_ring_tb;
   int    first_cycle_words = 0;
   logic  ring_rst_was = 1'b1;
 
+  // The node's state is arbitrary until its reset has acted once, which
+  // matters when the simulation starts from random values.
+  logic  ring_rst_seen = 1'b0;
+
   always @(posedge clk_ring) begin
     cycle <= cycle + 1;
     ring_rst_was <= ring_rst;
+    if (ring_rst === 1'b1) begin
+      ring_rst_seen <= 1'b1;
+    end
     if (ring_in_valid && !ring_rst && ring_rst_was) begin
       first_cycle_words++;
     end
     if (ring_in_valid && !ring_rst) begin
       in_log.push_back('{ring_in_data, cycle});
     end
-    if (ring_out_valid) begin
+    if (ring_out_valid && ring_rst_seen) begin
       out_log.push_back('{ring_out_data, cycle});
     end
     if (ring_rst && ring_rst_was && ring_out_valid) begin
       fail("ring_out_valid high in ring reset");
     end
   end
+
+  // node internals
+  // The hold register fills only while an answer's data word goes out and
+  // drains at the next word that is not passed on, before any new access.
+  a_hold_only_when_idle : assert property (@(posedge clk_ring) disable iff (!ring_rst_seen || ring_rst !== 1'b0)
+    !u_ring.hold_valid || u_ring.state == u_ring.IDLE);
+
+  a_data_follows_command : assert property (@(posedge clk_ring) disable iff (!ring_rst_seen || ring_rst !== 1'b0)
+    u_ring.state != u_ring.DATA || u_ring.expect_data);
 
   function automatic logic [31:0] command(input logic write, input logic done, input logic [4:0] hops,
                                           input logic [7:0] address);
@@ -436,8 +452,13 @@ module rpe_ring_tb;
     logic        error;
     accept_model_on = 1'b1;
     events_on = 1'b1;
-    for (int n = 0; n < 12; n++) begin
-      access(1'b1, ACCEPT_COUNT, 32'($urandom), rdata, error);
+    for (int n = 0; n < 24; n++) begin
+      // every other write lands a few events short of a carry into the high half
+      logic [31:0] start = 32'($urandom);
+      if (n % 2 == 1) begin
+        start[15:0] = 16'hfffa + 16'($urandom_range(0, 5));
+      end
+      access(1'b1, ACCEPT_COUNT, start, rdata, error);
       idle($urandom_range(0, 3));
       access(1'b0, ACCEPT_COUNT, 'x, rdata, error);
       if (rdata !== accept_read_value || error !== 1'b0) begin
