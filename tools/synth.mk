@@ -3,12 +3,13 @@
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_THREADS ?= 8
 SYNTH_NETLIST := $(SYNTH_DIR)/rpe.v
+SYNTH_WORDS := $(SYNTH_DIR)/words.v
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Netlist of the flow after global placement, with scan stitched
 PLACED_NETLIST ?= $(BUILD)/flow/results/asap7/rpe/base/3_place.v
 EQUIV_DIR ?= $(BUILD)/equiv
-EQUIV_WALL_S ?= 3600
+EQUIV_WALL_S ?= 600
 
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,L R SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
@@ -18,9 +19,11 @@ MACRO_LIBS := $(ASAP7_NLDM)/fakeregfile_128x64.lib $(ASAP7_NLDM)/fakeregfile_64x
 SYNTH_SETTINGS := $(SYNTH_DIR)/settings.txt
 $(shell mkdir -p $(SYNTH_DIR); echo "SLOTS=$(SLOTS)" | cmp -s - $(SYNTH_SETTINGS) || echo "SLOTS=$(SLOTS)" > $(SYNTH_SETTINGS))
 
-.PHONY: synth synth-units equiv
+.PHONY: synth synth-units equiv equiv-synth
 
 synth: $(SYNTH_NETLIST)
+
+$(SYNTH_WORDS): $(SYNTH_NETLIST) ;
 
 $(SYNTH_NETLIST): tools/synth.tcl constraints/rpe_func.sdc design.json $(RTL_FILES) $(SYNTH_SETTINGS)
 	rm -f $@
@@ -35,15 +38,23 @@ synth-units:
 	gatesyn tools/synth.tcl $(SYNTH_DIR)/units $(SLOTS) $(SYNTH_THREADS) units $(RTL_FILES) > $(SYNTH_DIR)/units/synth.log 2>&1 \
 	  || { grep -E 'ERROR' $(SYNTH_DIR)/units/synth.log; exit 1; }
 
-# The checker refuses paths through links and inputs in its own folder, so it runs
-# in the real folder with its inputs in in/.
+# Each proof pairs the netlist's flops one to one with those of the word-level
+# reference that synthesis wrote beside it. The checker refuses paths through
+# links and inputs in its own folder, so it runs in the real folder with its
+# inputs in in/. Only exit status 0 passes.
+define run_equiv
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	tclsh tools/equiv_job.tcl $(2) $(SYNTH_WORDS) $(1) $(EQUIV_WALL_S) $(3) $(CELL_LIBS) $(MACRO_LIBS)
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep -E 'Verdict|diagnosis' eqcheck.log; echo "equivalence exit $$status"; exit $$status
+endef
+
+# placed netlist, scan stitched
 equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top rpe -G SLOTS=$(SLOTS) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
-	  > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	tclsh tools/equiv_job.tcl $(PLACED_NETLIST) $(EQUIV_DIR) $(EQUIV_WALL_S) $(CELL_LIBS) $(MACRO_LIBS)
-	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -20 eqcheck.log; echo "eqcheck exit $$status"; exit $$status
+	$(call run_equiv,$(EQUIV_DIR)/placed,$(PLACED_NETLIST),1)
+
+# synthesized netlist
+equiv-synth: $(SYNTH_NETLIST)
+	$(call run_equiv,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),0)

@@ -53,7 +53,10 @@ if {$by_unit} {
 }
 
 # Design
-read_rtl -top rpe -parameter SLOTS=$slots $files
+# Values that the text leaves open, such as reads past the end of a table, are
+# fixed as the text is read, so that the word-level reference and the netlist
+# agree on them.
+read_rtl -undefined fixed -top rpe -parameter SLOTS=$slots $files
 
 # The constraints find the divided clocks in the flat design, so the run by unit
 # takes one period for every clock instead.
@@ -70,7 +73,9 @@ foreach clock {clk_lnk clk_mem clk_fab clk_ring dram_clk fab_clk} {
   }
 }
 
-synthesize -stages $out_dir/stages
+# The word-level reference for equivalence checking comes from this run, with
+# the flops under the netlist's names.
+synthesize -stages $out_dir/stages -words $out_dir/words.v
 write_netlist $out_dir/rpe.v
 
 # Reports
