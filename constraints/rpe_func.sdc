@@ -85,8 +85,9 @@ set_output_delay {*}$ring_side -max 2500 $ring_outputs
 set_output_delay {*}$ring_side -min 0 $ring_outputs
 
 # Scan ports
-# Chains start on clk_lnk flops and end on clk_ring flops. In this mode scan_en is
-# held low, so these budgets only keep the ports constrained.
+# The chains start on clk_lnk flops and end on clk_ring flops. scan_en is held low
+# here, so these ports carry no function. The specification gives them a budget
+# only in shift, so they take the same 30% of their clock's period here.
 set_input_delay {*}$link_side -max 300 [get_ports {scan_in[*]}]
 set_input_delay {*}$link_side -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$ring_side -max 1500 [get_ports {scan_out[*]}]

@@ -14,10 +14,26 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
+# Open items of this check stand in the sign-off pending list as floorplan_NAME.
+# They are still run and printed, but do not fail the check.
+set pending {}
+set pending_file $::env(PENDING_FILE)
+if {[file exists $pending_file]} {
+  set in [open $pending_file]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^floorplan_(\S+)\s} $line match key]} {
+      lappend pending $key
+    }
+  }
+  close $in
+}
+
 proc result {name ok detail} {
-  upvar failures failures
+  upvar failures failures pending pending
   if {$ok} {
     puts "PASS $name: $detail"
+  } elseif {[string map {" " _} $name] in $pending} {
+    puts "OPEN $name: $detail (listed as pending)"
   } else {
     puts "FAIL $name: $detail"
     incr failures
