@@ -18,9 +18,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
-FLOW_INPUTS := flow/config.mk $(wildcard flow/*.tcl) $(FLOW_NETLIST) $(FLOW_SDC)
+ROUTE_HOOKS := flow/cts.tcl flow/cts_post.tcl flow/stage_report.tcl flow/global_route_post.tcl \
+  flow/final_post.tcl flow/route_image.tcl
+FLOW_INPUTS := flow/config.mk $(filter-out $(ROUTE_HOOKS),$(wildcard flow/*.tcl)) $(FLOW_NETLIST) $(FLOW_SDC)
 
-.PHONY: floorplan place check-floorplan
+.PHONY: floorplan place check-floorplan cts route final gds
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -50,4 +52,37 @@ $(FLOW_RESULTS)/3_place.v $(FLOW_RESULTS)/3_3_place_gp.v: $(FLOW_RESULTS)/3_plac
 
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DEF=$(abspath $<)
+	  CHECK_DEF=$(abspath $<) PENDING_FILE=$(abspath signoff/pending)
+
+# Clock trees and timing repair
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.def $(ROUTE_HOOKS)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/final.def
+	$(ORFS) cts
+	cat $(FLOW_REPORTS)/asap7/rpe/base/rpe_cts.rpt
+
+# Global routing with repair, detailed routing and filler cells
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/final.def
+	$(ORFS) route
+	cat $(FLOW_REPORTS)/asap7/rpe/base/rpe_global_route.rpt
+
+# Final database with extracted timing, its DEF for sign-off, and the picture
+final: $(FLOW_RESULTS)/final.def
+
+$(FLOW_RESULTS)/final.def: $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/final.def
+	$(ORFS) do-finish
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(OPENROAD) \
+	  RUN_SCRIPT=$(abspath flow/route_image.tcl) RUN_LOG_NAME_STEM=6_route_image \
+	  LAYOUT_IMAGE=$(abspath $(FLOW_REPORTS))/rpe_route.png
+	cat $(FLOW_REPORTS)/asap7/rpe/base/rpe_final.rpt
+
+# GDS, streamed with the platform's layer map
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/final.def
+	$(ORFS) do-gds
