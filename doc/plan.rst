@@ -56,6 +56,16 @@ dividers' state (``mem_phase``, ``fab_phase``), and every clk_lnk unit that move
 data to or from a divided domain takes the phase from them. An assertion checks
 that they track the dividers after every sync pulse.
 
+Every clk_lnk register that clk_mem or clk_fab logic reads, or that drives a
+macro on those clocks (the queue write enables, addresses and data), changes only
+at the clk_lnk edge where clk_mem falls, and holds through the next clk_mem rising
+edge. The write path still gets 1 ns, hold at the rising edge is never at risk,
+and a zero-delay simulation, where the divided clock moves a delta after the
+clk_lnk registers, sees the same values as the silicon. The opposite direction
+needs no such rule, because clk_lnk registers sample before the divided clocks
+move. clk_mem and clk_fab move in the same step through equal mux depth, so their
+paths to each other need none either.
+
 ``lnk_sync`` is captured in a balanced port register like the beat. The cycle
 after, it loads the restart state into the dividers and the phase registers
 together, and both divided clocks rise at the next clk_lnk edge. The restart

@@ -251,6 +251,8 @@ module rpe #(
     .judge_valid       (judge_valid),
     .judge_keep        (judge_keep),
     .judge_idx         (judge_idx),
+    .expected_seq      (lnk_expected_seq),
+    .expected_drop     (|ev_drop),
     .entry_word        (entry_word),
     .entry_span        (entry_span),
     .entry_ended       (entry_ended),

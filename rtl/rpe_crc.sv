@@ -246,7 +246,18 @@ module rpe_crc
 
   // Checks
 
-  slot_end_onehot: assert property (@(posedge clk) disable iff (rst)
+  // Simulation may start from any state, so the checks arm at the first reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  slot_end_onehot: assert property (@(posedge clk) disable iff (rst) checks_armed |->
     !slot[0].valid || !slot[0].last || slot_frame_err[0] || $onehot(slot_end[0]));
 
 endmodule

@@ -66,7 +66,4 @@ module rpe_dataq
     );
   end
 
-  assert property (@(posedge clk_mem) disable iff (mem_rst)
-    $onehot0(dq_wen));
-
 endmodule

@@ -133,12 +133,23 @@ module rpe_fabdisp (
   assign ev_fab_sent = hq3_free;
 
   // invariants
+  // Simulation may start from any state, so the checks arm at the first reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk_fab) begin
+    if (fab_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The antecedent samples fab_rst too, because disable iff sees the value after
   // the edge and misses a reset of a single clk_fab cycle.
   assert property (@(posedge clk_fab) disable iff (fab_rst)
-    !fab_rst && fab_valid && !fab_ready |=> fab_valid && $stable(fab_data) && $stable(fab_last));
+    checks_armed && !fab_rst && fab_valid && !fab_ready |=> fab_valid && $stable(fab_data) && $stable(fab_last));
 
-  assert property (@(posedge clk_fab) disable iff (fab_rst)
+  assert property (@(posedge clk_fab) disable iff (fab_rst) checks_armed |->
     hq3_used <= 6'd32);
 
 endmodule

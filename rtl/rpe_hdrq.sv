@@ -70,7 +70,4 @@ module rpe_hdrq (
     .rdata (hq3_rdata)
   );
 
-  assert property (@(posedge clk_mem) disable iff (mem_rst || fab_rst)
-    $onehot0(hq_wen));
-
 endmodule

@@ -239,6 +239,17 @@ module rpe_memdisp
 
   assign ev_dram_sent = hq_free;
 
+  // Simulation may start from any state, so the checks arm at the first reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk_mem) begin
+    if (mem_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < 3; c++) begin : g_used
     always_ff @(posedge clk_mem) begin
       if (mem_rst) begin
@@ -259,23 +270,23 @@ module rpe_memdisp
     end
 
     // invariants
-    assert property (@(posedge clk_mem) disable iff (mem_rst)
+    assert property (@(posedge clk_mem) disable iff (mem_rst) checks_armed |->
       hq_used[c] == hq_wptr[c] - hdr_commit_ptr[c]);
 
     assert property (@(posedge clk_mem) disable iff (mem_rst)
-      hq_wen[c] |-> hq_used[c] < 7'd64);
+      checks_armed && hq_wen[c] |-> hq_used[c] < 7'd64);
 
     assert property (@(posedge clk_mem) disable iff (mem_rst)
-      dq_wen[c] |-> dq_used[c] < LINES[c]);
+      checks_armed && dq_wen[c] |-> dq_used[c] < LINES[c]);
   end
 
-  assert property (@(posedge clk_mem) disable iff (mem_rst)
+  assert property (@(posedge clk_mem) disable iff (mem_rst) checks_armed |->
     $onehot0(dram_valid));
 
-  assert property (@(posedge clk_mem) disable iff (mem_rst)
+  assert property (@(posedge clk_mem) disable iff (mem_rst) checks_armed |->
     $onehot0(stage_pick));
 
-  assert property (@(posedge clk_mem) disable iff (mem_rst)
+  assert property (@(posedge clk_mem) disable iff (mem_rst) checks_armed |->
     !(|(pick & rollback)));
 
 endmodule

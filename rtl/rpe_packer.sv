@@ -4,6 +4,9 @@
 // clk_mem edge and never passes it, so a header is written after its line. A line
 // whose header is still waiting when the link side is reset gets that header
 // before the link side restarts, because the data queue cannot take a line back.
+// The queue write registers change only at clk_lnk edges where clk_mem falls and
+// hold through the next clk_mem rising edge, so clk_mem never samples them as
+// they change.
 module rpe_packer
   import rpe_pkg::*;
 #(
@@ -169,10 +172,8 @@ module rpe_packer
       line_pos        <= '0;
       line_rows       <= pull_rows('0);
       second_pull     <= 1'b0;
-      dq_wen          <= '0;
     end else begin
       second_pull     <= line_start || (second_pull && !line_finish);
-      dq_wen          <= line_write ? 3'(1 << line_vc) : 3'd0;
       if (line_advance) begin
         line_ptr  <= line_ptr + 1'b1;
         line_pos  <= line_pos_next;
@@ -181,17 +182,25 @@ module rpe_packer
     end
   end
 
-  // Lanes 0 to 3 change at the clk_mem edge that writes the previous line, and
-  // lanes 4 to 7 one clk_lnk cycle later, so both paths to the macros get 1 ns.
+  // The first pull waits in line_low, and the whole line loads at the second
+  // pull, so every path to the macros gets 1 ns.
+  logic [3:0][63:0] line_low;
+
   always_ff @(posedge clk) begin
     if (line_start) begin
-      dq_wdata[255:0] <= pull_lane;
+      line_low <= pull_lane;
     end
     if (line_finish) begin
-      dq_wdata[511:256] <= pull_lane;
+      dq_wdata <= {pull_lane, line_low};
     end
     if (line_mgmt) begin
       mgmt_word <= pull_lane[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mem_phase) begin
+      dq_wen <= (line_write && !quiesce) ? 3'(1 << line_vc) : 3'd0;
     end
   end
 
@@ -269,7 +278,9 @@ module rpe_packer
 
   // queue write registers; the write lands at the clk_mem edge that ends the next cycle
   always_ff @(posedge clk) begin
-    hq_wen <= '0;
+    if (mem_phase) begin
+      hq_wen <= '0;
+    end
     if (head_write) begin
       hq_wen   <= 4'(1 << head_vc);
       hq_wdata <= head_word;
@@ -306,9 +317,10 @@ module rpe_packer
     end
   end
 
-  // writes only in the cycle before a clk_mem edge
-  assert property (@(posedge clk) (|hq_wen) |-> !mem_phase);
-  assert property (@(posedge clk) (|dq_wen) |-> !mem_phase);
-  assert property (@(posedge clk) $onehot0(hq_wen) && $onehot0(dq_wen));
+  // queue writes change only where clk_mem falls
+  assert property (@(posedge clk) (head_write || mgmt_write || line_write) |-> mem_phase);
+  assert property (@(posedge clk) !mem_phase |=> $stable(hq_wen) && $stable(hq_wdata) && $stable(hq3_word)
+                   && $stable(hq3_last) && $stable(dq_wen) && $stable(dq_wdata));
+  assert property (@(posedge clk) mem_phase |=> $onehot0(hq_wen) && $onehot0(dq_wen));
 
 endmodule

@@ -441,14 +441,25 @@ module rpe_scanner
 
   // Checks
 
-  carry_state_legal: assert property (@(posedge clk) disable iff (rst)
+  // Simulation may start from any state, so the checks arm at the first reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  carry_state_legal: assert property (@(posedge clk) disable iff (rst) checks_armed |->
     !(carry_open && carry_doomed) && carry_any == (carry_open || carry_doomed)
     && (!carry_open || $onehot(carry_need)));
 
-  slots_packed: assert property (@(posedge clk) disable iff (rst)
+  slots_packed: assert property (@(posedge clk) disable iff (rst) checks_armed |->
     ((slot_valid_q + 1'b1) & slot_valid_q) == '0);
 
-  one_open_slot: assert property (@(posedge clk) disable iff (rst)
+  one_open_slot: assert property (@(posedge clk) disable iff (rst) checks_armed |->
     $onehot0(slot_valid_q & ~slot_last_q));
 
 endmodule

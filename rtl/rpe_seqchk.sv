@@ -309,10 +309,13 @@ module rpe_seqchk
 
   assign expected_seq = expect_seq[0];
 
-  // successor registers
+  // Successor registers. The registers start anywhere, so each check holds
+  // from a reset or from a cycle where it held.
   for (genvar j = 1; j <= SLOTS; j++) begin : g_successor
-    assert property (@(posedge clk) disable iff (rst) expect_seq[j] == expect_seq[0] + 12'(j));
+    assert property (@(posedge clk)
+      (rst || (expect_seq[j] == expect_seq[0] + 12'(j))) |=> (expect_seq[j] == expect_seq[0] + 12'(j)));
   end
-  assert property (@(posedge clk) disable iff (rst) expect_prev == expect_seq[0] - 12'd1);
+  assert property (@(posedge clk)
+    (rst || (expect_prev == expect_seq[0] - 12'd1)) |=> (expect_prev == expect_seq[0] - 12'd1));
 
 endmodule

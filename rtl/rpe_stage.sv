@@ -31,6 +31,9 @@ module rpe_stage
   output logic [STAGE_PACKETS-1:0]               entry_keep,
   output logic [BEAT_SEGS-1:0][STAGE_SEGMENTS/BEAT_SEGS-1:0][63:0] ring,
 
+  input  logic [11:0]                            expected_seq,
+  input  logic                                   expected_drop,
+
   input  logic                                   entry_release,
   input  logic [$clog2(STAGE_PACKETS)-1:0]      entry_release_idx,
   input  logic [3:0]                             segment_release
@@ -69,6 +72,24 @@ module rpe_stage
   logic [IDX_BITS-1:0]   tail_idx;
   logic [COUNT_BITS-1:0] free_packets;
 
+  // After the expected packet is dropped, every packet behind it is dropped too
+  // until its replay arrives, so those packets get no entry and the replay
+  // finds room. The replay is the first fresh slot that carries the expected
+  // sequence number.
+  logic                  seeking;
+  logic [SLOTS-1:0]      expected_here;
+  logic [SLOTS-1:0]      admitted;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    for (int k = 0; k < SLOTS; k++) begin
+      expected_here[k] = slot[k].valid && slot[k].first && (slot[k].seg[0][19:8] == expected_seq);
+      found            = found || expected_here[k];
+      admitted[k]      = !seeking || found;
+    end
+  end
+
   // slot decode
   logic [SLOTS-1:0]      carried;
   logic [SLOTS-1:0]      fits;
@@ -97,7 +118,7 @@ module rpe_stage
         3'd4:    proper = slot[k].last ? (hdr_len[k] == 4'd2) : (hdr_len[k] >= 4'd3);
         default: proper = 1'b0;
       endcase
-      fits[k] = fresh && legal && proper;
+      fits[k] = fresh && legal && proper && admitted[k];
     end
 
     // A carried packet closed before its trailer position has a framing error,
@@ -141,6 +162,14 @@ module rpe_stage
     taken_packets = '0;
     for (int k = 0; k < SLOTS; k++) begin
       taken_packets = taken_packets + 2'(alloc[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (quiesce) begin
+      seeking <= 1'b0;
+    end else begin
+      seeking <= expected_drop || (seeking && !(|(expected_here & alloc)));
     end
   end
 
@@ -579,11 +608,22 @@ module rpe_stage
     end
   end
 
-  assert property (@(posedge clk) disable iff (quiesce) payload_upto[SLOTS-1] <= 3'(BEAT_SEGS));
-  assert property (@(posedge clk) disable iff (quiesce) taken_packets <= 2'd2);
-  assert property (@(posedge clk) disable iff (quiesce) $countones(tag_write) <= 2);
-  assert property (@(posedge clk) disable iff (quiesce) $onehot(written_is));
-  assert property (@(posedge clk) disable iff (quiesce)
+  // Simulation may start from any state, so the checks arm at the first reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (quiesce) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (quiesce) checks_armed |-> payload_upto[SLOTS-1] <= 3'(BEAT_SEGS));
+  assert property (@(posedge clk) disable iff (quiesce) checks_armed |-> taken_packets <= 2'd2);
+  assert property (@(posedge clk) disable iff (quiesce) checks_armed |-> $countones(tag_write) <= 2);
+  assert property (@(posedge clk) disable iff (quiesce) checks_armed |-> $onehot(written_is));
+  assert property (@(posedge clk) disable iff (quiesce) checks_armed |->
     free_packets <= COUNT_BITS'(STAGE_PACKETS) && free_segments <= FREE_BITS'(STAGE_SEGMENTS));
 
 endmodule

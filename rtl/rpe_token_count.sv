@@ -63,8 +63,19 @@ module rpe_token_count #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (hold)
+  // Simulation may start from any state, so the checks arm at the first reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (hold) checks_armed |->
     (WIDTH + 1)'(count) + (WIDTH + 1)'(taken) + (WIDTH + 1)'(owed) <= (WIDTH + 1)'(CAPACITY));
-  assert property (@(posedge clk) disable iff (hold) reload |-> taken == 2'd0);
+  assert property (@(posedge clk) disable iff (hold) checks_armed && reload |-> taken == 2'd0);
 
 endmodule

@@ -105,6 +105,7 @@ module rpe_link_tb;
     .clk(clk), .quiesce(lnk_quiesce), .mem_rst(mem_rst), .fab_rst(fab_rst),
     .slot(slot), .staged(stage_staged), .staged_entry(stage_entry), .staged_idx(stage_idx),
     .judge_valid(judge_valid), .judge_keep(judge_keep), .judge_idx(judge_idx),
+    .expected_seq(lnk_expected_seq), .expected_drop(|ev_drop),
     .entry_word(entry_word), .entry_span(entry_span), .entry_ended(entry_ended), .entry_judged(entry_judged),
     .entry_keep(entry_keep), .ring(stage_ring), .entry_release(entry_release), .entry_release_idx(entry_release_idx),
     .segment_release(segment_release)
