@@ -175,7 +175,10 @@ only its own entries, and the packer skips it. Room is decided when a packet's
 segments are written tentatively, counting the tentative entries of earlier
 packets and of earlier slots in the same beat, and the checker reads that result
 at cycle 5. Dropped entries stay counted until the head of staging passes them,
-at one dropped packet per cycle.
+at one dropped packet per cycle. After the checker drops the expected packet for
+room, tokens or a drain-side reset, staging gives no entry to later packets until
+one carrying the expected sequence number arrives, so that the replay finds room
+instead of losing it again to the packets behind it.
 
 The packer writes one header and one 512-bit line per clk_mem cycle. Lines are
 written in packet order independently of headers that wait for their write, and
