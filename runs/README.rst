@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner (SS) in
+ps, with ideal clocks before the clock tree; hold is the worst at the fast
+corner. Utilization is cells, taps and macros over the L's core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - clk_lnk WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - utilization
+   * - r001
+     - 539d6a3 and the first link units
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 33,120
+     -
+   * - r002
+     - 5bd3cf7 and the first constraints and flow
+     - placement
+     - +62.7
+     - 0
+     - +2.4
+     - 0.098 (placement)
+     - not routed
+     - 45,607 placed
+     - 47.9%
+   * - r003
+     - 500aced
+     - placement
+     - +78.2
+     - 0
+     - +5.5
+     - 0.098 (placement)
+     - not routed
+     - 46,293 placed
+     - 48.4%
+
+Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
+``r003-placement-from-clean-checkout.rst``.
