@@ -4,7 +4,7 @@ package rpe_ref_pkg;
   timeprecision 1ps;
 
   localparam int STAGE_PACKETS = 16;
-  localparam int STAGE_SEGMENTS = 40;
+  localparam int STAGE_SEGMENTS = 64;
   localparam int ACK_BOUND = 10;
   localparam logic [7:0] SYM_START = 8'hFB;
   localparam logic [7:0] SYM_END = 8'hFD;

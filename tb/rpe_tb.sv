@@ -76,6 +76,52 @@ module rpe_tb;
     .scan_out       (scan_out)
   );
 
+  // Input drive
+
+  // Every input moves at a falling edge, half a period away from the edge that
+  // samples it. Verilator runs a nonblocking assignment in an initial block as a
+  // blocking one, so an input set at the sampling edge lands one edge apart in
+  // the two simulators.
+  logic [255:0] beat_data_next = '0;
+  logic [31:0]  beat_ctl_next = '0;
+  logic         beat_valid_next = 1'b0;
+  logic         sync_next = 1'b0;
+  logic [2:0]   dram_ready_next = '0;
+  logic         fab_ready_next = 1'b0;
+
+  always @(negedge clk_lnk) begin
+    phy_data <= beat_data_next;
+    phy_ctl <= beat_ctl_next;
+    phy_valid <= beat_valid_next;
+    lnk_sync <= sync_next;
+    dram_ready <= dram_ready_next;
+    fab_ready <= fab_ready_next;
+  end
+
+  typedef enum int {PIN_LNK, PIN_MEM, PIN_FAB} reset_pin_t;
+
+  task automatic set_reset(reset_pin_t pin, bit level);
+    @(negedge clk_lnk);
+    case (pin)
+      PIN_LNK: rst_lnk_n = level;
+      PIN_MEM: rst_mem_n = level;
+      default: rst_fab_n = level;
+    endcase
+  endtask
+
+  task automatic set_ring_reset(bit level);
+    @(negedge clk_ring);
+    rst_ring_n = level;
+  endtask
+
+  task automatic set_all_resets(bit level);
+    @(negedge clk_lnk);
+    rst_lnk_n = level;
+    rst_mem_n = level;
+    rst_fab_n = level;
+    set_ring_reset(level);
+  endtask
+
   // Run settings and error reporting
 
   string       test_name = "workload";
@@ -116,6 +162,8 @@ module rpe_tb;
   realtime lnk_rise_time = -1.0;
   realtime mem_rise_time = -1.0;
   realtime fab_rise_time = -1.0;
+  realtime mem_fall_time = -1.0;
+  realtime fab_fall_time = -1.0;
   int      sync_edge = -1;
   int      sync_request_edge = -1;
 
@@ -129,17 +177,41 @@ module rpe_tb;
     if (checks_on && $realtime != lnk_rise_time) fail("fab_clk rises away from a clk_lnk rising edge");
   end
 
+  always @(negedge dram_clk) begin
+    mem_fall_time = $realtime;
+    if (checks_on && $realtime != lnk_rise_time) fail("dram_clk falls away from a clk_lnk rising edge");
+  end
+
+  always @(negedge fab_clk) begin
+    fab_fall_time = $realtime;
+    if (checks_on && $realtime != lnk_rise_time) fail("fab_clk falls away from a clk_lnk rising edge");
+  end
+
   always @(negedge clk_lnk) begin
     if (checks_on && sync_edge >= 0 && cycle >= sync_edge + 2) begin
       bit mem_rose;
       bit fab_rose;
+      bit mem_fell;
+      bit fab_fell;
       bit mem_expected;
       bit fab_expected;
       mem_rose = (mem_rise_time == lnk_rise_time);
       fab_rose = (fab_rise_time == lnk_rise_time);
+      mem_fell = (mem_fall_time == lnk_rise_time);
+      fab_fell = (fab_fall_time == lnk_rise_time);
       mem_expected = ((cycle - sync_edge) % 2) == 0;
       fab_expected = ((cycle - sync_edge - 2) % 4) == 0;
       if (fab_rose && !mem_rose) fail("fab_clk rises without dram_clk");
+
+      // both divided clocks have half their period high, so clk_fab also
+      // falls only where clk_mem rises
+      if (fab_fell && !mem_rose) fail("fab_clk falls without a dram_clk rising edge");
+      if (cycle >= sync_edge + 3 && mem_fell != !mem_expected)
+        fail($sformatf("dram_clk %s at clk_lnk edge %0d, sync pulse sampled at edge %0d",
+                       mem_fell ? "falls" : "does not fall", cycle, sync_edge));
+      if (cycle >= sync_edge + 4 && fab_fell != (((cycle - sync_edge) % 4) == 0))
+        fail($sformatf("fab_clk %s at clk_lnk edge %0d, sync pulse sampled at edge %0d",
+                       fab_fell ? "falls" : "does not fall", cycle, sync_edge));
       if (mem_rose != mem_expected)
         fail($sformatf("dram_clk %s at clk_lnk edge %0d, sync pulse sampled at edge %0d",
                        mem_rose ? "rises" : "does not rise", cycle, sync_edge));
@@ -153,7 +225,8 @@ module rpe_tb;
 
   typedef enum int {
     INJ_GAP, INJ_IDLE_FLAGS, INJ_CRC, INJ_FLAG, INJ_START_INSIDE, INJ_NO_END, INJ_LONG,
-    INJ_EARLY_END, INJ_LEN, INJ_HDR_FLAG, INJ_START_MID, INJ_AHEAD, INJ_BEHIND, INJ_OVERRUN
+    INJ_EARLY_END, INJ_LEN, INJ_HDR_FLAG, INJ_START_MID, INJ_AHEAD, INJ_BEHIND, INJ_OVERRUN,
+    INJ_PLAIN, INJ_ALIGN, INJ_STRAY
   } inject_kind_t;
 
   typedef struct {
@@ -331,12 +404,19 @@ module rpe_tb;
     last = segments.size() - 1;
     case (kind)
       INJ_CRC: begin
+        target = last;
         case (random_tx.range(0, 2))
-          0: segments[last].data[24 + random_tx.range(0, 31)] ^= 1'b1;
-          1: if (packet.len > 0) segments[random_tx.range(1, packet.len)].data[random_tx.range(0, 63)] ^= 1'b1;
-             else segments[last].data[random_tx.range(0, 23)] ^= 1'b1;
-          default: segments[last].data[random_tx.range(0, 23)] ^= 1'b1;
+          0: position = 24 + random_tx.range(0, 31);
+          1: begin
+            if (packet.len > 0) target = random_tx.range(1, packet.len);
+            position = random_tx.range(0, (target == last) ? 23 : 63);
+          end
+          default: position = random_tx.range(0, 23);
         endcase
+
+        // index first: a random call inside a compound assignment's target may
+        // be evaluated twice
+        segments[target].data[position] = ~segments[target].data[position];
       end
       INJ_FLAG: begin
         if (packet.len > 0) begin
@@ -401,6 +481,18 @@ module rpe_tb;
         seq = (inject.kind == INJ_AHEAD) ? next_send_seq() + inject.value[11:0] : base_seq() - inject.value[11:0];
         packet = make_packet(random_tx.range(0, 2), 0, seq);
         build_segments(packet, segments);
+        send_segments(segments, FACT_YES);
+        return 1'b1;
+      end
+      INJ_ALIGN: begin
+        while ((wire_q.size() % 4) != inject.value) wire_idle();
+        return 1'b1;
+      end
+      INJ_STRAY: begin
+        // a corrupted packet outside the transmitter's own stream
+        packet = make_packet(random_tx.range(0, 2), 0, base_seq() - 12'd1);
+        build_segments(packet, segments);
+        corrupt(inject_kind_t'(inject.value), segments, packet);
         send_segments(segments, FACT_YES);
         return 1'b1;
       end
@@ -640,9 +732,11 @@ module rpe_tb;
     endcase
   endfunction
 
+  // A counter resets with its domain, and the model's event count behind it
+  // restarts from zero at the same time.
   function automatic void counter_restart(logic [7:0] address);
     reg_base[address] = '0;
-    reg_snap[address] = event_count(address);
+    reg_snap[address] = 0;
   endfunction
 
   function automatic void expected_register(logic [7:0] address, output logic [31:0] value, output logic [31:0] mask);
@@ -872,10 +966,10 @@ module rpe_tb;
       end
     end
     make_beat(cycle + 1, beat_data, beat_ctl, beat_valid);
-    phy_data <= beat_data;
-    phy_ctl <= beat_ctl;
-    phy_valid <= beat_valid;
-    lnk_sync <= (cycle + 1 == sync_request_edge);
+    beat_data_next = beat_data;
+    beat_ctl_next = beat_ctl;
+    beat_valid_next = beat_valid;
+    sync_next = (cycle + 1 == sync_request_edge);
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles));
       finish_run();
@@ -918,6 +1012,76 @@ module rpe_tb;
   logic [2:0]  transfer_prev = '0;
   pin_run_t    mem_run = '{0, 0, 0};
   int          stall_transfers [3];
+  logic [2:0]  ready_before = '0;
+  logic [2:0]  valid_prev = '0;
+  int          last_transfer = -1;
+  int          last_transfer_before = -1;
+  bit          mem_ctrl_unsure = 1'b0;
+  int          mem_ctrl_sure_edge = 0;
+  int          order_decided = 0;
+
+  // Round robin on the DRAM port. At edge e the bench sees cycle k = e - 1;
+  // the choice for it was made at the start of cycle k - 1 from readiness in
+  // cycle k - 2, and the rotation starts after the channel offered in cycle
+  // k - 1, or else after the last one transferred up to cycle k - 2. A queue
+  // is known to hold a packet only when it was acked long ago, so the check
+  // judges only where such a channel decides the outcome.
+  localparam int HOLD_CYCLES = 100;
+
+  function automatic bit holds_surely(int channel);
+    int count;
+    count = -delivered_q[channel].size();
+    foreach (expect_q[channel][index]) begin
+      if (!expect_q[channel][index].may && expect_q[channel][index].time_cycle <= cycle - HOLD_CYCLES) count++;
+    end
+    if (valid_prev[channel] && !transfer_prev[channel]) count--;
+    return count >= 1;
+  endfunction
+
+  function automatic bit enabled_surely(int channel);
+    return mem_ctrl[channel] && !mem_ctrl_unsure && mem_edge > mem_ctrl_sure_edge;
+  endfunction
+
+  function automatic bit enabled_possibly(int channel);
+    return mem_ctrl[channel] || mem_ctrl_unsure || mem_edge <= mem_ctrl_sure_edge;
+  endfunction
+
+  function automatic void check_dram_order(logic [2:0] valid);
+    int offered;
+    int start;
+    offered = -1;
+    for (int channel = 0; channel < 3; channel++) if (valid[channel]) offered = channel;
+    if (offered >= 0 && !ready_before[offered])
+      fail($sformatf("channel %0d offered although dram_ready was low two clk_mem cycles before", offered));
+    start = last_transfer_before;
+    for (int channel = 0; channel < 3; channel++) if (valid_prev[channel]) start = channel;
+    if (start < 0) return;
+    for (int step = 1; step <= 3; step++) begin
+      int channel;
+      bit possible;
+      bit sure;
+      channel = (start + step) % 3;
+      possible = ready_before[channel] && enabled_possibly(channel);
+      sure = ready_before[channel] && enabled_surely(channel) && holds_surely(channel);
+      if (channel == offered) begin
+        if (sure) order_decided++;
+        return;
+      end
+      if (offered >= 0 && sure) begin
+        fail($sformatf("channel %0d offered, but channel %0d comes first in round robin after channel %0d",
+                       offered, channel, start));
+        return;
+      end
+      if (offered < 0 && possible) begin
+        if (!ready_prev[channel]) return;
+        if (sure) begin
+          fail($sformatf("no offer, but channel %0d is next in round robin after channel %0d and ready",
+                         channel, start));
+          return;
+        end
+      end
+    end
+  endfunction
 
   always @(posedge dram_clk) begin
     logic [2:0] transfer;
@@ -932,6 +1096,7 @@ module rpe_tb;
       if (dram_valid === 3'b000 && (dram_hdr !== '0 || dram_data !== '0))
         fail("dram_hdr or dram_data not zero while dram_valid is low");
       if (pin_run_quiet(mem_run) && dram_valid !== 3'b000) fail("dram_valid high while clk_mem is in reset");
+      if (rst_mem_n && mem_run.high_run > 4 && !$isunknown(dram_valid)) check_dram_order(dram_valid);
       for (int channel = 0; channel < 3; channel++) begin
         if (dram_valid[channel] === 1'b1 && !ready_prev[channel])
           fail($sformatf("channel %0d offered although dram_ready was low in the previous clk_mem cycle", channel));
@@ -958,9 +1123,14 @@ module rpe_tb;
       else if (dram_mode == READY_ALWAYS) next_ready[channel] = 1'b1;
       else next_ready[channel] = random_dram.chance(ready_percent);
     end
+    if (!rst_mem_n) last_transfer = -1;
+    last_transfer_before = last_transfer;
+    for (int channel = 0; channel < 3; channel++) if (transfer[channel]) last_transfer = channel;
+    ready_before = ready_prev;
     ready_prev = dram_ready;
+    valid_prev = dram_valid;
     transfer_prev = transfer;
-    dram_ready <= next_ready;
+    dram_ready_next = next_ready;
   end
 
   // Fabric model
@@ -977,7 +1147,10 @@ module rpe_tb;
     logic next_ready;
     fab_edge++;
     pin_run_step(fab_run, rst_fab_n);
-    if (!rst_fab_n) fab_words.delete();
+
+    // a record cut by the reset is dropped once no word can move any more; up
+    // to then it may still complete
+    if (fab_run.low_run >= 4) fab_words.delete();
     if (checks_on) begin
       if ($isunknown({fab_valid, fab_last})) fail("unknown value on fab_valid or fab_last");
       if (fab_valid !== 1'b1 && (fab_data !== '0 || fab_last !== 1'b0))
@@ -1008,7 +1181,7 @@ module rpe_tb;
     else if (fab_mode == READY_ALWAYS) next_ready = 1'b1;
     else if (fab_mode == READY_LOW) next_ready = 1'b0;
     else next_ready = random_fab.chance(fab_percent);
-    fab_ready <= next_ready;
+    fab_ready_next = next_ready;
   end
 
   // Ring master and monitor
@@ -1088,14 +1261,14 @@ module rpe_tb;
   end
 
   task automatic ring_send(logic [31:0] command, logic [31:0] data);
-    @(posedge clk_ring);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= command;
-    @(posedge clk_ring);
-    ring_in_data <= data;
-    @(posedge clk_ring);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= random_ring.next();
+    @(negedge clk_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data = command;
+    @(negedge clk_ring);
+    ring_in_data = data;
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data = random_ring.next();
   endtask
 
   task automatic ring_wait(bit write, logic [7:0] address, logic [31:0] value, logic [15:0] tag,
@@ -1104,7 +1277,7 @@ module rpe_tb;
     result = '0;
     error_flag = 1'b0;
     for (int waited = 0; waited < 400 && !answered; waited++) begin
-      @(posedge clk_ring);
+      @(negedge clk_ring);
       while (ring_response_q.size() > 0 && !answered) begin
         ring_frame_t frame;
         frame = ring_response_q.pop_front();
@@ -1159,10 +1332,15 @@ module rpe_tb;
       for (int channel = 0; channel < 3; channel++) if (value[channel]) mem_off_edge[channel] = -1;
     end
     if (address == FAB_CTRL && value[0]) fab_off_edge = -1;
+    if (address == MEM_CTRL) mem_ctrl_unsure = 1'b1;
     ring_access(1'b1, address, value, result, error_flag);
     if (error_flag != expect_error)
       fail($sformatf("write to %h error bit %0d, expected %0d", address, error_flag, expect_error));
     if (!expect_error && address != LNK_STATUS) register_written(address, value);
+    if (address == MEM_CTRL) begin
+      mem_ctrl_unsure = 1'b0;
+      mem_ctrl_sure_edge = mem_edge + 4;
+    end
   endtask
 
   task automatic ring_read_in_reset(logic [7:0] address);
@@ -1185,7 +1363,7 @@ module rpe_tb;
   // Sequencing helpers
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk_lnk);
+    repeat (count) @(negedge clk_lnk);
   endtask
 
   function automatic bit credits_full();
@@ -1208,7 +1386,7 @@ module rpe_tb;
     tx_new_budget = 0;
     waited = 0;
     while (!drained() && waited < limit) begin
-      @(posedge clk_lnk);
+      @(negedge clk_lnk);
       waited++;
     end
     if (!drained()) begin
@@ -1228,12 +1406,27 @@ module rpe_tb;
     foreach (expect_q[channel]) expect_q[channel].delete();
   endtask
 
-  // A burst from empty queues, started so that its first beat falls on the
-  // given clk_mem phase (0: the beat's edge is a clk_mem rising edge).
-  task automatic burst(int channel, int sizes[$], int phase, int offset);
+  // Waits for a quiet link and empty queues, then for the falling edge before
+  // the first beat that can carry new segments. The phase is that beat's edge
+  // less the sync edge, modulo 4: even phases are clk_mem rising edges, and
+  // phase 2 is also a clk_fab rising edge.
+  task automatic quiet_start(int phase);
     drain();
     @(negedge clk_lnk);
-    while (((cycle + 2 - sync_edge) % 2) != phase) @(negedge clk_lnk);
+    while (((cycle + 2 - sync_edge) % 4) != phase) @(negedge clk_lnk);
+  endtask
+
+  task automatic wait_budget();
+    while (tx_new_budget > 0) @(negedge clk_lnk);
+  endtask
+
+  task automatic wait_injects();
+    while (inject_q.size() > 0) @(negedge clk_lnk);
+  endtask
+
+  // A burst from empty queues and staging
+  task automatic burst(int channel, int sizes[$], int phase, int offset);
+    quiet_start(phase);
     foreach (tx_weight[index]) tx_weight[index] = 0;
     tx_weight[channel] = 1;
     tx_idle_percent = 0;
@@ -1241,7 +1434,7 @@ module rpe_tb;
     tx_size_plan = sizes;
     if (offset > 0) inject(INJ_GAP, offset);
     tx_new_budget = sizes.size();
-    while (tx_new_budget > 0) @(posedge clk_lnk);
+    while (tx_new_budget > 0) @(negedge clk_lnk);
   endtask
 
   function automatic void sizes_of(int count, int len, ref int sizes[$]);
@@ -1249,28 +1442,32 @@ module rpe_tb;
     repeat (count) sizes.push_back(len);
   endfunction
 
+  // Returns at the falling edge after the clk_lnk edge where both dividers
+  // restart.
   task automatic start_sync(int phase_shift);
     int target;
+    @(negedge clk_lnk);
     target = cycle + 6;
     while (((target - sync_edge) % 4) != phase_shift) target++;
     sync_request_edge = target;
-    while (cycle <= target + 2) @(posedge clk_lnk);
+    while (cycle < target + 2) @(negedge clk_lnk);
+  endtask
+
+  // The crossing registers start from a defined state only if all four resets
+  // stay asserted for 8 clk_ring cycles after the dividers start; 10 are given.
+  task automatic hold_resets_after_sync();
+    repeat (10) @(negedge clk_ring);
   endtask
 
   // Start of every run: all resets asserted, one sync pulse, release
   task automatic power_up();
-    repeat (4) @(posedge clk_lnk);
-    sync_request_edge = cycle + 2 + random_tx.range(0, 3);
-    while (cycle < sync_request_edge + 2) @(posedge clk_lnk);
-    repeat (20) @(posedge clk_lnk);
+    repeat (4) @(negedge clk_lnk);
+    start_sync(random_tx.range(0, 3));
+    hold_resets_after_sync();
     checks_on = 1'b1;
-    @(posedge clk_lnk);
-    rst_lnk_n <= 1'b1;
-    rst_mem_n <= 1'b1;
-    rst_fab_n <= 1'b1;
-    @(posedge clk_ring);
-    rst_ring_n <= 1'b1;
-    repeat (20) @(posedge clk_lnk);
+    @(negedge clk_lnk);
+    set_all_resets(1'b1);
+    repeat (20) @(negedge clk_lnk);
   endtask
 
   task automatic finish_run();
@@ -1299,7 +1496,7 @@ module rpe_tb;
     wait_cycles(300);
     window_start = cycle + 2;
     window_end = window_start + 2000;
-    while (cycle < window_end + 2) @(posedge clk_lnk);
+    while (cycle < window_end + 2) @(negedge clk_lnk);
     drain();
     beats = 0;
     for (int beat = window_start; beat < window_end; beat++) begin
@@ -1366,11 +1563,28 @@ module rpe_tb;
         burst(offset % 3, sizes, phase, offset);
       end
     end
+
+    // long packets queued behind short ones with payload
+    for (int phase = 0; phase < 2; phase++) begin
+      sizes_of(10, 1, sizes);
+      repeat (6) sizes.push_back(8);
+      burst(phase, sizes, phase, 0);
+      sizes_of(7, 3, sizes);
+      repeat (9) sizes.push_back(6);
+      burst(1 + phase, sizes, phase, 2);
+      sizes_of(11, 2, sizes);
+      repeat (5) sizes.push_back(7);
+      burst(2 - phase, sizes, phase, 1);
+      sizes_of(9, 1, sizes);
+      repeat (7) sizes.push_back(8);
+      burst(phase, sizes, phase, 3);
+    end
     drain();
   endtask
 
   task automatic run_errors();
     inject_kind_t kinds[$];
+    int unsigned drops;
     link.no_nak = 1'b0;
     dram_mode = READY_RANDOM;
     ready_percent = 70;
@@ -1419,9 +1633,71 @@ module rpe_tb;
       tx_len_min = (variant % 2) ? 8 : 0;
       tx_len_max = tx_len_min;
       tx_new_budget = 2;
-      while (tx_new_budget > 0) @(posedge clk_lnk);
+      while (tx_new_budget > 0) @(negedge clk_lnk);
+    end
+
+    // the same with the replay placed: in front of the expected packet in one
+    // beat, and at the end of the beat before it
+    set_traffic(1, 1, 1, 1, 0, 0, 0, 0);
+    for (int variant = 0; variant < 4; variant++) begin
+      quiet_start(variant % 2);
+      inject(INJ_ALIGN, (variant < 2) ? 0 : 2);
+      inject(INJ_BEHIND, 1);
+      tx_new_budget = 2;
+      wait_budget();
+    end
+
+    // an error and then an accepted packet in one beat: the nak carries the new
+    // E and leaves no nak pending, so an error in the next beat is nak'd again
+    for (int variant = 0; variant < 4; variant++) begin
+      quiet_start(variant % 2);
+      tx_new_budget = 1;
+      inject(INJ_ALIGN, 0);
+      inject(INJ_STRAY, (variant < 2) ? INJ_CRC : INJ_NO_END);
+      inject(INJ_PLAIN, 0);
+      inject(INJ_ALIGN, 0);
+      inject(INJ_STRAY, INJ_CRC);
+      wait_injects();
+    end
+
+    // a dropped packet alone in empty staging never reaches a queue
+    kinds = '{INJ_CRC, INJ_BEHIND, INJ_AHEAD, INJ_STRAY};
+    for (int phase = 0; phase < 4; phase++) begin
+      foreach (kinds[index]) begin
+        quiet_start(phase);
+        tx_new_budget = (kinds[index] == INJ_CRC) ? 1 : 0;
+        inject(kinds[index], (kinds[index] == INJ_STRAY) ? INJ_NO_END : 1);
+        wait_injects();
+        wait_cycles(30);
+      end
+    end
+
+    // staging at its packet limit, with two packets of one beat dropped together
+    dram_mode = READY_ALWAYS;
+    fab_mode = READY_ALWAYS;
+    set_traffic(1, 0, 0, 0, 0, 0, 0, 0);
+    drops = link.state.drops;
+    for (int position = 12; position <= 28; position += 8) begin
+      quiet_start(position % 4);
+      tx_new_budget = -1;
+      repeat (position) inject(INJ_PLAIN, 0);
+      inject(INJ_ALIGN, 0);
+      inject(INJ_CRC, 0);
+      inject(INJ_CRC, 0);
+      repeat (16) inject(INJ_PLAIN, 0);
+      wait_injects();
+    end
+
+    // staging at its payload limit, with pairs of one-segment packets
+    for (int phase = 0; phase < 2; phase++) begin
+      quiet_start(phase);
+      tx_size_plan.delete();
+      repeat (12) tx_size_plan = {tx_size_plan, 5, 5, 5, 1, 1};
+      tx_new_budget = tx_size_plan.size();
+      wait_budget();
     end
     drain();
+    $display("staging limits: %0d packets dropped for room", link.state.drops - drops);
     check_registers();
   endtask
 
@@ -1431,7 +1707,7 @@ module rpe_tb;
     fab_mode = READY_ALWAYS;
     set_traffic(1, 1, 1, 0, 6, 6, 0, 0);
     tx_new_budget = 4096 + 40;
-    while (tx_new_budget > 0) @(posedge clk_lnk);
+    while (tx_new_budget > 0) @(negedge clk_lnk);
     drain();
     check_registers();
     if (link.state.accepted < 4096 + 40) fail($sformatf("only %0d packets accepted", link.state.accepted));
@@ -1477,7 +1753,7 @@ module rpe_tb;
     wait_cycles(100);
     overrun_certain = 1'b0;
     fab_mode = READY_ALWAYS;
-    while (tx_new_budget > 0) @(posedge clk_lnk);
+    while (tx_new_budget > 0) @(negedge clk_lnk);
     drain();
 
     // back-to-back management packets with and without payload
@@ -1492,7 +1768,39 @@ module rpe_tb;
     burst(3, sizes, 1, 1);
     sizes_of(16, 1, sizes);
     burst(3, sizes, 0, 3);
+
+    // one-word payloads back to back at every clk_fab phase
+    for (int phase = 0; phase < 4; phase++) begin
+      sizes_of(16, 1, sizes);
+      burst(3, sizes, phase, 0);
+      sizes.delete();
+      repeat (8) begin
+        sizes.push_back(1);
+        sizes.push_back(0);
+      end
+      burst(3, sizes, phase, 2);
+    end
     drain();
+
+    // round robin among three queues that hold packets
+    link.no_nak = 1'b0;
+    for (int phase = 0; phase < 2; phase++) begin
+      int decided;
+      quiet_start(phase);
+      dram_mode = READY_LOW;
+      set_traffic(1, 1, 1, 0, 0, 8, 0, 0);
+      tx_new_budget = 90;
+      wait_budget();
+      wait_cycles(HOLD_CYCLES + 40);
+      decided = order_decided;
+      dram_mode = READY_ALWAYS;
+      wait_cycles(60);
+      dram_mode = READY_RANDOM;
+      ready_percent = 50;
+      drain();
+      $display("round robin: %0d offers judged", order_decided - decided);
+      if (order_decided == decided) fail("no DRAM offer was judged for round robin order");
+    end
 
     // random readiness everywhere
     link.no_nak = 1'b0;
@@ -1520,61 +1828,160 @@ module rpe_tb;
     link.no_nak = 1'b0;
     traffic_all();
     wait_cycles(400);
-    @(posedge clk_lnk);
-    rst_lnk_n <= 1'b0;
+    set_reset(PIN_LNK, 1'b0);
     wait_cycles(20);
     ring_read_in_reset(ACCEPT_COUNT);
     wait_cycles(20);
     lnk_first_access = 1'b1;
-    @(posedge clk_lnk);
-    rst_lnk_n <= 1'b1;
+    set_reset(PIN_LNK, 1'b1);
     wait_cycles(400);
 
     // again, right behind a burst of small packets
     set_traffic(1, 1, 1, 1, 0, 0, 0, 0);
     wait_cycles(12);
-    @(posedge clk_lnk);
-    rst_lnk_n <= 1'b0;
+    set_reset(PIN_LNK, 1'b0);
     traffic_all();
     wait_cycles(30);
     lnk_first_access = 1'b1;
-    @(posedge clk_lnk);
-    rst_lnk_n <= 1'b1;
+    set_reset(PIN_LNK, 1'b1);
     wait_cycles(400);
+
+    // short and long resets right behind packets still in the checker and in
+    // staging, with the transmitter starting again from sequence 0 at once
+    for (int length = 0; length < 2; length++) begin
+      for (int delay = 0; delay < 12; delay += 3) begin
+        quiet_start(delay % 4);
+        set_traffic(1, 1, 1, 1, 0, 1, 0, 0);
+        tx_new_budget = 6;
+        wait_budget();
+        wait_cycles(delay);
+        set_reset(PIN_LNK, 1'b0);
+        wait_cycles(length ? 40 : 4);
+        lnk_first_access = 1'b1;
+        tx_new_budget = 8;
+        set_reset(PIN_LNK, 1'b1);
+        wait_cycles(60);
+      end
+    end
+
+    // resets while the queues drain, so that frees cross the start and the end
+    // of the reset; last, queues that hold packets through a reset
+    for (int variant = 0; variant < 6; variant++) begin
+      quiet_start(variant % 4);
+      dram_mode = READY_LOW;
+      fab_mode = READY_LOW;
+      set_traffic(1, 1, 1, 2, 0, 1, 0, 0);
+      tx_new_budget = 40;
+      wait_budget();
+      wait_cycles(40);
+      if (variant < 4) begin
+        dram_mode = READY_ALWAYS;
+        fab_mode = READY_ALWAYS;
+      end
+      wait_cycles(variant);
+      set_reset(PIN_LNK, 1'b0);
+      wait_cycles((variant % 2) ? 30 : 4);
+      set_reset(PIN_LNK, 1'b1);
+      wait_cycles(10);
+      dram_mode = READY_ALWAYS;
+      fab_mode = READY_ALWAYS;
+      wait_cycles(100);
+    end
     drain();
     check_registers();
   endtask
 
+  task automatic set_domain_traffic(int domain, int len_max);
+    if (domain == 0) set_traffic(1, 1, 1, 0, 0, len_max, 0, 0);
+    else set_traffic(0, 0, 0, 1, 0, (len_max > 1) ? 1 : len_max, 0, 0);
+  endtask
+
   task automatic run_reset_drain(int domain);
+    reset_pin_t pin;
+    int unsigned accepted;
+    pin = (domain == 0) ? PIN_MEM : PIN_FAB;
     link.no_nak = 1'b0;
     traffic_all();
     wait_cycles(400);
-    @(posedge clk_lnk);
-    if (domain == 0) rst_mem_n <= 1'b0;
-    else rst_fab_n <= 1'b0;
+    set_reset(domain == 0 ? PIN_MEM : PIN_FAB, 1'b0);
     wait_cycles(30);
     ring_read_in_reset(domain == 0 ? DRAM_SENT_COUNT0 : FAB_SENT_COUNT);
     wait_cycles(10);
-    @(posedge clk_lnk);
-    if (domain == 0) rst_mem_n <= 1'b1;
-    else rst_fab_n <= 1'b1;
+    set_reset(domain == 0 ? PIN_MEM : PIN_FAB, 1'b1);
     wait_cycles(400);
 
     // again with packets still in staging
     if (domain == 0) set_traffic(1, 0, 0, 0, 0, 0, 0, 0);
     else set_traffic(0, 0, 0, 1, 0, 1, 0, 0);
     tx_new_budget = 16;
-    while (tx_new_budget > 0) @(posedge clk_lnk);
+    while (tx_new_budget > 0) @(negedge clk_lnk);
     wait_cycles(random_tx.range(0, 3));
-    @(posedge clk_lnk);
-    if (domain == 0) rst_mem_n <= 1'b0;
-    else rst_fab_n <= 1'b0;
+    set_reset(domain == 0 ? PIN_MEM : PIN_FAB, 1'b0);
     traffic_all();
     wait_cycles(60);
-    @(posedge clk_lnk);
-    if (domain == 0) rst_mem_n <= 1'b1;
-    else rst_fab_n <= 1'b1;
+    set_reset(domain == 0 ? PIN_MEM : PIN_FAB, 1'b1);
     wait_cycles(400);
+
+    // the other domain's packets are taken while this one is in reset
+    quiet_start(0);
+    set_reset(pin, 1'b0);
+    wait_cycles(20);
+    set_domain_traffic(1 - domain, 8);
+    accepted = link.state.accepted;
+    tx_new_budget = 16;
+    wait_budget();
+    wait_cycles(40);
+    if (link.state.accepted - accepted != 16)
+      fail($sformatf("%0d of 16 packets of the other domain accepted in a drain-side reset",
+                     link.state.accepted - accepted));
+    set_reset(pin, 1'b1);
+    wait_cycles(40);
+
+    // resets that start while the queue drains, with frees on their way back
+    for (int delay = 0; delay < 4; delay++) begin
+      quiet_start(delay);
+      if (domain == 0) dram_mode = READY_LOW;
+      else fab_mode = READY_LOW;
+      set_domain_traffic(domain, 1);
+      tx_new_budget = 20;
+      wait_budget();
+      wait_cycles(40);
+      dram_mode = READY_ALWAYS;
+      fab_mode = READY_ALWAYS;
+      wait_cycles(2 * delay + 1);
+      set_reset(pin, 1'b0);
+      wait_cycles(20);
+      set_reset(pin, 1'b1);
+      wait_cycles(60);
+    end
+
+    // short and long resets with packets in staging, at both clk_mem phases
+    for (int variant = 0; variant < 4; variant++) begin
+      quiet_start(variant % 2);
+      set_domain_traffic(domain, 0);
+      tx_new_budget = 16;
+      wait_budget();
+      wait_cycles(2 * (variant / 2));
+      set_reset(pin, 1'b0);
+      wait_cycles((variant < 2) ? 8 : 60);
+      set_reset(pin, 1'b1);
+      wait_cycles(60);
+    end
+
+    // the reset ends while the domain's packets keep arriving; the replays are
+    // spaced beyond the ack bound, so that each message has one beat to answer
+    replay_timeout = 12;
+    for (int delay = 0; delay < 10; delay++) begin
+      quiet_start(delay % 4);
+      set_reset(pin, 1'b0);
+      wait_cycles(10);
+      set_domain_traffic(domain, 0);
+      tx_new_budget = 4;
+      wait_cycles((delay < 8) ? 4 + 2 * delay : 32 + delay);
+      set_reset(pin, 1'b1);
+      wait_cycles(60);
+    end
+    replay_timeout = 48;
     drain();
     check_registers();
   endtask
@@ -1606,21 +2013,24 @@ module rpe_tb;
         new_value = write ? ~old_value : old_value;
         tag = random_ring.next();
         ring_send({write[0], 2'b00, 5'd0, tag, targets[index]}, new_value);
-        repeat (random_ring.range(0, 6)) @(posedge clk_ring);
-        rst_ring_n <= 1'b0;
+        repeat (random_ring.range(0, 6)) @(negedge clk_ring);
+        set_ring_reset(1'b0);
         ring_stale_allowed = 1'b1;
-        repeat (5) @(posedge clk_ring);
+        repeat (5) @(negedge clk_ring);
 
         // ignored while in reset
         ring_send({1'b0, 1'b1, 1'b0, 5'd2, 16'h1234, 8'h00}, 32'hCAFEF00D);
-        @(posedge clk_ring);
-        rst_ring_n <= 1'b1;
-        @(posedge clk_ring);
+        set_ring_reset(1'b1);
+
+        // first frame the node must take: its reset ends by the third edge after
+        // the pin rises, and it drops words until a cycle with ring_in_valid low,
+        // so the command word is sampled at the fifth edge
+        repeat (3) @(negedge clk_ring);
         ring_access(1'b0, targets[index], 0, result, error_flag);
         if (result != old_value && result != new_value)
           fail($sformatf("register %h holds %h after a ring reset, neither %h nor %h", targets[index], result,
                          old_value, new_value));
-        repeat (40) @(posedge clk_ring);
+        repeat (40) @(negedge clk_ring);
         ring_stale_allowed = 1'b0;
         ring_access(1'b0, targets[index], 0, result, error_flag);
         if (result != old_value && result != new_value)
@@ -1643,24 +2053,14 @@ module rpe_tb;
     end
 
     // moving the phase is allowed only with every reset asserted
-    @(posedge clk_lnk);
-    rst_lnk_n <= 1'b0;
-    rst_mem_n <= 1'b0;
-    rst_fab_n <= 1'b0;
-    @(posedge clk_ring);
-    rst_ring_n <= 1'b0;
+    set_all_resets(1'b0);
     wait_cycles(30);
     start_sync(random_tx.range(1, 3));
     wait_cycles(30);
     start_sync(2);
-    wait_cycles(30);
+    hold_resets_after_sync();
     lnk_first_access = 1'b1;
-    @(posedge clk_lnk);
-    rst_lnk_n <= 1'b1;
-    rst_mem_n <= 1'b1;
-    rst_fab_n <= 1'b1;
-    @(posedge clk_ring);
-    rst_ring_n <= 1'b1;
+    set_all_resets(1'b1);
     wait_cycles(400);
     start_sync(0);
     wait_cycles(100);
@@ -1718,7 +2118,7 @@ module rpe_tb;
     ring_write(8'h41, 32'hFFFFFFFE, 1'b0);
     ring_write(FAB_SENT_COUNT, 32'hFFFFFFFF, 1'b0);
     tx_new_budget = 80;
-    while (tx_new_budget > 0) @(posedge clk_lnk);
+    while (tx_new_budget > 0) @(negedge clk_lnk);
     drain();
     check_registers();
 
@@ -1748,7 +2148,7 @@ module rpe_tb;
     ring_write(MEM_CTRL, 32'h5, 1'b0);
     set_traffic(1, 1, 1, 0, 0, 4, 30, 0);
     tx_new_budget = 60;
-    while (tx_new_budget > 0) @(posedge clk_lnk);
+    while (tx_new_budget > 0) @(negedge clk_lnk);
     wait_cycles(200);
     ring_write(MEM_CTRL, 32'h7, 1'b0);
     drain();
@@ -1756,7 +2156,7 @@ module rpe_tb;
     records = fab_sent;
     set_traffic(0, 0, 0, 1, 0, 1, 30, 0);
     tx_new_budget = 20;
-    while (tx_new_budget > 0) @(posedge clk_lnk);
+    while (tx_new_budget > 0) @(negedge clk_lnk);
     wait_cycles(200);
     if (fab_sent != records) fail("fabric records moved while FAB_CTRL was 0");
     ring_write(FAB_CTRL, 32'h1, 1'b0);
@@ -1794,7 +2194,7 @@ module rpe_tb;
       ring_send({1'b0, 2'b00, 5'd0, tag, 8'h81}, 32'h0);
       ring_send({1'b0, 1'b1, 1'b0, 5'd0, 16'hBEEF, 8'h03}, 32'h44444444);
       ring_wait(1'b0, 8'h81, 0, tag, result, error_flag, answered);
-      repeat (4) @(posedge clk_ring);
+      repeat (4) @(negedge clk_ring);
       if (ring_pass_seen - passed != 4) fail($sformatf("%0d of 4 frames for other nodes passed on", ring_pass_seen - passed));
     end
     check_registers();
