@@ -19,7 +19,7 @@ include tools/checks.mk
 include model/model.mk
 
 PLACED_DEF ?= $(BUILD)/flow/results/asap7/rpe/base/3_place.def
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 # sign-off groups that need only the sources
 signoff-sources:
