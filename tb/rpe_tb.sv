@@ -466,11 +466,17 @@ module rpe_tb;
       INJ_IDLE_FLAGS: begin
         segment_t idle;
         idle.data = random_tx.word64();
-        idle.ctl = random_tx.next();
-        if (idle.ctl == 0) idle.ctl = 8'h80;
-        if (random_tx.chance(50)) begin
-          idle.data[63:56] = SYM_END;
-          idle.ctl[7] = 1'b1;
+
+        // value 1: one flag, on byte 0, which is not a START
+        if (inject.value == 1) begin
+          idle.ctl = 8'h01;
+        end else begin
+          idle.ctl = random_tx.next();
+          if (idle.ctl == 0) idle.ctl = 8'h80;
+          if (random_tx.chance(50)) begin
+            idle.data[63:56] = SYM_END;
+            idle.ctl[7] = 1'b1;
+          end
         end
         if (idle.ctl[0] && idle.data[7:0] == SYM_START) idle.data[7:0] = 8'hBC;
         wire_push(idle, -1, FACT_YES);
@@ -1579,6 +1585,24 @@ module rpe_tb;
       repeat (7) sizes.push_back(8);
       burst(phase, sizes, phase, 3);
     end
+
+    // A packet with payload, a pause that empties staging, then a packet
+    // carried into the next beat and one that ends second in that beat. Each
+    // round takes three staging entries, so in 22 rounds a packet of the last
+    // kind ends in every entry.
+    quiet_start(0);
+    set_traffic(1, 0, 0, 0, 0, 8, 0, 0);
+    tx_size_plan.delete();
+    repeat (22) begin
+      tx_size_plan = {tx_size_plan, 1, 0, 1};
+      inject(INJ_PLAIN, 0);
+      inject(INJ_GAP, 48);
+      inject(INJ_ALIGN, 3);
+      inject(INJ_PLAIN, 0);
+      inject(INJ_PLAIN, 0);
+    end
+    tx_new_budget = tx_size_plan.size();
+    wait_injects();
     drain();
   endtask
 
@@ -1657,6 +1681,47 @@ module rpe_tb;
       inject(INJ_PLAIN, 0);
       inject(INJ_ALIGN, 0);
       inject(INJ_STRAY, INJ_CRC);
+      wait_injects();
+    end
+
+    // a flag on byte 0 without a START is idle, at every segment position,
+    // after an accepted packet that leaves no nak pending
+    for (int position = 0; position < 4; position++) begin
+      quiet_start(position % 2);
+      tx_new_budget = 1;
+      inject(INJ_PLAIN, 0);
+      inject(INJ_ALIGN, position);
+      inject(INJ_IDLE_FLAGS, 1);
+      wait_injects();
+      wait_cycles(20);
+    end
+
+    // three packets ending in one beat: a lone header closed by the next
+    // START, then two short packets; or two packets, then a header whose
+    // length is a framing error
+    for (int variant = 0; variant < 6; variant++) begin
+      quiet_start(variant % 2);
+      inject(INJ_ALIGN, 3);
+      case (variant / 2)
+        0: begin
+          tx_new_budget = 2;
+          inject(INJ_STRAY, INJ_START_INSIDE);
+          inject(INJ_PLAIN, 0);
+          inject(INJ_PLAIN, 0);
+        end
+        1: begin
+          tx_new_budget = 1;
+          inject(INJ_STRAY, INJ_START_INSIDE);
+          inject(INJ_BEHIND, 1);
+          inject(INJ_PLAIN, 0);
+        end
+        default: begin
+          tx_new_budget = 2;
+          inject(INJ_PLAIN, 0);
+          inject(INJ_PLAIN, 0);
+          inject(INJ_STRAY, INJ_LEN);
+        end
+      endcase
       wait_injects();
     end
 
@@ -1982,6 +2047,33 @@ module rpe_tb;
       wait_cycles(60);
     end
     replay_timeout = 48;
+
+    // The expected packet ends third in its beat and is dropped in the reset.
+    // Staging then gives no entry to the packets ahead of E behind it, so its
+    // replay, which follows a long stream of them in the second slot of a
+    // beat, is taken at its first arrival.
+    begin
+      int unsigned drops;
+      quiet_start(0);
+      drops = link.state.drops;
+      set_reset(pin, 1'b0);
+      wait_cycles(40);
+      set_domain_traffic(domain, 0);
+      tx_new_budget = 1;
+      inject(INJ_ALIGN, 3);
+      inject(INJ_STRAY, INJ_START_INSIDE);
+      inject(INJ_BEHIND, 1);
+      inject(INJ_PLAIN, 0);
+      repeat (140) inject(INJ_AHEAD, 1);
+      inject(INJ_ALIGN, 0);
+      inject(INJ_AHEAD, 1);
+      wait_cycles(25);
+      set_reset(pin, 1'b1);
+      drain();
+      if (link.state.drops - drops != 1)
+        fail($sformatf("%0d packets dropped for room, token or reset, expected only the one in the reset",
+                       link.state.drops - drops));
+    end
     drain();
     check_registers();
   endtask
