@@ -35,14 +35,18 @@ clock, IR and DRC targets have no figure.
 
 Closed: the full-size RTL of every unit with `SLOTS` = 3; the top-level
 testbench with twelve runs passing in both simulators; line and branch coverage
-over 90%; the protocol models; synthesis, floorplan, power grid, scan and
+over 90%; mutants over their bars; the protocol models; synthesis, floorplan, power grid, scan and
 placement on the L with timing met at the slow corner; equivalence of the placed
 netlist to the RTL; the early sign-off of the placed design, apart from the open
 items below.
 
+Mutants: 28 of 30 general and 20 of 20 control mutants are caught (bars 26 and
+14). The two survivors cannot be reached from the pins: one needs the checker's
+successor registers to drift from E+1 to E+3, which an assertion rules out after
+any reset, and one is an index that no four-segment beat can use.
+
 Open, each listed with its figure in `signoff/pending`:
 
-- mutants: 25 of 30 general mutants caught against a bar of 26;
 - utilization after placement is 48.4%, under the 50 to 54% window;
 - the scan ports' functional-mode delays, which the locked limits do not give.
 
