@@ -56,10 +56,26 @@ export BUFFER_PORTS_ARGS             = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_place.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place_post.tcl
 
+# Clock trees
+# The port budgets follow the trees, so timing is repaired only after the SDC
+# is read again with the trees built. The flow unsets SDC_FILE by then.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE          = $(FLOW_SDC)
+export SHIFT_SDC_FILE         = $(PROJECT_DIR)/constraints/rpe_shift.sdc
+export CTS_ARGS               = -clk_nets {clk_lnk_root clk_mem_root clk_fab_root clk_ring_root} -max_skew 30
+# The trees are balanced on a trial routing, and the flow withholds the
+# routing layers from this stage.
+export TRIAL_SIGNAL_LAYERS    = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export TRIAL_CLOCK_LAYERS     = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+
 # Routing
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 
 # Finishing
-export GDS_ALLOW_EMPTY = fake.*
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
+export GDS_ALLOW_EMPTY       = fake.*

@@ -1,0 +1,71 @@
+# Clock tree queries, shared by the clock tree stage and its trial routing
+
+proc is_tree_cell {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Tree cells below a clock net, as {cell leaf} pairs; a leaf drives registers.
+proc tree_cells {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![is_tree_cell $inst]} continue
+    set below [output_net $inst]
+    if {$below eq "NULL"} continue
+    set leaf 0
+    foreach load [$below getITerms] {
+      if {[[[$load getInst] getMaster] isSequential]} {
+        set leaf 1
+      }
+    }
+    lappend found [list $inst $leaf]
+    lappend found {*}[tree_cells $below]
+  }
+  return $found
+}
+
+# Latest rising arrival of a clock at a pin, slow corner, in ps. The timer
+# gives one corner's arrival only as report text.
+proc arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return $late
+}
+
+# One register of each leaf cell stands for the tree.
+proc mean_arrival {root clock} {
+  set total 0.0
+  set count 0
+  foreach pair [tree_cells [[ord::get_db_block] findNet $root]] {
+    lassign $pair inst leaf
+    if {!$leaf} continue
+    foreach load [[output_net $inst] getITerms] {
+      if {[[[$load getInst] getMaster] isSequential] && ![$load isOutputSignal]} {
+        set time [arrival "[[$load getInst] getName]/[[$load getMTerm] getName]" $clock]
+        if {$time ne ""} {
+          set total [expr {$total + $time}]
+          incr count
+        }
+        break
+      }
+    }
+  }
+  if {!$count} {
+    utl::error FLW 33 "no clock arrivals found on the tree of $root"
+  }
+  return [expr {$total / $count}]
+}

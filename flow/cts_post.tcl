@@ -1,0 +1,178 @@
+# Macro clock pins, divided trees, tree balance and timing repair, after the clock trees
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir clock_trees.tcl]
+
+# Macro clock pins
+# Each macro gets a buffer of its own beside its clock pins, a copy of the
+# nearest leaf cell of its clock's tree, driven from the same net. The macro
+# is then clocked at the same level as the registers around it.
+set macro_nets [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry macro_name pin net_name
+  dict lappend macro_nets [list $macro_name $net_name] $pin
+}
+set leaves [dict create]
+dict for {key pins} $macro_nets {
+  lassign $key macro_name net_name
+  if {![dict exists $leaves $net_name]} {
+    set cells {}
+    foreach pair [tree_cells [$block findNet $net_name]] {
+      lassign $pair inst leaf
+      if {$leaf} {
+        lappend cells $inst
+      }
+    }
+    if {![llength $cells]} {
+      utl::error FLW 30 "no leaf cells in the tree of $net_name"
+    }
+    dict set leaves $net_name $cells
+  }
+  set macro [$block findInst $macro_name]
+  set pin_box [[$macro findITerm [lindex $pins 0]] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set nearest ""
+  set distance inf
+  foreach leaf [dict get $leaves $net_name] {
+    lassign [$leaf getLocation] x y
+    set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$reach < $distance} {
+      set distance $reach
+      set nearest $leaf
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [$nearest getMaster] ${macro_name}_$net_name]
+  set output [odb::dbNet_create $block ${macro_name}_$net_name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  foreach pin $pins {
+    [$macro findITerm $pin] connect $output
+  }
+
+  # Beside the pin edge, outside the keep-out; legalized below
+  set macro_box [$macro getBBox]
+  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  set edge [expr {$side < 0 ? [$macro_box xMin] : [$macro_box xMax]}]
+  $buffer setLocation [expr {$edge + $side * round(2.0 * $dbu)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 31 "$macro_name [join $pins {, }] on $net_name, beside [$nearest getName] ([format %.1f [expr {$distance / double($dbu)}]] um away)"
+}
+
+# Divided trees
+# The divided trees are SLVT, like the dividers and muxes, because they start
+# about 100 ps after the clk_lnk tree and must land in the same window.
+set swapped 0
+foreach net_name {clk_mem_root clk_fab_root} {
+  foreach pair [tree_cells [$block findNet $net_name]] {
+    lassign $pair inst leaf
+    set name [[$inst getMaster] getName]
+    if {![regsub {_(L|R)$} $name _SL fast_name]} continue
+    $inst swapMaster [[ord::get_db] findMaster $fast_name]
+    incr swapped
+  }
+}
+utl::info FLW 32 "$swapped divided tree cells made SLVT"
+
+detailed_placement
+
+# Tree balance
+# Every sink of the three ratio trees should see the clock 275 to 325 ps after
+# the pin at the slow corner, without derates. The divided trees start about
+# 100 ps late behind the dividers, so the earlier trees get delay cells ahead
+# of their root buffers until their mean arrival meets the latest tree's, or
+# the window's middle. clk_ring's tree joins them for shift mode.
+
+# One more delay cell ahead of a root buffer, beside it
+proc delay_root {root_name cell index} {
+  set block [ord::get_db_block]
+  set root [$block findInst $root_name]
+  set input [[$root findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${root_name}_delay_$index]
+  set output [odb::dbNet_create $block ${root_name}_delay_$index]
+  $output setSigType CLOCK
+  [$root findITerm A] disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  [$root findITerm A] connect $output
+  lassign [$root getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $output]
+}
+
+# The placement estimate puts the trees' mean arrivals about 70 ps later than
+# extraction after routing, and in a session that has made estimates,
+# extraction still gives the estimate's figures. So a fresh session routes a
+# copy of the design and reports each tree's mean arrival from extraction.
+# The delay cells sit at the entry on short wires, where the estimate holds
+# to about 1.5 ps a cell, so they are counted by the estimate, and a second
+# trial adds what that count missed.
+proc trial_means {trees} {
+  upvar flow_dir flow_dir
+  write_db $::env(RESULTS_DIR)/4_trial.odb
+  write_sdc $::env(RESULTS_DIR)/4_trial.sdc
+  set trial [exec [info nameofexecutable] -exit -no_splash -threads $::env(NUM_CORES) \
+    [file join $flow_dir tree_trial.tcl] 2>@1]
+  file delete $::env(RESULTS_DIR)/4_trial.odb $::env(RESULTS_DIR)/4_trial.sdc
+  set means {}
+  foreach {root clock} $trees {
+    if {![regexp "tree $root mean (\\S+)" $trial -> mean]} {
+      utl::error FLW 36 "the trial routing reported no arrival for $root"
+    }
+    dict set means $root $mean
+    utl::info FLW 34 "tree $root: mean arrival [format %.1f $mean] ps at the slow corner, routed"
+  }
+  return $means
+}
+
+set trees {clk_lnk_root clk_lnk clk_mem_root clk_mem clk_fab_root clk_fab clk_ring_root clk_ring}
+set target 300.0
+set kept {}
+set delay_cells [dict create]
+foreach trial {first second} {
+  set routed [trial_means $trees]
+  if {$trial eq "first"} {
+    set target [tcl::mathfunc::max $target {*}[dict values $routed]]
+  }
+  estimate_parasitics -placement
+  unset_timing_derate
+  foreach {root clock} $trees {
+    set root_pin $root/A
+    set start [arrival $root_pin $clock]
+    set mean [dict get $routed $root]
+    dict incr delay_cells $root 0
+    while {[dict get $delay_cells $root] < 24 && $target - $mean > 7.0} {
+      lappend kept {*}[delay_root $root BUFx2_ASAP7_75t_SL [dict get $delay_cells $root]]
+      dict incr delay_cells $root
+      estimate_parasitics -placement
+      set mean [expr {[dict get $routed $root] + [arrival $root_pin $clock] - $start}]
+    }
+    utl::info FLW 35 "tree $root: [dict get $delay_cells $root] delay cells, mean arrival [format %.1f $mean] ps against [format %.1f $target]"
+  }
+  detailed_placement
+}
+foreach {root clock} $trees {
+  lappend kept [$block findInst $root] [[[$block findInst $root] findITerm A] getNet]
+}
+
+# The entry, the roots and the delay cells stay as built from here on.
+lappend kept [[$block findBTerm clk_lnk] getNet] [$block findNet clk_mem] [$block findNet clk_fab]
+foreach object $kept {
+  $object setDoNotTouch 1
+}
+
+source [file join $flow_dir shift_mode.tcl]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+source [file join $flow_dir stage_report.tcl]
+report_stage cts

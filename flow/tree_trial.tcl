@@ -1,0 +1,18 @@
+# Trial routing of the clock tree stage's copy, and each tree's mean
+# clock arrival at the slow corner without derates, from extraction
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_trial.odb 4_trial.sdc
+source [file join [file dirname [file normalize [info script]]] clock_trees.tcl]
+
+set_routing_layers -signal $::env(TRIAL_SIGNAL_LAYERS) -clock $::env(TRIAL_CLOCK_LAYERS)
+global_route
+detailed_route
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+set_propagated_clock [all_clocks]
+unset_timing_derate
+foreach {root clock} {clk_lnk_root clk_lnk clk_mem_root clk_mem clk_fab_root clk_fab clk_ring_root clk_ring} {
+  puts "tree $root mean [mean_arrival $root $clock]"
+}
