@@ -1,4 +1,4 @@
-# Layout flow through placement (OpenROAD-flow-scripts on laypnr), and the floorplan check
+# Layout flow from the netlist to GDS (OpenROAD-flow-scripts on laypnr), and the floorplan check
 
 FLOW_WORK    ?= $(BUILD)/flow
 FLOW_THREADS ?= 8
@@ -11,15 +11,16 @@ OPENROAD     := $(shell command -v openroad)
 
 # The netlist and constraints are copied in as the flow's synthesis results,
 # and -o keeps the flow from remaking them. laypnr runs every step; openroad
-# only draws the picture, since it cannot read laypnr's databases.
+# only draws the pictures, since it cannot read laypnr's databases, and
+# KLayout streams the GDS.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
-ROUTE_HOOKS := flow/cts.tcl flow/cts_post.tcl flow/stage_report.tcl flow/global_route_post.tcl \
-  flow/final_post.tcl flow/route_image.tcl
+ROUTE_HOOKS := flow/cts.tcl flow/cts_post.tcl flow/clock_trees.tcl flow/tree_trial.tcl flow/shift_mode.tcl \
+  flow/stage_report.tcl flow/global_route_post.tcl flow/final_post.tcl flow/route_image.tcl
 FLOW_INPUTS := flow/config.mk $(filter-out $(ROUTE_HOOKS),$(wildcard flow/*.tcl)) $(FLOW_NETLIST) $(FLOW_SDC)
 
 .PHONY: floorplan place check-floorplan cts route final gds
@@ -70,12 +71,15 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) route
 	cat $(FLOW_REPORTS)/asap7/rpe/base/rpe_global_route.rpt
 
-# Final database with extracted timing, its DEF for sign-off, and the picture
+# Final database with extracted timing, its DEF for sign-off, and the picture.
+# The flow writes 6_final.def ahead of extraction, which drops the router's
+# patches, so sign-off reads a copy of it.
 final: $(FLOW_RESULTS)/final.def
 
 $(FLOW_RESULTS)/final.def: $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/final.def
 	$(ORFS) do-finish
+	cp $(FLOW_RESULTS)/6_final.def $@
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(OPENROAD) \
 	  RUN_SCRIPT=$(abspath flow/route_image.tcl) RUN_LOG_NAME_STEM=6_route_image \
 	  LAYOUT_IMAGE=$(abspath $(FLOW_REPORTS))/rpe_route.png
