@@ -32,5 +32,13 @@ early: $(PLACED_DEF)
 # CI: sources and bench, flow through global placement, equivalence, early sign-off
 ci: signoff-sources place check-floorplan equiv early
 
+# Every level from the sources to the GDS, then the whole sign-off and the
+# project's own checks on the final layout
+FINAL_DEF ?= $(BUILD)/flow/results/asap7/rpe/eco/final.def
+
+signoff: eco
+	signoff run signoff/rpe.toml --out $(BUILD)/signoff/full
+	$(MAKE) checks CHECK_DEF=$(abspath $(FINAL_DEF)) SCAN_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v)
+
 clean:
 	rm -rf $(BUILD)/*

@@ -83,7 +83,7 @@ dict for {name cells} $dividers {
   foreach clock_pin [list [[dict get $cells inverter] findITerm A] [[dict get $cells mux] findITerm A1]] {
     set net [$clock_pin getNet]
     set buffer [odb::dbInst_create $block [master BUFx2_ASAP7_75t_SL] u_clkgen.${name}_div_load_$stage]
-    set loads [odb::dbNet_create $block u_clkgen.${name}_div_load_$stage]
+    set loads [odb::dbNet_create $block u_clkgen.${name}_div_load_${stage}_net]
     foreach iterm [$net getITerms] {
       if {$iterm eq $clock_pin || [$iterm isOutputSignal]} continue
       $iterm disconnect
@@ -118,7 +118,7 @@ dict for {name cells} $dividers {
   set y [expr {$entry_y - 0.75 - $row * 1.5}]
   foreach cell $bypass_cells {
     set buffer [odb::dbInst_create $block [master $cell] u_clkgen.${name}_bypass_$stage]
-    set output [odb::dbNet_create $block u_clkgen.${name}_bypass_$stage]
+    set output [odb::dbNet_create $block u_clkgen.${name}_bypass_${stage}_net]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
     place_at $buffer $x $y
@@ -139,7 +139,7 @@ dict for {name cells} $dividers {
 # the roots and their input nets stay open to edits until then.
 proc add_root {net name x y keep} {
   upvar block block dbu dbu
-  set root [odb::dbInst_create $block [master BUFx12f_ASAP7_75t_SL] $name]
+  set root [odb::dbInst_create $block [master BUFx12f_ASAP7_75t_SL] ${name}_buffer]
   set root_net [odb::dbNet_create $block $name]
   $root_net setSigType CLOCK
   foreach iterm [$net getITerms] {

@@ -46,7 +46,7 @@ dict for {key pins} $macro_nets {
     }
   }
 
-  set buffer [odb::dbInst_create $block [$nearest getMaster] ${macro_name}_$net_name]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] ${macro_name}_${net_name}_buffer]
   set output [odb::dbNet_create $block ${macro_name}_$net_name]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
@@ -91,9 +91,9 @@ detailed_placement
 # One more delay cell ahead of a root buffer, beside it
 proc delay_root {root_name cell index} {
   set block [ord::get_db_block]
-  set root [$block findInst $root_name]
+  set root [$block findInst ${root_name}_buffer]
   set input [[$root findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${root_name}_delay_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${root_name}_delay_${index}_buffer]
   set output [odb::dbNet_create $block ${root_name}_delay_$index]
   $output setSigType CLOCK
   [$root findITerm A] disconnect
@@ -143,7 +143,7 @@ foreach trial {first second} {
   estimate_parasitics -placement
   unset_timing_derate
   foreach {root clock} $trees {
-    set root_pin $root/A
+    set root_pin ${root}_buffer/A
     set start [arrival $root_pin $clock]
     set mean [dict get $routed $root]
     dict incr delay_cells $root 0
@@ -158,7 +158,7 @@ foreach trial {first second} {
   detailed_placement
 }
 foreach {root clock} $trees {
-  lappend kept [$block findInst $root] [[[$block findInst $root] findITerm A] getNet]
+  lappend kept [$block findInst ${root}_buffer] [[[$block findInst ${root}_buffer] findITerm A] getNet]
 }
 
 # The entry, the roots and the delay cells stay as built from here on.

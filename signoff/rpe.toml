@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/rpe.v"
-def = "build/flow/results/asap7/rpe/base/final.def"
-gds = "build/flow/results/asap7/rpe/base/6_final.gds"
+def = "build/flow/results/asap7/rpe/eco/final.def"
+gds = "build/flow/results/asap7/rpe/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
