@@ -21,9 +21,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 
 ROUTE_HOOKS := flow/cts.tcl flow/cts_post.tcl flow/clock_trees.tcl flow/tree_trial.tcl flow/shift_mode.tcl \
   flow/stage_report.tcl flow/global_route_post.tcl flow/final_post.tcl flow/route_image.tcl
-FLOW_INPUTS := flow/config.mk $(filter-out $(ROUTE_HOOKS),$(wildcard flow/*.tcl)) $(FLOW_NETLIST) $(FLOW_SDC)
+FLOW_INPUTS := flow/config.mk $(filter-out $(ROUTE_HOOKS) flow/eco.tcl,$(wildcard flow/*.tcl)) $(FLOW_NETLIST) $(FLOW_SDC)
 
-.PHONY: floorplan place check-floorplan cts route final gds
+.PHONY: floorplan place check-floorplan cts route final gds eco
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -90,3 +90,22 @@ gds: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/final.def
 	$(ORFS) do-gds
+
+# ECO on the routed design, as the flow variant eco: the test_mode buffer chain,
+# then the final database, its DEF for sign-off and the GDS as above
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/rpe/eco
+ECO_REPORTS := $(FLOW_REPORTS)/asap7/rpe/eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/final.def: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(ECO_RESULTS)/6_final.def $@
+	cat $(ECO_REPORTS)/rpe_final.rpt
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/final.def
+	$(ORFS) FLOW_VARIANT=eco do-gds
