@@ -61,9 +61,13 @@ latency mixes the corners when several are loaded at once. Parasitics come from
 the database is routed, and otherwise from placement. The first line of each
 session says which was used.
 
-Every register and macro clock pin is a sink. For each sink the script takes the
-latest and the earliest arrival of the rising edge, once with the 5% derates of
-the SDC and once with them removed, and reports both sets of rows.
+Every register and macro clock pin is a sink, and belongs to the balance group of
+each clock that reaches it. A macro's clock pins are its inputs that the Liberty
+marks as clocks, read and write alike; the write clock of a register file
+launches nothing, so a search for registers alone would miss it. For each sink
+the script takes the latest and the earliest arrival of the rising edge, once
+with the 5% derates of the SDC and once with them removed, and reports both sets
+of rows.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +86,7 @@ the SDC and once with them removed, and reports both sets of rows.
      - latest arrival minus earliest arrival over the clock's sinks
      - 80 ps
    * - skew, cross-ratio pairs
-     - for each register pair whose launch and capture clocks differ among
+     - for each pair of launch and capture sinks whose clocks differ among
        clk_lnk, clk_mem and clk_fab, the larger of late launch minus early capture
        and late capture minus early launch
      - 80 ps
@@ -101,8 +105,10 @@ checks their insertion.
 
 Cross-ratio pairs are found from the timed paths between each pair of ratio
 clocks. Each endpoint's launch registers come from its whole fanin, so every pair
-is measured and not only the worst path of each endpoint. ``shift`` has a single
-ratio clock and reports no pairs.
+is measured and not only the worst path of each endpoint. A pair's capture pin
+may be a macro clock pin, as for the data queue writes from clk_lnk registers
+into macros clocked by clk_mem. ``shift`` has a single ratio clock and reports no
+pairs.
 
 Run it with ``make check-clock-skew``. The output is one table for all modes and
 corners, followed by ``PASS`` or ``FAIL`` on the last line.

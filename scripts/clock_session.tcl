@@ -127,11 +127,28 @@ proc clock_names {pin} {
   lsort [lmap clock [get_property $pin clocks] { get_name $clock }]
 }
 
-# Clock arrivals at every register and macro clock pin, latest and earliest
-# rising edge.
-proc sink_arrivals {} {
+# Clock sinks
+# Every register clock pin and every macro clock pin. A macro's write clock
+# launches nothing, so the register search misses it; macros are taken from the
+# database's block masters and their pins from the Liberty clock attribute.
+proc clock_sinks {} {
+  set sinks [all_registers -clock_pins]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![$master isBlock]} continue
+      set cells [get_cells -quiet -hierarchical -filter "ref_name == [$master getName]" *]
+      if {[llength $cells]} {
+        lappend sinks {*}[get_pins -of_objects $cells -filter "direction == input && is_clock"]
+      }
+    }
+  }
+  return [lsort -unique $sinks]
+}
+
+# Clock arrivals at every sink, latest and earliest rising edge.
+proc sink_arrivals {sinks} {
   set arrivals [dict create]
-  foreach pin [all_registers -clock_pins] {
+  foreach pin $sinks {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     dict set arrivals [get_full_name $pin] [list $late $early]

@@ -27,26 +27,42 @@ set balance_exclusions {u_clkgen.mem_div* u_clkgen.fab_div*}
 # Clock tree of a sink
 # The sink's clock net is followed back through buffers and inverters. A tree
 # that reaches the clk_lnk port that way is clk_lnk's own, one that stops at a
-# gate (the test mux) is a divided tree. This holds in both modes.
+# gate (the test mux) is a divided tree. This holds in both modes. Every net
+# walked keeps its answer, so sinks on a known net cost one look-up.
+set net_trees [dict create]
 proc sink_tree {pin} {
+  global net_trees
   set net [get_nets -of_objects $pin]
+  set walked {}
+  set tree undriven
   for {set depth 0} {$depth < 100} {incr depth} {
+    set name [get_full_name $net]
+    if {[dict exists $net_trees $name]} {
+      set tree [dict get $net_trees $name]
+      break
+    }
+    lappend walked $name
     set port [get_ports -quiet -of_objects $net]
     if {[llength $port] && [get_property $port direction] eq "input"} {
-      return [get_name $port]
+      set tree [get_name $port]
+      break
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
-      return undriven
+      break
     }
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
-      return divided
+      set tree divided
+      break
     }
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
   }
-  return undriven
+  foreach name $walked {
+    dict set net_trees $name $tree
+  }
+  return $tree
 }
 
 set failures 0
@@ -62,9 +78,9 @@ proc judge {ok} {
   return pass
 }
 
-set sinks [all_registers -clock_pins]
+set sinks [clock_sinks]
 if {![llength $sinks]} {
-  puts "error no register clock pins in the design"
+  puts "error no register or macro clock pins in the design"
   exit 1
 }
 set trees [dict create]
@@ -85,9 +101,9 @@ if {[llength $unclocked]} {
   puts "note [llength $unclocked] clock pins reached by no clock: [lrange $unclocked 0 4]"
 }
 
-set derated [sink_arrivals]
+set derated [sink_arrivals $sinks]
 remove_derates
-set plain [sink_arrivals]
+set plain [sink_arrivals $sinks]
 
 # Insertion
 # Limits apply at the slow corner, by the tree that feeds the sink.

@@ -54,7 +54,8 @@ if {!$multicycles} {
 # Register groups
 # Pairs are grouped by clocks and by launch and capture register groups. Slack is
 # taken with the SDC's derates, skew with and without them.
-set derated [sink_arrivals]
+set sinks [clock_sinks]
+set derated [sink_arrivals $sinks]
 set pairs [cross_ratio_pairs $report_clocks]
 set groups [dict create]
 foreach pair $pairs {
@@ -81,7 +82,7 @@ dict for {key members} $groups {
 }
 
 unset_timing_derate
-set plain [sink_arrivals]
+set plain [sink_arrivals $sinks]
 
 dict for {key members} $groups {
   lassign $key launch capture launch_group capture_group
