@@ -115,6 +115,29 @@ foreach inst [$scan_block getInsts] {
   dict lappend scan_by_tree $clock $inst
 }
 
+# Synchronizer pairs
+# A synchronizer's first stage may feed its second stage and nothing else, so it
+# leaves its tree's list here and goes back in right ahead of its partner.
+set scan_first_stages [dict create]
+dict for {clock flops} $scan_by_tree {
+  set names [lmap flop $flops { $flop getName }]
+  set kept {}
+  foreach flop $flops {
+    if {![scan_stitch::is_first_stage $flop]} {
+      lappend kept $flop
+      continue
+    }
+    regexp {^(.*?)meta(\$.*|\[.*)?$} [$flop getName] match base
+    set pattern "^[string map {. \\. \[ \\\[ \] \\\] \$ \\\$} $base](q|held)(\\$|\\\[|$)"
+    set partner [lsearch -regexp $names $pattern]
+    if {$partner < 0} {
+      error "scan_stitch: no second stage found for [$flop getName]"
+    }
+    dict set scan_first_stages [lindex $names $partner] $flop
+  }
+  dict set scan_by_tree $clock $kept
+}
+
 # Stripes
 # Each tree's flops are cut into as many vertical stripes as there are chains, so
 # chain i takes stripe i of every tree and its segments lie side by side.
@@ -127,7 +150,14 @@ dict for {clock flops} $scan_by_tree {
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-    dict set scan_segments $chain $clock [scan_stitch::serpentine [lrange $by_x $first $last] $scan_band]
+    set merged {}
+    foreach flop [scan_stitch::serpentine [lrange $by_x $first $last] $scan_band] {
+      if {[dict exists $scan_first_stages [$flop getName]]} {
+        lappend merged [dict get $scan_first_stages [$flop getName]]
+      }
+      lappend merged $flop
+    }
+    dict set scan_segments $chain $clock $merged
   }
 }
 
