@@ -127,9 +127,21 @@ dict for {clock flops} $scan_by_tree {
       lappend kept $flop
       continue
     }
-    regexp {^(.*?)meta(\$.*|\[.*)?$} [$flop getName] match base
-    set pattern "^[string map {. \\. \[ \\\[ \] \\\] \$ \\\$} $base](q|held)(\\$|\\\[|$)"
-    set partner [lsearch -regexp $names $pattern]
+    set name [$flop getName]
+    set base [string range $name 0 [expr {[string last meta $name] - 1}]]
+    set partner -1
+    foreach second {q held} {
+      set head $base$second
+      set index 0
+      foreach candidate $names {
+        set rest [string range $candidate [string length $head] end]
+        if {[string equal -length [string length $head] $head $candidate]
+            && ($rest eq "" || [string index $rest 0] in {$ \\ [})} {
+          set partner $index
+        }
+        incr index
+      }
+    }
     if {$partner < 0} {
       error "scan_stitch: no second stage found for [$flop getName]"
     }
