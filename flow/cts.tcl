@@ -157,7 +157,21 @@ dict for {name cells} $dividers {
   lappend entry_loads [[dict get $cells divider] findITerm CLK]
   lappend entry_loads [[$block findInst u_clkgen.${name}_bypass_0] findITerm A]
 }
-add_root $clock_net clk_lnk_root [expr {$entry_x - 1.0}] [expr {$entry_y + 1.0}] $entry_loads
+
+# The divider flops and the bypass legs share one buffer at the pin, so no
+# register hangs on the port's net itself and the legs stay matched.
+set entry_buffer [odb::dbInst_create $block [master BUFx4_ASAP7_75t_SL] clk_lnk_entry_buffer]
+set entry_net [odb::dbNet_create $block clk_lnk_entry]
+$entry_net setSigType CLOCK
+foreach iterm $entry_loads {
+  $iterm disconnect
+  $iterm connect $entry_net
+}
+[$entry_buffer findITerm A] connect $clock_net
+[$entry_buffer findITerm Y] connect $entry_net
+place_at $entry_buffer [expr {$entry_x - 2.0}] [expr {$entry_y - 0.5}]
+lappend kept $entry_buffer $entry_net
+add_root $clock_net clk_lnk_root [expr {$entry_x - 1.0}] [expr {$entry_y + 1.0}] [list [$entry_buffer findITerm A]]
 
 # The mux outputs take the names of their clocks. Each keeps the buffer of
 # its forwarded clock port, ahead of the root. That buffer moves from its
