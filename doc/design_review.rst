@@ -61,8 +61,8 @@ gave S7, which changed the staging depth.
      - serious
      - A delay matched to the divider's clock-to-output at both corners sits on
        each mux's bypass leg; the skew script runs in both modes.
-     - skew report in ``shift`` at the slow and fast corners on the routed
-       database (not run yet)
+     - skew check in ``shift`` at the slow and fast corners on the routed
+       database (run r005: shift-mode clk_lnk group 52 ps without derates)
    * - R6
      - Divider flops clocked near the pin read 320 ps of skew against the other
        clk_lnk sinks, and logic reading them needs about 250 ps of hold delay.
@@ -78,7 +78,8 @@ gave S7, which changed the staging depth.
      - serious
      - Window of 275 to 325 ps at the slow corner without derates; divider,
        muxes and divided trunks in SLVT, counted in the 28% share.
-     - insertion and skew script on each routed database (not run yet)
+     - insertion and skew check on each routed database (run r005: every ratio
+       sink between 268 and 326 ps at the slow corner without derates)
    * - R8
      - Sixteen 48-byte packets back to back need 25 to 26 payload segments of
        staging against 24, and every stage added before the checker needs
@@ -101,16 +102,16 @@ gave S7, which changed the staging depth.
      - serious
      - ``dram_clk`` and ``fab_clk`` are forwarded as generated clocks on their
        ports, and the DRAM and fabric budgets count from them.
-     - sign-off timing with the forwarded clocks; abstract and Liberty views
-       (not built yet)
+     - sign-off timing with the forwarded clocks (run r005); abstract and
+       Liberty views (not built yet)
    * - R11
      - An L of 170 x 150 um less the notch gives 50.1% for the plan's own area,
        and hold buffers at the macro inputs were under-booked.
      - minor
      - Write masks tied high in the RAM wrappers, hold buffers booked, first
        outline 175 x 150 um with a 55 x 65 um notch.
-     - cell count at first synthesis and utilization at first placement
-       (run records)
+     - cell count at first synthesis (run r001) and utilization at placement
+       and after routing (runs r003 and r005)
    * - S1
      - Eight 16-byte packets then eight 80-byte packets in one channel: the short
        headers take 16 cycles to write, and the long packets behind them fill 48

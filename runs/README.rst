@@ -49,5 +49,31 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 46,293 placed
      - 48.4%
 
+   * - r004
+     - 161036f
+     - whole sign-off
+     - +77.7
+     - 0
+     - +14.5
+     - 14 (global route)
+     - 0
+     - 52,312 placed
+     - 50.9%
+   * - r005
+     - 922d209
+     - whole sign-off
+     - +36.1
+     - 0
+     - +8.9
+     - 13 (global route)
+     - 0
+     - 52,455 placed
+     - 51.1%
+
+From r004 on, slack is after routing with extracted parasitics and propagated
+clocks, and overflow counts tracks over the reduced capacity of global routing
+(none over the real tracks).
+
 Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
-``r003-placement-from-clean-checkout.rst``.
+``r003-placement-from-clean-checkout.rst``, ``r004-first-route-and-signoff.rst``,
+``r005-signoff-after-fixes.rst``.

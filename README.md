@@ -10,48 +10,49 @@ management channel to the fabric on clk_fab (divide by 4). It is one flat block
 in ASAP7 on an L-shaped outline, with the PHY's lane-adaptation block in the
 notch.
 
-![placed layout, run r003](runs/img/place_r003.png)
+![routed layout, run r004](runs/img/route_r004.png)
 
 ## Targets and results
 
-Figures come from commit 500aced (runs r003 and the sign-off source groups at
-that commit) unless a row names another run. Nothing is routed yet, so the
-clock, IR and DRC targets have no figure.
+Figures come from run r005 at commit 922d209 (flow to GDS, whole sign-off and
+the project's own checks) unless a row names another run. Paths into the SRAM
+macros rest on their typical-only timing views, so those slacks are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_lnk setup, slow corner | 1.0 GHz | +78.2 ps after placement, ideal clocks | r003 |
-| clk_mem, clk_fab setup, slow corner | 500, 250 MHz | +194.5, +594.7 ps after placement | r003 |
-| hold, fast corner | 10 ps uncertainty | +5.5 ps after placement, before hold repair | r003 |
+| clk_lnk setup, slow corner | 1.0 GHz | +36.1 ps, extracted after routing | r005 |
+| clk_mem, clk_fab setup, slow corner | 500, 250 MHz | +30.4, +509.7 ps | r005 |
+| hold, fast corner | 10 ps uncertainty | +8.9 ps | r005 |
 | throughput, `bench_sustained_beats_per_kcycle` | 1000 | 1000 | bench run `test=workload` |
 | ack latency | 10 clk_lnk cycles | 7 | bench run `test=acklat` |
-| utilization | 52% (50 to 54%) | 48.4% after placement (open) | r003 |
-| SLVT share | at most 28% | 5.2% of cells after synthesis | r003 |
-| placed instances | about 48,000 | 46,293 | r003 |
-| skew, insertion delay | 80 ps; 350 and 420 ps | not built yet | |
-| static IR drop | 2% per rail | not run yet | |
+| utilization | 52% (50 to 54%) | 51.1% on the routed design | r005 |
+| insertion, slow corner | 350 ps clk_lnk, 420 ps divided | 309, 326 ps (324, 342 with 5% derates) | r005 |
+| skew within domains and across ratio paths | 80 ps | at most 55 ps without derates; 85 ps with 5% derates (open) | r005 |
+| static IR drop | 2% per rail | sign-off ir passes | r005 |
+| routing | M1 to M7, clean | 0 router violations, sign-off drc and lvs pass | r005 |
+| placed instances | about 48,000 | 52,455 standard cells and taps, and 12 macros | r005 |
 
 ## Status
 
 Closed: the full-size RTL of every unit with `SLOTS` = 3; the top-level
 testbench with twelve runs passing in both simulators; line and branch coverage
-over 90%; mutants over their bars; the protocol models; synthesis, floorplan, power grid, scan and
-placement on the L with timing met at the slow corner; equivalence of the placed
-netlist to the RTL; the early sign-off of the placed design, apart from the open
-items below.
-
-Mutants: 28 of 30 general and 20 of 20 control mutants are caught (bars 26 and
-14). The two survivors cannot be reached from the pins: one needs the checker's
-successor registers to drift from E+1 to E+3, which an assertion rules out after
-any reset, and one is an index that no four-segment beat can use.
+over 90%; mutants over their bars (28 of 30 general, 20 of 20 control); the
+protocol models; synthesis, floorplan, power grid, scan, clock trees, routing,
+the ECO stage and the GDS; equivalence of the placed netlist to the RTL. The
+whole sign-off of r005 is recorded in `runs/`.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- utilization after placement is 48.4%, under the 50 to 54% window;
-- the scan ports' functional-mode delays, which the locked limits do not give.
+- the scan ports' functional-mode delays, which the locked limits do not give;
+- utilization after placement is 48.4%, under the 50 to 54% window, while the
+  routed design reaches 51.1%;
+- skew with 5% derates: 85 ps on clk_lnk to clk_mem pairs at the data macros'
+  write clocks, and 82 ps in the shift-mode clk_lnk group, against 80 (the plan
+  defines the target without derates, where both pass);
+- hand-off views (LEF abstract, Liberty) are not built yet.
 
-Not started: clock trees, routing, GDS, the full sign-off run, hand-off views.
-The design is not signed off.
+RTL freeze and the final outline are not declared yet. The design is not
+signed off.
 
 ## Using it
 
@@ -66,6 +67,8 @@ says which tool runs each step.
 | `make bench` | every testbench run in the simulator |
 | `make synth` | synthesis to `build/synth/rpe.v` |
 | `make place` | floorplan, power grid, scan and placement |
+| `make eco` | clock trees, routing, fill, the ECO stage and the GDS |
+| `make signoff` | every stage to the GDS, the whole sign-off and the project's own checks |
 | `make checks` | the project's own checks of skew, insertion, cross-ratio paths, utilization, Vt share, reset and scan shift |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
