@@ -74,6 +74,9 @@ From r004 on, slack is after routing with extracted parasitics and propagated
 clocks, and overflow counts tracks over the reduced capacity of global routing
 (none over the real tracks).
 
+RTL freeze is declared at 922d209 after r005, and the outline stays as drawn
+(175 x 150 um with a 55 x 65 um notch, 51.1% utilization after routing).
+
 Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r003-placement-from-clean-checkout.rst``, ``r004-first-route-and-signoff.rst``,
 ``r005-signoff-after-fixes.rst``.

@@ -20,9 +20,10 @@ macros rest on their typical-only timing views, so those slacks are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
+| setup, all modes and corners | met | +44.3 ps (sign-off slack) | r005 |
 | clk_lnk setup, slow corner | 1.0 GHz | +36.1 ps, extracted after routing | r005 |
 | clk_mem, clk_fab setup, slow corner | 500, 250 MHz | +30.4, +509.7 ps | r005 |
-| hold, fast corner | 10 ps uncertainty | +8.9 ps | r005 |
+| hold, all modes and corners | 10 ps uncertainty | +6.1 ps (sign-off slack) | r005 |
 | throughput, `bench_sustained_beats_per_kcycle` | 1000 | 1000 | bench run `test=workload` |
 | ack latency | 10 clk_lnk cycles | 7 | bench run `test=acklat` |
 | utilization | 52% (50 to 54%) | 51.1% on the routed design | r005 |
@@ -49,10 +50,15 @@ Open, each listed with its figure in `signoff/pending`:
 - skew with 5% derates: 85 ps on clk_lnk to clk_mem pairs at the data macros'
   write clocks, and 82 ps in the shift-mode clk_lnk group, against 80 (the plan
   defines the target without derates, where both pass);
+- the scan shift check traced four of the eight chains on the final netlist;
 - hand-off views (LEF abstract, Liberty) are not built yet.
 
-RTL freeze and the final outline are not declared yet. The design is not
-signed off.
+RTL is frozen at commit 922d209: later RTL changes need a reason from a report,
+a review or a failing test. The outline stays as drawn, a 175 x 150 um bounding
+box with a 55 x 65 um notch (an L of 22,675 um2, die area 26,250 um2 as the
+sign-off counts the bounding box), because the routed design fills 51.1% of its
+core. The whole sign-off of r005 ends SIGNOFF OPEN with 26 checks passed and
+only the scan ports' delays open. The design is not signed off.
 
 ## Using it
 
