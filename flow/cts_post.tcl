@@ -6,17 +6,17 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir clock_trees.tcl]
 
 # Macro clock pins
-# Each macro gets a buffer of its own beside its clock pins, a copy of the
-# nearest leaf cell of its clock's tree, driven from the same net. The macro
-# is then clocked at the same level as the registers around it.
-set macro_nets [dict create]
+# Each macro clock pin gets a buffer of its own beside it, driven from the
+# input net of the nearest leaf cell of its clock's tree, so the macro is
+# clocked at the same level as the registers around it. A macro clock pin
+# loads its buffer with 25 fF, twice a leaf's usual load, so the buffer is a
+# strong one. A leaf-sized cell on both pins of a data macro clocked it about
+# 40 ps after the clk_lnk registers that write it, the worst launch-to-capture
+# skew of the design.
+set macro_buffer_cell BUFx16f_ASAP7_75t_R
+set leaves [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry macro_name pin net_name
-  dict lappend macro_nets [list $macro_name $net_name] $pin
-}
-set leaves [dict create]
-dict for {key pins} $macro_nets {
-  lassign $key macro_name net_name
   if {![dict exists $leaves $net_name]} {
     set cells {}
     foreach pair [tree_cells [$block findNet $net_name]] {
@@ -31,7 +31,7 @@ dict for {key pins} $macro_nets {
     dict set leaves $net_name $cells
   }
   set macro [$block findInst $macro_name]
-  set pin_box [[$macro findITerm [lindex $pins 0]] getBBox]
+  set pin_box [[$macro findITerm $pin] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
@@ -46,14 +46,12 @@ dict for {key pins} $macro_nets {
     }
   }
 
-  set buffer [odb::dbInst_create $block [$nearest getMaster] ${macro_name}_${net_name}_buffer]
-  set output [odb::dbNet_create $block ${macro_name}_$net_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer_cell] ${macro_name}_${pin}_buffer]
+  set output [odb::dbNet_create $block ${macro_name}_$pin]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $output
-  foreach pin $pins {
-    [$macro findITerm $pin] connect $output
-  }
+  [$macro findITerm $pin] connect $output
 
   # Beside the pin edge, outside the keep-out; legalized below
   set macro_box [$macro getBBox]
@@ -61,7 +59,7 @@ dict for {key pins} $macro_nets {
   set edge [expr {$side < 0 ? [$macro_box xMin] : [$macro_box xMax]}]
   $buffer setLocation [expr {$edge + $side * round(2.0 * $dbu)}] $pin_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 31 "$macro_name [join $pins {, }] on $net_name, beside [$nearest getName] ([format %.1f [expr {$distance / double($dbu)}]] um away)"
+  utl::info FLW 31 "$macro_name $pin on $net_name, beside [$nearest getName] ([format %.1f [expr {$distance / double($dbu)}]] um away)"
 }
 
 # Divided trees
