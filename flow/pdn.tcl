@@ -24,8 +24,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Macros
-# Their supply pins are horizontal M4 bars across the whole macro, reached
-# from the core grid's M5 straps above.
+# Their supply pins are horizontal M4 bars across the whole macro. Each macro
+# draws 3 mW from a footprint only 8.4 um wide, which the core grid's M5 straps
+# cross once or twice, and those thin straps then carried most of the drop
+# (2.1% at a header macro with feed points every 20 um on M7). Over the macros
+# the M5 straps come four times as dense and the M6 straps twice, with vias up
+# to the M7 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,4 +1,4 @@
-include = "signoff/rpe.limits.toml"
+include = ["signoff/rpe.limits.toml", "signoff/rpe.power.toml"]
 design = "design.json"
 
 [files]
