@@ -124,11 +124,16 @@ $(CHECKS_DIR)/scan/cells.v: $(CHECKS_CELL_LIBS)
 	yosys -q -p "$(foreach lib,$(CHECKS_CELL_LIBS),read_liberty -ignore_miss_func $(CHECKS_DIR)/scan/lib/$(notdir $(lib:.gz=));) write_verilog -noattr $@" \
 	  > $(CHECKS_DIR)/scan/cells.log 2>&1 || { cat $(CHECKS_DIR)/scan/cells.log; exit 1; }
 
+# The chain tracer reads the same Liberty files, and the macros' own, to tell
+# buffers, inverters, scan flops and latches from other cells.
+SCAN_LIBERTY := $(CHECKS_CELL_LIBS) $(CHECKS_NLDM)/fakeregfile_128x64.lib $(CHECKS_NLDM)/fakeregfile_64x64.lib
+SCAN_TRACE    = python3 scripts/scan_chains.py $(addprefix --liberty ,$(SCAN_LIBERTY))
+
 # $(1): netlist, $(2): work folder
 define scan_shift
 	test -r $(1) || { echo "scan shift: cannot read $(1)"; exit 1; }
 	@mkdir -p $(2)
-	python3 scripts/scan_chains.py $(1) --plusargs $(2)/chains.args
+	$(SCAN_TRACE) $(1) --plusargs $(2)/chains.args
 	verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 	  -Wno-UNOPTFLAT --top-module rpe_scan_tb -Mdir $(2)/obj -o rpe_scan \
 	  $(CHECKS_DIR)/scan/cells.v $(CHECKS_MACRO_MODELS) $(1) tb/scan/rpe_scan_tb.sv > $(2)/build.log 2>&1 \
@@ -170,3 +175,6 @@ check-bad-reset-xcheck:
 check-bad-scan-shift: $(CHECKS_DIR)/scan/cells.v
 	$(call expect_failure,scan_shift,$(CHECKS_MAKE) check-scan-shift \
 	  SCAN_NETLIST=tests/cases/checks/scan_enable_tied.v CHECKS_DIR=$(CHECKS_DIR)/bad,SCAN chain 5: 2 flops$(comma) [0-9]* bits compared$(comma) [1-9])
+	$(call expect_failure,scan_fork,$(SCAN_TRACE) tests/cases/checks/scan_chain_breaks.v,chain 3 forks behind net)
+	$(call expect_failure,scan_logic,$(SCAN_TRACE) tests/cases/checks/scan_chain_breaks.v,chain 5 ends behind net .* in logic)
+	$(call expect_failure,scan_unknown_cell,$(SCAN_TRACE) tests/cases/checks/scan_chain_breaks.v,chain 6 meets .* no Liberty file describes)
