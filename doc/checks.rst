@@ -196,9 +196,12 @@ Scan shift
 
 ``scripts/scan_chains.py`` traces each chain of a stitched netlist from
 ``scan_in[i]`` to ``scan_out[i]`` through the scan flops' ``SI`` pins, the lockup
-latches and any buffers or inverters, and prints its length and parity. The scan
-flop has only an inverted output, so a chain with an odd number of flops inverts.
-A chain that branches or ends early fails here already.
+latches and every buffer and inverter between them, however many hold repair
+has put in series, and prints its length and parity. It tells these cells apart
+by their functions in the kit's Liberty files. The scan flop has only an
+inverted output, so a chain with an odd number of flops inverts. A chain that
+forks into two scan inputs, ends in logic, or meets a cell that no Liberty file
+describes fails here already.
 
 The testbench ``tb/scan/rpe_scan_tb.sv`` then runs the netlist in Verilator with
 ``test_mode`` and ``scan_en`` at 1 and both clock pins at 100 MHz in phase. It
@@ -213,7 +216,7 @@ per chain:
 
 .. code-block:: text
 
-   SCAN chain 0: 1051 flops, 69 bits compared, 0 wrong
+   SCAN chain 0: 1295 flops, 68 bits compared, 0 wrong
 
 Bad inputs
 ----------
@@ -250,6 +253,11 @@ expected reason.
      - ``scan_enable_tied.v``, eight chains of two flops where one flop of
        chain 5 has its scan enable tied low
      - chain 5 shifts wrong bits although its trace is whole
+   * - ``check-bad-scan-shift``
+     - ``scan_chain_breaks.v``, eight chains of two flops where chain 3 forks,
+       chain 5 reaches ``scan_out`` through a gate and chain 6 passes a cell of
+       no library
+     - chains 3, 5 and 6 refused by the tracer
 
 The clock and cross-ratio cases need a database with clock trees in
 ``CHECK_DEF``.

@@ -361,3 +361,11 @@ Signals use M1 to M7. The block's grid is M1 and M2 rails with M5, M6 and M7
 straps, and its supply pins are the M7 straps, because M8 and M9 carry the top's
 grid. IR drop is judged with feed points on the M7 straps every 20 um, standing
 for the top's M8 straps. The static IR-drop limit of 2% is the block's share.
+
+Each macro draws 3 mW at full rate from a footprint 8.4 um wide. The core grid's
+M5 straps (0.12 um at a 5.4 um pitch) cross it once or twice, and that was
+enough for 2.1% of drop at a header macro on the west edge. So the macros get a
+grid of their own, with M5 straps at 1.08 um and M6 straps at 2.7 um over each
+macro and vias up to M7. Only the area over the macros loses routing tracks to
+it. The feed points are listed in ``signoff/rpe.power.toml``, which
+``scripts/ir_sources.py`` writes from the placed DEF.
