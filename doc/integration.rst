@@ -155,7 +155,166 @@ clocks are clk_lnk and the reset pins act directly.
 Hand-off views
 --------------
 
-GDS, netlist, constraints for both modes, LEF abstract, Liberty timing views,
-SPEF and the pin order are built by the Makefile from the final layout. Until the
-block is signed off, the README lists which of them exist and which figures are
-still open.
+``make handoff`` writes the views into ``build/handoff/`` from the final database
+of the ECO stage, then checks that they agree. It takes about a minute. A final
+database that is already there is used as it is, even when the sources are newer,
+so run ``make eco`` first when the layout must follow the sources. Only a missing
+final GDS makes ``make handoff`` build the layout itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - made by
+   * - ``rpe.gds``
+     - layout
+     - a copy of the ECO stage's GDS
+   * - ``rpe.v``
+     - netlist, without fill and other physical-only cells
+     - a copy of the ECO stage's netlist
+   * - ``rpe_func.sdc``, ``rpe_shift.sdc``
+     - constraints of the two modes, resolved for this layout
+     - ``flow/views_constraints.tcl``
+   * - ``rpe_func_source.sdc``, ``rpe_shift_source.sdc``
+     - the project's constraints as written
+     - copies of ``constraints/``
+   * - ``rpe.lef``
+     - abstract of the L
+     - ``flow/views_abstract.tcl``, then ``scripts/lef_outline.py``
+   * - ``rpe.spef``
+     - parasitics, for both corners
+     - ``flow/views_parasitics.tcl``
+   * - ``rpe_func_slow.lib``, ``rpe_func_fast.lib``, ``rpe_shift_slow.lib``,
+       ``rpe_shift_fast.lib``
+     - timing models, one a mode and corner
+     - ``flow/views_timing.tcl``
+   * - ``rpe_pins.csv``
+     - pin order
+     - ``scripts/pin_table.py``, from the final DEF
+
+The register-file macros have no layout in the PDK, so the GDS holds them as
+empty cells, and the top must merge their layout by name.
+
+Constraints
+~~~~~~~~~~~
+
+The top reads ``rpe_func.sdc`` and ``rpe_shift.sdc``. They stand alone, with every
+port budget written out as a plain ``set_input_delay`` or ``set_output_delay``
+against a reference pin. Our own files in ``constraints/`` get those budgets from
+``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``, which they source, and they need
+``clock_tree_built`` set to 1 before they are read. Each resolved file is written
+by ``write_sdc`` in a session that holds the final database with the slow
+corner's libraries and the parasitics, after the source file has been read with
+that flag set. The ``_source`` copies are handed over so the top can see how the
+budgets were meant, but they cannot be read without the helper.
+
+The reference pins are the registers nearest the mean clock arrival at the slow
+corner, ``u_stage.ring[751]$_DFFE_PP_/CLK`` for clk_lnk and
+``u_ring.req_wdata[0]$_DFFE_PP_/CLK`` for clk_ring in the current layout. At the
+fast corner the helper would pick other registers, which on this layout arrive
+1.5 ps (clk_lnk) and 0.3 ps (clk_ring) away from the ones above. The top's fast
+budgets therefore differ from ours by that much. The DRAM and fabric ports need
+no reference pin, because they count from the forwarded clock pins.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with only that corner's libraries
+and parasitics loaded and clocks propagated. We do not load both corners at once,
+because the timer then mixes them. On this layout the fast model written that way
+took the slow corner's minimum period for clk_lnk (964 ps, against 534 ps from a
+session of its own). A fast model that carried the slow clock-to-output would be
+worse, since it hides hold misses at the top, so the check below compares every
+clock-to-output arc as well.
+
+The models are written from a copy of each source SDC with its
+``set_driving_cell`` line removed. The driver in front of a port belongs to the
+top, which times it itself, and a model that counted it would count it twice.
+
+As an example, ``tx_ack_valid`` leaves 511 ps after the clk_lnk edge in
+``rpe_func_slow.lib`` and 278 ps in ``rpe_func_fast.lib`` (late rising output,
+smallest input slew and load).
+
+Abstract
+~~~~~~~~
+
+The abstract grows the block's own shapes until they all but close M1 to M7
+over the L, and leaves M8 and M9 open for the top's grid. The stock
+``-bloat_occupied_layers`` abstract would block M8 and M9 as well. The supply
+pins ``VDD`` and ``VSS`` are the M7 straps.
+
+The abstract writer knows only the bounding box, so its obstructions cover the
+notch on every layer, M8 and M9 included. ``scripts/lef_outline.py`` takes the
+L's corners from the DIEAREA of the final DEF and clips every obstruction to
+them. A rectangle that lies partly in the notch is cut back to the notch edges,
+and split where it crosses the inner corner. It then adds the L as a polygon on
+the OVERLAP layer, which is how LEF describes a block that is not a rectangle::
+
+   LAYER OVERLAP ;
+    POLYGON  0 0  0 150  120 150  120 85  175 85  175 0 ;
+
+``SIZE`` stays 175 BY 150, the bounding box. On the current layout 19 of the
+21,873 obstruction rectangles lay wholly in the notch and were dropped, and 45
+were cut back, which leaves 21,854 and the OVERLAP polygon.
+
+The platform's technology LEF has its OVERLAP layer commented out. The top must
+read a copy with those three lines restored, or OpenROAD drops the polygon with
+warning ODB-0176 and the block stands as its full bounding box.
+``make handoff`` reads the abstract back in OpenROAD with such a copy and stops
+on any warning or error. The read-back gives the L as two OVERLAP boxes,
+(0, 0) to (175, 85) and (0, 85) to (120, 150). Placing the PHY's
+lane-adaptation block in the notch has not been tried at a top.
+
+Parasitics
+~~~~~~~~~~
+
+There is one SPEF for both corners. The platform's extraction rules hold a
+single model, so a slow and a fast extraction came out byte for byte the same,
+and the corners differ only in their libraries. ``rpe.spef`` is extracted with
+those rules, as in the flow's final report, and both corners' timing models
+read it. ``flow/views_parasitics.tcl`` stops if the rules hold more than one
+model, because each corner would then need its own file.
+
+Pin order
+~~~~~~~~~
+
+``rpe_pins.csv`` has a row for each signal pin: its edge, its place along that
+edge counted from 1, its name and layer, and the centre of its shape in microns
+from the die origin. Edges are listed in the order the outline walks them (west,
+north, the notch's west and south sides, then south), and each edge runs west to
+east or south to north. The supply pins are left out, since they are the M7
+straps of the LEF. For example::
+
+   edge,order,pin,layer,x_um,y_um
+   north,1,tx_ack_valid,M5,108.012,149.904
+   notch west,1,lnk_sync,M4,119.808,85.980
+   notch south,1,clk_lnk,M5,121.020,84.808
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_views.py`` runs at the end of ``make handoff`` and on its own as
+``make check-views``. It fails on any of these:
+
+- The netlist, the LEF and the four models differ in a port or its direction,
+  with bus bits counted one by one, or the pin table does not list each of the
+  LEF's signal pins exactly once.
+- The LEF lacks a power or a ground pin with shapes on M7.
+- A pin or obstruction shape of the LEF reaches outside the DEF's DIEAREA, the
+  OVERLAP shape is missing or differs from DIEAREA, or ``SIZE`` differs from
+  its bounding box.
+- A resolved SDC still sources another file.
+- In either mode, a clock-to-output or minimum-period table of the fast model
+  is not smaller than the slow model's, compared at the smallest entry of each
+  table.
+
+``scripts/pin_table.py`` fails on a pin that stands more than 1 um from every
+edge. ``make check-bad-views`` runs both scripts on small cases in
+``tests/cases/checks/`` that they must fail: a fast model that carries the slow
+clock-to-output, a LEF that lacks one bus bit, a LEF whose obstruction still
+covers the notch, a LEF with a pin over the notch, a LEF whose OVERLAP shape is
+the bounding box, constraints that source a helper, and a DEF with a pin in the
+middle of the block.
+
+Until the block is signed off, the README lists which figures are still open.
