@@ -1,0 +1,142 @@
+# Hand-off views of the final ECO database, written by laypnr through the flow's run target
+
+HANDOFF_DIR      := $(BUILD)/handoff
+HANDOFF_WORK     := $(BUILD)/handoff-work
+HANDOFF_LOGS     := $(FLOW_WORK)/logs/asap7/rpe/eco
+HANDOFF_CORNERS  := slow fast
+HANDOFF_MODES    := func shift
+HANDOFF_DATABASE := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def
+
+HANDOFF_SDC        := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rpe_$(mode).sdc)
+HANDOFF_SOURCE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rpe_$(mode)_source.sdc)
+HANDOFF_LIBERTY    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rpe_$(mode)_$(corner).lib))
+
+HANDOFF_VIEWS := $(HANDOFF_DIR)/rpe.gds $(HANDOFF_DIR)/rpe.v $(HANDOFF_DIR)/rpe.lef $(HANDOFF_DIR)/rpe_pins.csv \
+  $(HANDOFF_SDC) $(HANDOFF_SOURCE_SDC) $(HANDOFF_DIR)/rpe.spef $(HANDOFF_LIBERTY)
+
+# laypnr on a views script, on the final database, with the flow's environment
+HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco run VIEW_DATABASE=$(abspath $(ECO_RESULTS))/6_final.odb
+
+HANDOFF_PAIRS = $(foreach mode,$(HANDOFF_MODES),--pair $(HANDOFF_DIR)/rpe_$(mode)_slow.lib $(HANDOFF_DIR)/rpe_$(mode)_fast.lib)
+HANDOFF_CHECK = python3 scripts/check_views.py --netlist $(HANDOFF_DIR)/rpe.v --lef $(HANDOFF_DIR)/rpe.lef \
+  --def $(ECO_RESULTS)/6_final.def --pins $(HANDOFF_DIR)/rpe_pins.csv $(addprefix --sdc ,$(HANDOFF_SDC)) $(HANDOFF_PAIRS)
+
+.PHONY: handoff check-views check-bad-views
+
+handoff: $(HANDOFF_VIEWS)
+	$(HANDOFF_CHECK)
+	ls -l $(HANDOFF_VIEWS)
+
+# Final database
+# A final database that is present is used as it is, so a copied build never
+# starts the layout again, and make eco brings it up to date. Only a missing GDS
+# sends the views through the eco target first. The views depend on the files
+# that the eco target writes on the side, because those have no rules of their
+# own that could find the layout stale.
+ifeq ($(wildcard $(ECO_RESULTS)/6_final.gds),)
+$(HANDOFF_DATABASE): $(ECO_RESULTS)/6_final.gds ;
+endif
+
+# Copies
+$(HANDOFF_DIR)/rpe.v: $(ECO_RESULTS)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The GDS has a rule in the layout flow, so its copy follows the database.
+$(HANDOFF_DIR)/rpe.gds: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	test -s $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(HANDOFF_SOURCE_SDC): $(HANDOFF_DIR)/rpe_%_source.sdc: constraints/rpe_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Pin order
+$(HANDOFF_DIR)/rpe_pins.csv: $(ECO_RESULTS)/6_final.def scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py $< $@
+
+# LEF abstract
+# The abstract is clipped to the L of the final DEF and read back in openroad,
+# as the top will read it, before it takes its place in the hand-off.
+$(HANDOFF_DIR)/rpe.lef: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def flow/views_abstract.tcl scripts/lef_outline.py flow/views_lef_read.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	rm -f $@ $(HANDOFF_WORK)/rpe_abstract.lef $(HANDOFF_WORK)/rpe_outline.lef $(HANDOFF_WORK)/rpe_lef_read.txt
+	$(HANDOFF_RUN) RUN_SCRIPT=$(abspath flow/views_abstract.tcl) RUN_LOG_NAME_STEM=handoff_lef \
+	  VIEW_LEF=$(abspath $(HANDOFF_WORK))/rpe_abstract.lef
+	python3 scripts/lef_outline.py $(HANDOFF_WORK)/rpe_abstract.lef $(ECO_RESULTS)/6_final.def $(HANDOFF_WORK)/rpe_outline.lef
+	$(HANDOFF_RUN) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(abspath flow/views_lef_read.tcl) RUN_LOG_NAME_STEM=handoff_lef_read \
+	  VIEW_LEF=$(abspath $(HANDOFF_WORK))/rpe_outline.lef VIEW_WORK=$(abspath $(HANDOFF_WORK)) \
+	  VIEW_READ_REPORT=$(abspath $(HANDOFF_WORK))/rpe_lef_read.txt
+	! grep '^\[\(WARNING\|ERROR\)' $(HANDOFF_LOGS)/handoff_lef_read.log
+	cat $(HANDOFF_WORK)/rpe_lef_read.txt
+	mv $(HANDOFF_WORK)/rpe_outline.lef $@
+
+# Parasitics
+# The platform's extraction rules hold one model, so one file serves both corners.
+$(HANDOFF_DIR)/rpe.spef: $(ECO_RESULTS)/6_final.odb flow/views_parasitics.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(HANDOFF_RUN) RUN_SCRIPT=$(abspath flow/views_parasitics.tcl) RUN_LOG_NAME_STEM=handoff_spef \
+	  VIEW_SPEF=$(abspath $@) || { rm -f $@; exit 1; }
+
+# Resolved constraints, one session a mode at the slow corner
+$(HANDOFF_SDC): $(HANDOFF_DIR)/rpe_%.sdc: constraints/rpe_%.sdc $(HANDOFF_DIR)/rpe.spef $(ECO_RESULTS)/6_final.odb \
+  flow/views_constraints.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(HANDOFF_RUN) CORNERS=slow RUN_SCRIPT=$(abspath flow/views_constraints.tcl) RUN_LOG_NAME_STEM=handoff_sdc_$* \
+	  VIEW_SDC=$(abspath $<) VIEW_SPEF=$(abspath $(HANDOFF_DIR))/rpe.spef VIEW_RESOLVED_SDC=$(abspath $@) \
+	  || { rm -f $@; exit 1; }
+
+# Timing models, one session a mode and corner
+# The top times the drivers in front of the ports itself, so each model is
+# written from a copy of the SDC without set_driving_cell.
+$(HANDOFF_WORK)/rpe_%.sdc: constraints/rpe_%.sdc
+	@mkdir -p $(@D)
+	grep -q '^set_driving_cell' $<
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q 'set_driving_cell' $@
+
+# $(1): mode, $(2): corner
+define timing_view
+	@mkdir -p $(@D)
+	rm -f $@
+	$(HANDOFF_RUN) CORNERS=$(2) RUN_SCRIPT=$(abspath flow/views_timing.tcl) RUN_LOG_NAME_STEM=handoff_lib_$(1)_$(2) \
+	  VIEW_SDC=$(abspath $(HANDOFF_WORK))/rpe_$(1).sdc VIEW_SPEF=$(abspath $(HANDOFF_DIR))/rpe.spef \
+	  VIEW_LIBERTY=$(abspath $@) || { rm -f $@; exit 1; }
+endef
+
+$(HANDOFF_DIR)/rpe_func_%.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_func.sdc $(ECO_RESULTS)/6_final.odb flow/views_timing.tcl
+	$(call timing_view,func,$*)
+
+$(HANDOFF_DIR)/rpe_shift_%.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_shift.sdc $(ECO_RESULTS)/6_final.odb flow/views_timing.tcl
+	$(call timing_view,shift,$*)
+
+# Agreement of the views
+check-views:
+	$(HANDOFF_CHECK)
+
+# Bad inputs: a fast view with the slow clock-to-output, a LEF without one bus
+# bit, a LEF with an obstruction or a pin over the notch, a LEF whose OVERLAP
+# shape is the bounding box, constraints that source a helper, and a DEF with a
+# pin away from the edges
+VIEW_CASES := tests/cases/checks
+VIEW_CHECK  = python3 scripts/check_views.py --netlist $(VIEW_CASES)/views_rpe.v --def $(VIEW_CASES)/views_rpe.def
+
+check-bad-views:
+	$(call expect_failure,views_fast_as_slow,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_rpe.lef --sdc $(VIEW_CASES)/views_rpe.sdc \
+	  --pair $(VIEW_CASES)/views_slow.lib $(VIEW_CASES)/views_fast_as_slow.lib,is not faster)
+	$(call expect_failure,views_missing_bit,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_missing_bit.lef --sdc $(VIEW_CASES)/views_rpe.sdc \
+	  --pair $(VIEW_CASES)/views_slow.lib $(VIEW_CASES)/views_fast.lib,q\[1\] is in the netlist but not in the LEF)
+	$(call expect_failure,views_notch_obstruction,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_notch_obstruction.lef \
+	  --sdc $(VIEW_CASES)/views_rpe.sdc --pair $(VIEW_CASES)/views_slow.lib $(VIEW_CASES)/views_fast.lib,obstruction on M1 reaches outside DIEAREA)
+	$(call expect_failure,views_notch_pin,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_notch_pin.lef \
+	  --sdc $(VIEW_CASES)/views_rpe.sdc --pair $(VIEW_CASES)/views_slow.lib $(VIEW_CASES)/views_fast.lib,pin clk_lnk on M5 reaches outside DIEAREA)
+	$(call expect_failure,views_box_overlap,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_box_overlap.lef \
+	  --sdc $(VIEW_CASES)/views_rpe.sdc --pair $(VIEW_CASES)/views_slow.lib $(VIEW_CASES)/views_fast.lib,OVERLAP polygon differs from DIEAREA)
+	$(call expect_failure,views_sourced,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_rpe.lef --sdc $(VIEW_CASES)/views_sourced.sdc \
+	  --pair $(VIEW_CASES)/views_slow.lib $(VIEW_CASES)/views_fast.lib,views_sourced.sdc line 3 sources another file)
+	$(call expect_failure,views_pin_inside,python3 scripts/pin_table.py $(VIEW_CASES)/views_pin_inside.def \
+	  $(CHECKS_DIR)/bad/views_pin_inside.csv,tx_ack_valid .* from the nearest edge)
