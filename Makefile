@@ -8,14 +8,16 @@ BUILD ?= build
 THREADS ?= 4
 SLOTS ?= 3
 
-.PHONY: all bench model synth equiv floorplan place check-floorplan signoff-sources early ci signoff clean
+.PHONY: all bench model synth equiv floorplan place check-floorplan check-feed-points signoff-sources early ci signoff clean
 
 all: place
 
+include make/stamps.mk
 include tools/sim.mk
 include tools/synth.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/handoff.mk
 include model/model.mk
 
 PLACED_DEF ?= $(BUILD)/flow/results/asap7/rpe/base/3_place.def
@@ -29,16 +31,26 @@ signoff-sources:
 early: $(PLACED_DEF)
 	signoff run signoff/rpe.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# CI: sources and bench, flow through global placement, equivalence, early sign-off
-ci: signoff-sources place check-floorplan equiv early
+# The IR-drop feed points in signoff/rpe.power.toml must sit on the placed
+# design's M7 straps, so they are written again and compared.
+check-feed-points: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/signoff
+	python3 scripts/ir_sources.py $(PLACED_DEF) -o $(BUILD)/signoff/rpe.power.toml
+	cmp $(BUILD)/signoff/rpe.power.toml signoff/rpe.power.toml \
+	  || { echo "signoff/rpe.power.toml is not in step with the power grid: copy $(BUILD)/signoff/rpe.power.toml"; exit 1; }
 
-# Every level from the sources to the GDS, then the whole sign-off and the
-# project's own checks on the final layout
+# CI: sources and bench, flow through global placement, equivalence, early sign-off
+ci: signoff-sources place check-floorplan check-feed-points equiv early
+
+# Every level from the sources to the GDS, then the whole sign-off, the
+# project's own checks on the final layout and the hand-off views
 FINAL_DEF ?= $(BUILD)/flow/results/asap7/rpe/eco/final.def
 
-signoff: eco
+signoff: eco check-feed-points
 	signoff run signoff/rpe.toml --out $(BUILD)/signoff/full
-	$(MAKE) checks CHECK_DEF=$(abspath $(FINAL_DEF)) SCAN_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v)
+	$(MAKE) checks CHECK_DEF=$(abspath $(FINAL_DEF)) SCAN_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
+	  XCHECK_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v)
+	$(MAKE) handoff
 
 clean:
 	rm -rf $(BUILD)/*

@@ -156,10 +156,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final database
-of the ECO stage, then checks that they agree. It takes about a minute. A final
-database that is already there is used as it is, even when the sources are newer,
-so run ``make eco`` first when the layout must follow the sources. Only a missing
-final GDS makes ``make handoff`` build the layout itself.
+of the ECO stage, then checks that they agree. It takes about a minute once the
+layout is built. It brings the layout up to date first, and, as everywhere in the
+build, a stage is redone only when the content of one of its inputs changed.
+``make signoff`` ends with it.
 
 .. list-table::
    :header-rows: 1
