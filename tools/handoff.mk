@@ -28,14 +28,9 @@ handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_VIEWS)
 
 # Final database
-# A final database that is present is used as it is, so a copied build never
-# starts the layout again, and make eco brings it up to date. Only a missing GDS
-# sends the views through the eco target first. The views depend on the files
-# that the eco target writes on the side, because those have no rules of their
-# own that could find the layout stale.
-ifeq ($(wildcard $(ECO_RESULTS)/6_final.gds),)
+# The views depend on the files that the eco target writes on the side, which
+# have no rules of their own, so they hang on its GDS.
 $(HANDOFF_DATABASE): $(ECO_RESULTS)/6_final.gds ;
-endif
 
 # Copies
 $(HANDOFF_DIR)/rpe.v: $(ECO_RESULTS)/6_final.v

@@ -19,9 +19,30 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
-ROUTE_HOOKS := flow/cts.tcl flow/cts_post.tcl flow/clock_trees.tcl flow/tree_trial.tcl flow/shift_mode.tcl \
-  flow/stage_report.tcl flow/global_route_post.tcl flow/final_post.tcl flow/route_image.tcl
-FLOW_INPUTS := flow/config.mk $(filter-out $(ROUTE_HOOKS) flow/eco.tcl,$(wildcard flow/*.tcl)) $(FLOW_NETLIST) $(FLOW_SDC)
+# The flow's own make redoes a step whenever an earlier result looks newer.
+# Each stage passes the results of the stage before with -o, and the stamps
+# alone decide what is redone.
+flow_keep = $(foreach file,$(1),-o $(abspath $(FLOW_RESULTS))/$(file))
+
+# Stage inputs
+# A hook added to flow/config.mk, or a file that a hook sources, must be listed
+# here as well, or a change to it will not redo its stage.
+FLOORPLAN_INPUTS := flow/config.mk $(FLOW_NETLIST) $(FLOW_SDC) flow/outline.tcl flow/floorplan.tcl \
+  flow/pin_order.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/global_place_post.tcl flow/scan_place.tcl flow/scan_stitch.tcl \
+  scripts/place_report.tcl scripts/layout_image.tcl
+CTS_INPUTS   := flow/cts.tcl flow/cts_post.tcl flow/clock_trees.tcl flow/tree_trial.tcl flow/shift_mode.tcl \
+  flow/stage_report.tcl constraints/rpe_shift.sdc
+ROUTE_INPUTS := flow/global_route_post.tcl
+FINAL_INPUTS := flow/final_post.tcl flow/route_image.tcl
+ECO_INPUTS   := flow/eco.tcl
+
+# Other variables on make's command line reach the flow's make too and are
+# hashed with the floorplan's inputs. The project's own variables are left out,
+# since they set thread counts, folders, or the inputs of later checks.
+PROJECT_VARIABLES := THREADS SLOTS BUILD SYNTH_DIR SYNTH_THREADS FLOW_WORK FLOW_THREADS FLOW_NETLIST FLOW_SDC \
+  EQUIV_% BENCH_% CHECK% SCAN_NETLIST XCHECK_NETLIST PLACED_% FINAL_DEF SIGNOFF_CHECKS MODEL_% HANDOFF_%
+FLOW_SETTINGS = $(foreach name,$(sort $(filter-out $(PROJECT_VARIABLES),$(COMMAND_VARIABLES))),$(name)=$($(name)))
 
 .PHONY: floorplan place check-floorplan cts route final gds eco
 
@@ -30,7 +51,10 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.def
 
 # Floorplan, macros, taps, power grid and scan flops
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_INPUTS)
+$(STAMPS)/floorplan: $(FLOW_NETLIST) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -39,9 +63,12 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_INPUTS)
 
 # Global placement with scan stitching, repair and detailed placement, then
 # the DEF, the netlists, the report and the picture
-$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/2_floorplan.odb scripts/place_report.tcl scripts/layout_image.tcl
+$(STAMPS)/place: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(STAMPS)/floorplan $(PLACE_INPUTS))
+
+$(FLOW_RESULTS)/3_place.def: $(STAMPS)/place
 	rm -f $(FLOW_RESULTS)/3_*
-	$(ORFS) place
+	$(ORFS) place $(call flow_keep,2_floorplan.odb 2_floorplan.sdc)
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/place_report.tcl) RUN_LOG_NAME_STEM=3_place_report \
 	  PLACE_REPORT=$(abspath $(FLOW_REPORTS))/rpe_place.rpt
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(OPENROAD) \
@@ -58,17 +85,23 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 # Clock trees and timing repair
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.def $(ROUTE_HOOKS)
+$(STAMPS)/cts: $(FLOW_RESULTS)/3_place.def FORCE
+	$(call stamp,$(STAMPS)/place $(CTS_INPUTS))
+
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/final.def
-	$(ORFS) cts
+	$(ORFS) cts $(call flow_keep,3_place.odb 3_place.sdc)
 	cat $(FLOW_REPORTS)/asap7/rpe/base/rpe_cts.rpt
 
 # Global routing with repair, detailed routing and filler cells
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+$(STAMPS)/route: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(STAMPS)/cts $(ROUTE_INPUTS))
+
+$(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/final.def
-	$(ORFS) route
+	$(ORFS) route $(call flow_keep,4_cts.odb 4_cts.sdc)
 	cat $(FLOW_REPORTS)/asap7/rpe/base/rpe_global_route.rpt
 
 # Final database with extracted timing, its DEF for sign-off, and the picture.
@@ -76,7 +109,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 # patches, so sign-off reads a copy of it.
 final: $(FLOW_RESULTS)/final.def
 
-$(FLOW_RESULTS)/final.def: $(FLOW_RESULTS)/5_route.odb
+$(STAMPS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(STAMPS)/route $(FINAL_INPUTS))
+
+$(FLOW_RESULTS)/final.def: $(STAMPS)/final
 	rm -f $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/final.def
 	$(ORFS) do-finish
 	cp $(FLOW_RESULTS)/6_final.def $@
@@ -88,7 +124,10 @@ $(FLOW_RESULTS)/final.def: $(FLOW_RESULTS)/5_route.odb
 # GDS, streamed with the platform's layer map
 gds: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/final.def
+$(STAMPS)/gds: $(FLOW_RESULTS)/final.def FORCE
+	$(call stamp,$(STAMPS)/final)
+
+$(FLOW_RESULTS)/6_final.gds: $(STAMPS)/gds
 	$(ORFS) do-gds
 
 # ECO on the routed design, as the flow variant eco: the test_mode buffer chain,
@@ -98,7 +137,10 @@ ECO_REPORTS := $(FLOW_REPORTS)/asap7/rpe/eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/final.def: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+$(STAMPS)/eco: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(STAMPS)/route $(ECO_INPUTS))
+
+$(ECO_RESULTS)/final.def: $(STAMPS)/eco
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)
@@ -107,5 +149,8 @@ $(ECO_RESULTS)/final.def: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
 	cp $(ECO_RESULTS)/6_final.def $@
 	cat $(ECO_REPORTS)/rpe_final.rpt
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/final.def
+$(STAMPS)/eco-gds: $(ECO_RESULTS)/final.def FORCE
+	$(call stamp,$(STAMPS)/eco)
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco-gds
 	$(ORFS) FLOW_VARIANT=eco do-gds

@@ -15,17 +15,18 @@ ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,L R SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 MACRO_LIBS := $(ASAP7_NLDM)/fakeregfile_128x64.lib $(ASAP7_NLDM)/fakeregfile_64x64.lib
 
-# SLOTS is part of the netlist, so a change of it reruns synthesis.
-SYNTH_SETTINGS := $(SYNTH_DIR)/settings.txt
-$(shell mkdir -p $(SYNTH_DIR); echo "SLOTS=$(SLOTS)" | cmp -s - $(SYNTH_SETTINGS) || echo "SLOTS=$(SLOTS)" > $(SYNTH_SETTINGS))
-
 .PHONY: synth synth-units equiv equiv-synth
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_WORDS): $(SYNTH_NETLIST) ;
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/rpe_func.sdc design.json $(RTL_FILES) $(SYNTH_SETTINGS)
+# SLOTS changes the netlist and is hashed with the inputs
+$(STAMPS)/synth: FORCE
+	$(call stamp,tools/synth.tcl constraints/rpe_func.sdc design.json $(RTL_FILES),SLOTS=$(SLOTS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	mkdir -p $(SYNTH_DIR)
 	rm -f $@
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SLOTS) $(SYNTH_THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { grep -E 'ERROR|FLOW-04' $(SYNTH_DIR)/synth.log; exit 1; }
