@@ -1,4 +1,4 @@
-include = ["signoff/rpe.limits.toml", "signoff/rpe.power.toml"]
+include = ["signoff/rpe.limits.toml", "signoff/rpe.power.toml", "signoff/rpe.faults.toml"]
 design = "design.json"
 
 [files]
