@@ -59,7 +59,13 @@ clocks propagated. One session per corner is needed because a divided clock's
 latency mixes the corners when several are loaded at once. Parasitics come from
 ``CHECK_SPEF_SLOW`` and ``CHECK_SPEF_FAST`` when they are set, from extraction when
 the database is routed, and otherwise from placement. The first line of each
-session says which was used.
+session says which was used. ``make signoff`` sets them to the sign-off's own SPEF
+files, so the clock checks and the cross-ratio report time the same parasitics as
+the sign-off. Extraction in the check's own session gives the cuts the platform's
+via resistance, as the sign-off does, and writes a SPEF and reads it back before
+timing. Timed straight from the extraction, one clk_lnk sink of the routed design
+of r006 read 298 ps of insertion, where the SPEF gives 367 ps, and the sign-off
+reads the SPEF.
 
 Every register and macro clock pin is a sink, and belongs to the balance group of
 each clock that reaches it. A macro's clock pins are its inputs that the Liberty

@@ -77,5 +77,6 @@ export MAX_ROUTING_LAYER     = M7
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 
 # Finishing
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/via_resistance.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
 export GDS_ALLOW_EMPTY       = fake.*

@@ -95,6 +95,7 @@ if {[llength $net_names] > 1} {
 # Slew at the slow corner, extracted
 # Under case analysis the timer starts test_mode's nets at zero slew, so the check
 # lifts it.
+source [file join [file dirname [file normalize [info script]]] via_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/eco.spef

@@ -8,8 +8,17 @@ source [file join [file dirname [file normalize [info script]]] clock_trees.tcl]
 set_routing_layers -signal $::env(TRIAL_SIGNAL_LAYERS) -clock $::env(TRIAL_CLOCK_LAYERS)
 global_route
 detailed_route
+source [file join [file dirname [file normalize [info script]]] via_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The trees are timed from a written SPEF, as the sign-off times them. Timed
+# straight from extraction they read about 70 ps earlier (298 against 367 ps
+# at one clk_lnk sink).
+set spef $::env(RESULTS_DIR)/4_trial.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 set_propagated_clock [all_clocks]
 unset_timing_derate

@@ -10,8 +10,10 @@ if {$models != 1} {
 
 read_db $::env(VIEW_DATABASE)
 
-# Extraction as in the final report. setRC.tcl is not sourced here, because
-# its layer values would replace the resistance and capacitance of the rules.
+# Extraction as in the final report, vias with their resistance. setRC.tcl is
+# not sourced here, because its layer values would replace the resistance and
+# capacitance of the rules.
+source [file join [file dirname [file normalize [info script]]] via_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(VIEW_SPEF)

@@ -1,5 +1,7 @@
 # Timing session of one mode and corner, shared by the clock checks
 
+set ::via_resistance_tcl [file join [file dirname [file dirname [file normalize [info script]]]] flow via_resistance.tcl]
+
 # Sessions
 # Each mode and corner is timed in a session of its own, because a divided
 # clock's latency mixes the corners when several are loaded together. The
@@ -94,9 +96,19 @@ proc load_session {} {
     read_spef $::env($spef_variable)
     set parasitics "SPEF $::env($spef_variable)"
   } elseif {$routed} {
-    source $::env(SET_RC_TCL)
+    # The platform's layer values replace the rules' resistance and capacitance
+    # when they are set ahead of extraction, so they are set only for estimates.
+    # The vias get their resistance, as in the flow.
+    source $::via_resistance_tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+    # Timed straight from extraction the clocks read about 70 ps earlier than
+    # from a written SPEF, so the parasitics go through one, as in the sign-off.
+    set spef [file join [pwd] check_[pid].spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
     set parasitics "extracted"
   } else {
     source $::env(SET_RC_TCL)
