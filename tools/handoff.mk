@@ -70,7 +70,7 @@ $(HANDOFF_DIR)/rpe.lef: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def fl
 
 # Parasitics
 # The platform's extraction rules hold one model, so one file serves both corners.
-$(HANDOFF_DIR)/rpe.spef: $(ECO_RESULTS)/6_final.odb flow/views_parasitics.tcl
+$(HANDOFF_DIR)/rpe.spef: $(ECO_RESULTS)/6_final.odb flow/views_parasitics.tcl flow/via_resistance.tcl
 	@mkdir -p $(@D)
 	rm -f $@
 	$(HANDOFF_RUN) RUN_SCRIPT=$(abspath flow/views_parasitics.tcl) RUN_LOG_NAME_STEM=handoff_spef \

@@ -32,10 +32,10 @@ FLOORPLAN_INPUTS := flow/config.mk $(FLOW_NETLIST) $(FLOW_SDC) flow/outline.tcl 
 PLACE_INPUTS := flow/global_place_post.tcl flow/scan_place.tcl flow/scan_stitch.tcl \
   scripts/place_report.tcl scripts/layout_image.tcl
 CTS_INPUTS   := flow/cts.tcl flow/cts_post.tcl flow/clock_trees.tcl flow/tree_trial.tcl flow/shift_mode.tcl \
-  flow/stage_report.tcl constraints/rpe_shift.sdc
+  flow/stage_report.tcl flow/via_resistance.tcl constraints/rpe_shift.sdc
 ROUTE_INPUTS := flow/global_route_post.tcl
 FINAL_INPUTS := flow/final_post.tcl flow/route_image.tcl
-ECO_INPUTS   := flow/eco.tcl
+ECO_INPUTS   := flow/eco.tcl flow/route_image.tcl
 
 # Other variables on make's command line reach the flow's make too and are
 # hashed with the floorplan's inputs. The project's own variables are left out,
@@ -147,6 +147,9 @@ $(ECO_RESULTS)/final.def: $(STAMPS)/eco
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $(ECO_RESULTS)/6_final.def $@
+	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco run OPENROAD_EXE=$(OPENROAD) \
+	  RUN_SCRIPT=$(abspath flow/route_image.tcl) RUN_LOG_NAME_STEM=6_route_image \
+	  LAYOUT_IMAGE=$(abspath $(FLOW_REPORTS))/rpe_route_eco.png
 	cat $(ECO_REPORTS)/rpe_final.rpt
 
 $(STAMPS)/eco-gds: $(ECO_RESULTS)/final.def FORCE
