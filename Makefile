@@ -49,9 +49,10 @@ FINAL_DEF ?= $(BUILD)/flow/results/asap7/rpe/eco/final.def
 # The clock checks read the sign-off's own parasitics, so their slacks and
 # arrivals are the sign-off's.
 SIGNOFF_SPEF = $(abspath $(BUILD)/signoff/full/parasitics)
+SIGNOFF_FLAGS ?=
 
 signoff: eco check-feed-points
-	signoff run signoff/rpe.toml --out $(BUILD)/signoff/full
+	signoff run signoff/rpe.toml --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DEF=$(abspath $(FINAL_DEF)) SCAN_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
 	  XCHECK_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
 	  CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef
