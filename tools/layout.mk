@@ -41,7 +41,7 @@ ECO_INPUTS   := flow/eco.tcl flow/route_image.tcl
 # hashed with the floorplan's inputs. The project's own variables are left out,
 # since they set thread counts, folders, or the inputs of later checks.
 PROJECT_VARIABLES := THREADS SLOTS BUILD SYNTH_DIR SYNTH_THREADS FLOW_WORK FLOW_THREADS FLOW_NETLIST FLOW_SDC \
-  EQUIV_% BENCH_% CHECK% SCAN_NETLIST XCHECK_NETLIST PLACED_% FINAL_DEF SIGNOFF_CHECKS MODEL_% HANDOFF_%
+  EQUIV_% BENCH_% CHECK% SCAN_NETLIST XCHECK_NETLIST PLACED_% FINAL_DEF SIGNOFF_% MODEL_% HANDOFF_%
 FLOW_SETTINGS = $(foreach name,$(sort $(filter-out $(PROJECT_VARIABLES),$(COMMAND_VARIABLES))),$(name)=$($(name)))
 
 .PHONY: floorplan place check-floorplan cts route final gds eco
