@@ -207,14 +207,14 @@ against a reference pin. Our own files in ``constraints/`` get those budgets fro
 by ``write_sdc`` in a session that holds the final database with the slow
 corner's libraries and the parasitics, after the source file has been read with
 that flag set. The ``_source`` copies are handed over so the top can see how the
-budgets were meant, but they cannot be read without the helper.
+budgets were meant, but they cannot be read without ``/opt/signoff/sdc.tcl``.
 
 The reference pins are the registers nearest the mean clock arrival at the slow
-corner, ``u_stage.ring[751]$_DFFE_PP_/CLK`` for clk_lnk and
-``u_ring.req_wdata[0]$_DFFE_PP_/CLK`` for clk_ring in the current layout. At the
-fast corner the helper would pick other registers, which on this layout arrive
-1.5 ps (clk_lnk) and 0.3 ps (clk_ring) away from the ones above. The top's fast
-budgets therefore differ from ours by that much. The DRAM and fabric ports need
+corner, for example ``u_stage.ring[3058]$_DFFE_PP_/CLK`` for clk_lnk in the
+layout of r007. At the fast corner ``at_mean_arrival`` would pick other
+registers, which on the layout of r005's sources arrived 1.5 ps (clk_lnk) and
+0.3 ps (clk_ring) away from the slow corner's. The top's fast budgets therefore
+differ from ours by that much. The DRAM and fabric ports need
 no reference pin, because they count from the forwarded clock pins.
 
 Timing models
@@ -222,9 +222,9 @@ Timing models
 
 Each model is written in a session of its own, with only that corner's libraries
 and parasitics loaded and clocks propagated. We do not load both corners at once,
-because the timer then mixes them. On this layout the fast model written that way
-took the slow corner's minimum period for clk_lnk (964 ps, against 534 ps from a
-session of its own). A fast model that carried the slow clock-to-output would be
+because the timer then mixes them. On the layout of r005's sources a fast model
+written with both corners loaded took the slow corner's minimum period for
+clk_lnk (964 ps, against 534 ps from a session of its own). A fast model that carried the slow clock-to-output would be
 worse, since it hides hold misses at the top, so the check below compares every
 clock-to-output arc as well.
 
@@ -232,9 +232,9 @@ The models are written from a copy of each source SDC with its
 ``set_driving_cell`` line removed. The driver in front of a port belongs to the
 top, which times it itself, and a model that counted it would count it twice.
 
-As an example, ``tx_ack_valid`` leaves 511 ps after the clk_lnk edge in
-``rpe_func_slow.lib`` and 278 ps in ``rpe_func_fast.lib`` (late rising output,
-smallest input slew and load).
+As an example, ``tx_ack_valid`` leaves 442 ps after the clk_lnk edge in
+``rpe_func_slow.lib`` and 238 ps in ``rpe_func_fast.lib`` of r007 (late rising
+output, smallest input slew and load).
 
 Abstract
 ~~~~~~~~
@@ -254,7 +254,7 @@ the OVERLAP layer, which is how LEF describes a block that is not a rectangle::
    LAYER OVERLAP ;
     POLYGON  0 0  0 150  120 150  120 85  175 85  175 0 ;
 
-``SIZE`` stays 175 BY 150, the bounding box. On the current layout 19 of the
+``SIZE`` stays 175 BY 150, the bounding box. On the layout of r005's sources 19 of the
 21,873 obstruction rectangles lay wholly in the notch and were dropped, and 45
 were cut back, which leaves 21,854 and the OVERLAP polygon.
 
@@ -314,7 +314,7 @@ edge. ``make check-bad-views`` runs both scripts on small cases in
 ``tests/cases/checks/`` that they must fail: a fast model that carries the slow
 clock-to-output, a LEF that lacks one bus bit, a LEF whose obstruction still
 covers the notch, a LEF with a pin over the notch, a LEF whose OVERLAP shape is
-the bounding box, constraints that source a helper, and a DEF with a pin in the
+the bounding box, constraints that source another file, and a DEF with a pin in the
 middle of the block.
 
 Until the block is signed off, the README lists which figures are still open.

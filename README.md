@@ -10,55 +10,70 @@ management channel to the fabric on clk_fab (divide by 4). It is one flat block
 in ASAP7 on an L-shaped outline, with the PHY's lane-adaptation block in the
 notch.
 
-![routed layout, run r004](runs/img/route_r004.png)
+![routed layout, run r007](runs/img/route_r007.png)
 
 ## Targets and results
 
-Figures come from run r005 at commit 922d209 (flow to GDS, whole sign-off and
-the project's own checks) unless a row names another run. Paths into the SRAM
-macros rest on their typical-only timing views, so those slacks are estimates.
+Figures come from run r007 at commit c2aac81 (`make signoff`: flow to GDS, the
+whole sign-off, the project's own checks and the hand-off views) unless a row
+names another run. Paths into the SRAM macros rest on their typical-only timing
+views, so those slacks, and the power and IR drop, are estimates. Clock figures
+are read from the sign-off's own SPEF.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, all modes and corners | met | +44.3 ps (sign-off slack) | r005 |
-| clk_lnk setup, slow corner | 1.0 GHz | +36.1 ps, extracted after routing | r005 |
-| clk_mem, clk_fab setup, slow corner | 500, 250 MHz | +30.4, +509.7 ps | r005 |
-| hold, all modes and corners | 10 ps uncertainty | +6.1 ps (sign-off slack) | r005 |
+| setup, all modes and corners | met | +49.4 ps (sign-off slack) | r007 |
+| clk_lnk setup, slow corner | 1.0 GHz | +38.8 ps, extracted after routing | r007 |
+| clk_mem, clk_fab setup, slow corner | 500, 250 MHz | +144.0, +588.0 ps | r007 |
+| hold, all modes and corners | 10 ps uncertainty | +6.8 ps (sign-off slack) | r007 |
 | throughput, `bench_sustained_beats_per_kcycle` | 1000 | 1000 | bench run `test=workload` |
 | ack latency | 10 clk_lnk cycles | 7 | bench run `test=acklat` |
-| utilization | 52% (50 to 54%) | 51.1% on the routed design | r005 |
-| insertion, slow corner | 350 ps clk_lnk, 420 ps divided | 309, 326 ps (324, 342 with 5% derates) | r005 |
-| skew within domains and across ratio paths | 80 ps | at most 55 ps without derates; 85 ps with 5% derates (open) | r005 |
-| static IR drop | 2% per rail | sign-off ir passes | r005 |
-| routing | M1 to M7, clean | 0 router violations, sign-off drc and lvs pass | r005 |
-| placed instances | about 48,000 | 52,455 standard cells and taps, and 12 macros | r005 |
+| insertion, slow corner | 350 ps clk_lnk, 420 ps divided | 306, 314 ps (322, 330 with 5% derates) | r007 |
+| skew within domains and across ratio paths | 80 ps | at most 44 ps without derates, 73 ps with 5% derates | r007 |
+| cross-ratio paths (exit criterion 2) | skew and slack listed | 236 register groups; worst hold +17 ps, worst setup +168 ps, no multicycle path | r007 |
+| SLVT share | at most 28% | 2.55% | r007 |
+| utilization | 52% (50 to 54%) | 50.6% routed; 48.4% after placement (open) | r007, CI |
+| static IR drop | 2% per rail | 1.23% (8.6 mV), fed every 20 um on the M7 straps | r007 |
+| routing | M1 to M7, clean | 0 router violations, sign-off drc and lvs pass | r007 |
+| placed instances | about 48,000 | 51,112 standard cells and taps, and 12 macros | r007 |
+| scan | 8 chains, all shift | 8 chains of 1,293 to 1,298 flops shift on the final netlist | r007 |
 
 ## Status
 
 Closed: the full-size RTL of every unit with `SLOTS` = 3; the top-level
 testbench with twelve runs passing in both simulators; line and branch coverage
-over 90%; mutants over their bars (28 of 30 general, 20 of 20 control); the
+over 90% (98.8% and 97.7%); mutants over their bars (28 of 30 general, 20 of
+20 control); six planted design faults, each caught by the sign-off; the
 protocol models; synthesis, floorplan, power grid, scan, clock trees, routing,
-the ECO stage and the GDS; equivalence of the placed netlist to the RTL. The
-whole sign-off of r005 is recorded in `runs/`.
+the ECO stage and the GDS; equivalence of the placed netlist to the RTL; the
+hand-off views (`make handoff`: GDS, netlist, LEF abstract of the L, timing
+models per mode and corner, SPEF, resolved constraints and the pin table),
+checked against each other. Every own check passes on r007: clock insertion
+and skew in both modes at both corners, the cross-ratio report, utilization
+on the L, the SLVT share, the reset four-state check on the RTL and the final
+netlist, and the scan shift through all eight chains.
 
-Open, each listed with its figure in `signoff/pending`:
+Open, each listed in `signoff/pending`:
 
-- the scan ports' functional-mode delays, which the locked limits do not give;
+- the scan ports' functional-mode delays: the locked limits give the scan ports
+  a budget only in shift, while the sign-off's sdc check wants a budget for
+  every port in func, so `sdc` stays open and the whole run ends SIGNOFF OPEN
+  (27 checks passed);
 - utilization after placement is 48.4%, under the 50 to 54% window, while the
-  routed design reaches 51.1%;
-- skew with 5% derates: 85 ps on clk_lnk to clk_mem pairs at the data macros'
-  write clocks, and 82 ps in the shift-mode clk_lnk group, against 80 (the plan
-  defines the target without derates, where both pass);
-- the scan shift check traced four of the eight chains on the final netlist;
-- hand-off views (LEF abstract, Liberty) are not built yet.
+  routed design reaches 50.6%.
+
+Weaknesses we know of: assertions in six RTL units are armed by an initial flag
+so that they hold from random start states; the equivalence reference is
+synthesis's own reading of the RTL; the staging protocol model is reduced; a
+planted fault that returns each channel 3 header token twice is caught only by
+the token counter's own assertion in the `rst_fab` run, and the workload, wrap
+and rst_ring runs pass with it, so the testbench's own token check misses it;
+the LEF abstract's notch has not been tried at a top.
 
 RTL is frozen at commit 922d209: later RTL changes need a reason from a report,
 a review or a failing test. The outline stays as drawn, a 175 x 150 um bounding
 box with a 55 x 65 um notch (an L of 22,675 um2, die area 26,250 um2 as the
-sign-off counts the bounding box), because the routed design fills 51.1% of its
-core. The whole sign-off of r005 ends SIGNOFF OPEN with 26 checks passed and
-only the scan ports' delays open. The design is not signed off.
+sign-off counts the bounding box). The design is not signed off.
 
 ## Using it
 
@@ -74,12 +89,18 @@ says which tool runs each step.
 | `make synth` | synthesis to `build/synth/rpe.v` |
 | `make place` | floorplan, power grid, scan and placement |
 | `make eco` | clock trees, routing, fill, the ECO stage and the GDS |
-| `make signoff` | every stage to the GDS, the whole sign-off and the project's own checks |
+| `make handoff` | the hand-off views in `build/handoff/`, and the check that they agree |
+| `make signoff` | every stage to the GDS, the whole sign-off, the project's own checks and the hand-off views |
 | `make checks` | the project's own checks of skew, insertion, cross-ratio paths, utilization, Vt share, reset and scan shift |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
 `.ci/run` installs what CI needs and calls `make ci`. Make `build/` a link to a
-folder with room (the flow writes several gigabytes).
+folder with room (the flow writes several gigabytes). A stage is redone only
+when the content of one of its inputs changes (sources, scripts, the previous
+stage's result, `SLOTS`, or a flow variable given on make's command line); the
+hashes are kept in `build/stamps/`, and deleting a stamp redoes that stage.
+`make signoff SIGNOFF_FLAGS="-j 10 --record"` passes options to the sign-off
+command.
 
 ## Documents
 
