@@ -1,20 +1,6 @@
 # Timing model of the final database, for one mode and the one corner in CORNERS
 
-# One corner per session
-# With both corners loaded, the fast model takes values of the slow corner
-# (clk_lnk's minimum period, for one).
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  error "timing models are written with one corner loaded, not '$corner'"
-}
-
-# Libraries, design and parasitics
-define_corners $corner
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty -corner $corner $lib
-}
-read_db $::env(VIEW_DATABASE)
-read_spef -corner $corner $::env(VIEW_SPEF)
+source [file join [file dirname [file normalize [info script]]] views_session.tcl]
 
 # Constraints
 # Port budgets count from the registers' mean clock arrival, which the SDC

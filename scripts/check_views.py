@@ -8,6 +8,8 @@ import fractions
 import re
 import sys
 
+import lef_outline
+
 # Tables that must be smaller at the fast corner: clock-to-output delays of the
 # outputs, and the minimum period of the clock pins
 CORNER_TABLES = {
@@ -75,31 +77,12 @@ def lef_ports(path, top):
 
 # Outline
 
-POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-
-
 def die_outline(path):
     """DIEAREA corners in microns, from the die's lower left corner as the LEF counts them."""
-    with open(path) as handle:
-        text = handle.read()
-    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
-    die = re.search(r"^\s*DIEAREA\b(.*?);", text, re.M | re.S)
-    if not units or not die:
-        raise ViewError(f"{path}: no UNITS or DIEAREA")
-    scale = int(units.group(1))
-    points = [(fractions.Fraction(int(x), scale), fractions.Fraction(int(y), scale)) for x, y in POINT.findall(die.group(1))]
-    if len(points) == 2:
-        (x0, y0), (x1, y1) = points
-        points = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
-    if len(points) < 4:
-        raise ViewError(f"{path}: DIEAREA has {len(points)} points")
-    left = min(x for x, _ in points)
-    bottom = min(y for _, y in points)
-    points = [(x - left, y - bottom) for x, y in points]
-    for start, end in zip(points, points[1:] + points[:1]):
-        if start[0] != end[0] and start[1] != end[1]:
-            raise ViewError(f"{path}: DIEAREA has a slanted edge")
-    return points
+    try:
+        return lef_outline.die_outline(path)
+    except lef_outline.OutlineError as error:
+        raise ViewError(str(error))
 
 
 def normalized(points):
