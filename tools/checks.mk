@@ -56,7 +56,7 @@ checks:
 	echo "checks: all passed"
 
 checks-bad: check-bad-clock-skew check-bad-cross-ratio check-bad-utilization check-bad-vt-share \
-  check-bad-reset-xcheck check-bad-scan-shift
+  check-bad-reset-xcheck check-bad-scan-shift check-bad-views
 
 # Clock insertion and skew
 check-clock-skew:

@@ -78,7 +78,7 @@ $(HANDOFF_DIR)/rpe.spef: $(ECO_RESULTS)/6_final.odb flow/views_parasitics.tcl fl
 
 # Resolved constraints, one session a mode at the slow corner
 $(HANDOFF_SDC): $(HANDOFF_DIR)/rpe_%.sdc: constraints/rpe_%.sdc $(HANDOFF_DIR)/rpe.spef $(ECO_RESULTS)/6_final.odb \
-  flow/views_constraints.tcl
+  flow/views_constraints.tcl flow/views_session.tcl
 	@mkdir -p $(@D)
 	rm -f $@
 	$(HANDOFF_RUN) CORNERS=slow RUN_SCRIPT=$(abspath flow/views_constraints.tcl) RUN_LOG_NAME_STEM=handoff_sdc_$* \
@@ -103,10 +103,10 @@ define timing_view
 	  VIEW_LIBERTY=$(abspath $@) || { rm -f $@; exit 1; }
 endef
 
-$(HANDOFF_DIR)/rpe_func_%.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_func.sdc $(ECO_RESULTS)/6_final.odb flow/views_timing.tcl
+$(HANDOFF_DIR)/rpe_func_%.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_func.sdc $(ECO_RESULTS)/6_final.odb flow/views_timing.tcl flow/views_session.tcl
 	$(call timing_view,func,$*)
 
-$(HANDOFF_DIR)/rpe_shift_%.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_shift.sdc $(ECO_RESULTS)/6_final.odb flow/views_timing.tcl
+$(HANDOFF_DIR)/rpe_shift_%.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_shift.sdc $(ECO_RESULTS)/6_final.odb flow/views_timing.tcl flow/views_session.tcl
 	$(call timing_view,shift,$*)
 
 # Agreement of the views
