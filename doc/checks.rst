@@ -224,6 +224,17 @@ per chain:
 
    SCAN chain 0: 1295 flops, 68 bits compared, 0 wrong
 
+IR feed points
+--------------
+
+The sign-off feeds its IR-drop analysis at the points listed in
+``signoff/rpe.power.toml``, every 20 um along each M7 supply strap, where the
+top's grid lands on the block. ``scripts/ir_sources.py`` writes that list from
+a DEF's M7 straps, and ``make check-feed-points`` (in CI and ahead of the
+sign-off) writes it again from the placed design and fails when it differs
+from the committed file, for example after a change of the strap pitch. With
+one point taken out of the committed list it failed as it should.
+
 Bad inputs
 ----------
 
