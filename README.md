@@ -64,11 +64,12 @@ Open, each listed in `signoff/pending`:
 
 Weaknesses we know of: assertions in six RTL units are armed by an initial flag
 so that they hold from random start states; the equivalence reference is
-synthesis's own reading of the RTL; the staging protocol model is reduced; a
-planted fault that returns each channel 3 header token twice is caught only by
-the token counter's own assertion in the `rst_fab` run, and the workload, wrap
-and rst_ring runs pass with it, so the testbench's own token check misses it;
-the LEF abstract's notch has not been tried at a top.
+synthesis's own reading of the RTL; the staging protocol model is reduced; the
+workload, wrap and rst_ring runs carry no management records, so a planted
+fault that returns each channel 3 header token twice passes them (the other
+nine runs catch it, by the token counter's assertion and, with that assertion
+taken out of a scratch copy, by the testbench's own token count); the LEF
+abstract's notch has not been tried at a top.
 
 RTL is frozen at commit 922d209: later RTL changes need a reason from a report,
 a review or a failing test. The outline stays as drawn, a 175 x 150 um bounding
