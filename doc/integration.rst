@@ -152,6 +152,16 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``test_mode``
 and ``scan_en`` at 1 and clk_lnk at up to 100 MHz. In test mode both divided
 clocks are clk_lnk and the reset pins act directly.
 
+Timing margins
+--------------
+
+The block's own sign-off of r007 leaves +49.4 ps of setup slack and +6.8 ps of
+hold slack over both modes and corners, the hold at the fast corner. That hold
+margin is small against what a top can change around the block (its clock
+arrival at ``clk_lnk`` and ``clk_ring``, and the coupling of its own wires over
+the block), so the top should time the block flat, with the block's netlist and
+SPEF, and not only through the timing models.
+
 Hand-off views
 --------------
 
