@@ -104,10 +104,10 @@ proc delay_root {root_name cell index} {
   return [list $buffer $output]
 }
 
-# The placement estimate puts the trees' mean arrivals about 70 ps later than
-# extraction after routing, and in a session that has made estimates,
-# extraction still gives the estimate's figures. So a fresh session routes a
-# copy of the design and reports each tree's mean arrival from extraction.
+# The placement estimate and extraction after routing differ by tens of ps at
+# a tree's mean arrival, and in a session that has made estimates, extraction
+# still gives the estimate's figures. So a fresh session routes a copy of the
+# design and reports each tree's mean arrival from its extracted SPEF.
 # The delay cells sit at the entry on short wires, where the estimate holds
 # to about 1.5 ps a cell, so they are counted by the estimate, and a second
 # trial adds what that count missed.
