@@ -89,6 +89,16 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 0
      - 51,112 placed
      - 50.6%
+   * - r008
+     - c5b8017
+     - whole sign-off, repeat of r007
+     - +38.8
+     - 0
+     - +8.7
+     - 9 (global route)
+     - 0
+     - 51,112 placed
+     - 50.6%
 
 From r004 on, slack is after routing with extracted parasitics and propagated
 clocks, and overflow counts tracks over the reduced capacity of global routing
@@ -100,4 +110,4 @@ RTL freeze is declared at 922d209 after r005, and the outline stays as drawn
 Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r003-placement-from-clean-checkout.rst``, ``r004-first-route-and-signoff.rst``,
 ``r005-signoff-after-fixes.rst``, ``r006-macro-clocks-ir-feed-points.rst``,
-``r007-trees-on-spef-parasitics.rst``.
+``r007-trees-on-spef-parasitics.rst``, ``r008-repeat-with-lock.rst``.

@@ -57,8 +57,7 @@ Open, each listed in `signoff/pending`:
 
 - the scan ports' functional-mode delays: the locked limits give the scan ports
   a budget only in shift, while the sign-off's sdc check wants a budget for
-  every port in func, so `sdc` stays open and the whole run ends SIGNOFF OPEN
-  (27 checks passed);
+  every port in func, so `sdc` stays open and the whole run ends SIGNOFF OPEN;
 - utilization after placement is 48.4%, under the 50 to 54% window, while the
   routed design reaches 50.6%.
 
@@ -70,6 +69,11 @@ fault that returns each channel 3 header token twice passes them (the other
 nine runs catch it, by the token counter's assertion and, with that assertion
 taken out of a scratch copy, by the testbench's own token count); the LEF
 abstract's notch has not been tried at a top.
+
+Run r008 repeated r007 from a fresh clone at commit c5b8017 with the locked
+limits beside it and came out the same to the printed digit: SIGNOFF OPEN with
+29 checks passed (lock and the recorded figures among them), only `sdc` open,
+and every own check and the hand-off views passing.
 
 RTL is frozen at commit 922d209: later RTL changes need a reason from a report,
 a review or a failing test. The outline stays as drawn, a 175 x 150 um bounding
