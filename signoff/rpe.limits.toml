@@ -90,6 +90,13 @@ modes = ["func"]
 input_ns = [0.0, 2.500]
 output_ns = [0.0, 2.500]
 
+# scan ports in functional mode, where they carry no function: 30% of their clock's period, as in shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
 # every port in scan shift: 30% of the period each side
 [[timing.port]]
 name = "*"
@@ -101,3 +108,9 @@ output_ns = [0.0, 3.000]
 [[goal]]
 figure = "bench_sustained_beats_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: the L that gives 52% utilization on the routed design
+# (a 173 x 148 um bounding box with the 55 x 65 um notch)
+[[goal]]
+figure = "die_area_um2"
+max = 25604
