@@ -5,19 +5,25 @@ create_clock -name clk_lnk -period 1000 [get_ports clk_lnk]
 set_clock_uncertainty -setup 30 [get_clocks clk_lnk]
 
 # Divided clocks
-# Both are defined on the test mux output rather than on the divider flop, because
-# the clock tree builder fails on a generated clock at a register output. Their rising
-# edges coincide with clk_lnk rising edges, and every clk_fab rise with a clk_mem rise.
-set mem_mux [get_pins u_clkgen.u_mem_mux.u_mux/Y]
-set fab_mux [get_pins u_clkgen.u_fab_mux.u_mux/Y]
-create_generated_clock -name clk_mem -source [get_ports clk_lnk] -divide_by 2 $mem_mux
-create_generated_clock -name clk_fab -source [get_ports clk_lnk] -divide_by 4 $fab_mux
+# Both are defined at their divider flops. The flops have only an inverted
+# output, and an inverter follows it before the test mux, so each clock is
+# inverted at the flop: its rising edges at the mux output then fall on clk_lnk
+# rising edges, and every clk_fab rise on a clk_mem rise, as in the logic.
+set mem_divider [get_pins u_clkgen.mem_div*/QN]
+set fab_divider [get_pins u_clkgen.fab_div*/QN]
+create_generated_clock -name clk_mem -source [get_ports clk_lnk] -divide_by 2 -invert $mem_divider
+create_generated_clock -name clk_fab -source [get_ports clk_lnk] -divide_by 4 -invert $fab_divider
 set_clock_uncertainty -setup 60 [get_clocks clk_mem]
 set_clock_uncertainty -setup 120 [get_clocks clk_fab]
 
 # Forwarded clocks
-create_generated_clock -name dram_clk -source $mem_mux -master_clock clk_mem -divide_by 1 [get_ports dram_clk]
-create_generated_clock -name fab_clk -source $fab_mux -master_clock clk_fab -divide_by 1 [get_ports fab_clk]
+# The ports carry the mux outputs, which are the flops' outputs inverted, so
+# the forwarded clocks are inverted from their masters too and rise with the
+# divided sinks.
+set mem_mux [get_pins u_clkgen.u_mem_mux.u_mux/Y]
+set fab_mux [get_pins u_clkgen.u_fab_mux.u_mux/Y]
+create_generated_clock -name dram_clk -source $mem_mux -master_clock clk_mem -divide_by 1 -invert [get_ports dram_clk]
+create_generated_clock -name fab_clk -source $fab_mux -master_clock clk_fab -divide_by 1 -invert [get_ports fab_clk]
 set_clock_uncertainty -setup 60 [get_clocks dram_clk]
 set_clock_uncertainty -setup 120 [get_clocks fab_clk]
 

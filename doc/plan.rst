@@ -75,6 +75,14 @@ clk_mem and clk_fab leave the block as ``dram_clk`` and ``fab_clk``. They are
 generated clocks on those output ports, so the DRAM and fabric budgets count from
 the forwarded clock pins, and the top level sees the real phase.
 
+In the constraints, clk_mem and clk_fab are generated clocks at the divider
+flops' outputs. The flops have only an inverted output, which an inverter turns
+back before the test mux, so each clock is defined inverted at its flop. The
+arrival at every divided sink then holds the clk_lnk path to the divider, its
+clock-to-output, the inverter, the mux and the tree, at each corner. Only the
+clock tree step defines them at the mux outputs, because its tree builder
+leaves the divided trees unbuilt below a clock defined at a register output.
+
 Clock tree window
 ~~~~~~~~~~~~~~~~~
 

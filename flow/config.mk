@@ -42,6 +42,8 @@ export POST_FLOORPLAN_TCL = $(SCAN_SWAP_TCL)
 export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 SCAN_SWAP_TCL   ?= $(FLOW_DIR)/scan_swap.tcl
+# The swap replaces the divider flops, so it reads the constraints again.
+export SWAP_SDC_FILE = $(FLOW_SDC)
 SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_STITCH_TCL
 

@@ -238,3 +238,12 @@ detailed_placement
 foreach object $kept {
   $object setDoNotTouch 1
 }
+
+# Divided clocks for the tree builder
+# The constraints define clk_mem and clk_fab at the divider flops. On a clock
+# defined at a register output the tree builder leaves the divided trees
+# unbuilt (clk_fab got no buffer, clk_mem 659 ps of skew), so for this step
+# both are defined again at the test mux outputs, where their roots start.
+# The stage reads the constraints again once the trees are built.
+create_generated_clock -name clk_mem -source [get_ports clk_lnk] -divide_by 2 [get_pins u_clkgen.u_mem_mux.u_mux/Y]
+create_generated_clock -name clk_fab -source [get_ports clk_lnk] -divide_by 4 [get_pins u_clkgen.u_fab_mux.u_mux/Y]

@@ -59,3 +59,11 @@ if {[llength $others]} {
   error "scan_swap: [llength $others] sequential cells have no scan twin, such as [lrange $others 0 4]"
 }
 puts "scan_swap: $swapped flops now scan flops"
+
+# The divided clocks are defined at the divider flops' outputs, and the timer
+# drops a clock with its last pin when the flop is replaced. The constraints
+# are read again, so that placement times the divided domains.
+read_sdc $::env(SWAP_SDC_FILE)
+if {[llength [get_clocks -quiet {clk_mem clk_fab}]] != 2} {
+  error "scan_swap: the divided clocks did not come back with the constraints"
+}

@@ -158,12 +158,24 @@ proc clock_sinks {} {
 }
 
 # Clock arrivals at every sink, latest and earliest rising edge.
+# The divided clocks are defined inverted at their flops, so their sinks rise
+# on the clocks' falling edges, one period after time zero. Each arrival is
+# therefore taken within the period of the pin's clock.
 proc sink_arrivals {sinks} {
   set arrivals [dict create]
   foreach pin $sinks {
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    dict set arrivals [get_full_name $pin] [list $late $early]
+    set period inf
+    foreach clock [get_property $pin clocks] {
+      set period [expr {min($period, [get_property $clock period])}]
+    }
+    set times {}
+    foreach time [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] {
+      if {$period != inf && $time >= $period} {
+        set time [expr {$time - $period * floor($time / $period)}]
+      }
+      lappend times $time
+    }
+    dict set arrivals [get_full_name $pin] $times
   }
   return $arrivals
 }
