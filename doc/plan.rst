@@ -341,12 +341,26 @@ instances. The measured counts are in the run records.
 Floorplan
 ---------
 
-The outline is an L: a bounding box of 175 x 150 um less a notch of 55 x 65 um
+The outline is an L: a bounding box of 173 x 148 um less a notch of 55 x 65 um
 at the northeast corner, where the PHY's lane-adaptation block sits. That is
-26,250 - 3,575 = 22,675 um2. At 0.36 um2 a scan flop, 0.12 um2 a gate and
-0.08 um2 a buffer, the cells take about 8,500 um2 and the twelve macros
-3,180 um2, which gives 51.5% utilization against the target of 52%. The outline
-is fixed from the first full pass's area.
+25,604 - 3,575 = 22,029 um2. The rows stand 1.08 um inside the die on every
+edge, so the core takes 21,326 um2.
+
+Utilization counts standard cells, taps and macros over the core, and leaves
+fill and decap out. The first outline (175 x 150 um with the same notch) was
+sized from estimates: at 0.36 um2 a scan flop, 0.12 um2 a gate and 0.08 um2 a
+buffer, the cells take about 8,500 um2 and the twelve macros 3,180 um2. The
+first whole sign-off run (r007) measured 11,100 um2 on the routed design,
+50.6% of that core. The outline was then drawn again around that area: at
+173 x 148 um it gives 11,100 / 21,326 = 52.0%, the middle of the 50 to 54%
+window. The notch keeps its size, since the PHY's block does.
+
+The target holds for the routed design. From placement to routing, clock
+trees, hold buffers and the last repair grew the used area of r007 from 48.4%
+to 50.6% of its core, a factor of 1.045. The check of the placed design
+(``make check-floorplan``) therefore holds it to 50 / 1.045 to 54 / 1.045,
+that is 47.8 to 51.7%, and ``make signoff`` checks the routed design against
+50 to 54%.
 
 Data flows from the notch to the southwest:
 

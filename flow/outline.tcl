@@ -1,7 +1,7 @@
 # L outline of the block, in microns
 
-set die_width    175.0
-set die_height   150.0
+set die_width    173.0
+set die_height   148.0
 set notch_width   55.0
 set notch_height  65.0
 

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN rpe ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 0 150000 ) ( 120000 150000 ) ( 120000 85000 ) ( 175000 85000 ) ( 175000 0 ) ;
+DIEAREA ( 0 0 ) ( 0 148000 ) ( 118000 148000 ) ( 118000 83000 ) ( 173000 83000 ) ( 173000 0 ) ;
 COMPONENTS 9 ;
     - u_dataq.g_ram\[0\].u_ram.u_mem fakeregfile_128x64 + FIXED ( 1080 11904 ) FN ;
     - tap_0 TAPCELL_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
