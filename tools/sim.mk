@@ -7,30 +7,66 @@ BENCH_FILES  = $(shell $(BENCH_QUERY) "d['files'] + d['bench']['files']")
 BENCH_RUNS   = $(shell $(BENCH_QUERY) "[p.replace(' ', ',') for p in d['bench']['plusargs']]")
 
 # The clock muxes instantiate kit cells, taken from the platform's models.
-BENCH_CELLS  = $(foreach file,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v),-v $(file))
+BENCH_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_CELLS  = $(foreach file,$(wildcard $(BENCH_CELL_DIR)/asap7sc7p5t_*.v),-v $(file))
 
 # A run passes when Poppy exits 0, its last BENCH line is BENCH PASS and no
-# BENCH FAIL or BENCH ERROR line was printed.
-.PHONY: bench
-bench:
-	@mkdir -p $(BENCH_WORK)
-	@test -n "$(BENCH_RUNS)" || { echo "bench: no runs in design.json"; exit 1; }
-	@test -n "$(BENCH_CELLS)" || { echo "bench: no kit cell models under FLOW_HOME"; exit 1; }
+# BENCH FAIL or BENCH ERROR line was printed. Its FIGURE lines are repeated.
+# $(1): runs, plusargs joined by commas, $(2): work folder, $(3): sources and options
+define bench_runs
+	@mkdir -p $(2)
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(1); do \
 	  name=$$(echo "$$run" | tr -d '+' | tr '=,' '-_'); \
-	  log=$(BENCH_WORK)/$$name.log; \
+	  log=$(2)/$$name.log; \
 	  start=$$(date +%s.%N); \
-	  poppy sim $(BENCH_CELLS) -nospecify $(BENCH_FILES) --top rpe_tb --seed $(BENCH_SEED) --threads $(THREADS) \
+	  poppy sim $(3) --top rpe_tb --seed $(BENCH_SEED) --threads $(THREADS) \
 	    $$(echo "$$run" | tr ',' ' ') +period_ns=1 > $$log 2>&1; \
 	  code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  figures=$$(grep -E '^FIGURE' $$log | cut -d ' ' -f 2- | paste -sd ' '); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE '^BENCH (FAIL|ERROR)' $$log; then \
-	    printf '%-24s pass  %6.1f s\n' "$$name" "$$seconds"; \
+	    printf '%-24s pass  %6.1f s  %s\n' "$$name" "$$seconds" "$$figures"; \
 	  else \
-	    printf '%-24s FAIL  %6.1f s  (exit %s, see %s)\n' "$$name" "$$seconds" "$$code" "$$log"; \
+	    printf '%-24s FAIL  %6.1f s  %s (exit %s, see %s)\n' "$$name" "$$seconds" "$$figures" "$$code" "$$log"; \
 	    failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
+endef
+
+.PHONY: bench bench-netlist
+bench:
+	@test -n "$(BENCH_RUNS)" || { echo "bench: no runs in design.json"; exit 1; }
+	@test -n "$(BENCH_CELLS)" || { echo "bench: no kit cell models under FLOW_HOME"; exit 1; }
+	$(call bench_runs,$(BENCH_RUNS),$(BENCH_WORK),$(BENCH_CELLS) -nospecify $(BENCH_FILES))
+
+# Gate-level runs on a netlist, which starts from X. The kit models its cells
+# at R only, so the L and SL cells get copies of those models under their own
+# names. Runs are given as in BENCH_RUNS, for example
+# BENCH_NETLIST_RUNS="+test=acklat +test=errors,+seed=2".
+BENCH_NETLIST      ?= $(SYNTH_NETLIST)
+BENCH_NETLIST_RUNS ?= $(BENCH_RUNS)
+BENCH_NETLIST_WORK ?= $(BUILD)/bench/netlist
+
+# More simulator options, such as a random start (--two-state=random:1 --two-state-module rpe)
+BENCH_NETLIST_OPTIONS ?=
+
+BENCH_TB_FILES      = $(shell $(BENCH_QUERY) "d['bench']['files']")
+BENCH_VT_DIR        = $(BENCH_NETLIST_WORK)/cells
+BENCH_R_MODELS      = $(wildcard $(BENCH_CELL_DIR)/asap7sc7p5t_*_RVT_*.v)
+BENCH_VT_MODELS     = $(foreach vt,L SL,$(foreach file,$(BENCH_R_MODELS),$(BENCH_VT_DIR)/$(subst _RVT_,_$(vt)VT_,$(notdir $(file)))))
+
+bench-netlist:
+	@test -r "$(BENCH_NETLIST)" || { echo "bench-netlist: cannot read netlist '$(BENCH_NETLIST)'"; exit 1; }
+	@test -n "$(BENCH_NETLIST_RUNS)" || { echo "bench-netlist: no runs"; exit 1; }
+	@test -n "$(BENCH_CELLS)" || { echo "bench-netlist: no kit cell models under FLOW_HOME"; exit 1; }
+	@mkdir -p $(BENCH_VT_DIR)
+	@for vt in L SL; do \
+	  for file in $(BENCH_R_MODELS); do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(BENCH_VT_DIR)/$$(basename $$file | sed "s/_RVT_/_$${vt}VT_/") || exit 1; \
+	  done; \
+	done
+	$(call bench_runs,$(BENCH_NETLIST_RUNS),$(BENCH_NETLIST_WORK),$(BENCH_CELLS) $(addprefix -v ,$(BENCH_VT_MODELS)) \
+	  -v $(BENCH_CELL_DIR)/empty.v -nospecify $(BENCH_NETLIST_OPTIONS) $(abspath $(BENCH_NETLIST)) $(BENCH_TB_FILES))
