@@ -1518,16 +1518,107 @@ module rpe_tb;
     $display("FIGURE sustained_beats_per_kcycle %0d", beats * 1000 / (window_end - window_start));
   endtask
 
+  // Ack latency at the pins
+
+  // In the acklat run every packet is timed from the edge that samples its END
+  // segment at phy_data to the first edge that samples an ack or nak covering
+  // its sequence number. The edges are counted here, apart from the reference
+  // model, so a message that comes far too late still gives its true latency.
+  typedef struct {
+    logic [11:0] seq;
+    int          edge_number;
+  } ending_t;
+
+  bit          latency_watch = 1'b0;
+  int          latency_edge = 0;
+  int          latency_worst = 0;
+  int          latency_timed = 0;
+  bit          latency_open = 1'b0;
+  logic [11:0] latency_seq = '0;
+  ending_t     latency_waiting[$];
+  int          full_beats = 0;
+  int          full_run = 0;
+  int          full_run_longest = 0;
+  int          triple_beats = 0;
+
+  always @(posedge clk_lnk) begin
+    latency_edge++;
+    if (latency_watch) begin
+      if (tx_ack_valid === 1'b1) begin
+        logic [11:0] covered;
+        logic [11:0] distance;
+        covered = tx_ack_nak ? tx_ack_seq - 12'd1 : tx_ack_seq;
+        while (latency_waiting.size() > 0) begin
+          distance = covered - latency_waiting[0].seq;
+          if (distance >= 12'd2048) break;
+          if (latency_edge - latency_waiting[0].edge_number > latency_worst)
+            latency_worst = latency_edge - latency_waiting[0].edge_number;
+          latency_timed++;
+          void'(latency_waiting.pop_front());
+        end
+      end
+      if (phy_valid === 1'b1) begin
+        int packets;
+        int segments;
+        packets = latency_open ? 1 : 0;
+        segments = 0;
+        for (int index = 0; index < 4; index++) begin
+          logic [63:0] data;
+          logic [7:0]  ctl;
+          data = phy_data[64*index +: 64];
+          ctl = phy_ctl[8*index +: 8];
+          if (ctl[0] === 1'b1 && data[7:0] === SYM_START) begin
+            latency_open = 1'b1;
+            latency_seq = data[19:8];
+            packets++;
+          end
+          if (latency_open) segments++;
+          if (latency_open && ctl[7] === 1'b1 && data[63:56] === SYM_END) begin
+            ending_t ending;
+            ending.seq = latency_seq;
+            ending.edge_number = latency_edge;
+            latency_waiting.push_back(ending);
+            latency_open = 1'b0;
+          end
+        end
+        if (packets == 3) triple_beats++;
+        if (segments == 4) begin
+          full_beats++;
+          full_run++;
+          if (full_run > full_run_longest) full_run_longest = full_run;
+        end else begin
+          full_run = 0;
+        end
+      end else begin
+        full_run = 0;
+      end
+    end
+  end
+
+  // Bursts of 16 packets of 16 bytes, the smallest, back to back in every
+  // channel. Odd offsets put an END, a whole packet and a START in one beat.
   task automatic run_acklat();
     int sizes[$];
     link.no_nak = 1'b1;
+    latency_watch = 1'b1;
     sizes_of(16, 0, sizes);
     for (int phase = 0; phase < 2; phase++) begin
       for (int offset = 0; offset < 4; offset++) burst((phase + offset) % 3, sizes, phase, offset);
       burst(3, sizes, phase, 2 * phase);
     end
     drain();
-    $display("FIGURE ack_latency_cycles %0d", link.worst_latency);
+    latency_watch = 1'b0;
+    $display("acklat: %0d packets timed, %0d full beats, longest full-rate run %0d beats, %0d beats with three packets",
+             latency_timed, full_beats, full_run_longest, triple_beats);
+    if (link.worst_latency != latency_worst)
+      $display("note: the reference model's worst ack latency is %0d cycles", link.worst_latency);
+    $display("FIGURE ack_latency_cycles %0d", latency_worst);
+    foreach (latency_waiting[index])
+      fail($sformatf("no ack or nak for sequence %0d, whose last beat was at edge %0d", latency_waiting[index].seq,
+                     latency_waiting[index].edge_number));
+    if (latency_timed == 0) fail("no packet was timed");
+    if (triple_beats == 0) fail("no beat carried three packets");
+    if (latency_worst > ACK_BOUND) fail($sformatf("ack latency %0d over %0d", latency_worst, ACK_BOUND));
     if (link.worst_latency > ACK_BOUND) fail($sformatf("ack latency %0d over %0d", link.worst_latency, ACK_BOUND));
   endtask
 
