@@ -8,7 +8,7 @@ BUILD ?= build
 THREADS ?= 4
 SLOTS ?= 3
 
-.PHONY: all bench model synth equiv floorplan place check-floorplan check-feed-points signoff-sources early ci signoff clean
+.PHONY: all bench model synth equiv floorplan place check-floorplan check-feed-points signoff-sources early ci signoff floorplan-images clean
 
 all: place
 
@@ -57,6 +57,17 @@ signoff: eco check-feed-points
 	  XCHECK_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
 	  CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef
 	$(MAKE) handoff
+	$(MAKE) floorplan-images
+
+# Floorplan pictures of the placed and the final design
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS = $(foreach vt,L R SL,--lef $(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef --lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
+
+floorplan-images:
+	@mkdir -p $(BUILD)/images
+	python3 scripts/floorplan_image.py $(PLACED_DEF) $(IMAGE_LEFS) --title "placed" -o $(BUILD)/images/floorplan_place.png
+	python3 scripts/floorplan_image.py $(FINAL_DEF) $(IMAGE_LEFS) --title "routed" -o $(BUILD)/images/floorplan_final.png
 
 clean:
 	rm -rf $(BUILD)/*
