@@ -99,15 +99,27 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 0
      - 51,112 placed
      - 50.6%
+   * - r009
+     - 1b02b27, outline 173 x 148 um
+     - layout, logic and timing sign-off
+     - +27.6
+     - 0
+     - +14.3
+     - 4 (global route)
+     - 0
+     - 51,281 placed
+     - 51.7%
 
 From r004 on, slack is after routing with extracted parasitics and propagated
 clocks, and overflow counts tracks over the reduced capacity of global routing
 (none over the real tracks).
 
-RTL freeze is declared at 922d209 after r005, and the outline stays as drawn
-(175 x 150 um with a 55 x 65 um notch, 51.1% utilization after routing).
+RTL freeze is declared at 922d209 after r005. The outline was drawn at
+175 x 150 um with a 55 x 65 um notch until r008, and from r009 on at
+173 x 148 um with the same notch, which gives 52% on r007's routed area.
 
 Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r003-placement-from-clean-checkout.rst``, ``r004-first-route-and-signoff.rst``,
 ``r005-signoff-after-fixes.rst``, ``r006-macro-clocks-ir-feed-points.rst``,
-``r007-trees-on-spef-parasitics.rst``, ``r008-repeat-with-lock.rst``.
+``r007-trees-on-spef-parasitics.rst``, ``r008-repeat-with-lock.rst``,
+``r009-locked-outline-divided-clocks.rst``.
