@@ -13,6 +13,7 @@ CHECK_MODES     ?= func $(abspath constraints/rpe_func.sdc) shift $(abspath cons
 CHECK_CORNERS   ?= slow fast
 SCAN_NETLIST    ?= $(CHECKS_RESULTS)/6_final.v
 XCHECK_NETLIST  ?=
+DIVIDED_SDC     ?= constraints/rpe_func.sdc
 CHECK_SEED      ?= 1
 CHECKS_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -42,20 +43,20 @@ define expect_failure
 	fi
 endef
 
-.PHONY: checks checks-bad check-clock-skew check-cross-ratio check-utilization check-vt-share \
+.PHONY: checks checks-bad check-clock-skew check-divided-clocks check-bad-divided-clocks check-cross-ratio check-utilization check-vt-share \
   check-reset-xcheck check-scan-shift check-bad-clock-skew check-bad-cross-ratio check-bad-utilization \
   check-bad-vt-share check-bad-reset-xcheck check-bad-scan-shift
 
 # Every check runs, and the target fails if any of them failed.
 checks:
 	@failed=""; \
-	for check in check-clock-skew check-cross-ratio check-utilization check-vt-share check-reset-xcheck check-scan-shift; do \
+	for check in check-clock-skew check-divided-clocks check-cross-ratio check-utilization check-vt-share check-reset-xcheck check-scan-shift; do \
 	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks: all passed"
 
-checks-bad: check-bad-clock-skew check-bad-cross-ratio check-bad-utilization check-bad-vt-share \
+checks-bad: check-bad-clock-skew check-bad-divided-clocks check-bad-cross-ratio check-bad-utilization check-bad-vt-share \
   check-bad-reset-xcheck check-bad-scan-shift check-bad-views
 
 # Clock insertion and skew
@@ -67,6 +68,12 @@ check-clock-skew:
 check-cross-ratio:
 	$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/cross_ratio_report.tcl) RUN_LOG_NAME_STEM=cross_ratio \
 	  CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_MODES="$(CHECK_MODES)" CHECK_CORNERS="$(CHECK_CORNERS)"
+
+# Divided clock paths, functional mode only: the divided clocks exist only there
+check-divided-clocks:
+	$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/divided_clock_paths.tcl) RUN_LOG_NAME_STEM=divided_clocks \
+	  CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_MODES="func $(abspath $(DIVIDED_SDC))" CHECK_CORNERS="$(CHECK_CORNERS)" \
+	  PATH_REPORT_DIR=$(abspath $(CHECKS_DIR)/divided_paths)
 
 # Utilization on the L
 check-utilization:
@@ -163,6 +170,11 @@ check-bad-cross-ratio:
 check-bad-utilization:
 	$(call expect_failure,utilization,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/utilization.tcl) \
 	  RUN_LOG_NAME_STEM=bad_utilization CHECK_DEF=$(abspath tests/cases/checks/utilization_sparse.def),limits 50 to 54%)
+
+# With clk_mem made a plain clock at its mux output, no divider lies in its paths.
+check-bad-divided-clocks:
+	$(call expect_failure,divided_clocks,$(CHECKS_MAKE) check-divided-clocks CHECK_CORNERS=slow \
+	  CHECKS_DIR=$(CHECKS_DIR)/bad/divided DIVIDED_SDC=tests/cases/checks/divided_clock_at_mux.sdc,no u_clkgen.mem_div in the clock path)
 
 check-bad-vt-share:
 	$(call expect_failure,vt_share,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/vt_share.tcl) \
