@@ -205,6 +205,38 @@ def compare_outline(outline, size, shapes):
     return faults
 
 
+def pin_openings(outline, shapes):
+    """Signal pins that an obstruction on their own layer covers or closes off from their nearest edge."""
+    faults = []
+    edges = lef_outline.outline_edges(outline)
+    obstructions = {}
+    for owner, layer, kind, numbers in shapes:
+        if owner == "obstruction" and layer != "OVERLAP":
+            obstructions.setdefault(layer, []).extend(lef_outline.boxes_of(kind, numbers))
+    for owner, layer, kind, numbers in shapes:
+        if owner == "obstruction":
+            continue
+        box = bounds(numbers)
+        x0, y0, x1, y1 = box
+        nearest = lef_outline.nearest_edge(box, edges)
+        if nearest is None:
+            faults.append(f"{owner} on {layer} faces no edge of DIEAREA")
+            continue
+        gap, facing, line = nearest
+        path = {"north": (x0, y0, x1, line), "south": (x0, line, x1, y1),
+                "east": (x0, y0, line, y1), "west": (line, y0, x1, y1)}[facing]
+        for obstruction in obstructions.get(layer, []):
+            if lef_outline.overlaps(obstruction, box):
+                faults.append(f"{owner} on {layer} lies under the obstruction "
+                              + " ".join(f"{float(value):g}" for value in obstruction))
+                break
+            if lef_outline.overlaps(obstruction, path):
+                faults.append(f"{owner} on {layer} stands {float(gap):g} um back from the {facing} edge, "
+                              + "and the obstruction " + " ".join(f"{float(value):g}" for value in obstruction) + " closes the gap")
+                break
+    return faults
+
+
 # Constraints
 
 SOURCE = re.compile(r"(?:^|[;\[{])[ \t]*source(?=\s)", re.M)
@@ -461,6 +493,12 @@ def main():
             failed = True
             print(f"LEF against DIEAREA: {len(faults)} faults")
             report(faults, "outline faults")
+        faults = pin_openings(outline, [shape for shape in shapes if shape[0] == "obstruction"
+                                        or shape[0][len("pin "):] not in supplies])
+        print("signal pins open to their edges: " + ("all" if not faults else f"{len(faults)} faults"))
+        if faults:
+            failed = True
+            report(faults, "pin opening faults")
 
         for path in args.sdc:
             faults = sdc_faults(path)
@@ -505,7 +543,7 @@ def main():
                 failed = True
                 print(f"timing: {len(faults)} faults")
                 report(faults, "timing faults")
-    except (OSError, ValueError, ViewError) as error:
+    except (OSError, ValueError, ViewError, lef_outline.OutlineError) as error:
         print(f"views: cannot check: {error}")
         print("VIEWS FAIL")
         return 1
