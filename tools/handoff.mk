@@ -10,16 +10,17 @@ HANDOFF_DATABASE := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RE
 HANDOFF_SDC        := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rpe_$(mode).sdc)
 HANDOFF_SOURCE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rpe_$(mode)_source.sdc)
 HANDOFF_LIBERTY    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rpe_$(mode)_$(corner).lib))
+HANDOFF_TOP_SDC    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rpe_$(mode)_$(corner)_top.sdc))
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/rpe.gds $(HANDOFF_DIR)/rpe.v $(HANDOFF_DIR)/rpe.lef $(HANDOFF_DIR)/rpe_pins.csv \
-  $(HANDOFF_SDC) $(HANDOFF_SOURCE_SDC) $(HANDOFF_DIR)/rpe.spef $(HANDOFF_LIBERTY)
+  $(HANDOFF_SDC) $(HANDOFF_SOURCE_SDC) $(HANDOFF_TOP_SDC) $(HANDOFF_DIR)/rpe.spef $(HANDOFF_LIBERTY)
 
 # laypnr on a views script, on the final database, with the flow's environment
 HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco run VIEW_DATABASE=$(abspath $(ECO_RESULTS))/6_final.odb
 
 HANDOFF_PAIRS = $(foreach mode,$(HANDOFF_MODES),--pair $(HANDOFF_DIR)/rpe_$(mode)_slow.lib $(HANDOFF_DIR)/rpe_$(mode)_fast.lib)
 HANDOFF_CHECK = python3 scripts/check_views.py --netlist $(HANDOFF_DIR)/rpe.v --lef $(HANDOFF_DIR)/rpe.lef \
-  --def $(ECO_RESULTS)/6_final.def --pins $(HANDOFF_DIR)/rpe_pins.csv $(addprefix --sdc ,$(HANDOFF_SDC)) $(HANDOFF_PAIRS)
+  --def $(ECO_RESULTS)/6_final.def --pins $(HANDOFF_DIR)/rpe_pins.csv $(addprefix --sdc ,$(HANDOFF_SDC) $(HANDOFF_TOP_SDC)) $(HANDOFF_PAIRS)
 
 .PHONY: handoff check-views check-bad-views
 
@@ -53,14 +54,16 @@ $(HANDOFF_DIR)/rpe_pins.csv: $(ECO_RESULTS)/6_final.def scripts/pin_table.py
 	python3 scripts/pin_table.py $< $@
 
 # LEF abstract
-# The abstract is clipped to the L of the final DEF and read back in openroad,
-# as the top will read it, before it takes its place in the hand-off.
+# The abstract is clipped to the L of the final DEF, each signal pin is opened
+# to its edge, and the result is read back in openroad, as the top will read
+# it, before it takes its place in the hand-off.
 $(HANDOFF_DIR)/rpe.lef: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def flow/views_abstract.tcl scripts/lef_outline.py flow/views_lef_read.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	rm -f $@ $(HANDOFF_WORK)/rpe_abstract.lef $(HANDOFF_WORK)/rpe_outline.lef $(HANDOFF_WORK)/rpe_lef_read.txt
+	rm -f $@ $(HANDOFF_WORK)/rpe_abstract.lef $(HANDOFF_WORK)/rpe_real.lef $(HANDOFF_WORK)/rpe_outline.lef $(HANDOFF_WORK)/rpe_lef_read.txt
 	$(HANDOFF_RUN) RUN_SCRIPT=$(abspath flow/views_abstract.tcl) RUN_LOG_NAME_STEM=handoff_lef \
-	  VIEW_LEF=$(abspath $(HANDOFF_WORK))/rpe_abstract.lef
-	python3 scripts/lef_outline.py $(HANDOFF_WORK)/rpe_abstract.lef $(ECO_RESULTS)/6_final.def $(HANDOFF_WORK)/rpe_outline.lef
+	  VIEW_LEF=$(abspath $(HANDOFF_WORK))/rpe_abstract.lef VIEW_REAL_LEF=$(abspath $(HANDOFF_WORK))/rpe_real.lef
+	python3 scripts/lef_outline.py --real $(HANDOFF_WORK)/rpe_real.lef \
+	  $(HANDOFF_WORK)/rpe_abstract.lef $(ECO_RESULTS)/6_final.def $(HANDOFF_WORK)/rpe_outline.lef
 	$(HANDOFF_RUN) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(abspath flow/views_lef_read.tcl) RUN_LOG_NAME_STEM=handoff_lef_read \
 	  VIEW_LEF=$(abspath $(HANDOFF_WORK))/rpe_outline.lef VIEW_WORK=$(abspath $(HANDOFF_WORK)) \
 	  VIEW_READ_REPORT=$(abspath $(HANDOFF_WORK))/rpe_lef_read.txt
@@ -84,6 +87,23 @@ $(HANDOFF_SDC): $(HANDOFF_DIR)/rpe_%.sdc: constraints/rpe_%.sdc $(HANDOFF_DIR)/r
 	$(HANDOFF_RUN) CORNERS=slow RUN_SCRIPT=$(abspath flow/views_constraints.tcl) RUN_LOG_NAME_STEM=handoff_sdc_$* \
 	  VIEW_SDC=$(abspath $<) VIEW_SPEF=$(abspath $(HANDOFF_DIR))/rpe.spef VIEW_RESOLVED_SDC=$(abspath $@) \
 	  || { rm -f $@; exit 1; }
+
+# Constraints for the top, one session a mode and corner
+# The budgets of the resolved constraints that count from a register inside
+# the block are moved to count from the clock port by that register's arrival
+# at the corner.
+# $(1): mode, $(2): corner
+define top_constraints
+$(HANDOFF_DIR)/rpe_$(1)_$(2)_top.sdc: $(HANDOFF_DIR)/rpe_$(1).sdc $(HANDOFF_DIR)/rpe.spef $(ECO_RESULTS)/6_final.odb \
+  flow/views_top_constraints.tcl flow/views_session.tcl
+	@mkdir -p $$(@D)
+	rm -f $$@
+	$$(HANDOFF_RUN) CORNERS=$(2) RUN_SCRIPT=$(abspath flow/views_top_constraints.tcl) RUN_LOG_NAME_STEM=handoff_top_sdc_$(1)_$(2) \
+	  VIEW_SDC=$(abspath $(HANDOFF_DIR))/rpe_$(1).sdc VIEW_SPEF=$(abspath $(HANDOFF_DIR))/rpe.spef VIEW_TOP_SDC=$$(abspath $$@) \
+	  || { rm -f $$@; exit 1; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_constraints,$(mode),$(corner)))))
 
 # Timing models, one session a mode and corner
 # The top times the drivers in front of the ports itself, so each model is
@@ -114,9 +134,10 @@ check-views:
 	$(HANDOFF_CHECK)
 
 # Bad inputs: a fast view with the slow clock-to-output, a LEF without one bus
-# bit, a LEF with an obstruction or a pin over the notch, a LEF whose OVERLAP
-# shape is the bounding box, constraints that source a helper, and a DEF with a
-# pin away from the edges
+# bit, a LEF with an obstruction or a pin over the notch, a LEF with a pin under
+# an obstruction of its layer or shut off from its edge by one, a LEF whose
+# OVERLAP shape is the bounding box, constraints that source a helper, and a
+# DEF with a pin away from the edges
 VIEW_CASES := tests/cases/checks
 VIEW_CHECK  = python3 scripts/check_views.py --netlist $(VIEW_CASES)/views_rpe.v --def $(VIEW_CASES)/views_rpe.def
 
@@ -129,6 +150,10 @@ check-bad-views:
 	  --sdc $(VIEW_CASES)/views_rpe.sdc --pair $(VIEW_CASES)/views_slow.lib $(VIEW_CASES)/views_fast.lib,obstruction on M1 reaches outside DIEAREA)
 	$(call expect_failure,views_notch_pin,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_notch_pin.lef \
 	  --sdc $(VIEW_CASES)/views_rpe.sdc --pair $(VIEW_CASES)/views_slow.lib $(VIEW_CASES)/views_fast.lib,pin clk_lnk on M5 reaches outside DIEAREA)
+	$(call expect_failure,views_covered_pin,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_covered_pin.lef \
+	  --sdc $(VIEW_CASES)/views_rpe.sdc --pair $(VIEW_CASES)/views_slow.lib $(VIEW_CASES)/views_fast.lib,pin q\[0\] on M5 lies under the obstruction)
+	$(call expect_failure,views_setback_pin,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_setback_pin.lef \
+	  --sdc $(VIEW_CASES)/views_rpe.sdc --pair $(VIEW_CASES)/views_slow.lib $(VIEW_CASES)/views_fast.lib,pin q\[1\] on M5 stands 0.096 um back from the south edge)
 	$(call expect_failure,views_box_overlap,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_box_overlap.lef \
 	  --sdc $(VIEW_CASES)/views_rpe.sdc --pair $(VIEW_CASES)/views_slow.lib $(VIEW_CASES)/views_fast.lib,OVERLAP polygon differs from DIEAREA)
 	$(call expect_failure,views_sourced,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_rpe.lef --sdc $(VIEW_CASES)/views_sourced.sdc \
