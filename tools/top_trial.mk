@@ -1,0 +1,160 @@
+# Hand-off views tried at a scratch top, outside CI, in laypnr sessions through the flow's run target
+
+TOP_TRIAL_DIR     := $(BUILD)/top-trial
+TOP_TRIAL_LOGS    := $(FLOW_WORK)/logs/asap7/rpe/top_trial
+TOP_TRIAL_MODES   := $(HANDOFF_MODES)
+TOP_TRIAL_CORNERS := $(HANDOFF_CORNERS)
+TOP_TRIAL_TOP     := rpe_top_trial
+# Every layer's track pitch divides 8.64 um, so a margin of two such steps
+# keeps the block's pins on the top's tracks.
+TOP_TRIAL_MARGIN  ?= 17.28
+TOP_TRIAL_KEEPOUTS ?=
+TOP_TRIAL_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# laypnr on a trial script, with the flow's environment. The session's own
+# summary lines are shown, or the end of its log where it has none.
+# $(1): log name, $(2): corner, $(3): script, $(4): settings
+define top_trial_run
+	@mkdir -p $(FLOW_WORK) && $(ORFS) FLOW_VARIANT=top_trial CORNERS=$(2) run RUN_SCRIPT=$(abspath $(3)) RUN_LOG_NAME_STEM=$(1) $(4) > /dev/null; \
+	  status=$$?; log=$(TOP_TRIAL_LOGS)/$(1).log; \
+	  grep '^top trial\|^TOP TRIAL\|^port slacks' $$log || grep -v '^read \|STA-1140\|STA-1122\|ODB-0227' $$log | tail -20; \
+	  exit $$status
+endef
+
+.PHONY: top-trial top-trial-geometry top-trial-access top-trial-timing check-bad-top-trial
+
+# Every part runs, and the target fails if any failed.
+top-trial:
+	@failed=""; \
+	$(TOP_TRIAL_MAKE) top-trial-geometry || failed="$$failed geometry"; \
+	$(TOP_TRIAL_MAKE) top-trial-access || failed="$$failed access"; \
+	$(TOP_TRIAL_MAKE) top-trial-timing || failed="$$failed timing"; \
+	if [ -n "$$failed" ]; then echo "top trial failed:$$failed"; exit 1; fi; \
+	echo "top trial: all passed"
+
+# Abstract at the top
+# TOP_TRIAL_KEEPOUTS may name a script of the top's other obstructions.
+# $(1): log name, $(2): LEF, $(3): pin table, $(4): pin order script, $(5): report, $(6): keep-outs
+define top_trial_geometry
+	@mkdir -p $(TOP_TRIAL_DIR)
+	$(call top_trial_run,$(1),slow,flow/top_trial.tcl,TRIAL_LEF=$(abspath $(2)) TRIAL_PINS=$(abspath $(3)) \
+	  TRIAL_PIN_ORDER=$(abspath $(4)) TRIAL_MARGIN=$(TOP_TRIAL_MARGIN) TRIAL_WORK=$(abspath $(TOP_TRIAL_DIR))/$(1) \
+	  TRIAL_REPORT=$(abspath $(5)) TRIAL_KEEPOUTS=$(if $(6),$(abspath $(6))))
+endef
+
+top-trial-geometry: $(HANDOFF_DIR)/rpe.lef $(HANDOFF_DIR)/rpe_pins.csv
+	@rm -f $(TOP_TRIAL_DIR)/geometry.txt
+	$(call top_trial_geometry,geometry,$(HANDOFF_DIR)/rpe.lef,$(HANDOFF_DIR)/rpe_pins.csv,flow/pin_order.tcl,$(TOP_TRIAL_DIR)/geometry.txt,$(TOP_TRIAL_KEEPOUTS))
+
+# Router's access at the top
+# It reads the geometry part's report and technology copy, so that part runs first.
+# $(1): log name, $(2): LEF, $(3): top netlist, $(4): geometry report, $(5): geometry work folder
+define top_trial_access
+	$(call top_trial_run,$(1),slow,flow/top_trial_access.tcl,TRIAL_LEF=$(abspath $(2)) TRIAL_NETLIST=$(abspath $(3)) \
+	  TRIAL_TOP=$(TOP_TRIAL_TOP) TRIAL_INSTANCE=u_rpe TRIAL_GEOMETRY=$(abspath $(4)) TRIAL_WORK=$(abspath $(5)) \
+	  TRIAL_MARGIN=$(TOP_TRIAL_MARGIN))
+endef
+
+top-trial-access: $(HANDOFF_DIR)/rpe.lef $(TOP_TRIAL_DIR)/$(TOP_TRIAL_TOP).v
+	test -s $(TOP_TRIAL_DIR)/geometry.txt
+	$(call top_trial_access,access,$(HANDOFF_DIR)/rpe.lef,$(TOP_TRIAL_DIR)/$(TOP_TRIAL_TOP).v,$(TOP_TRIAL_DIR)/geometry.txt,$(TOP_TRIAL_DIR)/geometry)
+
+# Scratch top netlist
+$(TOP_TRIAL_DIR)/$(TOP_TRIAL_TOP).v: $(HANDOFF_DIR)/rpe.v scripts/top_trial_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/top_trial_netlist.py --top $(TOP_TRIAL_TOP) $< $@
+
+# Timing models at the top
+# Three sessions a mode and corner: the model at the top with the hand-off's
+# constraints for the top, the flat block with the block's resolved SDC, and
+# the flat block with the constraints for the top.
+# $(1): mode, $(2): corner
+define top_trial_case
+$(TOP_TRIAL_DIR)/top_$(1)_$(2).sdc: $(HANDOFF_DIR)/rpe_$(1)_$(2)_top.sdc scripts/top_trial_sdc.py
+	@mkdir -p $$(@D)
+	python3 scripts/top_trial_sdc.py $$< $$@
+
+$(TOP_TRIAL_DIR)/model_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe_$(1)_$(2).lib $(TOP_TRIAL_DIR)/top_$(1)_$(2).sdc \
+  $(TOP_TRIAL_DIR)/$(TOP_TRIAL_TOP).v flow/top_trial_timing.tcl
+	rm -f $$@
+	$$(call top_trial_run,model_$(1)_$(2),$(2),flow/top_trial_timing.tcl,TRIAL_VIEW=model \
+	  TRIAL_LIBERTY=$(abspath $(HANDOFF_DIR))/rpe_$(1)_$(2).lib TRIAL_NETLIST=$(abspath $(TOP_TRIAL_DIR))/$(TOP_TRIAL_TOP).v \
+	  TRIAL_TOP=$(TOP_TRIAL_TOP) TRIAL_SDC=$(abspath $(TOP_TRIAL_DIR))/top_$(1)_$(2).sdc TRIAL_REPORT=$$(abspath $$@))
+
+$(TOP_TRIAL_DIR)/flat_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe.v $(HANDOFF_DIR)/rpe.spef $(HANDOFF_DIR)/rpe_$(1).sdc flow/top_trial_timing.tcl
+	@mkdir -p $$(@D)
+	rm -f $$@
+	$$(call top_trial_run,flat_$(1)_$(2),$(2),flow/top_trial_timing.tcl,TRIAL_VIEW=flat \
+	  TRIAL_NETLIST=$(abspath $(HANDOFF_DIR))/rpe.v TRIAL_SPEF=$(abspath $(HANDOFF_DIR))/rpe.spef \
+	  TRIAL_SDC=$(abspath $(HANDOFF_DIR))/rpe_$(1).sdc TRIAL_REPORT=$$(abspath $$@))
+
+$(TOP_TRIAL_DIR)/flat_top_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe.v $(HANDOFF_DIR)/rpe.spef \
+  $(HANDOFF_DIR)/rpe_$(1)_$(2)_top.sdc flow/top_trial_timing.tcl
+	@mkdir -p $$(@D)
+	rm -f $$@
+	$$(call top_trial_run,flat_top_$(1)_$(2),$(2),flow/top_trial_timing.tcl,TRIAL_VIEW=flat \
+	  TRIAL_NETLIST=$(abspath $(HANDOFF_DIR))/rpe.v TRIAL_SPEF=$(abspath $(HANDOFF_DIR))/rpe.spef \
+	  TRIAL_SDC=$(abspath $(HANDOFF_DIR))/rpe_$(1)_$(2)_top.sdc TRIAL_REPORT=$$(abspath $$@))
+endef
+
+$(foreach mode,$(TOP_TRIAL_MODES),$(foreach corner,$(TOP_TRIAL_CORNERS),$(eval $(call top_trial_case,$(mode),$(corner)))))
+
+TOP_TRIAL_CASES = $(foreach mode,$(TOP_TRIAL_MODES),$(foreach corner,$(TOP_TRIAL_CORNERS),$(mode)_$(corner)))
+TOP_TRIAL_TABLES = $(foreach case,$(TOP_TRIAL_CASES),$(foreach view,model flat flat_top,$(TOP_TRIAL_DIR)/$(view)_$(case).csv))
+
+# The comparison always runs, so a failed one is never taken as up to date.
+top-trial-timing: $(TOP_TRIAL_TABLES)
+	python3 scripts/top_trial_compare.py --output $(TOP_TRIAL_DIR)/timing.rst \
+	  $(foreach case,$(TOP_TRIAL_CASES),--case $(case) $(HANDOFF_DIR)/rpe_$(firstword $(subst _, ,$(case))).sdc \
+	    $(TOP_TRIAL_DIR)/model_$(case).csv $(TOP_TRIAL_DIR)/flat_$(case).csv $(TOP_TRIAL_DIR)/flat_top_$(case).csv)
+
+# Bad inputs
+# The small abstract of tests/cases/top_trial passes first, then each bad copy
+# must fail for its own reason: a pin moved into the notch, a supply pin on M6,
+# a pin under the block's own obstruction, a pin back from its edge with an
+# obstruction in the gap, a north pin moved to the notch's west side, and the
+# good abstract with a keep-out of the top in front of its north pins. The
+# router must find no access to a pin whose opening leaves one track on each
+# side, which the geometric rule passes. The timing comparison must fail on
+# a model that is 20 ps off and on an SDC that it cannot carry to the top.
+TOP_TRIAL_BAD   := tests/cases/top_trial
+TOP_TRIAL_ORDER := $(TOP_TRIAL_BAD)/trial_pin_order.tcl
+TOP_TRIAL_PINS  := $(TOP_TRIAL_BAD)/trial_pins.csv
+
+# $(1): case name, $(2): text its failure must hold, $(3): abstract, if not the case's own, $(4): keep-out script
+define top_trial_bad_geometry
+	$(call expect_failure,top_trial_$(1),$(TOP_TRIAL_MAKE) top-trial-case TOP_TRIAL_CASE=$(1) \
+	  TOP_TRIAL_CASE_LEF=$(or $(3),$(1)) TOP_TRIAL_CASE_KEEPOUTS=$(4),$(2))
+endef
+
+.PHONY: top-trial-case
+TOP_TRIAL_CASE_LEF ?= $(TOP_TRIAL_CASE)
+top-trial-case:
+	$(call top_trial_geometry,case_$(TOP_TRIAL_CASE),$(TOP_TRIAL_BAD)/$(TOP_TRIAL_CASE_LEF).lef,$(TOP_TRIAL_PINS),$(TOP_TRIAL_ORDER),$(TOP_TRIAL_DIR)/case_$(TOP_TRIAL_CASE).txt,$(TOP_TRIAL_CASE_KEEPOUTS))
+
+TOP_TRIAL_BAD_TIMING = python3 scripts/top_trial_compare.py --output $(CHECKS_DIR)/bad/top_trial_timing.rst \
+  --case func_slow $(TOP_TRIAL_BAD)/trial.sdc $(TOP_TRIAL_BAD)/trial_model.csv $(TOP_TRIAL_BAD)/trial_flat.csv $(TOP_TRIAL_BAD)/trial_flat.csv
+
+$(TOP_TRIAL_DIR)/case_top.v: $(TOP_TRIAL_BAD)/trial_block.v scripts/top_trial_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/top_trial_netlist.py --top $(TOP_TRIAL_TOP) $< $@
+
+.PHONY: top-trial-case-access
+top-trial-case-access: $(TOP_TRIAL_DIR)/case_top.v
+	$(TOP_TRIAL_MAKE) top-trial-case TOP_TRIAL_CASE=$(TOP_TRIAL_CASE)
+	$(call top_trial_access,case_access_$(TOP_TRIAL_CASE),$(TOP_TRIAL_BAD)/$(TOP_TRIAL_CASE).lef,$(TOP_TRIAL_DIR)/case_top.v,\
+	  $(TOP_TRIAL_DIR)/case_$(TOP_TRIAL_CASE).txt,$(TOP_TRIAL_DIR)/case_$(TOP_TRIAL_CASE))
+
+check-bad-top-trial:
+	$(TOP_TRIAL_MAKE) top-trial-case-access TOP_TRIAL_CASE=trial
+	$(call top_trial_bad_geometry,notch_pin,pin tx_ack_valid on M5 at .* lies in the notch)
+	$(call top_trial_bad_geometry,supply_m6,supply pin VSS has shapes on M6)
+	$(call top_trial_bad_geometry,covered_pin,pin dram_valid\[0\] on M5: the block's own obstruction)
+	$(call top_trial_bad_geometry,setback_pin,pin phy_valid on M5 stands 0.096 um back from its edge notch_south)
+	$(call top_trial_bad_geometry,wrong_edge,pin tx_ack_nak lies by edge notch_west)
+	$(call expect_failure,top_trial_narrow_opening,$(TOP_TRIAL_MAKE) top-trial-case-access \
+	  TOP_TRIAL_CASE=narrow_opening,the router reaches every signal pin: FAIL)
+	$(call top_trial_bad_geometry,keepout_north,pin tx_ack_valid on M5 faces the obstruction of a top keep-out,trial,$(TOP_TRIAL_BAD)/keepout_north.tcl)
+	$(call expect_failure,top_trial_model_off,$(TOP_TRIAL_BAD_TIMING),tx_ack_\*: the model's setup slack differs)
+	$(call expect_failure,top_trial_sdc_edges,python3 scripts/top_trial_sdc.py $(TOP_TRIAL_BAD)/trial_edges.sdc \
+	  $(CHECKS_DIR)/bad/top_trial_top.sdc $(CHECKS_DIR)/bad/top_trial_flat.sdc,trial_edges.sdc line 3: generated clock option -edges)
