@@ -18,6 +18,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/top_trial.mk
 include model/model.mk
 
 PLACED_DEF ?= $(BUILD)/flow/results/asap7/rpe/base/3_place.def

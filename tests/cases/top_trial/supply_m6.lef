@@ -1,0 +1,108 @@
+# The trial abstract with VSS on M6
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+MACRO rpe
+  CLASS BLOCK ;
+  SIZE 20 BY 16 ;
+  PIN clk_lnk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  15.008 8.808 15.032 9 ;
+    END
+  END clk_lnk
+  PIN dram_valid[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  2.008 0 2.032 0.192 ;
+    END
+  END dram_valid[0]
+  PIN fab_ready
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 2.004 0.192 2.028 ;
+    END
+  END fab_ready
+  PIN lnk_sync
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  13.808 11.004 14 11.028 ;
+    END
+  END lnk_sync
+  PIN phy_valid
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  16.016 8.808 16.040 9 ;
+    END
+  END phy_valid
+  PIN tx_ack_nak
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  11.008 15.808 11.032 16 ;
+    END
+  END tx_ack_nak
+  PIN tx_ack_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  10.016 15.808 10.040 16 ;
+    END
+  END tx_ack_valid
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M7 ;
+        RECT  4 1 4.544 15 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M6 ;
+        RECT  8 1 8.544 15 ;
+    END
+  END VSS
+  OBS
+    LAYER M1 ;
+      RECT 0.5 0.5 19.5 8.5 ;
+      RECT 0.5 8.5 13.5 15.5 ;
+    LAYER M2 ;
+      RECT 0.5 0.5 19.5 8.5 ;
+      RECT 0.5 8.5 13.5 15.5 ;
+    LAYER M3 ;
+      RECT 0.5 0.5 19.5 8.5 ;
+      RECT 0.5 8.5 13.5 15.5 ;
+    LAYER M4 ;
+      RECT 0.5 0.5 19.5 8.5 ;
+      RECT 0.5 8.5 13.5 15.5 ;
+    LAYER M5 ;
+      RECT 0.5 0.5 19.5 8.5 ;
+      RECT 0.5 8.5 13.5 15.5 ;
+    LAYER M6 ;
+      RECT 0.5 0.5 19.5 8.5 ;
+      RECT 0.5 8.5 13.5 15.5 ;
+    LAYER M7 ;
+      RECT 0.5 0.5 19.5 8.5 ;
+      RECT 0.5 8.5 13.5 15.5 ;
+    LAYER OVERLAP ;
+      POLYGON 0 0 0 16 14 16 14 9 20 9 20 0 ;
+  END
+END rpe
+
+END LIBRARY
