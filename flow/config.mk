@@ -64,6 +64,13 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/global_place_post.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Repair margins, in ps
+# At the first run on this outline (r009) the flow's estimates read hold at
+# the fast corner 10 ps better, and clk_lnk setup 8 ps worse, than the
+# sign-off's extraction. Repair works to 20 ps of hold and 40 ps of setup, so
+# the sign-off keeps about 10 ps of hold and r007's setup margin.
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 40
 export TREE_SDC_FILE          = $(FLOW_SDC)
 export SHIFT_SDC_FILE         = $(PROJECT_DIR)/constraints/rpe_shift.sdc
 export CTS_ARGS               = -clk_nets {clk_lnk_root clk_mem_root clk_fab_root clk_ring_root} -max_skew 30
