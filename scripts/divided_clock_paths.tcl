@@ -45,11 +45,19 @@ foreach name {mem fab} {
 }
 
 # Token return into clk_lnk, at the worst setup and hold path from each divided clock
+# The paths start at the divided registers' clock pins. A path from the clock
+# source itself, the divider flop's output as scan data, is no token return.
 foreach name {mem fab} {
   set clock clk_$name
+  set launch [all_registers -clock $clock -clock_pins]
+  if {![llength $launch]} {
+    puts "error no register clocked by $clock"
+    incr failures
+    continue
+  }
   foreach delay {max min} {
     set file [file join $report_dir ${mode}_${corner}_${clock}_to_clk_lnk_$delay.rpt]
-    with_output_to_variable text [list report_checks -path_delay $delay -from [get_clocks $clock] \
+    with_output_to_variable text [list report_checks -path_delay $delay -from $launch \
       -to [get_clocks clk_lnk] -group_path_count 1 -format full_clock_expanded -digits 1]
     set out [open $file w]
     puts $out $text
