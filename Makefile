@@ -8,7 +8,7 @@ BUILD ?= build
 THREADS ?= 4
 SLOTS ?= 3
 
-.PHONY: all bench model synth equiv floorplan place check-floorplan check-feed-points signoff-sources early ci signoff floorplan-images clean
+.PHONY: all bench model synth equiv floorplan place check-floorplan check-feed-points signoff-sources early ci signoff cross-ratio-page floorplan-images clean
 
 all: place
 
@@ -59,6 +59,12 @@ signoff: eco check-feed-points
 	  CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef
 	$(MAKE) handoff
 	$(MAKE) floorplan-images
+
+# The cross-ratio report of a run as a page under runs/, from the checks' output
+cross-ratio-page:
+	@test -n "$(RUN)" || { echo "cross-ratio-page: give the run's name, as RUN=r011"; exit 1; }
+	python3 scripts/cross_ratio_table.py $(BUILD)/checks/cross_ratio.txt --run $(RUN) \
+	  --commit $$(git rev-parse --short HEAD) -o runs/$(RUN)-cross-ratio.rst
 
 # Floorplan pictures of the placed and the final design
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
