@@ -43,7 +43,7 @@ define expect_failure
 	fi
 endef
 
-.PHONY: checks checks-bad check-clock-skew check-divided-clocks check-bad-divided-clocks check-cross-ratio check-utilization check-vt-share \
+.PHONY: checks checks-bad check-clock-skew check-divided-clocks check-bad-divided-clocks check-cross-ratio check-bad-cross-ratio-page check-utilization check-vt-share \
   check-reset-xcheck check-scan-shift check-bad-clock-skew check-bad-cross-ratio check-bad-utilization \
   check-bad-vt-share check-bad-reset-xcheck check-bad-scan-shift
 
@@ -56,7 +56,7 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks: all passed"
 
-checks-bad: check-bad-clock-skew check-bad-divided-clocks check-bad-cross-ratio check-bad-utilization check-bad-vt-share \
+checks-bad: check-bad-clock-skew check-bad-divided-clocks check-bad-cross-ratio check-bad-cross-ratio-page check-bad-utilization check-bad-vt-share \
   check-bad-reset-xcheck check-bad-scan-shift check-bad-views
 
 # Clock insertion and skew
@@ -65,9 +65,12 @@ check-clock-skew:
 	  CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_MODES="$(CHECK_MODES)" CHECK_CORNERS="$(CHECK_CORNERS)"
 
 # Cross-ratio path report
+# Its output is kept for the page that make cross-ratio-page writes.
 check-cross-ratio:
-	$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/cross_ratio_report.tcl) RUN_LOG_NAME_STEM=cross_ratio \
-	  CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_MODES="$(CHECK_MODES)" CHECK_CORNERS="$(CHECK_CORNERS)"
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/cross_ratio_report.tcl) RUN_LOG_NAME_STEM=cross_ratio \
+	  CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_MODES="$(CHECK_MODES)" CHECK_CORNERS="$(CHECK_CORNERS)" \
+	  | tee $(CHECKS_DIR)/cross_ratio.txt
 
 # Divided clock paths, functional mode only: the divided clocks exist only there
 check-divided-clocks:
@@ -175,6 +178,10 @@ check-bad-utilization:
 check-bad-divided-clocks:
 	$(call expect_failure,divided_clocks,$(CHECKS_MAKE) check-divided-clocks CHECK_CORNERS=slow \
 	  CHECKS_DIR=$(CHECKS_DIR)/bad/divided DIVIDED_SDC=tests/cases/checks/divided_clock_at_mux.sdc,no u_clkgen.mem_div in the clock path)
+
+check-bad-cross-ratio-page:
+	$(call expect_failure,cross_ratio_page,python3 scripts/cross_ratio_table.py tests/cases/checks/cross_ratio_failed.txt \
+	  --run bad --commit none -o $(CHECKS_DIR)/bad/cross_ratio_page.rst,did not end in PASS)
 
 check-bad-vt-share:
 	$(call expect_failure,vt_share,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/vt_share.tcl) \
