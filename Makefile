@@ -57,6 +57,8 @@ signoff: eco check-feed-points
 	$(MAKE) checks CHECK_DEF=$(abspath $(FINAL_DEF)) SCAN_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
 	  XCHECK_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
 	  CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef
+	$(MAKE) bench-netlist BENCH_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) BENCH_NETLIST_RUNS=+test=acklat \
+	  BENCH_NETLIST_WORK=$(BUILD)/bench/final
 	$(MAKE) handoff
 	$(MAKE) floorplan-images
 
