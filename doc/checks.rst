@@ -2,10 +2,11 @@ Project checks
 ==============
 
 Sign-off judges timing, layout and the testbench, but several targets of the
-specification fall outside it: clock insertion and skew, the cross-ratio report,
-utilization on the L, the SLVT share, the four-state reset run and the scan shift
-run. Each of these has a short script of our own and a make target in
-``tools/checks.mk``. ``make checks`` runs all six and fails if any one fails, and
+specification fall outside it: clock insertion and skew, the divided clocks'
+paths, the cross-ratio report, utilization on the L, the SLVT share, the
+four-state reset run and the scan shift run. Each of these has a short script of
+our own and a make target in ``tools/checks.mk``. ``make checks`` runs all seven
+and fails if any one fails, and
 ``make checks-bad`` runs each check on a small bad input that it must fail on.
 
 A check that cannot run fails. A missing database, netlist or SDC, a session that
@@ -22,6 +23,10 @@ crashes and a report that has no verdict all count as failures, never as a pass.
      - ``scripts/clock_skew.tcl``
      - ``CHECK_DEF``, both SDC files, slow and fast Liberty
      - every row passes in both modes at both corners
+   * - ``check-divided-clocks``
+     - ``scripts/divided_clock_paths.tcl``
+     - ``CHECK_DEF``, the func SDC, slow and fast Liberty
+     - every path into clk_mem and clk_fab, and the token return into clk_lnk, has the divider flop and its mux in its clock path
    * - ``check-cross-ratio``
      - ``scripts/cross_ratio_report.tcl``
      - the same
@@ -119,6 +124,24 @@ pairs.
 Run it with ``make check-clock-skew``. The output is one table for all modes and
 corners, followed by ``PASS`` or ``FAIL`` on the last line.
 
+Divided clock paths
+-------------------
+
+The divided clocks are generated clocks at the divider flops' outputs, so the
+arrival at every divided sink must hold the clk_lnk path to the divider, its
+clock-to-output, the inverter and the test mux. The script times ``func`` at
+each corner in a session of its own, on the same parasitics as the skew check.
+It reports the worst setup and hold path into clk_mem and into clk_fab, and the
+worst setup and hold path of the token return from each divided clock's
+registers into clk_lnk, with the clock paths expanded, into
+``build/checks/divided_paths/``. Each report must name the divider flop and its
+mux output, or the check fails. The token return starts at the clock pins of the
+registers clocked by the divided clock, because the divider's own output also
+feeds the next divider's scan input, and that path starts at the clock source.
+
+The bad input (``make check-bad-divided-clocks``) redefines clk_mem as a plain
+clock at its mux output, so that no path into clk_mem passes the divider.
+
 Cross-ratio report
 ------------------
 
@@ -138,7 +161,11 @@ have its reason in the comment line right above it, and the report prints each
 multicycle path with that reason. One without a reason fails the check. Only the
 SDC file itself is read, not files that it sources.
 
-Run it with ``make check-cross-ratio``.
+Run it with ``make check-cross-ratio``. Its output is kept in
+``build/checks/cross_ratio.txt``, and ``make cross-ratio-page RUN=rNNN`` turns it
+into the page ``runs/rNNN-cross-ratio.rst`` (``scripts/cross_ratio_table.py``),
+which is committed with the run's record. The page is refused unless the report
+ended in ``PASS``.
 
 Utilization
 -----------
@@ -147,8 +174,8 @@ Utilization is the area of the standard cells and taps plus the macros, over the
 core area of the L. Fill and decap cells are left out, because they only occupy
 what placement left free. The core area is taken from ``flow/outline.tcl``, and
 the check first makes sure that the database's die is that outline. With the
-outline of 175 x 150 um less the 55 x 65 um notch, the core is 21,944 um2, so
-the window of 50% to 54% is 10,972 to 11,850 um2 of cells and macros.
+outline of 173 x 148 um less the 55 x 65 um notch, the core is 21,326 um2, so
+the window of 50% to 54% is 10,663 to 11,516 um2 of cells and macros.
 
 Run it with ``make check-utilization``. It works on a placed or a final database.
 
