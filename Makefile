@@ -8,7 +8,7 @@ BUILD ?= build
 THREADS ?= 4
 SLOTS ?= 3
 
-.PHONY: all bench model synth equiv floorplan place check-floorplan check-feed-points signoff-sources early ci signoff cross-ratio-page floorplan-images clean
+.PHONY: all bench model synth equiv floorplan place check-floorplan check-feed-points signoff-sources early ci signoff cross-ratio-page floorplan-images pin-order-doc check-pin-order check-bad-pin-order clean
 
 all: place
 
@@ -40,8 +40,26 @@ check-feed-points: $(PLACED_DEF)
 	cmp $(BUILD)/signoff/rpe.power.toml signoff/rpe.power.toml \
 	  || { echo "signoff/rpe.power.toml is not in step with the power grid: copy $(BUILD)/signoff/rpe.power.toml"; exit 1; }
 
+# Pin order table of the integration notes
+# The floorplan step lists every pin as it places it. The committed table must
+# be the one that list gives, and the placed design must hold every pin where
+# the list says.
+PIN_ORDER_LIST ?= $(BUILD)/flow/reports/asap7/rpe/base/pin_order.csv
+
+pin-order-doc: $(PLACED_DEF)
+	python3 scripts/pin_order_doc.py $(PIN_ORDER_LIST) -o doc/pin_order.inc
+
+check-pin-order: $(PLACED_DEF)
+	python3 scripts/pin_order_doc.py $(PIN_ORDER_LIST) --doc doc/pin_order.inc --def $(PLACED_DEF)
+
+check-bad-pin-order:
+	$(call expect_failure,pin_order_moved,python3 scripts/pin_order_doc.py tests/cases/checks/pin_order_list.csv \
+	  --def tests/cases/checks/pin_order_moved.def,tx_ack_nak is placed on M5 at)
+	$(call expect_failure,pin_order_stale,python3 scripts/pin_order_doc.py tests/cases/checks/pin_order_list.csv \
+	  --doc tests/cases/checks/pin_order_stale.inc,is not the table that)
+
 # CI: sources and bench, flow through global placement, equivalence, early sign-off
-ci: signoff-sources place check-floorplan check-feed-points equiv early
+ci: signoff-sources place check-floorplan check-feed-points check-pin-order equiv early
 
 # Every level from the sources to the GDS, then the whole sign-off, the
 # project's own checks on the final layout and the hand-off views

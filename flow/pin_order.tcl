@@ -41,9 +41,14 @@ proc place_run {edge start pitch ports} {
       set size [list 0.024 $depth]
     }
     place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
+    lappend ::pin_runs [list [llength $::pin_run_starts] $edge $layer $port [format %.3f $x] [format %.3f $y]]
     set position [expr {$position + $pitch}]
   }
+  lappend ::pin_run_starts [list $start $pitch]
 }
+
+set ::pin_runs {}
+set ::pin_run_starts {}
 
 # PHY beat, clock and sync at the notch
 # Each byte's eight data bits are followed by its control flag. Segments 0 and
@@ -96,3 +101,19 @@ place_run west [expr {$header_top + 1.5}] 0.192 \
   [list rst_fab_n fab_clk fab_ready fab_valid fab_last {*}[bits fab_data 63 0] \
      rst_ring_n clk_ring ring_in_valid {*}[bits ring_in_data 31 0] \
      ring_out_valid {*}[bits ring_out_data 31 0]]
+
+# Pin order table
+# Every pin as placed above, by run, for the pin order table of the
+# integration notes and its check against the placed design. A script that
+# reads this one in a plain interpreter, without the layout database, writes
+# no table.
+if {[llength [info commands ::ord::get_db_block]]} {
+  set table [open [file join $::env(REPORTS_DIR) pin_order.csv] w]
+  puts $table "run,edge,layer,pin,x_um,y_um,start_um,pitch_um"
+  foreach entry $::pin_runs {
+    lassign $entry run edge layer port x y
+    lassign [lindex $::pin_run_starts $run] start pitch
+    puts $table [join [list $run $edge $layer $port $x $y [format %.3f $start] [format %.3f $pitch]] ,]
+  }
+  close $table
+}
