@@ -9,7 +9,7 @@ numbers are in the design plan.
 Outline
 -------
 
-The block is an L: a bounding box of 175 x 150 um less a notch of 55 x 65 um at
+The block is an L: a bounding box of 173 x 148 um less a notch of 55 x 65 um at
 its northeast corner, where the PHY's lane-adaptation block sits. The die and
 core are drawn as the L itself. The core sits 20 sites (1.08 um) inside the die
 at the sides and 4 rows (1.08 um) at the top and bottom.
@@ -24,23 +24,24 @@ at the sides and 4 rows (1.08 um) at the top and bottom.
      - 0
      - 0
    * - southeast
-     - 175
+     - 173
      - 0
    * - notch, east edge
-     - 175
-     - 85
+     - 173
+     - 83
    * - notch, inner corner
-     - 120
-     - 85
+     - 118
+     - 83
    * - notch, north edge
-     - 120
-     - 150
+     - 118
+     - 148
    * - northwest
      - 0
-     - 150
+     - 148
 
-The outline is fixed from the first full layout pass. Until then these figures
-may still move by a few microns.
+The outline is fixed: it gives 52% utilization on the routed area of the first
+whole sign-off run, as the design plan derives. The die area is 25,604 um2 as a
+bounding box, and the L itself is 22,029 um2.
 
 Pins
 ----
@@ -78,14 +79,32 @@ notch's edges stand 0.096 um back from the boundary, because the router treats
 the notch as a wide obstruction. The neighbour's wires must reach them across
 that gap.
 
+The table below gives every pin in order. Each row is one run of pins placed
+at a fixed pitch along one edge, running from west to east on a
+horizontal edge and from south to north on a vertical one, and the first
+pin's position is the centre of its shape along that edge. A bus range is
+written in the order the pins come, so ``dram_valid[2:0]`` places bit 2 first.
+The floorplan step writes the list that the table is made from, as it places
+the pins, and ``make check-pin-order`` (part of CI) fails if the committed
+table differs from that list or if a pin of the placed design stands anywhere
+else.
+
+.. include:: pin_order.inc
+
 Clocks
 ------
 
 ``clk_lnk`` enters at the notch's inner corner and is the root of all three
-ratio clocks. clk_mem and clk_fab are made on the block and leave as
-``dram_clk`` and ``fab_clk``. They are generated clocks on those ports, so the
-top times the DRAM controller and fabric interfaces from the forwarded clocks.
-``clk_ring`` is asynchronous to the others.
+ratio clocks. clk_mem and clk_fab are made on the block by the divider flops
+``u_clkgen.mem_div`` and ``u_clkgen.fab_div``, and the constraints define them
+there, as generated clocks at the flops' QN pins. The flops have only an
+inverted output, which an inverter turns back ahead of the test mux, so both
+are defined with ``-invert``, and their rising edges at the sinks fall on
+clk_lnk rising edges. The divided clocks leave as ``dram_clk`` and ``fab_clk``,
+generated clocks on those ports from the mux outputs, inverted from their
+masters in the same way, so the top times the DRAM controller and fabric
+interfaces from the forwarded clocks. ``clk_ring`` is asynchronous to the
+others.
 
 The neighbours' own dividers on the same root are kept in phase with the
 block's by ``lnk_sync``. If ``lnk_sync`` is sampled high at clk_lnk edge n and
@@ -98,6 +117,9 @@ Reset and power-up
 Assert all four resets together, pulse ``lnk_sync`` once, keep the resets
 asserted for at least 8 clk_ring cycles after the pulse, then release them in
 any order. Each reset pin is asynchronous and is synchronized in its own domain.
+Within the block, each reset pin is bounded to one clk_lnk period to the first
+stage of its synchronizer (``set_max_delay 1000 -ignore_clock_latency``), and
+its hold is not checked.
 
 Timing budgets
 --------------
