@@ -56,7 +56,7 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks: all passed"
 
-checks-bad: check-bad-clock-skew check-bad-divided-clocks check-bad-cross-ratio check-bad-cross-ratio-page check-bad-utilization check-bad-vt-share \
+checks-bad: check-bad-clock-skew check-bad-divided-clocks check-bad-cross-ratio check-bad-cross-ratio-page check-bad-mutant-proofs check-bad-utilization check-bad-vt-share \
   check-bad-reset-xcheck check-bad-scan-shift check-bad-views
 
 # Clock insertion and skew
