@@ -17,6 +17,7 @@ include tools/sim.mk
 include tools/synth.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/mutants.mk
 include tools/handoff.mk
 include tools/top_trial.mk
 include model/model.mk
@@ -58,8 +59,9 @@ check-bad-pin-order:
 	$(call expect_failure,pin_order_stale,python3 scripts/pin_order_doc.py tests/cases/checks/pin_order_list.csv \
 	  --doc tests/cases/checks/pin_order_stale.inc,is not the table that)
 
-# CI: sources and bench, flow through global placement, equivalence, early sign-off
-ci: signoff-sources place check-floorplan check-feed-points check-pin-order equiv early
+# CI: sources and bench, the surviving mutants' proofs, flow through global
+# placement, equivalence, early sign-off
+ci: signoff-sources mutant-proofs place check-floorplan check-feed-points check-pin-order equiv early
 
 # Every level from the sources to the GDS, then the whole sign-off, the
 # project's own checks on the final layout and the hand-off views
