@@ -119,6 +119,16 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 0
      - 54,121 placed
      - 52.9%
+   * - r011
+     - 83ce9b7
+     - whole sign-off, SIGNOFF PASS
+     - +65.7
+     - 0
+     - +19.7
+     - 2 (global route)
+     - 0
+     - 54,121 placed
+     - 52.9%
 
 From r004 on, slack is after routing with extracted parasitics and propagated
 clocks, and overflow counts tracks over the reduced capacity of global routing
@@ -132,4 +142,5 @@ Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r003-placement-from-clean-checkout.rst``, ``r004-first-route-and-signoff.rst``,
 ``r005-signoff-after-fixes.rst``, ``r006-macro-clocks-ir-feed-points.rst``,
 ``r007-trees-on-spef-parasitics.rst``, ``r008-repeat-with-lock.rst``,
-``r009-locked-outline-divided-clocks.rst``, ``r010-repair-margins.rst``.
+``r009-locked-outline-divided-clocks.rst``, ``r010-repair-margins.rst``,
+``r011-signoff-pass.rst``.

@@ -1,16 +1,16 @@
 name,figure,value
 rpe,bench_ack_latency_cycles,7
 rpe,bench_sustained_beats_per_kcycle,1000
-rpe,cell_area_um2,7811.75
-rpe,core_area_um2,25520.8
-rpe,die_area_um2,26250
+rpe,cell_area_um2,7992.16
+rpe,core_area_um2,24902.9
+rpe,die_area_um2,25604
 rpe,excepted_endpoints,1044
 rpe,exceptions,10
-rpe,hold_slack_ns,0.006807
+rpe,hold_slack_ns,0.017053
 rpe,max_delays_ns,1
 rpe,period_ns,1
-rpe,power_mw,97.508
-rpe,setup_slack_ns,0.049442
-rpe,synth_cells,37557
+rpe,power_mw,97.8457
+rpe,setup_slack_ns,0.075043
+rpe,synth_cells,38008
 rpe,timed_endpoints,44802
-rpe,wire_length_um,330762
+rpe,wire_length_um,334949
