@@ -129,6 +129,16 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 0
      - 54,121 placed
      - 52.9%
+   * - r012
+     - 83ce9b7, r011's views
+     - scratch top: geometry and access pass, DRAM and fabric models fail
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 From r004 on, slack is after routing with extracted parasitics and propagated
 clocks, and overflow counts tracks over the reduced capacity of global routing
@@ -143,4 +153,4 @@ Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r005-signoff-after-fixes.rst``, ``r006-macro-clocks-ir-feed-points.rst``,
 ``r007-trees-on-spef-parasitics.rst``, ``r008-repeat-with-lock.rst``,
 ``r009-locked-outline-divided-clocks.rst``, ``r010-repair-margins.rst``,
-``r011-signoff-pass.rst``.
+``r011-signoff-pass.rst``, ``r012-views-at-a-top.rst``.
