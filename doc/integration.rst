@@ -155,6 +155,10 @@ which count from the forwarded clock pins.
      - clk_ring
      - 2.5 ns
      - 2.5 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - clk_lnk, clk_ring
+     - 300 ps
+     - 1.5 ns
    * - every port in ``shift``
      - clk_lnk or clk_ring at 100 MHz
      - 3.0 ns
@@ -165,24 +169,63 @@ Power
 
 Signals use M1 to M7. The block's supply pins are its M7 straps, which the top's
 M8 grid must strap over. The block's static IR-drop share is 2% per rail, judged
-with feed points on the M7 straps every 20 um.
+with feed points on the M7 straps every 20 um, which stand for the top's M8
+straps: 97 on VDD and 104 on VSS, listed in ``signoff/rpe.power.toml`` and
+written from the placed design by ``scripts/ir_sources.py``. If the top's M8
+straps reach the block's straps less often, the block's drop grows. On that
+assumption the sign-off of r011 read 1.23% (8.6 mV) on VDD and 1.09% on VSS,
+both at a header macro (``u_hdrq.g_mem[2]``), at a power of 97.8 mW. The top's
+own drop comes on top of that share.
+
+The register-file macros have typical timing and power views only. Every path
+into or out of a macro, the power and the IR drop are therefore estimates: the
+constraints derate the macros' cells by 10% each way, and the sign-off takes
+3 mW a macro at full rate, as the specification states.
 
 Test
 ----
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``test_mode``
 and ``scan_en`` at 1 and clk_lnk at up to 100 MHz. In test mode both divided
-clocks are clk_lnk and the reset pins act directly.
+clocks are clk_lnk and the reset pins act directly. The chains hold 1,294 to
+1,297 flops each (r011), start on clk_lnk flops, end on clk_ring flops, and
+cross from one clock tree to another through lockup latches. Four of them
+invert from ``scan_in`` to ``scan_out`` and four do not, because the kit's scan
+flops have only an inverted output. ``make check-scan-shift`` shifts a pattern
+through every chain on the final netlist.
+
+In ``func`` the scan ports carry no function, since ``scan_en`` and
+``test_mode`` are held at 0, and they get 30% of their clock's period, as in
+shift.
 
 Timing margins
 --------------
 
-The block's own sign-off of r007 leaves +49.4 ps of setup slack and +6.8 ps of
-hold slack over both modes and corners, the hold at the fast corner. That hold
-margin is small against what a top can change around the block (its clock
-arrival at ``clk_lnk`` and ``clk_ring``, and the coupling of its own wires over
-the block), so the top should time the block flat, with the block's netlist and
-SPEF, and not only through the timing models.
+The block's own sign-off of r011 leaves +75.0 ps of setup slack (the CRC, at
+the slow corner) and +17.1 ps of hold slack (a scan shift path in the scanner,
+at the fast corner) over both modes and corners. Hold inside a block has read
+4 to 6 ps worse in flat timing at a top than alone, so these margins leave room
+for that. The flow repairs to 20 ps of hold and 40 ps of setup by its own
+estimates, because in r009 they read hold 10 ps better and setup 8 ps worse
+than the sign-off's extraction.
+
+The token return from clk_mem to clk_lnk, a known risk in the specification,
+holds +24.4 ps at the fast corner and has +208.5 ps of setup at the slow
+corner (r011, ``make check-divided-clocks``). Its launch clock path reads
+through the divider flop's clock-to-output, the inverter and the test mux.
+
+Ack latency
+-----------
+
+The transmit engine samples the ack or nak for a packet 7 clk_lnk edges after
+the edge that samples the packet's last beat at ``phy_data``, against a bound
+of 10 in the interface specification. Register stages that the top adds on the
+beat's way in or on the ``tx_*`` wires count against that bound, so the top can
+add three at most. The testbench's ``test=acklat`` run measures the latency at
+the pins, with bursts of 16 back-to-back packets of 16 bytes in every channel,
+beats that carry three packets among them. It gave 7 on the RTL and on the
+final netlist of r011 (``make bench-netlist``, from an unknown start state with
+the kit's cell models and no delays).
 
 Hand-off views
 --------------
@@ -208,6 +251,10 @@ build, a stage is redone only when the content of one of its inputs changed.
    * - ``rpe_func.sdc``, ``rpe_shift.sdc``
      - constraints of the two modes, resolved for this layout
      - ``flow/views_constraints.tcl``
+   * - ``rpe_func_slow_top.sdc``, ``rpe_func_fast_top.sdc``,
+       ``rpe_shift_slow_top.sdc``, ``rpe_shift_fast_top.sdc``
+     - top-facing constraints of each mode and corner, to read with the timing models
+     - ``flow/views_top_constraints.tcl``
    * - ``rpe_func_source.sdc``, ``rpe_shift_source.sdc``
      - the project's constraints as written
      - copies of ``constraints/``
@@ -226,7 +273,39 @@ build, a stage is redone only when the content of one of its inputs changed.
      - ``scripts/pin_table.py``, from the final DEF
 
 The register-file macros have no layout in the PDK, so the GDS holds them as
-empty cells, and the top must merge their layout by name.
+empty cells named ``fakeregfile_128x64`` and ``fakeregfile_64x64``, and the top
+must merge their layout by those names when it has one. LVS of the block took
+them as black boxes with their LEF pins.
+
+Using the views at a top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views were tried at a scratch top (``make top-trial``, record r012): the
+abstract placed beside a filled notch, the router's pin access search, and
+every port timed through the models against the flat block at both corners.
+
+- Read each timing model with its own corner's top-facing constraints. In
+  those files the clk_lnk and clk_ring budgets count from the clock port,
+  already moved by the reference register's arrival at that corner, and each
+  reset pin's bound is lowered by the block's own clock latency to its
+  synchronizer. The divided clocks in them sit on pins inside the block and
+  must be dropped or defined again by the top. Output budgets read up to
+  43 ps pessimistic at the slow corner (24 ps fast) against flat timing, and
+  never optimistic. Inputs agree within 2.5 ps.
+- Apply the block's 5% early and late derates to the models, which carry
+  none, as the resolved constraints do.
+- Time the DRAM controller and fabric interfaces in ``func`` flat, from the
+  block's netlist and SPEF with ``rpe_func.sdc``. The models cannot describe
+  the forwarded clocks ``dram_clk`` and ``fab_clk``, which come from the
+  divider flops: their pins have no timing group, and the DRAM and fabric arcs
+  are written on clk_lnk's falling edge. Timed with the models, those ports
+  read up to 3.7 ns wrong in setup and up to 0.7 ns optimistic in hold. In
+  ``shift`` the models serve for these ports.
+- The signal pins sit in openings cut through the block's obstruction to their
+  edge, two tracks wider than the pin on each side. The pins on the notch's
+  sides stand 0.096 um back from the notch edge, so the top routes a short
+  stub through the opening to meet the lane-adaptation block's pins. They do
+  not connect by abutment.
 
 Constraints
 ~~~~~~~~~~~
@@ -264,7 +343,7 @@ The models are written from a copy of each source SDC with its
 ``set_driving_cell`` line removed. The driver in front of a port belongs to the
 top, which times it itself, and a model that counted it would count it twice.
 
-As an example, ``tx_ack_valid`` leaves 442 ps after the clk_lnk edge in
+As an example, ``tx_ack_valid`` left 442 ps after the clk_lnk edge in
 ``rpe_func_slow.lib`` and 238 ps in ``rpe_func_fast.lib`` of r007 (late rising
 output, smallest input slew and load).
 
@@ -284,19 +363,25 @@ and split where it crosses the inner corner. It then adds the L as a polygon on
 the OVERLAP layer, which is how LEF describes a block that is not a rectangle::
 
    LAYER OVERLAP ;
-    POLYGON  0 0  0 150  120 150  120 85  175 85  175 0 ;
+    POLYGON  0 0  0 148  118 148  118 83  173 83  173 0 ;
 
-``SIZE`` stays 175 BY 150, the bounding box. On the layout of r005's sources 19 of the
-21,873 obstruction rectangles lay wholly in the notch and were dropped, and 45
-were cut back, which leaves 21,854 and the OVERLAP polygon.
+``SIZE`` stays 173 BY 148, the bounding box. The step then opens each signal
+pin to its edge: it cuts the pin's shape, widened by two tracks on each side
+and carried to the nearest edge of the L (for the notch pins, the notch edge),
+out of the obstruction on the pin's layer. One track on each side left 651
+pins without an access point in the router's search, because the router keeps
+72 nm from a wide obstruction. A second abstract, written without growth, gives
+the block's real metal, and any of it inside an opening that does not touch the
+pin stays obstructed. On the layout of r011, 25,152 obstruction shapes went in
+and 25,974 came out, 19 of them dropped wholly in the notch, and 1,052 pins
+were opened with 52 shapes of the block's own metal kept in the openings.
 
 The platform's technology LEF has its OVERLAP layer commented out. The top must
 read a copy with those three lines restored, or OpenROAD drops the polygon with
 warning ODB-0176 and the block stands as its full bounding box.
 ``make handoff`` reads the abstract back in OpenROAD with such a copy and stops
 on any warning or error. The read-back gives the L as two OVERLAP boxes,
-(0, 0) to (175, 85) and (0, 85) to (120, 150). Placing the PHY's
-lane-adaptation block in the notch has not been tried at a top.
+(0, 0) to (173, 83) and (0, 83) to (118, 148).
 
 Parasitics
 ~~~~~~~~~~
@@ -333,6 +418,8 @@ Checks of the views
   with bus bits counted one by one, or the pin table does not list each of the
   LEF's signal pins exactly once.
 - The LEF lacks a power or a ground pin with shapes on M7.
+- A signal pin of the LEF lies under an obstruction of its own layer, or an
+  obstruction shuts it off from its nearest edge.
 - A pin or obstruction shape of the LEF reaches outside the DEF's DIEAREA, the
   OVERLAP shape is missing or differs from DIEAREA, or ``SIZE`` differs from
   its bounding box.
