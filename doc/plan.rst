@@ -112,6 +112,19 @@ In ``shift`` the test muxes feed clk_lnk to the divided trees around the divider
 flops. The bypass leg of each mux carries a delay matched to the divider's
 clock-to-output at both corners, so the shift-mode skew also stays inside 80 ps.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow repairs timing by its own estimates, and the sign-off times the routed
+design from its own extraction. At the first run on the locked outline (r009)
+the estimates read fast-corner hold 10 ps better and clk_lnk setup 8 ps worse
+than the sign-off (+14.3 against +4.3 ps, and +27.6 against +35.9 ps). So the
+flow repairs to a hold margin of 20 ps and a setup margin of 40 ps. The
+sign-off then keeps about 17 ps of hold, which covers the 4 to 6 ps by which
+hold inside a block reads worse in flat timing at a top, and 75 ps of setup
+(r010). The margins cost about 2,800 cells and 250 um2, 1.2 points of
+utilization.
+
 Pipeline
 --------
 
