@@ -139,6 +139,16 @@ corner. Utilization is cells, taps and macros over the L's core area.
      -
      -
      -
+   * - r013
+     - a6f670d, release 1.0
+     - whole sign-off and ``--release``, SIGNOFF PASS
+     - +65.7
+     - 0
+     - +19.7
+     - 2 (global route)
+     - 0
+     - 54,121 placed
+     - 52.9%
 
 From r004 on, slack is after routing with extracted parasitics and propagated
 clocks, and overflow counts tracks over the reduced capacity of global routing
@@ -153,4 +163,6 @@ Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r005-signoff-after-fixes.rst``, ``r006-macro-clocks-ir-feed-points.rst``,
 ``r007-trees-on-spef-parasitics.rst``, ``r008-repeat-with-lock.rst``,
 ``r009-locked-outline-divided-clocks.rst``, ``r010-repair-margins.rst``,
-``r011-signoff-pass.rst``, ``r012-views-at-a-top.rst``.
+``r011-signoff-pass.rst``, ``r012-views-at-a-top.rst``,
+``r013-release-1.0.rst`` with its generated cross-ratio report
+``r013-cross-ratio.rst``.
