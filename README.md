@@ -7,96 +7,151 @@ sequence numbers, answers the transmit engine with cumulative acks and naks, and
 queues accepted packets by virtual channel in twelve two-port SRAM macros. Three
 memory channels drain to the DRAM controller on clk_mem (divide by 2) and one
 management channel to the fabric on clk_fab (divide by 4). It is one flat block
-in ASAP7 on an L-shaped outline, with the PHY's lane-adaptation block in the
-notch.
+in ASAP7 on an L-shaped outline of 173 x 148 um, with the PHY's lane-adaptation
+block in the 55 x 65 um notch.
 
-![routed layout, run r007](runs/img/route_r007.png)
+![floorplan of the routed design, run r013](runs/img/floorplan_r013.png)
 
-## Targets and results
+The picture is the routed design of r013: the data macros (D0 to D7) in facing
+pairs along the south edge with their pin edges (magenta) toward the channels
+(yellow), the header macros (H0 to H3) on the west edge, the pin groups by
+colour, the notch in light grey, and the cell density in grey.
 
-Figures come from run r007 at commit c2aac81 (`make signoff`: flow to GDS, the
-whole sign-off, the project's own checks and the hand-off views) unless a row
-names another run. Paths into the SRAM macros rest on their typical-only timing
-views, so those slacks, and the power and IR drop, are estimates. Clock figures
-are read from the sign-off's own SPEF.
+## Release 1.0
+
+Release 1.0 is built from commit a6f670d; the commits after it add only the
+run's records and documents. Its run r013 (`make signoff` from a fresh clone
+with the locked limits beside it, then `signoff run signoff/rpe.toml --release`
+on that build) ended in SIGNOFF PASS both times, with nothing on the pending
+list, and every own check passed. Figures below come from r013 unless
+a row names another run. Paths into the SRAM macros rest on their typical-only
+timing views, so those slacks, and the power and IR drop, are estimates. Clock
+figures are read from the sign-off's own SPEF.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, all modes and corners | met | +49.4 ps (sign-off slack) | r007 |
-| clk_lnk setup, slow corner | 1.0 GHz | +38.8 ps, extracted after routing | r007 |
-| clk_mem, clk_fab setup, slow corner | 500, 250 MHz | +144.0, +588.0 ps | r007 |
-| hold, all modes and corners | 10 ps uncertainty | +6.8 ps (sign-off slack) | r007 |
+| setup, both modes and corners | met, 3% uncertainty | +75.0 ps (sign-off slack, CRC at the slow corner) | r013 |
+| hold, both modes and corners | met, 10 ps uncertainty | +17.1 ps (sign-off slack, fast corner) | r013 |
+| clk_mem, clk_fab setup, slow corner | 500, 250 MHz | +184.6, +619.2 ps (flow's extraction) | r013 |
 | throughput, `bench_sustained_beats_per_kcycle` | 1000 | 1000 | bench run `test=workload` |
-| ack latency | 10 clk_lnk cycles | 7 | bench run `test=acklat` |
-| insertion, slow corner | 350 ps clk_lnk, 420 ps divided | 306, 314 ps (322, 330 with 5% derates) | r007 |
-| skew within domains and across ratio paths | 80 ps | at most 44 ps without derates, 73 ps with 5% derates | r007 |
-| cross-ratio paths (exit criterion 2) | skew and slack listed | 236 register groups; worst hold +17 ps, worst setup +168 ps, no multicycle path | r007 |
-| SLVT share | at most 28% | 2.55% | r007 |
-| utilization | 52% (50 to 54%) | 50.6% routed; 48.4% after placement (open) | r007, CI |
-| static IR drop | 2% per rail | 1.23% (8.6 mV), fed every 20 um on the M7 straps | r007 |
-| routing | M1 to M7, clean | 0 router violations, sign-off drc and lvs pass | r007 |
-| placed instances | about 48,000 | 51,112 standard cells and taps, and 12 macros | r007 |
-| scan | 8 chains, all shift | 8 chains of 1,293 to 1,298 flops shift on the final netlist | r007 |
+| ack latency | 10 clk_lnk cycles | 7 on the RTL and on the final netlist | bench run `test=acklat`, r013 |
+| insertion, slow corner | 350 ps clk_lnk, 420 ps divided | 313, 321 ps (329, 337 with 5% derates) | r013 |
+| skew within domains and across ratio paths | 80 ps | at most 46 ps without derates, 76 ps with 5% derates | r013 |
+| input and output delays | the specification's budgets, both modes | every port budgeted; sign-off's `sdc` passes | r013 |
+| SLVT share | at most 28% | 3.29% | r013 |
+| utilization | 52% (50 to 54%) | 52.9% routed; 49.7% after placement (window 47.8 to 51.7%) | r013, CI |
+| die area | at most 25,604 um2 | 25,604 um2 (173 x 148 um bounding box) | r013 |
+| static IR drop | 2% per rail | 1.23% (8.6 mV) VDD, 1.09% VSS, fed every 20 um on the M7 straps | r013 |
+| routing | M1 to M7, clean | 0 router violations, sign-off drc and lvs pass | r013 |
+| placed instances | about 48,000 | 50,572 standard cells, 3,549 taps and 12 macros | r013 |
+| scan | 8 chains, all shift | 8 chains of 1,294 to 1,297 flops shift on the final netlist | r013 |
+
+### Exit criteria
+
+| criterion | evidence | run |
+|---|---|---|
+| 1. all targets met in both modes at this outline | SIGNOFF PASS with nothing pending, and every own check passing (table above) | r013 |
+| 2. skew and slack of every cross-ratio path, and a reason for each multicycle | `runs/r013-cross-ratio.rst` (generated by `make cross-ratio-page`): 119 register groups at each corner, worst hold +24 ps, worst setup +195 ps, largest skew 32 ps (63 ps with derates); no multicycle path | r013 |
+| 3. ack latency bound in simulation with a full-rate burst of minimum-size packets | 7 clk_lnk cycles against 10, on the RTL and the final netlist, with 16-byte packets back to back and beats carrying three packets | r013 |
+| 4. hand-off views | `make handoff` (below); views tried at a scratch top, where the geometry, pin access and clk_lnk, clk_ring and reset budgets pass and the DRAM and fabric interfaces in func must be timed flat | r012 |
+
+### Surviving mutants
+
+The sign-off's mutants check catches 28 of the 30 general mutants and all 20
+control mutants. Neither survivor can be seen at the block's pins, and
+`make mutant-proofs` (part of CI) proves both equal to the design in about a
+minute. `make check-bad-mutant-proofs` shows both kinds of proof failing on a
+mutant of the same line that the queue writes do show.
+
+| unit | line | change | how it is answered |
+|---|---|---|---|
+| `rpe_seqchk` (`rtl/rpe_seqchk.sv`) | 262 | `!is_match[k]` stuck at 1 in the replay event `ev_dup` | proved equivalent on `rpe_seqchk` from a link reset by the equivalence checker; every reset sets `expect_seq[j]` to E + j, so a packet whose sequence number matches is never also behind E |
+| `rpe_stage` (`rtl/rpe_stage.sv`) | 144 | bit 1 of `tail_plus[2]` (`tail_idx + 2`) inverted | proved equivalent on the scanner and the staging buffer by Yosys and ABC, with every register starting at 0; two packets that fit fill all four segments, so a third entry is never taken in one beat. The equivalence checker gave no answer on this unit within 3000 s |
+
+The second proof compares a staged entry number only where `staged_entry` is
+set. That the sequence checker and the packer read it no further (as
+`judge_idx` under `judge_valid`) is taken from reading the RTL and is not
+proved, and the proof does not cover registers that power up at values other
+than 0.
 
 ## Status
 
 Closed: the full-size RTL of every unit with `SLOTS` = 3; the top-level
 testbench with twelve runs passing in both simulators; line and branch coverage
-over 90% (98.8% and 97.7%); mutants over their bars (28 of 30 general, 20 of
-20 control); six planted design faults, each caught by the sign-off; the
+over 90% (98.8% and 97.7%); mutants over their bars, with both survivors proved
+equivalent; six planted design faults, each caught by the sign-off; the
 protocol models; synthesis, floorplan, power grid, scan, clock trees, routing,
-the ECO stage and the GDS; equivalence of the placed netlist to the RTL; the
-hand-off views (`make handoff`: GDS, netlist, LEF abstract of the L, timing
-models per mode and corner, SPEF, resolved constraints and the pin table),
-checked against each other. Every own check passes on r007: clock insertion
-and skew in both modes at both corners, the cross-ratio report, utilization
-on the L, the SLVT share, the reset four-state check on the RTL and the final
-netlist, and the scan shift through all eight chains.
+the ECO stage and the GDS at the locked outline; equivalence of the placed
+netlist to the RTL; the divided clocks defined at their divider flops; the
+hand-off views, checked against each other and tried at a scratch top; the
+four exit criteria above.
 
-Open, each listed in `signoff/pending`:
+Open:
 
-- the scan ports' functional-mode delays: the locked limits give the scan ports
-  a budget only in shift, while the sign-off's sdc check wants a budget for
-  every port in func, so `sdc` stays open and the whole run ends SIGNOFF OPEN;
-- utilization after placement is 48.4%, under the 50 to 54% window, while the
-  routed design reaches 50.6%.
+- The timing models cannot carry the DRAM controller and fabric interfaces in
+  func, because the model writer gives the forwarded clocks `dram_clk` and
+  `fab_clk` no timing group (r012). The top must time those two interfaces
+  flat, from the block's netlist and SPEF; `doc/integration.rst` says how.
+- The top-facing constraints read output budgets up to 43 ps pessimistic
+  against flat timing (r012).
+- The views have not been routed at a top; pin access rests on the router's
+  access search at the scratch top.
 
 Weaknesses we know of: assertions in six RTL units are armed by an initial flag
 so that they hold from random start states; the equivalence reference is
 synthesis's own reading of the RTL; the staging protocol model is reduced; the
 workload, wrap and rst_ring runs carry no management records, so a planted
 fault that returns each channel 3 header token twice passes them (the other
-nine runs catch it, by the token counter's assertion and, with that assertion
-taken out of a scratch copy, by the testbench's own token count); the LEF
-abstract's notch has not been tried at a top.
+nine runs catch it); the proof of the staging mutant rests in one step on
+reading the RTL, as said above; the register-file macros have typical-only
+views, so every figure that involves them is an estimate.
 
-Run r008 repeated r007 from a fresh clone at commit c5b8017 with the locked
-limits beside it and came out the same to the printed digit: SIGNOFF OPEN with
-29 checks passed (lock and the recorded figures among them), only `sdc` open,
-and every own check and the hand-off views passing.
+RTL is frozen at commit 922d209. The outline is the locked one, a 173 x 148 um
+bounding box with the 55 x 65 um notch (an L of 22,029 um2), drawn from r007's
+routed area; its derivation is in `doc/plan.rst`.
 
-RTL is frozen at commit 922d209: later RTL changes need a reason from a report,
-a review or a failing test. The outline stays as drawn, a 175 x 150 um bounding
-box with a 55 x 65 um notch (an L of 22,675 um2, die area 26,250 um2 as the
-sign-off counts the bounding box). The design is not signed off.
+## Hand-off views
+
+`make handoff` builds them into `build/handoff/` from the final database of the
+ECO stage, and checks them against each other; `make signoff` ends with it.
+`doc/integration.rst` describes each view and how the top must use it.
+
+| file | view |
+|---|---|
+| `rpe.gds` | layout; the register-file macros are empty cells that the top merges by name |
+| `rpe.v` | netlist |
+| `rpe.lef` | abstract of the L, with its OVERLAP polygon and every signal pin open to its edge |
+| `rpe_func_slow.lib`, `rpe_func_fast.lib`, `rpe_shift_slow.lib`, `rpe_shift_fast.lib` | timing models, each written in a session with one corner |
+| `rpe.spef` | parasitics |
+| `rpe_func.sdc`, `rpe_shift.sdc` | constraints of both modes, resolved, with the divided clocks at their divider flops |
+| `rpe_<mode>_<corner>_top.sdc` | constraints to read with the timing models at a top |
+| `rpe_pins.csv` | pin table of the final layout |
+
+The pin order for the PHY and DRAM controller neighbours is the table in
+`doc/integration.rst`, generated from the list that the floorplan step writes as
+it places the pins and checked against the placed design in CI
+(`make check-pin-order`).
 
 ## Using it
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD with
-OpenROAD-flow-scripts, Yosys, Verilator, and the team's synthesis, place and
-route, simulation and equivalence tools listed in `tools/README.rst`, which also
-says which tool runs each step.
+OpenROAD-flow-scripts, Yosys and ABC, Verilator, ImageMagick for the pictures,
+and the team's synthesis, place and route, simulation and equivalence tools
+listed in `tools/README.rst`, which also says which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the lock, design, bench, mutant and coverage sign-off groups, then synthesis, floorplan, scan and placement, the floorplan check, equivalence of the placed netlist, and the early sign-off of the placed design |
+| `make ci` | the test command: the lock, design, bench, mutant and coverage sign-off groups, the surviving mutants' proofs, then synthesis, floorplan, scan and placement, the floorplan, feed point and pin order checks, equivalence of the placed netlist, and the early sign-off of the placed design |
 | `make bench` | every testbench run in the simulator |
 | `make synth` | synthesis to `build/synth/rpe.v` |
 | `make place` | floorplan, power grid, scan and placement |
 | `make eco` | clock trees, routing, fill, the ECO stage and the GDS |
+| `make signoff` | every stage to the GDS, the whole sign-off, the project's own checks, the ack latency run on the final netlist, the hand-off views and the floorplan pictures |
 | `make handoff` | the hand-off views in `build/handoff/`, and the check that they agree |
-| `make signoff` | every stage to the GDS, the whole sign-off, the project's own checks and the hand-off views |
-| `make checks` | the project's own checks of skew, insertion, cross-ratio paths, utilization, Vt share, reset and scan shift |
+| `make top-trial` | the hand-off views at a scratch top (outside CI) |
+| `make checks` | the project's own checks of skew, insertion, the divided clocks' paths, cross-ratio paths, utilization, Vt share, reset and scan shift |
+| `make cross-ratio-page RUN=rNNN` | the cross-ratio report of a run as a page under `runs/` |
+| `make pin-order-doc` | the pin order table of the integration notes |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
 `.ci/run` installs what CI needs and calls `make ci`. Make `build/` a link to a
@@ -105,7 +160,8 @@ when the content of one of its inputs changes (sources, scripts, the previous
 stage's result, `SLOTS`, or a flow variable given on make's command line); the
 hashes are kept in `build/stamps/`, and deleting a stamp redoes that stage.
 `make signoff SIGNOFF_FLAGS="-j 10 --record"` passes options to the sign-off
-command.
+command, and `signoff run signoff/rpe.toml --release` on the same build applies
+the release bars.
 
 ## Documents
 
@@ -113,6 +169,6 @@ command.
 - `doc/interface.rst`: ports, packet format, rules and registers
 - `doc/design_review.rst`: the review table
 - `doc/protocol_models.rst`: the protocol models
-- `doc/integration.rst`: notes for the top level
+- `doc/integration.rst`: notes for the top level, with the pin order table
 - `doc/checks.rst`: the project's own checks
 - `runs/`: the table of runs and their records
