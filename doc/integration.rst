@@ -436,4 +436,4 @@ covers the notch, a LEF with a pin over the notch, a LEF whose OVERLAP shape is
 the bounding box, constraints that source another file, and a DEF with a pin in the
 middle of the block.
 
-Until the block is signed off, the README lists which figures are still open.
+The README lists what stays open at release 1.0.
