@@ -84,6 +84,9 @@ at a fixed pitch along one edge, running from west to east on a
 horizontal edge and from south to north on a vertical one, and the first
 pin's position is the centre of its shape along that edge. A bus range is
 written in the order the pins come, so ``dram_valid[2:0]`` places bit 2 first.
+Every pitch is a whole number of the pin layer's 48 nm tracks, so the n-th pin
+of a run sits exactly (n - 1) pitches from the first. ``rpe_pins.csv`` of the
+hand-off lists each pin's centre as well.
 The floorplan step writes the list that the table is made from, as it places
 the pins, and ``make check-pin-order`` (part of CI) fails if the committed
 table differs from that list or if a pin of the placed design stands anywhere
