@@ -10,5 +10,4 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # Model
-set library [file rootname [file tail $::env(VIEW_LIBERTY)]]
-write_timing_model -library_name $library -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIBERTY)
+write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIBERTY)

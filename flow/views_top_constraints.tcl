@@ -12,12 +12,33 @@ read_sdc $::env(VIEW_SDC)
 # by the pin's arrival at this corner, and then counts from the clock at the
 # port, as the top sees it. An input delay grows by the late arrival (-max) or
 # the early one (-min). An output delay is taken from the capturing edge, so it
-# shrinks by the early arrival (-max) or the late one (-min). The flat block
-# credits the clock path that the launching register shares with the
-# reference pin, which the top cannot, so outputs come out some tens of ps
-# pessimistic at the top rather than optimistic.
+# shrinks by the early arrival (-max) or the late one (-min).
+#
+# The flat block also credits the clock path that an output's launching
+# register shares with the reference pin (the clock reconvergence pessimism),
+# which the top cannot see inside the model. Each output keeps that credit of
+# its own, read as the change of its slack when the credit is turned off.
+set credits {}
+foreach port [get_ports *] {
+  if {[get_property $port direction] eq "output"} {
+    dict set credits [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+  }
+}
+set sta_crpr_enabled 0
+dict for {name slacks} $credits {
+  set port [get_ports $name]
+  set credit {}
+  foreach slack $slacks limit {max min} {
+    set without [get_property $port slack_$limit]
+    lappend credit [expr {$slack eq "" || abs($slack) > 1e20 ? 0.0 : $slack - $without}]
+  }
+  dict set credits $name $credit
+}
+set sta_crpr_enabled 1
+
 set reference_pattern {^(set_(?:input|output)_delay) (-?[0-9.]+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$}
 set moved {}
+set credited {}
 
 proc moved_budget {line} {
   if {![regexp -- $::reference_pattern $line -> command delay before pin after]} {
@@ -47,7 +68,16 @@ proc moved_budget {line} {
   }
   dict set ::moved "$clock $limit [string range $command 4 end] $pin" $arrival
   set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
-  return "$command [format %.4f [expr {$delay + $sign * $arrival}]] $before $after"
+  set credit 0.0
+  if {$command eq "set_output_delay"} {
+    if {![regexp -- {^\[get_ports \{([^\}]*)\}\]$} $after -> port] || ![dict exists $::credits $port]} {
+      error "cannot read the output port of '$line'"
+    }
+    lassign [dict get $::credits $port] credit_max credit_min
+    set credit [expr {$limit eq "max" ? -$credit_max : $credit_min}]
+    dict lappend ::credited "$clock $limit" [expr {abs($credit)}]
+  }
+  return "$command [format %.4f [expr {$delay + $sign * $arrival + $credit}]] $before $after"
 }
 
 # Reset bounds
@@ -58,6 +88,8 @@ proc moved_budget {line} {
 # corner. The latency inside the block starts after the clock port's driving
 # cell, which the top applies itself.
 set roots {}
+set muxes {}
+set forwarded {}
 set reset_bounds {}
 
 proc root_clock {clock} {
@@ -84,9 +116,14 @@ proc inner_latency {port} {
     if {$arrival > $period / 2} {
       error "clock arrival $arrival at [get_full_name $clock_pin] is over half the period of $root"
     }
+    # The model's arcs of a divided clock count from its mux output
+    set clock [get_name [get_property $path endpoint_clock]]
     set driver ""
+    if {[dict exists $::muxes $clock]} {
+      set driver [expr {fmod([get_property [get_pins [dict get $::muxes $clock]] arrival_min_rise], $period)}]
+    }
     foreach load [get_pins -of_objects [get_nets -of_objects [get_ports $root_port]]] {
-      if {[get_property $load direction] eq "input"} {
+      if {$driver eq "" && [get_property $load direction] eq "input"} {
         set value [get_property $load arrival_min_rise]
         set driver [expr {$driver eq "" ? $value : min($driver, $value)}]
       }
@@ -139,6 +176,10 @@ foreach command $commands {
   } elseif {[regexp -- {^create_generated_clock -name (\S+) (.*)$} $command -> clock rest]} {
     if {[regexp -- {-master_clock \[get_clocks \{([^\}]*)\}\]} $rest -> master]} {
       dict set roots $clock [root_clock $master]
+      if {[regexp -- {-source \[get_pins \{([^\}]*)\}\] .*\[get_ports \{([^\}]*)\}\]$} $rest -> mux port]} {
+        dict set muxes $master $mux
+        dict set forwarded $clock $master
+      }
     } elseif {[regexp -- {-source \[get_ports \{([^\}]*)\}\]} $rest -> source]} {
       foreach {name root} $roots {
         if {[lindex $root 1] eq $source} {
@@ -158,6 +199,69 @@ foreach command $commands {
   }
   puts $output [expr {$bounds ne "" ? $bounds : [moved_budget $command]}]
 }
+
+# Forwarded clocks of the divided clocks
+# The model's DRAM and fabric arcs start at the root clock's rising edge, but
+# the registers behind them are clocked by a divided clock, which rises on
+# every second (clk_mem) or fourth (clk_fab) root edge only, the one on which
+# its forwarded clock rises. A launch and its capture are therefore one
+# divided period apart, and hold is checked at the same edge, as in the
+# block. The phase follows from the dividers, and the testbench checks the
+# divided and forwarded clock edges at the ports in every run. The capture
+# inside the model is seen on the root clock, so it takes the divided clock's
+# uncertainty from the forwarded clock.
+proc ports_of {names} {
+  set groups {}
+  foreach name $names {
+    dict lappend groups [regsub {\[\d+\]$} $name {}] $name
+  }
+  set items {}
+  dict for {base bits} $groups {
+    if {[llength $bits] > 1 && [llength [get_ports -quiet "$base\[*\]"]] == [llength $bits]} {
+      lappend items "$base\[*\]"
+    } else {
+      lappend items {*}$bits
+    }
+  }
+  return "\[get_ports {[join [lsort $items]]}\]"
+}
+
+proc uncertainty {clock kind} {
+  foreach command $::commands {
+    if {[regexp -- "^set_clock_uncertainty -$kind (\\S+) $clock\$" $command -> value]} {
+      return $value
+    }
+  }
+  error "no $kind uncertainty of $clock in $::env(VIEW_SDC)"
+}
+
+dict for {clock master} $forwarded {
+  lassign [root_clock $master] root
+  set ratio [expr {round([get_property [get_clocks $master] period] / [get_property [get_clocks $root] period])}]
+  set outputs {}
+  set inputs {}
+  set pattern [format {^set_(input|output)_delay .*-clock \[get_clocks \{%s\}\] -max .*\[get_ports \{([^\}]*)\}\]$} $clock]
+  foreach command $commands {
+    if {[regexp -- $pattern $command -> direction port]} {
+      lappend ${direction}s $port
+    }
+  }
+  puts $output "# $clock: $master, $ratio root periods"
+  if {[llength $outputs]} {
+    set group [ports_of $outputs]
+    puts $output "set_multicycle_path $ratio -setup -start -from \[get_clocks {$root}\] -to $group"
+    puts $output "set_multicycle_path [expr {$ratio - 1}] -hold -start -from \[get_clocks {$root}\] -to $group"
+  }
+  if {[llength $inputs]} {
+    set group [ports_of $inputs]
+    puts $output "set_multicycle_path $ratio -setup -end -from $group -to \[get_clocks {$root}\]"
+    puts $output "set_multicycle_path [expr {$ratio - 1}] -hold -end -from $group -to \[get_clocks {$root}\]"
+    foreach kind {setup hold} {
+      puts $output "set_clock_uncertainty -$kind [uncertainty $master $kind] -from \[get_clocks {$clock}\] -to \[get_clocks {$root}\]"
+    }
+  }
+  puts "top constraints: $clock is $master forwarded, [llength $outputs] outputs and [llength $inputs] inputs take $ratio root periods"
+}
 close $output
 
 dict for {key arrival} $moved {
@@ -166,6 +270,10 @@ dict for {key arrival} $moved {
 }
 if {![dict size $moved]} {
   puts "top constraints: no budget counts from a reference pin"
+}
+dict for {key values} $credited {
+  lassign $key clock limit
+  puts "top constraints: $clock outputs, $limit, [llength $values] keep a credit of [format %.1f [tcl::mathfunc::min {*}$values]] to [format %.1f [tcl::mathfunc::max {*}$values]] ps"
 }
 dict for {port bound} $reset_bounds {
   lassign $bound latency unclocked

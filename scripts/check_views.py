@@ -379,12 +379,25 @@ def liberty_view(path, top):
     pins = liberty_pins(cells[0])
     ports = {}
     arcs = {}
+    faults = []
     for name, group in pins.items():
         direction = group.value("direction")
         if direction is None:
             raise ViewError(f"{path}: pin {name} has no direction")
+        # An internal pin stands for a point inside the block and is no port
+        if direction == "internal":
+            continue
         ports[name] = direction
-        for timing in (child for child in group.groups if child.kind == "timing"):
+        timings = [child for child in group.groups if child.kind == "timing"]
+        # Every register of the block is clocked on a rising edge, so a falling
+        # edge arc tells of a divided clock that the model writer misread.
+        for timing in timings:
+            if "falling" in (timing.value("timing_type") or ""):
+                faults.append(f"pin {name} has a {timing.value('timing_type')} arc of {timing.value('related_pin')}, "
+                              "but no register of the block is clocked on a falling edge")
+        if direction == "output" and group.value("clock") == "true" and not timings:
+            faults.append(f"clock output {name} has no arc")
+        for timing in timings:
             timing_type = timing.value("timing_type")
             if timing_type not in CORNER_TABLES or (timing_type != "minimum_period" and direction != "output"):
                 continue
@@ -399,7 +412,7 @@ def liberty_view(path, top):
                 if table_key in arcs:
                     raise ViewError(f"{path}: two {table.kind} tables for {' '.join(filter(None, key))}")
                 arcs[table_key] = min(numbers) * scale
-    return ports, arcs
+    return ports, arcs, faults
 
 
 # Comparisons
@@ -522,15 +535,15 @@ def main():
         for slow_path, fast_path in args.pair:
             views = {}
             for path in (slow_path, fast_path):
-                ports, arcs = liberty_view(path, args.top)
+                ports, arcs, faults = liberty_view(path, args.top)
                 views[path] = arcs
-                faults = compare_ports("netlist", netlist, path, ports)
+                faults += compare_ports("netlist", netlist, path, ports)
                 periods = sum(1 for key in arcs if key[2] == "minimum_period")
                 print(f"Liberty {path}: {len(ports)} ports, {len(arcs) - periods} clock-to-output and {periods} period tables")
                 if faults:
                     failed = True
-                    print(f"{path} against the netlist: {len(faults)} faults")
-                    report(faults, "port faults")
+                    print(f"{path}: {len(faults)} faults")
+                    report(faults, "Liberty faults")
             slow_arcs, fast_arcs = views[slow_path], views[fast_path]
             if not slow_arcs or not fast_arcs:
                 raise ViewError(f"no clock-to-output or period tables to compare in {slow_path} and {fast_path}")

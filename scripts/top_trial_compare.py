@@ -159,6 +159,17 @@ def compare(case, sdc, model_path, flat_path, reference_path, tolerance):
                 findings.append(f"{case}, {name}: the model's {check} slack differs from the flat block's by up to "
                                 f"{difference:+.1f} ps ({port}: model {first:.1f}, flat {second:.1f}; "
                                 + (f"with the same constraints up to {alone[0]:+.1f} ps)" if alone else "not timed with the same constraints)"))
+            # A hold slack that the model reads larger than the flat block would
+            # let a top sign off a hold miss, so it fails by any amount.
+            if index == 1:
+                optimistic = [(model[port][1] - flat[port][1], port) for port in ports
+                              if model[port][1] is not None and flat[port][1] is not None
+                              and model[port][1] > flat[port][1]]
+                if optimistic:
+                    difference, port = max(optimistic)
+                    findings.append(f"{case}, {name}: the model's hold slack is optimistic by up to {difference:.2f} ps "
+                                    f"({port}: model {model[port][1]:.2f}, flat {flat[port][1]:.2f}; "
+                                    f"{len(optimistic)} ports)")
         rows.append(row)
     return rows, findings
 
@@ -203,7 +214,8 @@ def main():
     for finding in findings:
         print(f"top trial timing: {finding}")
     if findings:
-        print(f"TOP TRIAL TIMING FAIL: {len(findings)} findings over {args.tolerance:g} ps, tables in {args.output}")
+        print(f"TOP TRIAL TIMING FAIL: {len(findings)} findings, over {args.tolerance:g} ps or hold optimistic, "
+              f"tables in {args.output}")
         return 1
     print(f"TOP TRIAL TIMING PASS: tables in {args.output}")
     return 0
