@@ -114,26 +114,61 @@ $(HANDOFF_WORK)/rpe_%.sdc: constraints/rpe_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
+# The model writer's own models
 # $(1): mode, $(2): corner
 define timing_view
 	@mkdir -p $(@D)
 	rm -f $@
 	$(HANDOFF_RUN) CORNERS=$(2) RUN_SCRIPT=$(abspath flow/views_timing.tcl) RUN_LOG_NAME_STEM=handoff_lib_$(1)_$(2) \
 	  VIEW_SDC=$(abspath $(HANDOFF_WORK))/rpe_$(1).sdc VIEW_SPEF=$(abspath $(HANDOFF_DIR))/rpe.spef \
-	  VIEW_LIBERTY=$(abspath $@) || { rm -f $@; exit 1; }
+	  VIEW_LIBERTY=$(abspath $@) VIEW_LIBRARY=rpe_$(1)_$(2) || { rm -f $@; exit 1; }
 endef
 
-$(HANDOFF_DIR)/rpe_func_%.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_func.sdc $(ECO_RESULTS)/6_final.odb flow/views_timing.tcl flow/views_session.tcl
+HANDOFF_WRITER := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/rpe_$(mode)_$(corner)_writer.lib)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/rpe_func_$(corner)_divided.json)
+.SECONDARY: $(HANDOFF_WRITER)
+
+$(HANDOFF_WORK)/rpe_func_%_writer.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_func.sdc $(ECO_RESULTS)/6_final.odb flow/views_timing.tcl flow/views_session.tcl
 	$(call timing_view,func,$*)
 
-$(HANDOFF_DIR)/rpe_shift_%.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_shift.sdc $(ECO_RESULTS)/6_final.odb flow/views_timing.tcl flow/views_session.tcl
+$(HANDOFF_WORK)/rpe_shift_%_writer.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_shift.sdc $(ECO_RESULTS)/6_final.odb flow/views_timing.tcl flow/views_session.tcl
 	$(call timing_view,shift,$*)
+
+# Divided clocks in the functional models
+# The writer gives dram_clk and fab_clk no arcs and puts the DRAM and fabric
+# arcs on clk_lnk's falling edge. The clock arrivals behind the muxes are
+# timed on the flat block, one session a corner, and scripts/model_arcs.py
+# relates those arcs to the mux outputs as internal pins.
+$(HANDOFF_WORK)/rpe_func_%_divided.json: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_func.sdc $(HANDOFF_DIR)/rpe_func.sdc \
+  $(ECO_RESULTS)/6_final.odb flow/views_divided.tcl flow/views_session.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(HANDOFF_RUN) CORNERS=$* RUN_SCRIPT=$(abspath flow/views_divided.tcl) RUN_LOG_NAME_STEM=handoff_divided_$* \
+	  VIEW_SDC=$(abspath $(HANDOFF_WORK))/rpe_func.sdc VIEW_RESOLVED_SDC=$(abspath $(HANDOFF_DIR))/rpe_func.sdc \
+	  VIEW_SPEF=$(abspath $(HANDOFF_DIR))/rpe.spef VIEW_ROOT_PORT=clk_lnk VIEW_ROOT_CLOCK=clk_lnk \
+	  VIEW_DIVIDED=$(abspath $@) || { rm -f $@; exit 1; }
+	grep 'divided clocks:' $(HANDOFF_LOGS)/handoff_divided_$*.log
+
+# Every input's hold check carries a guard, because the top drives each input
+# into the pin's lumped capacitance, which reads the arrival later than the
+# block's real net does (doc/integration.rst gives the figures).
+MODEL_HOLD_GUARD ?= 3
+
+$(HANDOFF_DIR)/rpe_func_%.lib: $(HANDOFF_WORK)/rpe_func_%_writer.lib $(HANDOFF_WORK)/rpe_func_%_divided.json \
+  $(HANDOFF_DIR)/rpe_func.sdc scripts/model_arcs.py
+	python3 scripts/model_arcs.py --sdc $(HANDOFF_DIR)/rpe_func.sdc --measured $(HANDOFF_WORK)/rpe_func_$*_divided.json \
+	  --hold-guard $(MODEL_HOLD_GUARD) $< $@ || { rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/rpe_shift_%.lib: $(HANDOFF_WORK)/rpe_shift_%_writer.lib $(HANDOFF_DIR)/rpe_shift.sdc scripts/model_arcs.py
+	python3 scripts/model_arcs.py --sdc $(HANDOFF_DIR)/rpe_shift.sdc --hold-guard $(MODEL_HOLD_GUARD) $< $@ \
+	  || { rm -f $@; exit 1; }
 
 # Agreement of the views
 check-views:
 	$(HANDOFF_CHECK)
 
-# Bad inputs: a fast view with the slow clock-to-output, a LEF without one bus
+# Bad inputs: a fast view with the slow clock-to-output, a view with a
+# falling-edge arc, a LEF without one bus
 # bit, a LEF with an obstruction or a pin over the notch, a LEF with a pin under
 # an obstruction of its layer or shut off from its edge by one, a LEF whose
 # OVERLAP shape is the bounding box, constraints that source a helper, and a
@@ -144,6 +179,8 @@ VIEW_CHECK  = python3 scripts/check_views.py --netlist $(VIEW_CASES)/views_rpe.v
 check-bad-views:
 	$(call expect_failure,views_fast_as_slow,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_rpe.lef --sdc $(VIEW_CASES)/views_rpe.sdc \
 	  --pair $(VIEW_CASES)/views_slow.lib $(VIEW_CASES)/views_fast_as_slow.lib,is not faster)
+	$(call expect_failure,views_falling,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_rpe.lef --sdc $(VIEW_CASES)/views_rpe.sdc \
+	  --pair $(VIEW_CASES)/views_falling.lib $(VIEW_CASES)/views_fast.lib,has a falling_edge arc of clk_lnk)
 	$(call expect_failure,views_missing_bit,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_missing_bit.lef --sdc $(VIEW_CASES)/views_rpe.sdc \
 	  --pair $(VIEW_CASES)/views_slow.lib $(VIEW_CASES)/views_fast.lib,q\[1\] is in the netlist but not in the LEF)
 	$(call expect_failure,views_notch_obstruction,$(VIEW_CHECK) --lef $(VIEW_CASES)/views_notch_obstruction.lef \

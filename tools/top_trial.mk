@@ -29,6 +29,7 @@ top-trial:
 	$(TOP_TRIAL_MAKE) top-trial-geometry || failed="$$failed geometry"; \
 	$(TOP_TRIAL_MAKE) top-trial-access || failed="$$failed access"; \
 	$(TOP_TRIAL_MAKE) top-trial-timing || failed="$$failed timing"; \
+	$(TOP_TRIAL_MAKE) top-trial-route || failed="$$failed route"; \
 	if [ -n "$$failed" ]; then echo "top trial failed:$$failed"; exit 1; fi; \
 	echo "top trial: all passed"
 
@@ -116,7 +117,8 @@ top-trial-timing: $(TOP_TRIAL_TABLES)
 # good abstract with a keep-out of the top in front of its north pins. The
 # router must find no access to a pin whose opening leaves one track on each
 # side, which the geometric rule passes. The timing comparison must fail on
-# a model that is 20 ps off and on an SDC that it cannot carry to the top.
+# a model that is 20 ps off, on a model whose hold slack is 0.1 ps larger
+# than the flat block's, and on an SDC that it cannot carry to the top.
 TOP_TRIAL_BAD   := tests/cases/top_trial
 TOP_TRIAL_ORDER := $(TOP_TRIAL_BAD)/trial_pin_order.tcl
 TOP_TRIAL_PINS  := $(TOP_TRIAL_BAD)/trial_pins.csv
@@ -133,7 +135,7 @@ top-trial-case:
 	$(call top_trial_geometry,case_$(TOP_TRIAL_CASE),$(TOP_TRIAL_BAD)/$(TOP_TRIAL_CASE_LEF).lef,$(TOP_TRIAL_PINS),$(TOP_TRIAL_ORDER),$(TOP_TRIAL_DIR)/case_$(TOP_TRIAL_CASE).txt,$(TOP_TRIAL_CASE_KEEPOUTS))
 
 TOP_TRIAL_BAD_TIMING = python3 scripts/top_trial_compare.py --output $(CHECKS_DIR)/bad/top_trial_timing.rst \
-  --case func_slow $(TOP_TRIAL_BAD)/trial.sdc $(TOP_TRIAL_BAD)/trial_model.csv $(TOP_TRIAL_BAD)/trial_flat.csv $(TOP_TRIAL_BAD)/trial_flat.csv
+  --case func_slow $(TOP_TRIAL_BAD)/trial.sdc $(TOP_TRIAL_BAD)/$(1).csv $(TOP_TRIAL_BAD)/trial_flat.csv $(TOP_TRIAL_BAD)/trial_flat.csv
 
 $(TOP_TRIAL_DIR)/case_top.v: $(TOP_TRIAL_BAD)/trial_block.v scripts/top_trial_netlist.py
 	@mkdir -p $(@D)
@@ -155,6 +157,7 @@ check-bad-top-trial:
 	$(call expect_failure,top_trial_narrow_opening,$(TOP_TRIAL_MAKE) top-trial-case-access \
 	  TOP_TRIAL_CASE=narrow_opening,the router reaches every signal pin: FAIL)
 	$(call top_trial_bad_geometry,keepout_north,pin tx_ack_valid on M5 faces the obstruction of a top keep-out,trial,$(TOP_TRIAL_BAD)/keepout_north.tcl)
-	$(call expect_failure,top_trial_model_off,$(TOP_TRIAL_BAD_TIMING),tx_ack_\*: the model's setup slack differs)
+	$(call expect_failure,top_trial_model_off,$(call TOP_TRIAL_BAD_TIMING,trial_model),tx_ack_\*: the model's setup slack differs)
+	$(call expect_failure,top_trial_model_hold,$(call TOP_TRIAL_BAD_TIMING,trial_model_hold),phy_valid: the model's hold slack is optimistic by up to 0.10 ps)
 	$(call expect_failure,top_trial_sdc_edges,python3 scripts/top_trial_sdc.py $(TOP_TRIAL_BAD)/trial_edges.sdc \
 	  $(CHECKS_DIR)/bad/top_trial_top.sdc $(CHECKS_DIR)/bad/top_trial_flat.sdc,trial_edges.sdc line 3: generated clock option -edges)
