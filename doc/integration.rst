@@ -270,7 +270,8 @@ build, a stage is redone only when the content of one of its inputs changed.
    * - ``rpe_func_slow.lib``, ``rpe_func_fast.lib``, ``rpe_shift_slow.lib``,
        ``rpe_shift_fast.lib``
      - timing models, one a mode and corner
-     - ``flow/views_timing.tcl``
+     - ``flow/views_timing.tcl``, then ``scripts/model_arcs.py`` with
+       ``flow/views_divided.tcl`` for the functional models
    * - ``rpe_pins.csv``
      - pin order
      - ``scripts/pin_table.py``, from the final DEF
@@ -283,32 +284,87 @@ them as black boxes with their LEF pins.
 Using the views at a top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views were tried at a scratch top (``make top-trial``, record r012): the
-abstract placed beside a filled notch, the router's pin access search, and
-every port timed through the models against the flat block at both corners.
+The views were tried at a scratch top (``make top-trial``): the abstract
+placed beside a filled notch, the router's pin access search, every port
+timed through the models against the flat block in both modes and at both
+corners (r015), and every signal net routed (r014).
 
 - Read each timing model with its own corner's top-facing constraints. In
   those files the clk_lnk and clk_ring budgets count from the clock port,
   already moved by the reference register's arrival at that corner, and each
-  reset pin's bound is lowered by the block's own clock latency to its
-  synchronizer. The divided clocks in them sit on pins inside the block and
-  must be dropped or defined again by the top. Output budgets read up to
-  43 ps pessimistic at the slow corner (24 ps fast) against flat timing, and
-  never optimistic. Inputs agree within 2.5 ps.
+  output keeps the credit for the clock path that its launching register
+  shares with the reference register inside the block. Each reset pin's bound
+  is lowered by the block's own clock latency to its synchronizer, counted
+  from the point where the model's arc for it starts. The divided clocks
+  clk_mem and clk_fab in them sit on pins inside the block and must be dropped;
+  the forwarded clocks ``dram_clk`` and ``fab_clk`` are defined again on the
+  block's pins, as clk_lnk divided by 2 and 4.
 - Apply the block's 5% early and late derates to the models, which carry
-  none, as the resolved constraints do.
-- Time the DRAM controller and fabric interfaces in ``func`` flat, from the
-  block's netlist and SPEF with ``rpe_func.sdc``. The models cannot describe
-  the forwarded clocks ``dram_clk`` and ``fab_clk``, which come from the
-  divider flops: their pins have no timing group, and the DRAM and fabric arcs
-  are written on clk_lnk's falling edge. Timed with the models, those ports
-  read up to 3.7 ns wrong in setup and up to 0.7 ns optimistic in hold. In
-  ``shift`` the models serve for these ports.
+  none in their delay arcs, as the resolved constraints do.
+- Keep the multicycle paths and the clock uncertainties that the top-facing
+  constraints give the DRAM and fabric ports (next section).
+- Against flat timing of the block, every port group read within 3.4 ps in
+  setup and hold, in both modes and at both corners, and no hold slack read
+  larger than flat (r015). The models' input hold checks carry a 3 ps guard
+  for that (below).
 - The signal pins sit in openings cut through the block's obstruction to their
   edge, two tracks wider than the pin on each side. The pins on the notch's
   sides stand 0.096 um back from the notch edge, so the top routes a short
   stub through the opening to meet the lane-adaptation block's pins. They do
-  not connect by abutment.
+  not connect by abutment. At the scratch top every net routed as one straight
+  wire on its pin layer, with no violation (r014).
+- The abstract's obstructions reach the notch edges on M1 to M7, while the
+  block's own metal keeps 41 nm (M2) to 88 nm (M6) back from them. The router
+  warns where two macros' obstructions meet, so the lane-adaptation block's
+  abstract must keep its obstruction 72 nm off the shared edges, as the
+  stand-in of r014 does.
+
+DRAM and fabric interfaces in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writer cannot describe the divided clocks. It gives ``dram_clk`` and
+``fab_clk`` no arcs and writes the DRAM and fabric arcs on clk_lnk's falling
+edge, which at a top read those ports up to 3.7 ns wrong in setup and up to
+0.7 ns optimistic in hold (r012). The functional models are therefore edited
+after the writer by ``scripts/model_arcs.py``, from the flat timing of the final
+database at the same corner (``flow/views_divided.tcl``).
+
+Each model holds two internal pins, ``clk_mem`` and ``clk_fab``. They stand for
+the test mux outputs, where each divided clock's tree and its forwarded clock
+part, and they carry an arc from ``clk_lnk``. ``dram_clk`` and ``fab_clk`` carry
+arcs from them, and every DRAM and fabric arc starts at them on the rising
+edge. Early and late arcs are written apart, because the block's early and late
+clock arrivals differ by more than the derates. The top's timer then sees the
+common clock path of a launch and its forwarded capture, and credits it as the
+flat block does. A top cannot name the internal pins in its constraints, so the
+forwarded clocks are generated clocks on the block's ``dram_clk`` and ``fab_clk``
+pins with ``clk_lnk`` as their source, divided by 2 and 4.
+
+Seen from the top, a DRAM or fabric launch then starts on every clk_lnk edge,
+while the registers behind it are clocked by clk_mem or clk_fab, which rise on
+every second or fourth clk_lnk edge only, the edge on which the forwarded clock
+rises. The top-facing constraints carry that as multicycle paths on the ports
+(2 for the DRAM ports and 4 for the fabric ports, counted at the launch for
+outputs and at the capture for the ready inputs, with hold one less, so hold
+is checked at the same edge as in the block). The phase follows from the
+dividers, and the testbench checks the divided and forwarded clock edges at
+the ports in every run. The ready inputs' capture is seen on clk_lnk at the top,
+so the constraints also give paths from ``dram_clk`` and ``fab_clk`` to clk_lnk
+the divided clocks' setup uncertainty (60 ps and 120 ps). Both apply to any
+path of the top between those clocks too, which is pessimistic there.
+
+The forwarded clocks' rising edges arrive at the top as in the block, for any
+load on their pins. Their falling edges follow from clk_lnk's falling arrival
+at the block's pin, so they take the top's own rise-to-fall difference of its
+clk_lnk tree. No interface of the block uses them.
+
+Every input's hold check in the four models carries a guard of 3 ps. The top
+drives an input pin into the pin's capacitance as one lump, while the block's
+input net has resistance. At the scratch top the driver then read 2.1 ps
+slower and the slew at the pin 7.5 ps faster than on the real net
+(``scan_in[3]``, slow corner), and hold read up to 2.5 ps optimistic before the
+guard (r015). A top that drives these inputs from a weaker cell than the
+top-facing constraints assume (``BUFx2``) should check their hold flat.
 
 Constraints
 ~~~~~~~~~~~
@@ -407,9 +463,9 @@ east or south to north. The supply pins are left out, since they are the M7
 straps of the LEF. For example::
 
    edge,order,pin,layer,x_um,y_um
-   north,1,tx_ack_valid,M5,108.012,149.904
-   notch west,1,lnk_sync,M4,119.808,85.980
-   notch south,1,clk_lnk,M5,121.020,84.808
+   north,1,tx_ack_valid,M5,105.996,147.904
+   notch west,1,lnk_sync,M4,117.808,84.012
+   notch south,1,clk_lnk,M5,119.004,82.808
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -430,13 +486,16 @@ Checks of the views
 - In either mode, a clock-to-output or minimum-period table of the fast model
   is not smaller than the slow model's, compared at the smallest entry of each
   table.
+- A model has an arc on a falling clock edge, since every register of the
+  block is clocked on a rising one, or a clock output without arcs. The model
+  writer's own functional models fail here on both counts.
 
 ``scripts/pin_table.py`` fails on a pin that stands more than 1 um from every
 edge. ``make check-bad-views`` runs both scripts on small cases in
 ``tests/cases/checks/`` that they must fail: a fast model that carries the slow
-clock-to-output, a LEF that lacks one bus bit, a LEF whose obstruction still
+clock-to-output, a model with a falling-edge arc, a LEF that lacks one bus bit, a LEF whose obstruction still
 covers the notch, a LEF with a pin over the notch, a LEF whose OVERLAP shape is
 the bounding box, constraints that source another file, and a DEF with a pin in the
 middle of the block.
 
-The README lists what stays open at release 1.0.
+The README lists what stays open at release 1.0.1.

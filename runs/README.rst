@@ -150,6 +150,27 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 54,121 placed
      - 52.9%
 
+   * - r014
+     - 1346ce4, r013's views
+     - scratch top routed: 1,052 nets, no overflow, 0 violations
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - r015
+     - 1346ce4, r013's layout
+     - divided interfaces in the models: top trial timing passes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 From r004 on, slack is after routing with extracted parasitics and propagated
 clocks, and overflow counts tracks over the reduced capacity of global routing
 (none over the real tracks).
@@ -165,4 +186,4 @@ Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r009-locked-outline-divided-clocks.rst``, ``r010-repair-margins.rst``,
 ``r011-signoff-pass.rst``, ``r012-views-at-a-top.rst``,
 ``r013-release-1.0.rst`` with its generated cross-ratio report
-``r013-cross-ratio.rst``.
+``r013-cross-ratio.rst``, ``r014-top-routed.rst``, ``r015-divided-models.rst``.
