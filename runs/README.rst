@@ -170,6 +170,16 @@ corner. Utilization is cells, taps and macros over the L's core area.
      -
      -
      -
+   * - r016
+     - 1346ce4, release 1.0.1
+     - whole sign-off and ``--release``, SIGNOFF PASS; top trial passes
+     - +65.7
+     - 0
+     - +19.7
+     - 2 (global route)
+     - 0
+     - 54,121 placed
+     - 52.9%
 
 From r004 on, slack is after routing with extracted parasitics and propagated
 clocks, and overflow counts tracks over the reduced capacity of global routing
@@ -186,4 +196,4 @@ Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r009-locked-outline-divided-clocks.rst``, ``r010-repair-margins.rst``,
 ``r011-signoff-pass.rst``, ``r012-views-at-a-top.rst``,
 ``r013-release-1.0.rst`` with its generated cross-ratio report
-``r013-cross-ratio.rst``, ``r014-top-routed.rst``, ``r015-divided-models.rst``.
+``r013-cross-ratio.rst``, ``r014-top-routed.rst``, ``r015-divided-models.rst``, ``r016-release-1.0.1.rst``.
