@@ -21,7 +21,7 @@ def base(port):
 # Port groups from the block's SDC
 
 def port_groups(path):
-    """Each port's group (direction, clock, budget), and the ports that carry clocks."""
+    """Each port's group (direction, clock, budget), and the ports that carry clocks or constants."""
     budgets = collections.defaultdict(set)
     clocks = set()
     bounded = {}
@@ -29,6 +29,9 @@ def port_groups(path):
         items = words(text)
         command = items[0]
         if command in ("create_clock", "create_generated_clock"):
+            clocks.update(name for kind, name in objects(items[-1]) if kind == "get_ports")
+        elif command == "set_case_analysis":
+            # A port held constant carries no timing, whatever slack a timer prints for it
             clocks.update(name for kind, name in objects(items[-1]) if kind == "get_ports")
         elif command in ("set_input_delay", "set_output_delay"):
             found, rest = options(items[1:], ("-min", "-max", "-rise", "-fall", "-add_delay", "-clock_fall",
@@ -194,6 +197,7 @@ def main():
                              "the flat block, and the flat block with the top's constraints")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps of difference that make a finding")
     parser.add_argument("--output", required=True, help="reStructuredText file of the tables and findings")
+    parser.add_argument("--timer", default="", help="name of the top's timer, for the verdict line")
     args = parser.parse_args()
 
     sections = []
@@ -211,13 +215,14 @@ def main():
         handle.write("\n".join(sections))
         handle.write("\nFindings\n~~~~~~~~\n\n")
         handle.write("".join(f"- {finding}\n" for finding in findings) or "None.\n")
+    timer = f", {args.timer}" if args.timer else ""
     for finding in findings:
-        print(f"top trial timing: {finding}")
+        print(f"top trial timing{timer}: {finding}")
     if findings:
-        print(f"TOP TRIAL TIMING FAIL: {len(findings)} findings, over {args.tolerance:g} ps or hold optimistic, "
+        print(f"TOP TRIAL TIMING FAIL{timer}: {len(findings)} findings, over {args.tolerance:g} ps or hold optimistic, "
               f"tables in {args.output}")
         return 1
-    print(f"TOP TRIAL TIMING PASS: tables in {args.output}")
+    print(f"TOP TRIAL TIMING PASS{timer}: tables in {args.output}")
     return 0
 
 
