@@ -10,6 +10,7 @@ TOP_TRIAL_TOP     := rpe_top_trial
 TOP_TRIAL_MARGIN  ?= 17.28
 TOP_TRIAL_KEEPOUTS ?=
 TOP_TRIAL_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+TOP_TRIAL_STA     := $(shell command -v sta)
 
 # laypnr on a trial script, with the flow's environment. The session's own
 # summary lines are shown, or the end of its log where it has none.
@@ -82,6 +83,13 @@ $(TOP_TRIAL_DIR)/model_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe_$(1)_$(2).lib $(TOP_TRI
 	  TRIAL_LIBERTY=$(abspath $(HANDOFF_DIR))/rpe_$(1)_$(2).lib TRIAL_NETLIST=$(abspath $(TOP_TRIAL_DIR))/$(TOP_TRIAL_TOP).v \
 	  TRIAL_TOP=$(TOP_TRIAL_TOP) TRIAL_SDC=$(abspath $(TOP_TRIAL_DIR))/top_$(1)_$(2).sdc TRIAL_REPORT=$$(abspath $$@))
 
+$(TOP_TRIAL_DIR)/model_sta_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe_$(1)_$(2).lib $(TOP_TRIAL_DIR)/top_$(1)_$(2).sdc \
+  $(TOP_TRIAL_DIR)/$(TOP_TRIAL_TOP).v flow/top_trial_timing.tcl
+	rm -f $$@
+	$$(call top_trial_run,model_sta_$(1)_$(2),$(2),flow/top_trial_timing.tcl,OPENROAD_EXE=$(TOP_TRIAL_STA) TRIAL_VIEW=model \
+	  TRIAL_LIBERTY=$(abspath $(HANDOFF_DIR))/rpe_$(1)_$(2).lib TRIAL_NETLIST=$(abspath $(TOP_TRIAL_DIR))/$(TOP_TRIAL_TOP).v \
+	  TRIAL_TOP=$(TOP_TRIAL_TOP) TRIAL_SDC=$(abspath $(TOP_TRIAL_DIR))/top_$(1)_$(2).sdc TRIAL_REPORT=$$(abspath $$@))
+
 $(TOP_TRIAL_DIR)/flat_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe.v $(HANDOFF_DIR)/rpe.spef $(HANDOFF_DIR)/rpe_$(1).sdc flow/top_trial_timing.tcl
 	@mkdir -p $$(@D)
 	rm -f $$@
@@ -104,10 +112,20 @@ TOP_TRIAL_CASES = $(foreach mode,$(TOP_TRIAL_MODES),$(foreach corner,$(TOP_TRIAL
 TOP_TRIAL_TABLES = $(foreach case,$(TOP_TRIAL_CASES),$(foreach view,model flat flat_top,$(TOP_TRIAL_DIR)/$(view)_$(case).csv))
 
 # The comparison always runs, so a failed one is never taken as up to date.
-top-trial-timing: $(TOP_TRIAL_TABLES)
-	python3 scripts/top_trial_compare.py --output $(TOP_TRIAL_DIR)/timing.rst \
+# The models are read by laypnr's timer and by OpenSTA, either of which a top
+# may use, and both readings are held to the same flat tables.
+# $(1): model table prefix, $(2): report, $(3): timer's name
+define top_trial_compare
+	python3 scripts/top_trial_compare.py --output $(2) --timer "$(3)" \
 	  $(foreach case,$(TOP_TRIAL_CASES),--case $(case) $(HANDOFF_DIR)/rpe_$(firstword $(subst _, ,$(case))).sdc \
-	    $(TOP_TRIAL_DIR)/model_$(case).csv $(TOP_TRIAL_DIR)/flat_$(case).csv $(TOP_TRIAL_DIR)/flat_top_$(case).csv)
+	    $(TOP_TRIAL_DIR)/$(1)_$(case).csv $(TOP_TRIAL_DIR)/flat_$(case).csv $(TOP_TRIAL_DIR)/flat_top_$(case).csv)
+endef
+
+top-trial-timing: $(TOP_TRIAL_TABLES) $(foreach case,$(TOP_TRIAL_CASES),$(TOP_TRIAL_DIR)/model_sta_$(case).csv)
+	@status=0; \
+	$(call top_trial_compare,model,$(TOP_TRIAL_DIR)/timing.rst,laypnr) || status=1; \
+	$(call top_trial_compare,model_sta,$(TOP_TRIAL_DIR)/timing_sta.rst,OpenSTA) || status=1; \
+	exit $$status
 
 # Bad inputs
 # The small abstract of tests/cases/top_trial passes first, then each bad copy
