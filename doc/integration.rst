@@ -305,8 +305,8 @@ corners (r015), and every signal net routed (r014).
   constraints give the DRAM and fabric ports (next section).
 - Against flat timing of the block, every port group read within 3.4 ps in
   setup and hold, in both modes and at both corners, and no hold slack read
-  larger than flat (r015). The models' input hold checks carry a 3 ps guard
-  for that (below).
+  larger than flat, with the router's timer and with OpenSTA alike (r015,
+  r016). The models' input hold checks carry a 3 ps guard for that (below).
 - The signal pins sit in openings cut through the block's obstruction to their
   edge, two tracks wider than the pin on each side. The pins on the notch's
   sides stand 0.096 um back from the notch edge, so the top routes a short

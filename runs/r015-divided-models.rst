@@ -183,6 +183,11 @@ In ``shift`` every group reads within 2.4 ps in setup and between -3.2 and
 -0.3 ps in hold at both corners (before: outputs 37 to 42 ps pessimistic,
 inputs up to 2.5 ps optimistic in hold).
 
+The same models and top constraints read by OpenSTA (``make top-trial`` reads
+them with both timers from commit b9e823b on, see r016) gave the same tables to
+the printed digit, once the two ports held by ``set_case_analysis`` were left out:
+OpenSTA prints a slack of 0 for them where the router's timer prints none.
+
 ``make check-views`` fails the model writer's own functional models (a
 falling-edge arc, and ``dram_clk`` and ``fab_clk`` without arcs) and passes the
 edited ones. ``make check-bad-views`` and ``make check-bad-top-trial`` fail on
@@ -192,8 +197,6 @@ model whose hold slack is 0.1 ps larger than flat.
 Not checked
 -----------
 
-- Only the router's timer read the models at the top. OpenROAD's own timer
-  read the internal pins of the small library, but not these models.
 - The top-facing constraints assume a ``BUFx2`` in front of every input and
   4 fF on every output. With a weaker driver the lumped input net may read
   hold more than 3 ps optimistic.

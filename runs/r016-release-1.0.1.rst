@@ -55,6 +55,15 @@ Scratch top
 The timing tables equal r015's byte for byte, and so do the four timing models,
 the functional top-facing constraints and the LEF.
 
+At commit b9e823b, which adds only a second reading of the models by OpenSTA
+to the top trial, ``make top-trial`` ran again on this build::
+
+   TOP TRIAL TIMING PASS, laypnr: tables in build/top-trial/timing.rst
+   TOP TRIAL TIMING PASS, OpenSTA: tables in build/top-trial/timing_sta.rst
+   top trial: all passed
+
+The two tables are the same to the printed digit.
+
 .. list-table::
    :header-rows: 1
 
@@ -82,7 +91,7 @@ Not checked
 
 - Paths into the SRAM macros, the power and the IR drop rest on the macros'
   typical-only views and are estimates.
-- The models were read at the top by the router's timer only, with the
-  drivers and loads of the top-facing constraints (r015).
+- The models were read at the top with the drivers and loads of the
+  top-facing constraints only (r015).
 - The scratch top routed no supplies and ran no sign-off on a merged top
   (r014).

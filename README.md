@@ -26,7 +26,9 @@ Its run r016 (`make signoff` from a fresh clone with the locked limits beside
 it, then `signoff run signoff/rpe.toml --release` on that build) ended in
 SIGNOFF PASS both times, with nothing on the pending list, every own check
 passing, and the same recorded figures as r013. `make top-trial` on that build
-passed its geometry, pin access, port timing and routing parts.
+passed its geometry, pin access, port timing and routing parts, with the
+models read by the router's timer and, from commit b9e823b on, by OpenSTA
+as well.
 
 What changed since 1.0:
 
@@ -41,8 +43,9 @@ What changed since 1.0:
   resets' bounds from the mux.
 - Every input hold check of the models carries a 3 ps guard.
 - At the scratch top every port group now times within 3.4 ps of the flat
-  block in both modes and at both corners, with no hold slack optimistic
-  (r015), and every signal net routes with no overflow and no violation (r014).
+  block in both modes and at both corners, with no hold slack optimistic, read
+  by the router's timer and by OpenSTA alike (r015, r016), and every signal
+  net routes with no overflow and no violation (r014).
 - The views check fails a model with a falling-edge arc or a clock output
   without arcs.
 
@@ -112,10 +115,9 @@ included; the four exit criteria above.
 
 Open:
 
-- The models were read at a top by the router's timer only. Their input hold
-  guard of 3 ps covers the lumped input net with the `BUFx2` driver that the
-  top-facing constraints assume; a top with weaker drivers should check input
-  hold flat.
+- The models' input hold guard of 3 ps covers the lumped input net with the
+  `BUFx2` driver that the top-facing constraints assume; a top with weaker
+  drivers should check input hold flat.
 - The multicycle paths and clock uncertainties that the top-facing constraints
   give between `dram_clk`, `fab_clk` and clk_lnk also apply to the top's own
   paths between those clocks. The forwarded clocks' falling edges were not
