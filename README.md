@@ -19,8 +19,9 @@ colour, the notch in light grey, and the cell density in grey.
 
 ## Release 1.0.1
 
-Release 1.0.1 is built from commit 1346ce4; the commits after it add only the
-run's records and documents. It changes the hand-off views only: the layout, its
+Release 1.0.1 is built from commit 1346ce4; the commits after it add the
+run's records and documents, and a second reading of the models at the scratch
+top, and change no view and no part of the layout. It changes the hand-off views only: the layout, its
 database and every sign-off figure are those of release 1.0 (a6f670d, r013).
 Its run r016 (`make signoff` from a fresh clone with the locked limits beside
 it, then `signoff run signoff/rpe.toml --release` on that build) ended in
