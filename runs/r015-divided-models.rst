@@ -85,8 +85,13 @@ read from the change of its slack with the credit turned off::
    top constraints: clk_lnk outputs, max, 21 keep a credit of 30.3 to 36.9 ps
    top constraints: clk_ring outputs, max, 41 keep a credit of 36.9 to 42.1 ps
 
-(slow corner, func). The outputs now read within 1.2 ps of flat, in both
-directions at both corners.
+(slow corner, func). Timed on the flat block, the top-facing output budgets
+now give the slacks of the block's own budgets to 0.01 ps at every port, in
+both modes and at both corners. What is left between the model at the top and
+the flat block is the model's own output arcs: -1.2 to +0.9 ps in setup and
+-0.5 to -0.2 ps in hold, the largest optimism being 0.9 ps in setup at
+``dram_hdr[60]`` (shift, slow corner), from the interpolation of the writer's
+tables.
 
 Hold guard
 ----------
