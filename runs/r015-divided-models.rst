@@ -89,7 +89,7 @@ read from the change of its slack with the credit turned off::
 now give the slacks of the block's own budgets to 0.01 ps at every port, in
 both modes and at both corners. What is left between the model at the top and
 the flat block is the model's own output arcs: -1.2 to +0.9 ps in setup and
--0.5 to -0.2 ps in hold, the largest optimism being 0.9 ps in setup at
+-0.9 to 0.0 ps in hold, the largest optimism being 0.9 ps in setup at
 ``dram_hdr[60]`` (shift, slow corner), from the interpolation of the writer's
 tables.
 
