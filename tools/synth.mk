@@ -59,3 +59,22 @@ equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 # synthesized netlist
 equiv-synth: $(SYNTH_NETLIST)
 	$(call run_equiv,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),0)
+
+# Synthesis of the ECO 1 copy of the RTL, the reference of the ECO's equivalence
+ECO1_SYNTH_DIR := $(BUILD)/eco1/synth
+ECO1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/rpe_eco1.json"))["files"]))')
+
+.PHONY: eco1-synth
+
+eco1-synth: $(ECO1_SYNTH_DIR)/rpe.v
+
+$(STAMPS)/eco1-synth: $(ECO1_SRC)/applied FORCE
+	$(call stamp,tools/synth.tcl constraints/rpe_func.sdc eco/rpe_eco1.json $(STAMPS)/eco1-src,SLOTS=$(SLOTS))
+
+$(ECO1_SYNTH_DIR)/rpe.v: $(STAMPS)/eco1-synth
+	mkdir -p $(ECO1_SYNTH_DIR)
+	rm -f $@
+	gatesyn tools/synth.tcl $(ECO1_SYNTH_DIR) $(SLOTS) $(SYNTH_THREADS) $(ECO1_RTL_FILES) > $(ECO1_SYNTH_DIR)/synth.log 2>&1 \
+	  || { grep -E 'ERROR|FLOW-04' $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040' $(ECO1_SYNTH_DIR)/synth.log
+	cat $(ECO1_SYNTH_DIR)/summary.txt
