@@ -13,6 +13,7 @@ SLOTS ?= 3
 all: place
 
 include make/stamps.mk
+include make/eco1.mk
 include tools/sim.mk
 include tools/synth.mk
 include tools/layout.mk
