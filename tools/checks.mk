@@ -21,7 +21,8 @@ CHECKS_NLDM       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS_CELL_LIBS  := $(foreach vt,L R SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(CHECKS_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 CHECKS_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 CHECKS_MACRO_MODELS := models/fakeregfile_128x64.v models/fakeregfile_64x64.v
-CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_DESIGN  ?= design.json
+CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["files"]))')
 
 # openroad on a script, with the flow's environment; the log lands in the checks' folder
 CHECKS_RUN = mkdir -p $(CHECKS_FLOW) && $(MAKE) --no-print-directory -s -C $(CHECKS_FLOW) -f $(FLOW_HOME)/Makefile \
@@ -197,3 +198,13 @@ check-bad-scan-shift: $(CHECKS_DIR)/scan/cells.v
 	$(call expect_failure,scan_fork,$(SCAN_TRACE) tests/cases/checks/scan_chain_breaks.v,chain 3 forks behind net)
 	$(call expect_failure,scan_logic,$(SCAN_TRACE) tests/cases/checks/scan_chain_breaks.v,chain 5 ends behind net .* in logic)
 	$(call expect_failure,scan_unknown_cell,$(SCAN_TRACE) tests/cases/checks/scan_chain_breaks.v,chain 6 meets .* no Liberty file describes)
+
+# Slack at the registers of ECO 1, a report for the run records with no limit
+ENDPOINTS ?= u_crc.verdict[19]* u_crc.verdict[40]* u_crc.verdict[61]* u_seqchk.ev_crc_err*
+
+.PHONY: endpoint-slack
+endpoint-slack:
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/endpoint_slack.tcl) RUN_LOG_NAME_STEM=endpoint_slack \
+	  CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_MODES="$(CHECK_MODES)" CHECK_CORNERS="$(CHECK_CORNERS)" ENDPOINTS="$(ENDPOINTS)" \
+	  | tee $(CHECKS_DIR)/endpoint_slack.txt

@@ -1,11 +1,16 @@
-# Hand-off views of the final ECO database, written by laypnr through the flow's run target
+# Hand-off views of the final database, written by laypnr through the flow's run target
+#
+# Release 1.1 hands off the database of ECO 1 (flow variant eco1). Release
+# 1.0.1's views come from HANDOFF_VARIANT=eco.
 
 HANDOFF_DIR      := $(BUILD)/handoff
 HANDOFF_WORK     := $(BUILD)/handoff-work
-HANDOFF_LOGS     := $(FLOW_WORK)/logs/asap7/rpe/eco
+HANDOFF_VARIANT  ?= eco1
+HANDOFF_RESULTS  := $(FLOW_WORK)/results/asap7/rpe/$(HANDOFF_VARIANT)
+HANDOFF_LOGS     := $(FLOW_WORK)/logs/asap7/rpe/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS  := slow fast
 HANDOFF_MODES    := func shift
-HANDOFF_DATABASE := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def
+HANDOFF_DATABASE := $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_RESULTS)/6_final.def
 
 HANDOFF_SDC        := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rpe_$(mode).sdc)
 HANDOFF_SOURCE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rpe_$(mode)_source.sdc)
@@ -16,11 +21,11 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/rpe.gds $(HANDOFF_DIR)/rpe.v $(HANDOFF_DIR)/rpe.
   $(HANDOFF_SDC) $(HANDOFF_SOURCE_SDC) $(HANDOFF_TOP_SDC) $(HANDOFF_DIR)/rpe.spef $(HANDOFF_LIBERTY)
 
 # laypnr on a views script, on the final database, with the flow's environment
-HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco run VIEW_DATABASE=$(abspath $(ECO_RESULTS))/6_final.odb
+HANDOFF_RUN = $(ORFS) FLOW_VARIANT=$(HANDOFF_VARIANT) run VIEW_DATABASE=$(abspath $(HANDOFF_RESULTS))/6_final.odb
 
 HANDOFF_PAIRS = $(foreach mode,$(HANDOFF_MODES),--pair $(HANDOFF_DIR)/rpe_$(mode)_slow.lib $(HANDOFF_DIR)/rpe_$(mode)_fast.lib)
 HANDOFF_CHECK = python3 scripts/check_views.py --netlist $(HANDOFF_DIR)/rpe.v --lef $(HANDOFF_DIR)/rpe.lef \
-  --def $(ECO_RESULTS)/6_final.def --pins $(HANDOFF_DIR)/rpe_pins.csv $(addprefix --sdc ,$(HANDOFF_SDC) $(HANDOFF_TOP_SDC)) $(HANDOFF_PAIRS)
+  --def $(HANDOFF_RESULTS)/6_final.def --pins $(HANDOFF_DIR)/rpe_pins.csv $(addprefix --sdc ,$(HANDOFF_SDC) $(HANDOFF_TOP_SDC)) $(HANDOFF_PAIRS)
 
 .PHONY: handoff check-views check-bad-views
 
@@ -31,25 +36,25 @@ handoff: $(HANDOFF_VIEWS)
 # Final database
 # The views depend on the files that the eco target writes on the side, which
 # have no rules of their own, so they hang on its GDS.
-$(HANDOFF_DATABASE): $(ECO_RESULTS)/6_final.gds ;
+$(HANDOFF_DATABASE): $(HANDOFF_RESULTS)/6_final.gds ;
 
 # Copies
-$(HANDOFF_DIR)/rpe.v: $(ECO_RESULTS)/6_final.v
+$(HANDOFF_DIR)/rpe.v: $(HANDOFF_RESULTS)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The GDS has a rule in the layout flow, so its copy follows the database.
-$(HANDOFF_DIR)/rpe.gds: $(ECO_RESULTS)/6_final.odb
+$(HANDOFF_DIR)/rpe.gds: $(HANDOFF_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	test -s $(ECO_RESULTS)/6_final.gds
-	cp $(ECO_RESULTS)/6_final.gds $@
+	test -s $(HANDOFF_RESULTS)/6_final.gds
+	cp $(HANDOFF_RESULTS)/6_final.gds $@
 
 $(HANDOFF_SOURCE_SDC): $(HANDOFF_DIR)/rpe_%_source.sdc: constraints/rpe_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Pin order
-$(HANDOFF_DIR)/rpe_pins.csv: $(ECO_RESULTS)/6_final.def scripts/pin_table.py
+$(HANDOFF_DIR)/rpe_pins.csv: $(HANDOFF_RESULTS)/6_final.def scripts/pin_table.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_table.py $< $@
 
@@ -57,13 +62,13 @@ $(HANDOFF_DIR)/rpe_pins.csv: $(ECO_RESULTS)/6_final.def scripts/pin_table.py
 # The abstract is clipped to the L of the final DEF, each signal pin is opened
 # to its edge, and the result is read back in openroad, as the top will read
 # it, before it takes its place in the hand-off.
-$(HANDOFF_DIR)/rpe.lef: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def flow/views_abstract.tcl scripts/lef_outline.py flow/views_lef_read.tcl
+$(HANDOFF_DIR)/rpe.lef: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.def flow/views_abstract.tcl scripts/lef_outline.py flow/views_lef_read.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	rm -f $@ $(HANDOFF_WORK)/rpe_abstract.lef $(HANDOFF_WORK)/rpe_real.lef $(HANDOFF_WORK)/rpe_outline.lef $(HANDOFF_WORK)/rpe_lef_read.txt
 	$(HANDOFF_RUN) RUN_SCRIPT=$(abspath flow/views_abstract.tcl) RUN_LOG_NAME_STEM=handoff_lef \
 	  VIEW_LEF=$(abspath $(HANDOFF_WORK))/rpe_abstract.lef VIEW_REAL_LEF=$(abspath $(HANDOFF_WORK))/rpe_real.lef
 	python3 scripts/lef_outline.py --real $(HANDOFF_WORK)/rpe_real.lef \
-	  $(HANDOFF_WORK)/rpe_abstract.lef $(ECO_RESULTS)/6_final.def $(HANDOFF_WORK)/rpe_outline.lef
+	  $(HANDOFF_WORK)/rpe_abstract.lef $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_WORK)/rpe_outline.lef
 	$(HANDOFF_RUN) OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(abspath flow/views_lef_read.tcl) RUN_LOG_NAME_STEM=handoff_lef_read \
 	  VIEW_LEF=$(abspath $(HANDOFF_WORK))/rpe_outline.lef VIEW_WORK=$(abspath $(HANDOFF_WORK)) \
 	  VIEW_READ_REPORT=$(abspath $(HANDOFF_WORK))/rpe_lef_read.txt
@@ -73,14 +78,14 @@ $(HANDOFF_DIR)/rpe.lef: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def fl
 
 # Parasitics
 # The platform's extraction rules hold one model, so one file serves both corners.
-$(HANDOFF_DIR)/rpe.spef: $(ECO_RESULTS)/6_final.odb flow/views_parasitics.tcl flow/via_resistance.tcl
+$(HANDOFF_DIR)/rpe.spef: $(HANDOFF_RESULTS)/6_final.odb flow/views_parasitics.tcl flow/via_resistance.tcl
 	@mkdir -p $(@D)
 	rm -f $@
 	$(HANDOFF_RUN) RUN_SCRIPT=$(abspath flow/views_parasitics.tcl) RUN_LOG_NAME_STEM=handoff_spef \
 	  VIEW_SPEF=$(abspath $@) || { rm -f $@; exit 1; }
 
 # Resolved constraints, one session a mode at the slow corner
-$(HANDOFF_SDC): $(HANDOFF_DIR)/rpe_%.sdc: constraints/rpe_%.sdc $(HANDOFF_DIR)/rpe.spef $(ECO_RESULTS)/6_final.odb \
+$(HANDOFF_SDC): $(HANDOFF_DIR)/rpe_%.sdc: constraints/rpe_%.sdc $(HANDOFF_DIR)/rpe.spef $(HANDOFF_RESULTS)/6_final.odb \
   flow/views_constraints.tcl flow/views_session.tcl
 	@mkdir -p $(@D)
 	rm -f $@
@@ -94,7 +99,7 @@ $(HANDOFF_SDC): $(HANDOFF_DIR)/rpe_%.sdc: constraints/rpe_%.sdc $(HANDOFF_DIR)/r
 # at the corner.
 # $(1): mode, $(2): corner
 define top_constraints
-$(HANDOFF_DIR)/rpe_$(1)_$(2)_top.sdc: $(HANDOFF_DIR)/rpe_$(1).sdc $(HANDOFF_DIR)/rpe.spef $(ECO_RESULTS)/6_final.odb \
+$(HANDOFF_DIR)/rpe_$(1)_$(2)_top.sdc: $(HANDOFF_DIR)/rpe_$(1).sdc $(HANDOFF_DIR)/rpe.spef $(HANDOFF_RESULTS)/6_final.odb \
   flow/views_top_constraints.tcl flow/views_session.tcl
 	@mkdir -p $$(@D)
 	rm -f $$@
@@ -128,10 +133,10 @@ HANDOFF_WRITER := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/rpe_func_$(corner)_divided.json)
 .SECONDARY: $(HANDOFF_WRITER)
 
-$(HANDOFF_WORK)/rpe_func_%_writer.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_func.sdc $(ECO_RESULTS)/6_final.odb flow/views_timing.tcl flow/views_session.tcl
+$(HANDOFF_WORK)/rpe_func_%_writer.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_func.sdc $(HANDOFF_RESULTS)/6_final.odb flow/views_timing.tcl flow/views_session.tcl
 	$(call timing_view,func,$*)
 
-$(HANDOFF_WORK)/rpe_shift_%_writer.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_shift.sdc $(ECO_RESULTS)/6_final.odb flow/views_timing.tcl flow/views_session.tcl
+$(HANDOFF_WORK)/rpe_shift_%_writer.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_shift.sdc $(HANDOFF_RESULTS)/6_final.odb flow/views_timing.tcl flow/views_session.tcl
 	$(call timing_view,shift,$*)
 
 # Divided clocks in the functional models
@@ -140,7 +145,7 @@ $(HANDOFF_WORK)/rpe_shift_%_writer.lib: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/
 # timed on the flat block, one session a corner, and scripts/model_arcs.py
 # relates those arcs to the mux outputs as internal pins.
 $(HANDOFF_WORK)/rpe_func_%_divided.json: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)/rpe_func.sdc $(HANDOFF_DIR)/rpe_func.sdc \
-  $(ECO_RESULTS)/6_final.odb flow/views_divided.tcl flow/views_session.tcl
+  $(HANDOFF_RESULTS)/6_final.odb flow/views_divided.tcl flow/views_session.tcl
 	@mkdir -p $(@D)
 	rm -f $@
 	$(HANDOFF_RUN) CORNERS=$* RUN_SCRIPT=$(abspath flow/views_divided.tcl) RUN_LOG_NAME_STEM=handoff_divided_$* \

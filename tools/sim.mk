@@ -1,10 +1,12 @@
-# Testbench runs in Poppy, one per plusargs entry of design.json
+# Testbench runs in Poppy, one per plusargs entry of the design file
 
 BENCH_WORK  ?= $(BUILD)/bench/poppy
 BENCH_SEED  ?= 1
-BENCH_QUERY  = python3 -c "import json, sys; d = json.load(open('design.json')); print(*eval(sys.argv[1]), sep='\n')"
+BENCH_DESIGN ?= design.json
+BENCH_QUERY  = python3 -c "import json, sys; d = json.load(open('$(BENCH_DESIGN)')); print(*eval(sys.argv[1]), sep='\n')"
 BENCH_FILES  = $(shell $(BENCH_QUERY) "d['files'] + d['bench']['files']")
-BENCH_RUNS   = $(shell $(BENCH_QUERY) "[p.replace(' ', ',') for p in d['bench']['plusargs']]")
+# A run's plusargs are joined by colons, since a plusarg may hold a comma list.
+BENCH_RUNS   = $(shell $(BENCH_QUERY) "[p.replace(' ', ':') for p in d['bench']['plusargs']]")
 
 # The clock muxes instantiate kit cells, taken from the platform's models.
 BENCH_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -17,11 +19,11 @@ define bench_runs
 	@mkdir -p $(2)
 	@failed=0; \
 	for run in $(1); do \
-	  name=$$(echo "$$run" | tr -d '+' | tr '=,' '-_'); \
+	  name=$$(echo "$$run" | tr -d '+' | tr '=:' '-_'); \
 	  log=$(2)/$$name.log; \
 	  start=$$(date +%s.%N); \
 	  poppy sim $(3) --top rpe_tb --seed $(BENCH_SEED) --threads $(THREADS) \
-	    $$(echo "$$run" | tr ',' ' ') +period_ns=1 > $$log 2>&1; \
+	    $$(echo "$$run" | tr ':' ' ') +period_ns=1 > $$log 2>&1; \
 	  code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
@@ -38,14 +40,14 @@ endef
 
 .PHONY: bench bench-netlist
 bench:
-	@test -n "$(BENCH_RUNS)" || { echo "bench: no runs in design.json"; exit 1; }
+	@test -n "$(BENCH_RUNS)" || { echo "bench: no runs in $(BENCH_DESIGN)"; exit 1; }
 	@test -n "$(BENCH_CELLS)" || { echo "bench: no kit cell models under FLOW_HOME"; exit 1; }
 	$(call bench_runs,$(BENCH_RUNS),$(BENCH_WORK),$(BENCH_CELLS) -nospecify $(BENCH_FILES))
 
 # Gate-level runs on a netlist, which starts from X. The kit models its cells
 # at R only, so the L and SL cells get copies of those models under their own
 # names. Runs are given as in BENCH_RUNS, for example
-# BENCH_NETLIST_RUNS="+test=acklat +test=errors,+seed=2".
+# BENCH_NETLIST_RUNS="+test=acklat +test=errors:+seed=2".
 BENCH_NETLIST      ?= $(SYNTH_NETLIST)
 BENCH_NETLIST_RUNS ?= $(BENCH_RUNS)
 BENCH_NETLIST_WORK ?= $(BUILD)/bench/netlist
