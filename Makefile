@@ -66,21 +66,31 @@ check-bad-pin-order:
 ci: signoff-sources mutant-proofs place check-floorplan check-feed-points check-pin-order equiv early
 
 # Every level from the sources to the GDS, then the whole sign-off, the
-# project's own checks on the final layout and the hand-off views
+# project's own checks on the final layout and the hand-off views. Release
+# 1.0.1's database is built first and signed off as it was; ECO 1 then starts
+# from it and is signed off under its own configuration.
 FINAL_DEF ?= $(BUILD)/flow/results/asap7/rpe/eco/final.def
+ECO1_DEF  ?= $(BUILD)/flow/results/asap7/rpe/eco1/final.def
 
 # The clock checks read the sign-off's own parasitics, so their slacks and
 # arrivals are the sign-off's.
 SIGNOFF_SPEF = $(abspath $(BUILD)/signoff/full/parasitics)
+ECO1_SPEF    = $(abspath $(BUILD)/signoff/eco1/parasitics)
 SIGNOFF_FLAGS ?=
 
-signoff: eco check-feed-points
+signoff: eco eco1 eco1-synth check-feed-points
 	signoff run signoff/rpe.toml --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DEF=$(abspath $(FINAL_DEF)) SCAN_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
 	  XCHECK_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
 	  CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef
 	$(MAKE) bench-netlist BENCH_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) BENCH_NETLIST_RUNS=+test=acklat \
 	  BENCH_NETLIST_WORK=$(BUILD)/bench/final
+	signoff run signoff/rpe_eco1.toml --out $(BUILD)/signoff/eco1 $(SIGNOFF_FLAGS)
+	$(MAKE) checks CHECKS_DIR=$(BUILD)/checks-eco1 CHECKS_DESIGN=eco/rpe_eco1.json CHECK_DEF=$(abspath $(ECO1_DEF)) \
+	  SCAN_NETLIST=$(abspath $(dir $(ECO1_DEF))6_final.v) XCHECK_NETLIST=$(abspath $(dir $(ECO1_DEF))6_final.v) \
+	  CHECK_SPEF_SLOW=$(ECO1_SPEF)/SS.spef CHECK_SPEF_FAST=$(ECO1_SPEF)/FF.spef
+	$(MAKE) bench-netlist BENCH_DESIGN=eco/rpe_eco1.json BENCH_NETLIST=$(abspath $(dir $(ECO1_DEF))6_final.v) \
+	  BENCH_NETLIST_RUNS=+test=acklat BENCH_NETLIST_WORK=$(BUILD)/bench/eco1
 	$(MAKE) handoff
 	$(MAKE) floorplan-images
 
@@ -99,6 +109,7 @@ floorplan-images:
 	@mkdir -p $(BUILD)/images
 	python3 scripts/floorplan_image.py $(PLACED_DEF) $(IMAGE_LEFS) --title "placed" -o $(BUILD)/images/floorplan_place.png
 	python3 scripts/floorplan_image.py $(FINAL_DEF) $(IMAGE_LEFS) --title "routed" -o $(BUILD)/images/floorplan_final.png
+	python3 scripts/floorplan_image.py $(ECO1_DEF) $(IMAGE_LEFS) --title "ECO 1" -o $(BUILD)/images/floorplan_eco1.png
 
 clean:
 	rm -rf $(BUILD)/*
