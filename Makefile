@@ -27,9 +27,11 @@ include model/model.mk
 PLACED_DEF ?= $(BUILD)/flow/results/asap7/rpe/base/3_place.def
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
-# sign-off groups that need only the sources
-signoff-sources:
+# sign-off groups that need only the sources, for the release and for the
+# patched copy of ECO 1
+signoff-sources: eco1-src
 	signoff run signoff/rpe.toml --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/sources
+	signoff run signoff/rpe_eco1.toml --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/eco1-sources
 
 # constraints and taps on the placed design
 early: $(PLACED_DEF)
@@ -61,8 +63,8 @@ check-bad-pin-order:
 	$(call expect_failure,pin_order_stale,python3 scripts/pin_order_doc.py tests/cases/checks/pin_order_list.csv \
 	  --doc tests/cases/checks/pin_order_stale.inc,is not the table that)
 
-# CI: sources and bench, the surviving mutants' proofs, flow through global
-# placement, equivalence, early sign-off
+# CI: sources and bench of the release and of ECO 1, the surviving mutants'
+# proofs, flow through global placement, equivalence, early sign-off
 ci: signoff-sources mutant-proofs place check-floorplan check-feed-points check-pin-order equiv early
 
 # Every level from the sources to the GDS, then the whole sign-off, the
@@ -100,7 +102,8 @@ cross-ratio-page:
 	python3 scripts/cross_ratio_table.py $(BUILD)/checks/cross_ratio.txt --run $(RUN) \
 	  --commit $$(git rev-parse --short HEAD) -o runs/$(RUN)-cross-ratio.rst
 
-# Floorplan pictures of the placed and the final design
+# Floorplan pictures of the placed and the final design, and the region that
+# ECO 1 changed
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(foreach vt,L R SL,--lef $(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef --lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
@@ -110,6 +113,8 @@ floorplan-images:
 	python3 scripts/floorplan_image.py $(PLACED_DEF) $(IMAGE_LEFS) --title "placed" -o $(BUILD)/images/floorplan_place.png
 	python3 scripts/floorplan_image.py $(FINAL_DEF) $(IMAGE_LEFS) --title "routed" -o $(BUILD)/images/floorplan_final.png
 	python3 scripts/floorplan_image.py $(ECO1_DEF) $(IMAGE_LEFS) --title "ECO 1" -o $(BUILD)/images/floorplan_eco1.png
+	python3 scripts/eco_region_image.py $(FINAL_DEF) $(ECO1_DEF) $(IMAGE_LEFS) \
+	  --log $(BUILD)/flow/logs/asap7/rpe/eco1/6_0_eco1.log -o $(BUILD)/images/eco1_region.png
 
 clean:
 	rm -rf $(BUILD)/*

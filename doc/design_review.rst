@@ -172,3 +172,86 @@ gave S7, which changed the staging depth.
        arrive rather than for the whole packet at its header.
      - unit bench search over two-size bursts at both clk_mem phases; bench run
        ``test=bursts`` (mixed bursts)
+
+ECO 1 review
+------------
+
+The change request of release 1.1, the interface specification with its new
+section on the CRC check and its count, and the ECO plan were reviewed by a
+reviewer who had no part in the plan. The reviewer traced both netlists, ran
+equivalence of the ECO netlist against the synthesis of the patched RTL, and
+probed the checker and the register port in a unit simulation. Each row is a
+case that broke the plan or the specification as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ECO patch held only the RTL change. On the patched RTL the reference
+       model still counted a mismatch only with the check enabled, so run
+       ``test=ring`` read ``CRC_ERROR_COUNT`` one above the model; the run
+       ``test=errors,crc_count`` did not exist and the configuration's fault
+       patch was missing.
+     - serious
+     - The patch holds the model's new rule, the test ``crc_count`` and the
+       bench's list of tests in one run; the fault puts the count's gating back.
+     - every bench run of the ECO configuration; its fault
+       ``eco1_gated_count``
+   * - E2
+     - A write to ``CRC_ERROR_COUNT`` against a mismatch of a beat ending at edge
+       n: loaded at n+5 or n+6 the mismatch is counted, at n+7 it is lost. The
+       specification named only the checker's cycle, so a reader expected the
+       loss at n+5. A load also drops every event of its edge, up to three.
+     - minor
+     - The specification gives the counters' edge (n+7) and says that a write
+       loaded there replaces all of that edge's events.
+     - unit bench ``rpe_eco1_edges_tb`` (write swept from n+5 to n+9, one and
+       three mismatches)
+   * - E3
+     - ``NAK_COUNT`` moves at edge n+8, one edge after the other counters, while
+       the specification said all counters of a beat move together.
+     - minor
+     - The specification names the exception.
+     - unit bench ``rpe_eco1_edges_tb``
+   * - E4
+     - A write sets bit 0 with the new value arriving at edge M, and a
+       mismatching packet's verdict loads at M: release 1.0.1 accepted it
+       uncounted, 1.1 naks and counts it. The change request says nothing
+       changes with the check enabled.
+     - minor
+     - Kept: the checker's cycle alone decides, as the specification states.
+       Restoring 1.0.1 would need a one-cycle copy of the enable in ``is_bad``
+       (a new flop, clock sink and scan edit) for this one packet, which is
+       replayed. Listed as open until the customer agrees.
+     - unit bench ``rpe_eco1_edges_tb`` (write swept over the verdict edge,
+       both ways); bench test ``crc_count`` (writes in traffic)
+   * - E5
+     - After a slot overflow the rest of the beat is ignored, so a packet there
+       with a good frame and a bad CRC produces no verdict and is counted
+       nowhere, against "every packet with a CRC mismatch".
+     - minor
+     - The rule is stated for packets that the block resolves, and Framing
+       errors says that the ignored rest of a beat enters no counter.
+     - specification only; the reviewer's probe of the front end showed the
+       case, and no committed test places a mismatch behind an overflow
+   * - E6
+     - The plan said the four AND pins need a tie cell. Strapping each pin to
+       another input of its own AND gives the same function without one.
+     - minor
+     - The plan says so, and keeps the tie because the change needs new cells
+       anyway.
+     - sign-off's frozen check and goals (cells added 3)
+   * - E7
+     - The script ran repair only on negative slack, while the plan said it
+       works to the closure flow's margins (40 ps setup, 20 ps hold).
+     - minor
+     - The script compares the six changed registers with the margins, and the
+       rest of the block with zero, since some untouched endpoints already sit
+       at 17.2 ps of hold at the flow's extraction.
+     - ECO stage log (changed registers 36 ps hold or more, no repair)

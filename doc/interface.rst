@@ -274,7 +274,8 @@ error and opens a new one.
 
 The block resolves at most ``SLOTS`` packets per beat (3 in this build). If more
 packets have segments in one beat, the first packet that finds no slot is
-reported as one framing error and the rest of that beat is ignored. With three
+reported as one framing error and the rest of that beat is ignored, so its
+packets enter no counter. With three
 slots this can only happen in a beat that already holds framing errors, so the
 frame error counter can then count fewer events than there were. With two slots
 it happens whenever three packets touch one beat, which needs packets shorter
@@ -504,7 +505,8 @@ registers start from a defined state.
      - clk_lnk
      - rw
      - 0
-     - packets with a CRC error
+     - packets with a CRC mismatch and no framing error, with the check
+       enabled or not (from release 1.1)
    * - ``0x04``
      - ``FRAME_ERROR_COUNT``
      - clk_lnk
@@ -562,8 +564,46 @@ registers start from a defined state.
 
 Counters are 32 bits and wrap. Unmapped addresses read zero and set the error
 bit; writes to them are dropped. Writes to ``LNK_STATUS`` are dropped without
-error. With the CRC check disabled, a CRC mismatch is not an error; framing is
-still checked.
+error.
+
+CRC check and its count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``LNK_CTRL`` bit 0 decides whether a CRC mismatch rejects a packet. It does not
+decide whether the mismatch is counted. Take a packet whose last beat is sampled
+at edge n, so that the checker judges it in the clk_lnk cycle from edge n+4 to
+edge n+5 (pipeline cycle 5 of the plan).
+
+- Acceptance: with bit 0 at 1 in that cycle, a packet with a CRC mismatch and no
+  framing error is bad, and is dropped and nak'd as the table under sequence
+  numbers gives. With bit 0 at 0 in that cycle the mismatch is ignored, and the
+  packet is judged as if its CRC were good: it is accepted, acked and queued,
+  or dropped as a replay, as ahead of E, or for room. Framing is checked either
+  way.
+- Count: every packet that the block resolves with a CRC mismatch and no
+  framing error adds one to ``CRC_ERROR_COUNT``, whatever bit 0 holds. The
+  counters change at edge n+7, except ``NAK_COUNT``, which follows at edge n+8.
+  A packet with a framing error is counted once, in ``FRAME_ERROR_COUNT``,
+  whatever its CRC. A mismatching packet judged with bit 0 at 0 is counted also
+  in the counter of its outcome, for example ``ACCEPT_COUNT`` or
+  ``REPLAY_COUNT``. Packets in the ignored rest of a beat after a slot overflow
+  are not resolved and enter no counter (see Framing errors).
+- Writing bit 0: the clk_lnk register port executes a ring write in one clk_lnk
+  cycle, and the new value holds from the next edge. Packets judged up to that
+  edge see the old value and later ones the new value. Since the count does not
+  depend on bit 0, a write while packets are in flight counts no packet twice
+  and loses none from the count.
+- A ring write to ``CRC_ERROR_COUNT`` that is loaded at edge n+7 replaces the
+  count of that edge, so every mismatch of the beat (up to three) is lost from
+  the count, with the check enabled or not. The beat's mismatches add to a
+  value written at edge n+6 or earlier (see the table below).
+
+The rule holds from release 1.1. In releases 1.0 and 1.0.1 the count was gated
+by bit 0, so ``CRC_ERROR_COUNT`` stayed at zero with the check disabled, and
+acceptance also read bit 0 one cycle earlier, in the cycle from edge n+3 to edge
+n+4. They differ in one more case: a mismatching packet judged in the first
+cycle after a write has set bit 0 was accepted by 1.0.1 and is nak'd from 1.1,
+and counted. The transmit engine replays it like any other nak'd packet.
 
 Where requests meet
 -------------------
@@ -577,8 +617,8 @@ Where requests meet
      - judged in stream order; one message for the beat as above
    * - two channels ready on the DRAM port
      - round robin from the channel after the last one transferred
-   * - ring write to a counter in the cycle it counts an event
-     - the written value is loaded; that event is not counted
+   * - ring write to a counter in the cycle it counts events
+     - the written value is loaded; the events of that cycle are not counted
    * - ring read of a counter in the cycle it counts an event
      - the value before the event is returned
    * - token return in the cycle its domain's reset starts
