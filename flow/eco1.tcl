@@ -273,18 +273,32 @@ proc extract_and_time {name} {
 }
 
 lassign [extract_and_time eco1] setup_slack hold_slack
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+
+# The changed registers must keep the flow's repair margins, since the
+# sign-off reads their slack tighter than this extraction does. Elsewhere the
+# layout is the release's, which repair closed to those margins by its own
+# estimates, so only a negative slack there counts as a miss.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set under_margin 0
 foreach target $targets {
   set d_pin [get_pins -of_objects [get_cells [[lindex $target 1] getName]] -filter "direction == input && name == D"]
   report_checks -to $d_pin -path_delay max -corner slow -format end
   report_checks -to $d_pin -path_delay min -corner fast -format end
+  set setup [get_property [lindex [find_timing_paths -to $d_pin -path_delay max -corner slow] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -to $d_pin -path_delay min -corner fast] 0] slack]
+  if {$setup < $setup_margin || $hold < $hold_margin} {
+    utl::warn FLW 76 [format "%s: setup %.1f, hold %.1f, under the margins" [lindex $target 0] $setup $hold]
+    set under_margin 1
+  }
 }
-report_checks -path_delay max -corner slow -group_path_count 5 -format end
-report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
 # Repair, only on a miss
 # Repair works to the flow's margins, as in the closure flow. Cells that it adds
 # or resizes are legalized alone, and their nets are routed again.
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$under_margin || $setup_slack < 0 || $hold_slack < 0} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [master_of $inst]
