@@ -78,3 +78,22 @@ $(ECO1_SYNTH_DIR)/rpe.v: $(STAMPS)/eco1-synth
 	  || { grep -E 'ERROR|FLOW-04' $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040' $(ECO1_SYNTH_DIR)/synth.log
 	cat $(ECO1_SYNTH_DIR)/summary.txt
+
+# The ECO 1 netlist, scan stitched and routed, against the word-level reading
+# of the patched copy
+equiv-eco1: SYNTH_DIR = $(ECO1_SYNTH_DIR)
+equiv-eco1: SYNTH_WORDS = $(ECO1_SYNTH_DIR)/words.v
+
+.PHONY: equiv-eco1
+
+ECO1_NETLIST ?= $(BUILD)/flow/results/asap7/rpe/eco1/6_final.v
+
+equiv-eco1: $(ECO1_SYNTH_DIR)/rpe.v
+	test -s $(ECO1_NETLIST)
+	$(call run_equiv,$(EQUIV_DIR)/eco1,$(ECO1_NETLIST),1)
+
+# Bad input: the release's own netlist, which still gates the count
+.PHONY: check-bad-equiv-eco1
+check-bad-equiv-eco1: $(ECO1_SYNTH_DIR)/rpe.v
+	$(call expect_failure,equiv_eco1_release,$(MAKE) --no-print-directory equiv-eco1 EQUIV_DIR=$(EQUIV_DIR)/bad \
+	  ECO1_NETLIST=$(BUILD)/flow/results/asap7/rpe/eco/6_final.v,NOT-EQUIVALENT)
