@@ -63,9 +63,9 @@ check-bad-pin-order:
 	$(call expect_failure,pin_order_stale,python3 scripts/pin_order_doc.py tests/cases/checks/pin_order_list.csv \
 	  --doc tests/cases/checks/pin_order_stale.inc,is not the table that)
 
-# CI: sources and bench of the release and of ECO 1, the surviving mutants'
+# CI: sources and bench of the release and of ECO 1, the ECO's unit bench, the surviving mutants'
 # proofs, flow through global placement, equivalence, early sign-off
-ci: signoff-sources mutant-proofs place check-floorplan check-feed-points check-pin-order equiv early
+ci: signoff-sources eco1-unit check-bad-eco1-unit mutant-proofs place check-floorplan check-feed-points check-pin-order equiv early
 
 # Every level from the sources to the GDS, then the whole sign-off, the
 # project's own checks on the final layout and the hand-off views. Release
@@ -80,7 +80,7 @@ SIGNOFF_SPEF = $(abspath $(BUILD)/signoff/full/parasitics)
 ECO1_SPEF    = $(abspath $(BUILD)/signoff/eco1/parasitics)
 SIGNOFF_FLAGS ?=
 
-signoff: eco eco1 eco1-synth check-feed-points
+signoff: eco eco1 eco1-synth eco1-unit equiv-eco1 check-bad-equiv-eco1 check-feed-points
 	signoff run signoff/rpe.toml --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DEF=$(abspath $(FINAL_DEF)) SCAN_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
 	  XCHECK_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
