@@ -6,6 +6,29 @@ This page gives what the top-level owner and the neighbours need. The ports and
 their rules are in the interface specification, and the reasons behind the
 numbers are in the design plan.
 
+Release 1.1
+-----------
+
+Release 1.1 counts a CRC mismatch in ``CRC_ERROR_COUNT`` whether the CRC check is
+enabled or not (interface specification, section CRC check and its count). It
+was made as ECO 1 on the routed database of release 1.0.1: three cells were
+added (a tie cell and two inverters) in free sites near the CRC verdict
+registers, eight nets were rerouted, and no cell moved.
+
+For the top this means:
+
+- Take every view of 1.1 (``make handoff``). The GDS, netlist, SPEF and timing
+  models change in the ECO's region. The LEF abstract, the pin table and the
+  outline are those of 1.0.1, since the frozen check held ports, pins, pin order
+  and outline.
+- Ports, clocks, resets, budgets, the constraints and the supplies are
+  unchanged, and so is every figure in the sections below. The timing models'
+  port arcs do not pass through the changed cells.
+- Software that reads ``CRC_ERROR_COUNT`` with the check disabled now sees every
+  mismatch. With the check enabled the count is as before. A packet judged in
+  the first cycle after a write that sets ``LNK_CTRL`` bit 0 is nak'd and
+  replayed, where 1.0.1 accepted it.
+
 Outline
 -------
 
@@ -234,7 +257,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final database
-of the ECO stage, then checks that they agree. It takes about a minute once the
+of ECO 1 (release 1.1), then checks that they agree. ``HANDOFF_VARIANT=eco``
+writes release 1.0.1's views from its own database instead. It takes about a minute once the
 layout is built. It brings the layout up to date first, and, as everywhere in the
 build, a stage is redone only when the content of one of its inputs changed.
 ``make signoff`` ends with it.
@@ -247,10 +271,10 @@ build, a stage is redone only when the content of one of its inputs changed.
      - made by
    * - ``rpe.gds``
      - layout
-     - a copy of the ECO stage's GDS
+     - a copy of the final database's GDS
    * - ``rpe.v``
      - netlist, without fill and other physical-only cells
-     - a copy of the ECO stage's netlist
+     - a copy of the final database's netlist
    * - ``rpe_func.sdc``, ``rpe_shift.sdc``
      - constraints of the two modes, resolved for this layout
      - ``flow/views_constraints.tcl``
