@@ -23,7 +23,9 @@ crc_check_en)``, which reads the enable a second time in cycle 5. The patch
 (``eco/eco1.patch``) removes the enable from the two registers and leaves
 ``is_bad`` as it is, so the enable of cycle 5 alone decides acceptance. The CRC
 unit then no longer needs the enable, and its port goes. The same patch holds the
-reference model's new counting rule and the testbench's new test.
+reference model's new counting rule, the testbench's new test ``crc_count``
+(run in one simulation after ``errors``, since the sign-off allows twelve runs)
+and a unit bench of the rule's edges, ``tb/unit/rpe_eco1_edges_tb.sv``.
 
 Trace of the final netlist
 --------------------------
@@ -187,10 +189,14 @@ Checks
 
 - Function: the bench with the new test on the patched RTL, coverage and
   mutants; the configuration's fault puts the count's gating back and the bench
-  must fail.
+  must fail. The unit bench (``make eco1-unit``) sweeps a ``LNK_CTRL`` write
+  over the verdict edge and a counter write over the count edge, and must fail
+  on the frozen RTL (``make check-bad-eco1-unit``).
 - Equivalence: sign-off's equivalence of the ECO netlist with the synthesis of
   the patched RTL, and of the netlist with the patched RTL; gate simulation of
-  every bench run on both netlists.
+  every bench run on both netlists; the equivalence checker's strict proof of
+  the ECO netlist against the patched copy (``make equiv-eco1``), which must
+  fail on release 1.0.1's netlist (``make check-bad-equiv-eco1``).
 - Layout: the frozen check and the goals above, then the whole sign-off on the
   ECO database, and the project's own checks (scan shift, four-state reset
   simulation, clock skew and insertion, cross-ratio report, ack latency on the

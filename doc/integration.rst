@@ -17,13 +17,15 @@ registers, eight nets were rerouted, and no cell moved.
 
 For the top this means:
 
-- Take every view of 1.1 (``make handoff``). The GDS, netlist, SPEF and timing
-  models change in the ECO's region. The LEF abstract, the pin table and the
-  outline are those of 1.0.1, since the frozen check held ports, pins, pin order
-  and outline.
-- Ports, clocks, resets, budgets, the constraints and the supplies are
-  unchanged, and so is every figure in the sections below. The timing models'
-  port arcs do not pass through the changed cells.
+- Take every view of 1.1 (``make handoff``). The GDS, netlist and SPEF change
+  in the ECO's region. The timing models' area grows by 0.131 um2, the three
+  cells, and their arcs move by at most 0.01 ps, the last printed digit (r018).
+  The LEF abstract keeps 1.0.1's pins and outline, and only its obstruction
+  rectangles over the new cells are cut differently, covering the same area.
+  The pin table and all constraints, resolved and top-facing, are byte for
+  byte those of 1.0.1.
+- Ports, clocks, resets, budgets and the supplies are unchanged, and so is
+  every figure in the sections below.
 - Software that reads ``CRC_ERROR_COUNT`` with the check disabled now sees every
   mismatch. With the check enabled the count is as before. A packet judged in
   the first cycle after a write that sets ``LNK_CTRL`` bit 0 is nak'd and

@@ -180,6 +180,26 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 0
      - 54,121 placed
      - 52.9%
+   * - r017
+     - af17ca1 to 4d4c2e7, ECO 1 in the working build
+     - ECO 1 on release 1.0.1's database; its sign-off passes all but ``record``
+     - +65.7
+     - 0
+     - +19.7
+     - none (incremental route of 8 nets)
+     - 0
+     - 54,124 placed
+     - 52.9%
+   * - r018
+     - 3a1c190, release 1.1
+     - whole sign-off of both configurations and ``--release``, SIGNOFF PASS; top trial passes
+     - +65.7
+     - 0
+     - +19.7
+     - none (incremental route of 8 nets)
+     - 0
+     - 54,124 placed
+     - 52.9%
 
 From r004 on, slack is after routing with extracted parasitics and propagated
 clocks, and overflow counts tracks over the reduced capacity of global routing
@@ -196,4 +216,5 @@ Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r009-locked-outline-divided-clocks.rst``, ``r010-repair-margins.rst``,
 ``r011-signoff-pass.rst``, ``r012-views-at-a-top.rst``,
 ``r013-release-1.0.rst`` with its generated cross-ratio report
-``r013-cross-ratio.rst``, ``r014-top-routed.rst``, ``r015-divided-models.rst``, ``r016-release-1.0.1.rst``.
+``r013-cross-ratio.rst``, ``r014-top-routed.rst``, ``r015-divided-models.rst``, ``r016-release-1.0.1.rst``,
+``r017-eco1.rst``, ``r018-release-1.1.rst``.
