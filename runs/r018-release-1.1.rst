@@ -138,13 +138,14 @@ most 0.01 ps, the last printed digit. GDS, netlist and SPEF hold the change.
 
    TOP TRIAL GEOMETRY PASS
    TOP TRIAL ACCESS PASS
-   TOP TRIAL TIMING PASS, laypnr: tables in build/top-trial/timing.rst
    TOP TRIAL TIMING PASS, OpenSTA: tables in build/top-trial/timing_sta.rst
    top trial: 1052 signal nets, 1052 wired, 0 violations, 0 in the rule check, 0 antenna violations, 0 wiring faults
    TOP TRIAL ROUTE PASS
    top trial: all passed
 
-Every port group times within 3.4 ps of the flat block (setup -2.4 to +0.9,
+The timing part also passed with the router's own timer reading the models,
+in ``build/top-trial/timing.rst``, with the same tables. Every port group times
+within 3.4 ps of the flat block (setup -2.4 to +0.9,
 hold -3.4 to -0.1 ps over both modes and corners), with no hold slack
 optimistic. The tables differ from r016's in one figure, the fabric ready hold
 difference at the slow corner (-3.2 against -3.3 ps).
