@@ -13,7 +13,7 @@ SLOTS ?= 3
 all: place
 
 include make/stamps.mk
-include make/eco1.mk
+include make/unit.mk
 include tools/sim.mk
 include tools/synth.mk
 include tools/layout.mk
@@ -27,11 +27,9 @@ include model/model.mk
 PLACED_DEF ?= $(BUILD)/flow/results/asap7/rpe/base/3_place.def
 SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
-# sign-off groups that need only the sources, for the release and for the
-# patched copy of ECO 1
-signoff-sources: eco1-src
+# sign-off groups that need only the sources
+signoff-sources:
 	signoff run signoff/rpe.toml --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/sources
-	signoff run signoff/rpe_eco1.toml --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/eco1-sources
 
 # constraints and taps on the placed design
 early: $(PLACED_DEF)
@@ -63,36 +61,26 @@ check-bad-pin-order:
 	$(call expect_failure,pin_order_stale,python3 scripts/pin_order_doc.py tests/cases/checks/pin_order_list.csv \
 	  --doc tests/cases/checks/pin_order_stale.inc,is not the table that)
 
-# CI: sources and bench of the release and of ECO 1, the ECO's unit bench, the surviving mutants'
-# proofs, flow through global placement, equivalence, early sign-off
-ci: signoff-sources eco1-unit check-bad-eco1-unit mutant-proofs place check-floorplan check-feed-points check-pin-order equiv early
+# CI: sources and bench, the unit bench, the surviving mutants' proofs, flow
+# through global placement, equivalence, early sign-off
+ci: signoff-sources unit check-bad-unit mutant-proofs place check-floorplan check-feed-points check-pin-order equiv early
 
 # Every level from the sources to the GDS, then the whole sign-off, the
-# project's own checks on the final layout and the hand-off views. Release
-# 1.0.1's database is built first and signed off as it was; ECO 1 then starts
-# from it and is signed off under its own configuration.
+# project's own checks on the final layout and the hand-off views
 FINAL_DEF ?= $(BUILD)/flow/results/asap7/rpe/eco/final.def
-ECO1_DEF  ?= $(BUILD)/flow/results/asap7/rpe/eco1/final.def
 
 # The clock checks read the sign-off's own parasitics, so their slacks and
 # arrivals are the sign-off's.
 SIGNOFF_SPEF = $(abspath $(BUILD)/signoff/full/parasitics)
-ECO1_SPEF    = $(abspath $(BUILD)/signoff/eco1/parasitics)
 SIGNOFF_FLAGS ?=
 
-signoff: eco eco1 eco1-synth eco1-unit equiv-eco1 check-bad-equiv-eco1 check-feed-points
+signoff: eco unit check-feed-points
 	signoff run signoff/rpe.toml --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_DEF=$(abspath $(FINAL_DEF)) SCAN_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
 	  XCHECK_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
 	  CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef
 	$(MAKE) bench-netlist BENCH_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) BENCH_NETLIST_RUNS=+test=acklat \
 	  BENCH_NETLIST_WORK=$(BUILD)/bench/final
-	signoff run signoff/rpe_eco1.toml --out $(BUILD)/signoff/eco1 $(SIGNOFF_FLAGS)
-	$(MAKE) checks CHECKS_DIR=$(BUILD)/checks-eco1 CHECKS_DESIGN=eco/rpe_eco1.json CHECK_DEF=$(abspath $(ECO1_DEF)) \
-	  SCAN_NETLIST=$(abspath $(dir $(ECO1_DEF))6_final.v) XCHECK_NETLIST=$(abspath $(dir $(ECO1_DEF))6_final.v) \
-	  CHECK_SPEF_SLOW=$(ECO1_SPEF)/SS.spef CHECK_SPEF_FAST=$(ECO1_SPEF)/FF.spef
-	$(MAKE) bench-netlist BENCH_DESIGN=eco/rpe_eco1.json BENCH_NETLIST=$(abspath $(dir $(ECO1_DEF))6_final.v) \
-	  BENCH_NETLIST_RUNS=+test=acklat BENCH_NETLIST_WORK=$(BUILD)/bench/eco1
 	$(MAKE) handoff
 	$(MAKE) floorplan-images
 
@@ -102,8 +90,7 @@ cross-ratio-page:
 	python3 scripts/cross_ratio_table.py $(BUILD)/checks/cross_ratio.txt --run $(RUN) \
 	  --commit $$(git rev-parse --short HEAD) -o runs/$(RUN)-cross-ratio.rst
 
-# Floorplan pictures of the placed and the final design, and the region that
-# ECO 1 changed
+# Floorplan pictures of the placed and the final design
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(foreach vt,L R SL,--lef $(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   --lef $(PLATFORM_LEF)/fakeregfile_128x64.lef --lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
@@ -112,9 +99,6 @@ floorplan-images:
 	@mkdir -p $(BUILD)/images
 	python3 scripts/floorplan_image.py $(PLACED_DEF) $(IMAGE_LEFS) --title "placed" -o $(BUILD)/images/floorplan_place.png
 	python3 scripts/floorplan_image.py $(FINAL_DEF) $(IMAGE_LEFS) --title "routed" -o $(BUILD)/images/floorplan_final.png
-	python3 scripts/floorplan_image.py $(ECO1_DEF) $(IMAGE_LEFS) --title "ECO 1" -o $(BUILD)/images/floorplan_eco1.png
-	python3 scripts/eco_region_image.py $(FINAL_DEF) $(ECO1_DEF) $(IMAGE_LEFS) \
-	  --log $(BUILD)/flow/logs/asap7/rpe/eco1/6_0_eco1.log -o $(BUILD)/images/eco1_region.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=acklat",
       "+test=bursts",
-      "+test=errors +seed=2",
+      "+test=errors,crc_count +seed=2",
       "+test=wrap +seed=3",
       "+test=stalls +seed=4",
       "+test=rst_lnk +seed=5",

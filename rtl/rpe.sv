@@ -170,7 +170,6 @@ module rpe #(
   ) u_crc (
     .clk            (clk_lnk),
     .rst            (lnk_rst),
-    .crc_check_en   (lnk_crc_check_en),
     .beat_data      (beat_data),
     .beat_ctl       (beat_ctl),
     .seg_start      (seg_start),

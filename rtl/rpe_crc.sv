@@ -11,7 +11,6 @@ module rpe_crc
 ) (
   input  logic                  clk,
   input  logic                  rst,
-  input  logic                  crc_check_en,
 
   input  logic [255:0]          beat_data,
   input  logic [31:0]           beat_ctl,
@@ -238,7 +237,7 @@ module rpe_crc
         verdict[k].frame_err <= 1'b0;
       end else begin
         verdict[k].valid     <= 1'b1;
-        verdict[k].crc_err   <= crc_check_en && !sum_frame_err[k] && sum_residue[k] != 32'h0;
+        verdict[k].crc_err   <= !sum_frame_err[k] && sum_residue[k] != 32'h0;
         verdict[k].frame_err <= sum_frame_err[k];
       end
     end

@@ -256,8 +256,7 @@ module rpe_seqchk
         plain = verdict[k].valid && !is_bad[k];
         ev_accept[k]    <= accept[k];
         ev_frame_err[k] <= verdict[k].valid && verdict[k].frame_err;
-        ev_crc_err[k]   <= verdict[k].valid && !verdict[k].frame_err && verdict[k].crc_err
-                           && crc_check_en;
+        ev_crc_err[k]   <= verdict[k].valid && !verdict[k].frame_err && verdict[k].crc_err;
         ev_drop[k]      <= plain && is_match[k] && !accept[k];
         ev_dup[k]       <= plain && !is_match[k] && is_replay[k];
         ev_seq_ahead[k] <= plain && !is_match[k] && !is_replay[k];

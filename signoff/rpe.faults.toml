@@ -30,3 +30,8 @@ fails = "bench:run/test=rst_fab*"
 [[fault]]
 patch = "tests/faults/crc_shift.patch"
 fails = "bench:run/test=workload"
+
+# CRC mismatches counted only with the check enabled, as before release 1.1
+[[fault]]
+patch = "tests/faults/crc_count_gated.patch"
+fails = "bench:run/test=errors,crc_count*"

@@ -328,6 +328,7 @@ package rpe_ref_pkg;
       verdict_t verdict;
       verdict = classify(items[index], crc_enable, state.expected, placeable[index]);
       verdicts.push_back(verdict);
+      if (!items[index].framing_error && !items[index].crc_match) state.crc_errors++;
       case (verdict)
         V_ACCEPT: begin
           state.expected = state.expected + 1;
@@ -341,7 +342,6 @@ package rpe_ref_pkg;
         end
         default: begin
           if (verdict == V_FRAME) state.frame_errors++;
-          if (verdict == V_CRC) state.crc_errors++;
           if (verdict == V_NO_ROOM) state.drops++;
           if (verdict == V_AHEAD) state.ahead++;
           if (!state.nak_pending) caused_nak = 1'b1;
@@ -421,6 +421,10 @@ package rpe_ref_pkg;
   class rpe_ref_link;
     checker_state_t state;
     bit             crc_enable;
+    bit             check_before;
+    bit             check_after;
+    int             check_first;
+    int             check_last;
     bit             no_nak;
     beat_t          pending[$];
     int             recent_beats[$];
@@ -449,6 +453,8 @@ package rpe_ref_pkg;
     function void reset();
       state = checker_reset();
       crc_enable = 1'b1;
+      check_first = 0;
+      check_last = -1;
       pending.delete();
       recent_beats.delete();
       recent_segments.delete();
@@ -480,6 +486,38 @@ package rpe_ref_pkg;
       pending[pending.size() - 1].items.push_back(item);
     endfunction
 
+    // A write of LNK_CTRL bit 0 lands somewhere between its command and its
+    // answer, and a beat is judged within ACK_BOUND edges of its last beat, so
+    // a beat that ends from ACK_BOUND edges before the command up to the answer
+    // may see either value.
+    function void check_write_start(int time_cycle, bit value);
+      check_before = crc_enable;
+      check_after = value;
+      check_first = time_cycle - ACK_BOUND;
+      check_last = 32'h7FFFFFFF;
+    endfunction
+
+    function void check_write_end(int time_cycle);
+      crc_enable = check_after;
+      check_last = time_cycle;
+    endfunction
+
+    // The check only matters to a beat with a CRC mismatch.
+    function void check_values(beat_t beat, ref bit values[$]);
+      bit mismatch;
+      mismatch = 1'b0;
+      foreach (beat.items[index]) if (!beat.items[index].framing_error && !beat.items[index].crc_match) mismatch = 1'b1;
+      values.delete();
+      if (beat.beat > check_last) begin
+        values.push_back(crc_enable);
+      end else if (beat.beat < check_first) begin
+        values.push_back(check_before);
+      end else begin
+        values.push_back(check_before);
+        if (mismatch && check_after != check_before) values.push_back(check_after);
+      end
+    endfunction
+
     function fact_t domain_fact(closed_t item, int time_cycle);
       if (item.packet.vc == 2'd3) return fab_pin.steady(item.beat - RESET_WINDOW, time_cycle);
       return mem_pin.steady(item.beat - RESET_WINDOW, time_cycle);
@@ -500,8 +538,10 @@ package rpe_ref_pkg;
     function void beat_options(beat_t beat, int time_cycle, ref option_t options[$], input bit relaxed = 1'b0);
       int undecided[$];
       bit placeable[$];
+      bit checks[$];
       fact_t facts[$];
       options.delete();
+      check_values(beat, checks);
       foreach (beat.items[index]) begin
         facts.push_back(relaxed ? FACT_MAYBE : place_fact(beat.items[index], time_cycle));
         placeable.push_back(facts[index] == FACT_YES);
@@ -509,13 +549,15 @@ package rpe_ref_pkg;
       end
       if (undecided.size() > 8) undecided = undecided[0:7];
       for (int choice = 0; choice < (1 << undecided.size()); choice++) begin
-        option_t option;
-        checker_state_t trial;
         foreach (undecided[bit_index]) placeable[undecided[bit_index]] = choice[bit_index];
-        trial = state;
-        option.message = judge_beat(trial, beat.items, crc_enable, placeable, option.verdicts);
-        option.state = trial;
-        options.push_back(option);
+        foreach (checks[check_index]) begin
+          option_t option;
+          checker_state_t trial;
+          trial = state;
+          option.message = judge_beat(trial, beat.items, checks[check_index], placeable, option.verdicts);
+          option.state = trial;
+          options.push_back(option);
+        end
       end
     endfunction
 
@@ -809,7 +851,7 @@ package rpe_ref_pkg;
       items.push_back(item);
       placeable = '{1'b1};
       message = judge_beat(state, items, 1'b0, placeable, verdicts);
-      if (message != {1'b1, 1'b0, 12'd3} || verdicts[0] != V_ACCEPT) failures += fault(`__LINE__);
+      if (message != {1'b1, 1'b0, 12'd3} || verdicts[0] != V_ACCEPT || state.crc_errors != 2) failures += fault(`__LINE__);
 
       // no room: drop with nak
       item.crc_match = 1'b1;

@@ -129,7 +129,8 @@ module rpe_tb;
   real         period_ns = 1.0;
   int          errors = 0;
   int          cycle = 0;
-  int          watchdog_cycles = 60000;
+  localparam int TEST_CYCLES = 60000;
+  int          watchdog_cycles = TEST_CYCLES;
   bit          checks_on = 1'b0;
 
   rpe_ref_random random_tx;
@@ -226,7 +227,7 @@ module rpe_tb;
   typedef enum int {
     INJ_GAP, INJ_IDLE_FLAGS, INJ_CRC, INJ_FLAG, INJ_START_INSIDE, INJ_NO_END, INJ_LONG,
     INJ_EARLY_END, INJ_LEN, INJ_HDR_FLAG, INJ_START_MID, INJ_AHEAD, INJ_BEHIND, INJ_OVERRUN,
-    INJ_PLAIN, INJ_ALIGN, INJ_STRAY
+    INJ_PLAIN, INJ_ALIGN, INJ_STRAY, INJ_STRAY_AHEAD
   } inject_kind_t;
 
   typedef struct {
@@ -261,6 +262,11 @@ module rpe_tb;
   bit            overrun_certain = 1'b0;
   bit            lnk_first_access = 1'b0;
   int            replay_timeout = 48;
+
+  // CRC mismatches sent, and where each packet with one ended
+  int            crc_injected = 0;
+  int            crc_victims[$];
+  int            mismatch_beat [int];
 
   function automatic void inject(inject_kind_t kind, int value);
     inject_t item;
@@ -494,12 +500,16 @@ module rpe_tb;
         while ((wire_q.size() % 4) != inject.value) wire_idle();
         return 1'b1;
       end
-      INJ_STRAY: begin
-        // a corrupted packet outside the transmitter's own stream
-        packet = make_packet(random_tx.range(0, 2), 0, base_seq() - 12'd1);
+      INJ_STRAY, INJ_STRAY_AHEAD: begin
+        // a corrupted packet outside the transmitter's own stream, behind or
+        // ahead of it
+        logic [11:0] seq;
+        seq = (inject.kind == INJ_STRAY) ? base_seq() - 12'd1 : next_send_seq() + 12'd1;
+        packet = make_packet(random_tx.range(0, 2), 0, seq);
         build_segments(packet, segments);
         corrupt(inject_kind_t'(inject.value), segments, packet);
         send_segments(segments, FACT_YES);
+        if (inject.value == INJ_CRC) crc_injected++;
         return 1'b1;
       end
       INJ_OVERRUN: begin
@@ -517,6 +527,10 @@ module rpe_tb;
         build_segments(packet, segments);
         corrupt(inject.kind, segments, packet);
         send_segments(segments, entry);
+        if (inject.kind == INJ_CRC) begin
+          crc_injected++;
+          crc_victims.push_back(tx_sources);
+        end
         return 1'b1;
       end
     endcase
@@ -698,6 +712,8 @@ module rpe_tb;
   localparam logic [7:0] LNK_CTRL = 8'h00;
   localparam logic [7:0] LNK_STATUS = 8'h01;
   localparam logic [7:0] ACCEPT_COUNT = 8'h02;
+  localparam logic [7:0] CRC_ERROR_COUNT = 8'h03;
+  localparam logic [7:0] FRAME_ERROR_COUNT = 8'h04;
   localparam logic [7:0] NAK_COUNT = 8'h08;
   localparam logic [7:0] MEM_CTRL = 8'h40;
   localparam logic [7:0] DRAM_SENT_COUNT0 = 8'h41;
@@ -950,7 +966,12 @@ module rpe_tb;
       framer.push(item.segment, beat, item.source, item.entry);
       if (beat >= window_start && beat < window_end) beat_source[4*beat + index] = item.source;
     end
-    while (framer.closed.size() > 0) link.add(framer.closed.pop_front());
+    while (framer.closed.size() > 0) begin
+      closed_t item;
+      item = framer.closed.pop_front();
+      if (!item.framing_error && !item.crc_match) mismatch_beat[item.source] = item.beat;
+      link.add(item);
+    end
   endfunction
 
   always @(posedge clk_lnk) begin
@@ -1339,10 +1360,12 @@ module rpe_tb;
     end
     if (address == FAB_CTRL && value[0]) fab_off_edge = -1;
     if (address == MEM_CTRL) mem_ctrl_unsure = 1'b1;
+    if (address == LNK_CTRL && !expect_error) link.check_write_start(cycle, value[0]);
     ring_access(1'b1, address, value, result, error_flag);
     if (error_flag != expect_error)
       fail($sformatf("write to %h error bit %0d, expected %0d", address, error_flag, expect_error));
     if (!expect_error && address != LNK_STATUS) register_written(address, value);
+    if (address == LNK_CTRL && !expect_error) link.check_write_end(cycle);
     if (address == MEM_CTRL) begin
       mem_ctrl_unsure = 1'b0;
       mem_ctrl_sure_edge = mem_edge + 4;
@@ -1854,6 +1877,271 @@ module rpe_tb;
     end
     drain();
     $display("staging limits: %0d packets dropped for room", link.state.drops - drops);
+    check_registers();
+  endtask
+
+  // CRC mismatches with the check off and on
+
+  logic [31:0] crc_count_read = '0;
+  int          crc_count_sent = 0;
+
+  task automatic ring_read(logic [7:0] address, output logic [31:0] value);
+    bit error_flag;
+    ring_access(1'b0, address, random_ring.next(), value, error_flag);
+    if (error_flag) fail($sformatf("read of register %h set the error bit", address));
+  endtask
+
+  // On a quiet link CRC_ERROR_COUNT has moved by exactly the number of packets
+  // sent with a CRC mismatch since the last look.
+  task automatic check_crc_count(string phase, bit baseline = 1'b0);
+    logic [31:0] value;
+    ring_read(CRC_ERROR_COUNT, value);
+    if (!baseline && value - crc_count_read != crc_injected - crc_count_sent)
+      fail($sformatf("%s: CRC_ERROR_COUNT moved by %0d for %0d packets with a CRC mismatch", phase,
+                     value - crc_count_read, crc_injected - crc_count_sent));
+    crc_count_read = value;
+    crc_count_sent = crc_injected;
+  endtask
+
+  // A packet in sequence with a CRC mismatch is accepted with the check off and
+  // never with it on. One that ends from edge first to edge last may go either
+  // way; these are counted.
+  function automatic int check_victims(string phase, bit check_before, bit check_after, int first, int last);
+    int landing;
+    landing = 0;
+    foreach (crc_victims[index]) begin
+      int source;
+      int beat;
+      bit check;
+      source = crc_victims[index];
+      if (!mismatch_beat.exists(source)) begin
+        fail($sformatf("%s: a packet sent with a CRC mismatch never ended", phase));
+        continue;
+      end
+      beat = mismatch_beat[source];
+      if (beat >= first && beat <= last) begin
+        landing++;
+        continue;
+      end
+      check = (beat < first) ? check_before : check_after;
+      if (accepted_source.exists(source) == check)
+        fail($sformatf("%s: packet with a CRC mismatch ending at edge %0d %s with the check %s", phase, beat,
+                       check ? "accepted" : "not accepted", check ? "on" : "off"));
+    end
+    crc_victims.delete();
+    return landing;
+  endfunction
+
+  // A packet with a CRC mismatch, sent once every earlier packet is acked so
+  // that it is in sequence whichever way the check took the one before. A
+  // mismatch on a resend could leave a nak pending while new packets keep the
+  // replay timer from running, and a packet ahead of E gives the same silence
+  // with the check on or off.
+  task automatic inject_in_sequence();
+    while (tx_buffer.size() > 0 || inject_q.size() > 0) @(negedge clk_lnk);
+    inject(INJ_CRC, 0);
+  endtask
+
+  // Three packets of 16 bytes from every segment offset with the mismatch on
+  // each, beats that close a framing error and two packets in every order, a
+  // replay and a packet ahead with a mismatch, and one that a drain-side reset
+  // drops
+  task automatic crc_layouts(bit check);
+    set_traffic(1, 1, 1, 1, 0, 0, 0, 0);
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int victim = 0; victim < 3; victim++) begin
+        quiet_start((offset + victim) % 4);
+        inject(INJ_ALIGN, offset);
+        for (int index = 0; index < 3; index++) inject((index == victim) ? INJ_CRC : INJ_PLAIN, 0);
+        tx_new_budget = 3;
+        wait_injects();
+      end
+    end
+
+    // lone header second, length error third, lone header first (closed in
+    // the next beat or in the same one)
+    for (int variant = 0; variant < 4; variant++) begin
+      for (int victim = 0; victim < 2; victim++) begin
+        quiet_start((variant + victim) % 4);
+        inject(INJ_ALIGN, (variant == 3) ? 0 : 3);
+        if (variant >= 2) inject(INJ_STRAY, INJ_START_INSIDE);
+        inject((victim == 0) ? INJ_CRC : INJ_PLAIN, 0);
+        if (variant == 0) inject(INJ_STRAY, INJ_START_INSIDE);
+        inject((victim == 1) ? INJ_CRC : INJ_PLAIN, 0);
+        if (variant == 1) inject(INJ_STRAY, INJ_LEN);
+        tx_new_budget = 2;
+        wait_injects();
+      end
+    end
+
+    for (int position = 0; position < 4; position++) begin
+      quiet_start(position);
+      inject(INJ_PLAIN, 0);
+      inject(INJ_ALIGN, position);
+      inject(INJ_STRAY, INJ_CRC);
+      inject(INJ_STRAY_AHEAD, INJ_CRC);
+      tx_new_budget = 1;
+      wait_injects();
+    end
+    void'(check_victims($sformatf("layouts, check %0d", check), check, check, 0, -1));
+
+    // dropped for the reset, so not a victim that must be accepted
+    quiet_start(0);
+    set_reset(PIN_MEM, 1'b0);
+    wait_cycles(40);
+    set_traffic(1, 1, 1, 0, 0, 0, 0, 0);
+    inject(INJ_CRC, 0);
+    tx_new_budget = 1;
+    wait_injects();
+    wait_cycles(30);
+    crc_victims.delete();
+    set_reset(PIN_MEM, 1'b1);
+    wait_cycles(60);
+    drain();
+    check_crc_count($sformatf("layouts, check %0d", check));
+    check_registers();
+  endtask
+
+  task automatic run_crc_count();
+    inject_kind_t kinds[$];
+    logic [31:0] naks_before;
+    logic [31:0] naks_after;
+    logic [31:0] accepted_before;
+    logic [31:0] accepted_after;
+    logic [31:0] frames_before;
+    logic [31:0] frames_after;
+    logic [11:0] seq_before;
+    int frames_sent;
+    link.no_nak = 1'b0;
+    dram_mode = READY_ALWAYS;
+    fab_mode = READY_ALWAYS;
+    quiet_start(0);
+    check_crc_count("start", 1'b1);
+    crc_victims.delete();
+
+    // check off: mismatches among good packets are accepted, acked and counted.
+    // Memory-channel packets of 64 bytes or more never find staging full.
+    ring_write(LNK_CTRL, 32'h0, 1'b0);
+    ring_read(NAK_COUNT, naks_before);
+    ring_read(ACCEPT_COUNT, accepted_before);
+    seq_before = tx_next_seq;
+    set_traffic(1, 1, 1, 0, 6, 8, 20, 0);
+    tx_new_budget = -1;
+    repeat (16) begin
+      inject(INJ_CRC, 0);
+      wait_cycles(random_tx.range(2, 30));
+    end
+    wait_injects();
+    drain();
+    ring_read(NAK_COUNT, naks_after);
+    ring_read(ACCEPT_COUNT, accepted_after);
+    if (naks_after != naks_before) fail($sformatf("%0d naks with the CRC check off", naks_after - naks_before));
+    if (accepted_after - accepted_before != 32'(tx_next_seq - seq_before))
+      fail($sformatf("%0d of %0d packets accepted with the CRC check off", accepted_after - accepted_before,
+                     tx_next_seq - seq_before));
+    void'(check_victims("check off", 1'b0, 1'b0, 0, -1));
+    check_crc_count("check off");
+
+    // and among framing errors, which are counted as framing errors only
+    kinds = '{INJ_NO_END, INJ_LEN, INJ_FLAG, INJ_START_INSIDE, INJ_LONG, INJ_HDR_FLAG, INJ_EARLY_END,
+              INJ_START_MID};
+    ring_read(FRAME_ERROR_COUNT, frames_before);
+    tx_new_budget = -1;
+    frames_sent = 0;
+    foreach (kinds[index]) begin
+      inject(INJ_CRC, 0);
+      wait_cycles(random_tx.range(0, 12));
+      inject(kinds[index], 0);
+      frames_sent++;
+      if (random_tx.chance(50)) inject(INJ_CRC, 0);
+      wait_cycles(random_tx.range(5, 40));
+    end
+    wait_injects();
+    drain();
+    crc_victims.delete();
+    ring_read(FRAME_ERROR_COUNT, frames_after);
+    if (frames_after - frames_before != frames_sent)
+      fail($sformatf("FRAME_ERROR_COUNT moved by %0d for %0d framing errors", frames_after - frames_before,
+                     frames_sent));
+    check_crc_count("check off, with framing errors");
+    check_registers();
+
+    // every place in a beat, check off and then on
+    crc_layouts(1'b0);
+    ring_write(LNK_CTRL, 32'h1, 1'b0);
+    crc_layouts(1'b1);
+
+    // LNK_CTRL written under traffic, off to on and back, with a mismatch about
+    // every 15 cycles. The traffic is light enough that staging surely has
+    // room, because a drop for room and a CRC error would give the same nak.
+    ring_write(LNK_CTRL, 32'h0, 1'b0);
+    set_traffic(1, 1, 1, 1, 0, 2, 95, 0);
+    tx_new_budget = -1;
+    wait_cycles(100);
+    for (int value = 1; value >= 0; value--) begin
+      bit previous;
+      int landing;
+      previous = link.crc_enable;
+      crc_victims.delete();
+      fork
+        repeat (16) begin
+          wait_cycles(8);
+          inject_in_sequence();
+        end
+        begin
+          wait_cycles(120 + random_tx.range(0, 19));
+          ring_write(LNK_CTRL, value, 1'b0);
+        end
+      join
+      wait_cycles(60);
+      landing = check_victims($sformatf("LNK_CTRL written to %0d", value), previous, value[0], link.check_first,
+                           link.check_last);
+      $display("LNK_CTRL written to %0d under traffic: mismatching packets ending while it landed: %0d", value,
+               landing);
+    end
+    drain();
+    check_crc_count("LNK_CTRL written under traffic");
+    check_registers();
+
+    // CRC_ERROR_COUNT written while back-to-back packets, each with a
+    // mismatch, are counted. It counts on from the written value, and an event
+    // in the cycle of the write is not counted.
+    begin
+      int unsigned events_before;
+      int unsigned events_after;
+      logic [31:0] written;
+      logic [31:0] result;
+      bit error_flag;
+      set_traffic(1, 1, 1, 0, 6, 8, 0, 0);
+      tx_new_budget = -1;
+      wait_cycles(50);
+      written = random_ring.next();
+      fork
+        repeat (160) begin
+          inject(INJ_CRC, 0);
+          wait_cycles(1);
+        end
+        begin
+          wait_cycles(60);
+          events_before = link.state.crc_errors;
+          ring_access(1'b1, CRC_ERROR_COUNT, written, result, error_flag);
+          events_after = link.state.crc_errors;
+        end
+      join
+      wait_injects();
+      drain();
+      crc_victims.delete();
+      ring_read(CRC_ERROR_COUNT, result);
+      if (result - written < link.state.crc_errors - events_after || result - written > link.state.crc_errors - events_before)
+        fail($sformatf("CRC_ERROR_COUNT %h after a write of %h under traffic, %0d to %0d events expected", result,
+                       written, link.state.crc_errors - events_after, link.state.crc_errors - events_before));
+      reg_base[CRC_ERROR_COUNT] = result;
+      reg_snap[CRC_ERROR_COUNT] = link.state.crc_errors;
+      crc_count_read = result;
+      crc_count_sent = crc_injected;
+    end
+
+    ring_write(LNK_CTRL, 32'h1, 1'b0);
     check_registers();
   endtask
 
@@ -2385,8 +2673,21 @@ module rpe_tb;
 
   // Main
 
+  // +test names one test or a comma list of them
+  function automatic void split_tests(string text, ref string names[$]);
+    int start;
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        names.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
   initial begin
     int failures;
+    string tests[$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_tx = new(seed);
@@ -2411,22 +2712,32 @@ module rpe_tb;
     failures = self_test(seed);
     if (failures > 0) fail($sformatf("reference model self-test: %0d failures", failures));
 
+    split_tests(test_name, tests);
     power_up();
-    case (test_name)
-      "workload": run_workload();
-      "acklat": run_acklat();
-      "bursts": run_bursts();
-      "errors": run_errors();
-      "wrap": run_wrap();
-      "stalls": run_stalls();
-      "rst_lnk": run_reset_lnk();
-      "rst_mem": run_reset_drain(0);
-      "rst_fab": run_reset_drain(1);
-      "rst_ring": run_reset_ring();
-      "sync": run_sync();
-      "ring": run_ring();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[index]) begin
+      // a later test starts from a drained link whose registers were checked
+      if (index > 0) begin
+        drain();
+        check_registers();
+      end
+      watchdog_cycles = cycle + TEST_CYCLES;
+      case (tests[index])
+        "workload": run_workload();
+        "acklat": run_acklat();
+        "bursts": run_bursts();
+        "errors": run_errors();
+        "crc_count": run_crc_count();
+        "wrap": run_wrap();
+        "stalls": run_stalls();
+        "rst_lnk": run_reset_lnk();
+        "rst_mem": run_reset_drain(0);
+        "rst_fab": run_reset_drain(1);
+        "rst_ring": run_reset_ring();
+        "sync": run_sync();
+        "ring": run_ring();
+        default: fail($sformatf("unknown test %s", tests[index]));
+      endcase
+    end
     finish_run();
   end
 
