@@ -157,36 +157,3 @@ $(STAMPS)/eco-gds: $(ECO_RESULTS)/final.def FORCE
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco-gds
 	$(ORFS) FLOW_VARIANT=eco do-gds
-
-# ECO 1 on the released routed database, as the flow variant eco1, then the
-# final database, its DEF for sign-off and the GDS as above
-ECO1_RESULTS := $(FLOW_WORK)/results/asap7/rpe/eco1
-ECO1_REPORTS := $(FLOW_REPORTS)/asap7/rpe/eco1
-ECO1_INPUTS  := flow/eco1.tcl flow/via_resistance.tcl flow/route_image.tcl
-
-.PHONY: eco1
-
-eco1: $(ECO1_RESULTS)/6_final.gds
-
-$(STAMPS)/eco1: $(ECO_RESULTS)/final.def FORCE
-	$(call stamp,$(STAMPS)/eco $(ECO1_INPUTS))
-
-$(ECO1_RESULTS)/final.def: $(STAMPS)/eco1
-	rm -rf $(ECO1_RESULTS)
-	mkdir -p $(ECO1_RESULTS)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_0_release.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_0_release.sdc
-	cp $(ECO_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
-	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(abspath flow/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco1
-	$(ORFS) FLOW_VARIANT=eco1 do-6_1_fill.sdc do-6_final.sdc do-6_report
-	cp $(ECO1_RESULTS)/6_final.def $@
-	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco1 run OPENROAD_EXE=$(OPENROAD) \
-	  RUN_SCRIPT=$(abspath flow/route_image.tcl) RUN_LOG_NAME_STEM=6_route_image \
-	  LAYOUT_IMAGE=$(abspath $(FLOW_REPORTS))/rpe_route_eco1.png
-	cat $(ECO1_REPORTS)/rpe_final.rpt
-
-$(STAMPS)/eco1-gds: $(ECO1_RESULTS)/final.def FORCE
-	$(call stamp,$(STAMPS)/eco1)
-
-$(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1-gds
-	$(ORFS) FLOW_VARIANT=eco1 do-gds
