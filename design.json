@@ -4,6 +4,7 @@
     "rtl/rpe_pkg.sv",
     "rtl/rpe_clkgen.sv",
     "rtl/rpe_clkmux.sv",
+    "rtl/rpe_clkgate.sv",
     "rtl/rpe_counter.sv",
     "rtl/rpe_crc.sv",
     "rtl/rpe_dataq.sv",

@@ -240,6 +240,7 @@ module rpe #(
     .SLOTS (SLOTS)
   ) u_stage (
     .clk               (clk_lnk),
+    .test_enable       (scan_en),
     .quiesce           (lnk_quiesce),
     .mem_rst           (mem_rst),
     .fab_rst           (fab_rst),
@@ -267,6 +268,7 @@ module rpe #(
     .SLOTS (SLOTS)
   ) u_packer (
     .clk               (clk_lnk),
+    .test_enable       (scan_en),
     .lnk_rst           (lnk_rst),
     .mem_phase         (mem_phase),
     .mem_rst           (mem_rst),

@@ -13,6 +13,7 @@ module rpe_packer
   parameter int SLOTS = 3
 ) (
   input  logic                  clk,
+  input  logic                  test_enable,
   input  logic                  lnk_rst,
   input  logic                  mem_phase,
   input  logic                  mem_rst,
@@ -186,16 +187,53 @@ module rpe_packer
   // pull, so every path to the macros gets 1 ns.
   logic [3:0][63:0] line_low;
 
-  always_ff @(posedge clk) begin
-    if (line_start) begin
-      line_low <= pull_lane;
+  // One clock gate per 64-bit lane, so each gate sits by its lane's flops. The
+  // lanes of dq_wdata follow the data macros.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_low
+    logic low_clk;
+
+    rpe_clkgate u_gate (
+      .clk         (clk),
+      .enable      (line_start),
+      .test_enable (test_enable),
+      .gated_clk   (low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      line_low[lane] <= pull_lane[lane];
     end
-    if (line_finish) begin
-      dq_wdata <= {pull_lane, line_low};
+  end
+
+  logic [511:0] line_next;
+
+  assign line_next = {pull_lane, line_low};
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_line
+    logic line_clk;
+
+    rpe_clkgate u_gate (
+      .clk         (clk),
+      .enable      (line_finish),
+      .test_enable (test_enable),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      dq_wdata[64 * lane +: 64] <= line_next[64 * lane +: 64];
     end
-    if (line_mgmt) begin
-      mgmt_word <= pull_lane[0];
-    end
+  end
+
+  logic mgmt_clk;
+
+  rpe_clkgate u_mgmt_gate (
+    .clk         (clk),
+    .enable      (line_mgmt),
+    .test_enable (test_enable),
+    .gated_clk   (mgmt_clk)
+  );
+
+  always_ff @(posedge mgmt_clk) begin
+    mgmt_word <= pull_lane[0];
   end
 
   always_ff @(posedge clk) begin
@@ -283,15 +321,26 @@ module rpe_packer
     end
     if (head_write) begin
       hq_wen   <= 4'(1 << head_vc);
-      hq_wdata <= head_word;
       hq3_word <= 1'b0;
       hq3_last <= (head_len == 4'd0);
     end else if (mgmt_write) begin
       hq_wen   <= 4'b1000;
-      hq_wdata <= mgmt_word;
       hq3_word <= 1'b1;
       hq3_last <= 1'b1;
     end
+  end
+
+  logic header_clk;
+
+  rpe_clkgate u_header_gate (
+    .clk         (clk),
+    .enable      (head_write || mgmt_write),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    hq_wdata <= head_write ? head_word : mgmt_word;
   end
 
   // management payload word, handed from the line writer to the header writer

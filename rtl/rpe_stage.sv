@@ -11,6 +11,7 @@ module rpe_stage
   parameter int SLOTS = 3
 ) (
   input  logic                                   clk,
+  input  logic                                   test_enable,
   input  logic                                   quiesce,
   input  logic                                   mem_rst,
   input  logic                                   fab_rst,
@@ -331,11 +332,23 @@ module rpe_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < STAGE_PACKETS; i++) begin
-      if (hdr_write[i]) begin
-        entry_word[i][63:8] <= hdr_port[i % 2];
-      end
+  // Each entry's header bits take a clock gate. The tag bits keep their select,
+  // since eight flops do not pay for a gate.
+  for (genvar i = 0; i < STAGE_PACKETS; i++) begin : g_header
+    logic header_clk;
+
+    rpe_clkgate u_gate (
+      .clk         (clk),
+      .enable      (hdr_write[i]),
+      .test_enable (test_enable),
+      .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      entry_word[i][63:8] <= hdr_port[i % 2];
+    end
+
+    always_ff @(posedge clk) begin
       if (tag_write_entry[i]) begin
         entry_word[i][7:0] <= tag_port[i % 2];
       end
@@ -550,12 +563,20 @@ module rpe_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BEAT_SEGS; b++) begin
-      for (int r = 0; r < ROWS; r++) begin
-        if (bank_write[b] && bank_rows[b][r]) begin
-          ring[b][r] <= bank_data[b];
-        end
+  // one clock gate per ring segment
+  for (genvar b = 0; b < BEAT_SEGS; b++) begin : g_bank
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      logic segment_clk;
+
+      rpe_clkgate u_gate (
+        .clk         (clk),
+        .enable      (bank_write[b] && bank_rows[b][r]),
+        .test_enable (test_enable),
+        .gated_clk   (segment_clk)
+      );
+
+      always_ff @(posedge segment_clk) begin
+        ring[b][r] <= bank_data[b];
       end
     end
   end
