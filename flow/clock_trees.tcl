@@ -4,6 +4,10 @@ proc is_tree_cell {inst} {
   regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -14,17 +18,22 @@ proc output_net {inst} {
 }
 
 # Tree cells below a clock net, as {cell leaf} pairs; a leaf drives registers.
+# The search goes on through clock gates.
 proc tree_cells {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      lappend found {*}[tree_cells [output_net $inst]]
+      continue
+    }
     if {![is_tree_cell $inst]} continue
     set below [output_net $inst]
     if {$below eq "NULL"} continue
     set leaf 0
     foreach load [$below getITerms] {
-      if {[[[$load getInst] getMaster] isSequential]} {
+      if {[[[$load getInst] getMaster] isSequential] && ![is_clock_gate [$load getInst]]} {
         set leaf 1
       }
     }
@@ -46,15 +55,19 @@ proc arrival {pin clock} {
   return $late
 }
 
-# One register of each leaf cell stands for the tree.
+# One register of each leaf cell stands for the tree. The root is a net or its
+# name.
 proc mean_arrival {root clock} {
+  if {[catch {$root getName}]} {
+    set root [[ord::get_db_block] findNet $root]
+  }
   set total 0.0
   set count 0
-  foreach pair [tree_cells [[ord::get_db_block] findNet $root]] {
+  foreach pair [tree_cells $root] {
     lassign $pair inst leaf
     if {!$leaf} continue
     foreach load [[output_net $inst] getITerms] {
-      if {[[[$load getInst] getMaster] isSequential] && ![$load isOutputSignal]} {
+      if {[[[$load getInst] getMaster] isSequential] && ![is_clock_gate [$load getInst]] && ![$load isOutputSignal]} {
         set time [arrival "[[$load getInst] getName]/[[$load getMTerm] getName]" $clock]
         if {$time ne ""} {
           set total [expr {$total + $time}]
@@ -65,7 +78,7 @@ proc mean_arrival {root clock} {
     }
   }
   if {!$count} {
-    utl::error FLW 33 "no clock arrivals found on the tree of $root"
+    utl::error FLW 33 "no clock arrivals found on the tree of [$root getName]"
   }
   return [expr {$total / $count}]
 }

@@ -227,6 +227,44 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 27 "[llength $::macro_clock_pins] macro clock pins taken off their trees"
 
+# Clock gates
+# Every gate is a clk_lnk sink, and its registers see the clock only after the
+# gate and the small tree below it. So the gates get a tree of their own, from
+# a root buffer beside clk_lnk's, and the two trees are balanced against each
+# other like the ratio trees, each by the mean arrival at its registers. The
+# nets below the gates get trees of their own too. The tree builder only
+# builds the nets it is given, so all of these join its list.
+set gate_root_net [odb::dbNet_create $block clk_gate_root]
+$gate_root_net setSigType CLOCK
+set gate_root [odb::dbInst_create $block [master BUFx12f_ASAP7_75t_SL] clk_gate_root_buffer]
+[$gate_root findITerm A] connect $clock_net
+[$gate_root findITerm Y] connect $gate_root_net
+place_at $gate_root [expr {$entry_x - 1.0}] [expr {$entry_y + 2.0}]
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] ne [$block findNet clk_lnk_root]} {
+    utl::error FLW 29 "clock gate [$inst getName] is not on clk_lnk"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $gate_root_net
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    utl::error FLW 28 "clock gate [$inst getName] drives nothing"
+  }
+  $gated setSigType CLOCK
+  lappend gated_nets [$gated getName]
+}
+set tree_args $::env(CTS_ARGS)
+set nets_at [lsearch -exact $tree_args -clk_nets]
+if {$nets_at < 0} {
+  utl::error FLW 29 "CTS_ARGS names no -clk_nets"
+}
+lset tree_args [expr {$nets_at + 1}] [concat [lindex $tree_args [expr {$nets_at + 1}]] clk_gate_root $gated_nets]
+set ::env(CTS_ARGS) $tree_args
+utl::info FLW 37 "[llength $gated_nets] clock gates on clk_gate_root, their nets with trees of their own"
+
 # Clock wires
 # The platform prices clock wires close to M2. The tree's wires run on M5 and
 # above, so the tree is built and timed with M5's values.

@@ -126,10 +126,13 @@ proc trial_means {trees} {
     dict set means $root $mean
     utl::info FLW 34 "tree $root: mean arrival [format %.1f $mean] ps at the slow corner, routed"
   }
+  if {[regexp {gated registers (\S+) to (\S+)} $trial -> early late]} {
+    utl::info FLW 41 "gated registers: gates' means [format %.1f $early] to [format %.1f $late] ps, routed"
+  }
   return $means
 }
 
-set trees {clk_lnk_root clk_lnk clk_mem_root clk_mem clk_fab_root clk_fab clk_ring_root clk_ring}
+set trees {clk_lnk_root clk_lnk clk_gate_root clk_lnk clk_mem_root clk_mem clk_fab_root clk_fab clk_ring_root clk_ring}
 set target 300.0
 set kept {}
 set delay_cells [dict create]

@@ -88,6 +88,15 @@ proc scan_stitch::net_of {inst pin block} {
   return $net
 }
 
+# Clock gate that drives a flop's clock pin, or an empty name
+proc scan_stitch::gate_of {flop} {
+  lassign [driver [[$flop findITerm CLK] getNet]] kind source
+  if {$kind eq "inst" && [string match ICG* [[$source getMaster] getName]]} {
+    return [$source getName]
+  }
+  return ""
+}
+
 # Serpentine order within a stripe of flops: bands of rows, alternating direction.
 proc scan_stitch::serpentine {flops band} {
   set keyed {}
@@ -162,8 +171,18 @@ dict for {clock flops} $scan_by_tree {
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+    # The flops of one clock gate follow each other, so that few links of a
+    # chain join registers whose clock paths part at the tree's root.
+    set groups [dict create]
+    foreach flop [lrange $by_x $first $last] {
+      dict lappend groups [scan_stitch::gate_of $flop] $flop
+    }
+    set ordered {}
+    dict for {gate members} $groups {
+      lappend ordered {*}[scan_stitch::serpentine $members $scan_band]
+    }
     set merged {}
-    foreach flop [scan_stitch::serpentine [lrange $by_x $first $last] $scan_band] {
+    foreach flop $ordered {
       if {[dict exists $scan_first_stages [$flop getName]]} {
         lappend merged [dict get $scan_first_stages [$flop getName]]
       }

@@ -82,6 +82,12 @@ proc load_session {} {
   }
   read_def $def
   read_sdc $sdc
+  # The timer passes no rising edge through an integrated clock gate whose
+  # test enable is held at 1, which would leave the gated registers out of the
+  # shift-mode checks, so scan_en is left free there.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
   set_propagated_clock [all_clocks]
 
   set spef_variable CHECK_SPEF_[string toupper $corner]
