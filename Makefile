@@ -22,6 +22,7 @@ include tools/mutants.mk
 include tools/handoff.mk
 include tools/top_trial.mk
 include tools/top_route.mk
+include tools/power.mk
 include model/model.mk
 
 PLACED_DEF ?= $(BUILD)/flow/results/asap7/rpe/base/3_place.def

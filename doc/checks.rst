@@ -40,9 +40,9 @@ crashes and a report that has no verdict all count as failures, never as a pass.
      - ``CHECK_DEF``
      - SLVT at most 28%
    * - ``check-reset-xcheck``
-     - ``tb/xcheck/rpe_xcheck_tb.sv``
+     - ``tb/xcheck/rpe_xcheck_tb.sv``, ``tb/xcheck/rpe_gate_xprobe.sv``
      - the RTL of ``design.json``, and ``XCHECK_NETLIST`` when given
-     - no control output unknown after reset
+     - no control output and no clock gate enable unknown after reset
    * - ``check-scan-shift``
      - ``scripts/scan_chains.py``, ``tb/scan/rpe_scan_tb.sv``
      - ``SCAN_NETLIST``
@@ -247,6 +247,31 @@ known values, because before that their ``disable iff`` conditions are unknown a
 well and every assertion would fire at the first edge. They are on again while the
 resets are still asserted.
 
+The clock gates are checked in the same runs. ``tb/xcheck/rpe_gate_xprobe.sv``
+is compiled with the testbench and bound into every integrated clock gate cell
+of the kit (``ICGx1`` to ``ICGx8DC``, in RVT, LVT and SLVT), so it finds the gates
+behind ``rpe_clkgate`` in the RTL as well as gates that the flow has resized in
+the netlist. In the testbench's window, each gate's ``ENA`` and ``SE`` are
+sampled at every rising edge of its own clock. The first ten unknown samples are
+printed with the gate's instance name, for example:
+
+.. code-block:: text
+
+   XCHECK unknown gate enable rpe_xcheck_tb.dut.u_gate at 90.5 ns
+
+The gate part of the run passes only when every gate was clocked in the window
+and none had an unknown enable. It also fails when it finds fewer gates than
+make expects, and always when it finds none, because a probe that saw no gate
+has checked nothing. For the RTL, make expects at least as many gates as there
+are lines that instantiate ``rpe_clkgate``, which is a lower bound because a
+generate loop makes several. For the netlist it expects the number of gate cells
+in its text. A run that passes ends with two lines such as these:
+
+.. code-block:: text
+
+   XCHECK PASS: no control output unknown for 400 clk_lnk cycles after reset
+   XCHECK GATES PASS: 2 clock gates, no enable unknown for 400 clk_lnk cycles after reset
+
 ``make check-reset-xcheck`` runs the RTL, with the kit's cell models for the
 cells that the clock and reset wrappers instantiate. With ``XCHECK_NETLIST=FILE``
 it also runs that netlist. Timing checks are off in both runs. The kit models
@@ -322,6 +347,13 @@ expected reason.
      - ``xcheck_unreset_ack.sv``, a stand-in block whose ack valid register has
        no reset
      - ``tx_ack_valid`` unknown
+   * - ``check-bad-gate-xcheck``
+     - ``xcheck_gate_enable.sv``, a stand-in block with one clock gate whose
+       enable register has no reset, while every control output is known
+     - gate enable of ``u_gate`` unknown
+   * - ``check-bad-gate-xcheck``
+     - ``xcheck_unreset_ack.sv``, which has no clock gate
+     - no clock gates found
    * - ``check-bad-scan-shift``
      - ``scan_enable_tied.v``, eight chains of two flops where one flop of
        chain 5 has its scan enable tied low
