@@ -46,7 +46,7 @@ endef
 
 .PHONY: checks checks-bad check-clock-skew check-divided-clocks check-bad-divided-clocks check-cross-ratio check-bad-cross-ratio-page check-utilization check-vt-share \
   check-reset-xcheck check-scan-shift check-bad-clock-skew check-bad-cross-ratio check-bad-utilization \
-  check-bad-vt-share check-bad-reset-xcheck check-bad-scan-shift
+  check-bad-vt-share check-bad-reset-xcheck check-bad-gate-xcheck check-bad-scan-shift
 
 # Every check runs, and the target fails if any of them failed.
 checks:
@@ -58,7 +58,7 @@ checks:
 	echo "checks: all passed"
 
 checks-bad: check-bad-clock-skew check-bad-divided-clocks check-bad-cross-ratio check-bad-cross-ratio-page check-bad-mutant-proofs check-bad-utilization check-bad-vt-share \
-  check-bad-reset-xcheck check-bad-scan-shift check-bad-views
+  check-bad-reset-xcheck check-bad-gate-xcheck check-bad-scan-shift check-bad-views
 
 # Clock insertion and skew
 check-clock-skew:
@@ -108,19 +108,31 @@ $(CHECKS_XCHECK_CELLS)/done: $(CHECKS_CELL_MODELS)
 	done
 	@touch $@
 
-# $(1): design files, $(2): log
+# The gate probe is bound into every kit clock gate and reports a gate enable that
+# is unknown after reset. It fails when it finds fewer gates than the count given
+# here, and always when it finds none. That count is the number of lines that
+# instantiate the wrapper in the RTL, and of gate cells in the netlist.
+CHECKS_GATE_PROBE := tb/xcheck/rpe_gate_xprobe.sv
+CHECKS_RTL_GATES   = $$(grep -hE '^[[:space:]]*rpe_clkgate[[:space:]]' $(CHECKS_RTL) | wc -l)
+CHECKS_NET_GATES   = $$(grep -cE '^[[:space:]]*ICGx[[:alnum:]]+_ASAP7_75t_(R|L|SL)[[:space:]]' $(XCHECK_NETLIST))
+
+# $(1): design files, $(2): log, $(3): gates expected at least
 define reset_xcheck
-	poppy sim -nospecify $(addprefix -v ,$(wildcard $(CHECKS_XCHECK_CELLS)/*.v)) $(1) tb/xcheck/rpe_xcheck_tb.sv \
-	  --top rpe_xcheck_tb --seed $(CHECK_SEED) --threads $(THREADS) > $(2) 2>&1 \
-	  || { tail -20 $(2); echo "reset xcheck: FAIL ($(2))"; exit 1; }
-	grep "^XCHECK" $(2)
-	grep -q "^XCHECK PASS" $(2) || { echo "reset xcheck: no verdict ($(2))"; exit 1; }
+	@mkdir -p $(dir $(2))
+	poppy sim -nospecify $(addprefix -v ,$(wildcard $(CHECKS_XCHECK_CELLS)/*.v)) $(1) tb/xcheck/rpe_xcheck_tb.sv $(CHECKS_GATE_PROBE) \
+	  --top rpe_xcheck_tb --seed $(CHECK_SEED) --threads $(THREADS) +xcheck_gates=$(3) > $(2) 2>&1; status=$$?; \
+	  grep "XCHECK" $(2); \
+	  if [ $$status -ne 0 ] && ! grep -q "XCHECK.*FAIL" $(2); then tail -20 $(2); fi; \
+	  if [ $$status -ne 0 ] || ! grep -q "^XCHECK PASS" $(2) || ! grep -q "^XCHECK GATES PASS" $(2); then \
+	    echo "reset xcheck: FAIL ($(2))"; exit 1; \
+	  fi
 endef
 
 check-reset-xcheck: $(CHECKS_XCHECK_CELLS)/done
-	$(call reset_xcheck,$(CHECKS_RTL) $(CHECKS_MACRO_MODELS),$(CHECKS_DIR)/xcheck/rtl.log)
+	$(call reset_xcheck,$(CHECKS_RTL) $(CHECKS_MACRO_MODELS),$(CHECKS_DIR)/xcheck/rtl.log,$(CHECKS_RTL_GATES))
 ifneq ($(XCHECK_NETLIST),)
-	$(call reset_xcheck,$(CHECKS_MACRO_MODELS) $(XCHECK_NETLIST),$(CHECKS_DIR)/xcheck/netlist.log)
+	test -r $(XCHECK_NETLIST) || { echo "reset xcheck: cannot read $(XCHECK_NETLIST)"; exit 1; }
+	$(call reset_xcheck,$(CHECKS_MACRO_MODELS) $(XCHECK_NETLIST),$(CHECKS_DIR)/xcheck/netlist.log,$(CHECKS_NET_GATES))
 endif
 
 # Scan shift simulation of the stitched netlist
@@ -191,6 +203,17 @@ check-bad-vt-share:
 check-bad-reset-xcheck:
 	$(call expect_failure,reset_xcheck,poppy sim -nospecify tests/cases/checks/xcheck_unreset_ack.sv tb/xcheck/rpe_xcheck_tb.sv \
 	  --top rpe_xcheck_tb --seed $(CHECK_SEED) --threads $(THREADS),XCHECK unknown tx_ack_valid)
+
+# The gate case's control outputs stay known, so only the gate probe fails it. The
+# ack case has no gate at all, which the probe must refuse as well.
+CHECKS_BAD_GATES = $(CHECKS_MAKE) check-reset-xcheck CHECKS_XCHECK_CELLS=$(CHECKS_XCHECK_CELLS) \
+  CHECKS_MACRO_MODELS= XCHECK_NETLIST= CHECKS_DIR=$(CHECKS_DIR)/bad/$(1) CHECKS_RTL=tests/cases/checks/$(2)
+
+check-bad-gate-xcheck: $(CHECKS_XCHECK_CELLS)/done
+	$(call expect_failure,gate_xcheck,$(call CHECKS_BAD_GATES,gate,xcheck_gate_enable.sv),XCHECK unknown gate enable rpe_xcheck_tb.dut.u_gate at)
+	@grep -q "^XCHECK PASS" $(CHECKS_DIR)/bad/gate_xcheck.log \
+	  || { echo "gate_xcheck: a control output of the stand-in was unknown as well"; exit 1; }
+	$(call expect_failure,gate_xcheck_none,$(call CHECKS_BAD_GATES,none,xcheck_unreset_ack.sv),XCHECK GATES FAIL: no clock gates found)
 
 check-bad-scan-shift: $(CHECKS_DIR)/scan/cells.v
 	$(call expect_failure,scan_shift,$(CHECKS_MAKE) check-scan-shift \
