@@ -89,3 +89,21 @@ reason = "request fields held steady by the ring node while its toggle is pendin
 scheme = "qualified"
 from = ["u_regs.u_lnk_port.resp_data", "u_regs.u_mem_port.resp_data", "u_regs.u_fab_port.resp_data", "u_regs.u_lnk_port.resp_error", "u_regs.u_mem_port.resp_error", "u_regs.u_fab_port.resp_error"]
 reason = "answer fields held steady by the register domain from its acknowledge on"
+
+# Power at the workload, expected from the clock gating plan: release 1.1 drew
+# 97.8 mW, 5.7 mW of it in the clock tree and 13.5 mW in the flops. The 94 gates
+# save about 8.4 mW, 6.1 of it in the flops and 2.2 in the leaf clock nets and
+# buffers behind them, which puts power_mw at 89.4, clock_power_mw at 3.5 and
+# sequential_power_mw at 7.4 mW. Each maximum leaves about 10% of that saving
+# for the estimate's error.
+[[goal]]
+figure = "power_mw"
+max = 90.5
+
+[[goal]]
+figure = "clock_power_mw"
+max = 4.0
+
+[[goal]]
+figure = "sequential_power_mw"
+max = 8.0
