@@ -1,6 +1,11 @@
 ECO 1: CRC mismatches counted with the check disabled
 =====================================================
 
+This page is the record of release 1.1, which is built from commit 3a1c190
+(``make signoff`` there rebuilds it, the ECO included). From release 1.2 the
+counting rule is part of the mainline RTL and testbench, and the ECO's patch,
+configuration and flow stage are no longer in the repository.
+
 Release 1.1 counts a CRC mismatch in ``CRC_ERROR_COUNT`` whether the CRC check is
 enabled or not, so that the lane's error rate can be read during link bring-up
 with the check off. Acceptance, acks and naks stay as the check enable decides
