@@ -309,6 +309,264 @@ no chain ends on a synchronizer's first stage. The flops are swapped to scan flo
 after the floorplan, and the chains are stitched by location after the first
 global placement.
 
+Clock gating
+------------
+
+Release 1.1 drew 97.8 mW at the workload (r018, typical corner). Most of a
+register bank's power is its clock, which every flop takes on every cycle
+whether it loads or not, and most banks load rarely. From release 1.2 the
+banks that load rarely sit behind integrated clock gates, and the select gates
+that held their contents go.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check of r018, with its instance list summed by unit and by
+bank. The macros take 69.2 mW, of which 36.0 mW is the fixed allowance of
+3.0 mW a macro that the sign-off adds, and 33.2 mW the macro views' own power,
+which charges every clock edge. The logic takes the other 28.6 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (r018)
+     - mW
+   * - total (``power_mw``)
+     - 97.85
+   * - macros, with the allowance (``macro_power_mw``)
+     - 69.23
+   * - flops (``sequential_power_mw``)
+     - 13.47
+   * - combinational logic
+     - 9.47
+   * - clock tree (``clock_power_mw``)
+     - 5.67
+   * - leakage, inside the groups above
+     - 1.58, of which the macros 1.55
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - flop power (mW)
+     - logic fed by the unit (mW)
+   * - staging
+     - 5,595
+     - 6.87
+     - 2.34
+   * - scanner
+     - 1,346
+     - 2.48
+     - 1.28
+   * - packer
+     - 1,005
+     - 1.45
+     - 2.58
+   * - CRC
+     - 525
+     - 1.03
+     - 2.39
+   * - DRAM dispatcher
+     - 783
+     - 0.70
+     - 0.22
+   * - registers, checker, tokens, ring, fabric
+     - 1,045
+     - 0.90
+     - 0.16
+
+A flop's clock costs about 1.2 uW at 1 GHz with its data still, and its share
+of the leaf buffers and leaf nets another 0.44 uW. Cell leakage is 0.03 mW at
+the typical corner, so leakage needs no fix of its own. The clock tree's
+5.7 mW is almost all leaf buffers and leaf nets, which a gate stops with its
+flops, so it gets no other fix either.
+
+With the link idle (resets released, no packets, dividers and clk_ring running)
+release 1.1 draws 85.4 mW (``make power-idle``: the idle testbench on the
+final netlist, with the sign-off's typical parasitics and the func
+constraints). The same script on the workload's activity gives 97.9 mW, within
+0.1% of the sign-off.
+
+Gated banks
+~~~~~~~~~~~
+
+Enable activity is the share of the bank's clock cycles in which it loads,
+counted in the RTL run of the workload (2,433 clk_lnk cycles). With the link
+idle every enable below stays at 0. The saving counts the flops' clock and
+their share of the leaf clock in the cycles without a load, the removed select
+gates, and the gates' own power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - flops
+     - gates
+     - enable
+     - activity
+     - saving at the workload (mW)
+     - saving at idle (mW)
+   * - staging ring, one gate per 64-bit segment
+     - 4,096
+     - 64
+     - ``bank_write[b] && bank_rows[b][r]``
+     - 0.046
+     - 6.1
+     - 6.4
+   * - staging entry headers, bits 63 to 8
+     - 896
+     - 16
+     - ``hdr_write[i]``
+     - 0.026
+     - 1.4
+     - 1.4
+   * - packer first half line (``line_low``)
+     - 256
+     - 4
+     - ``line_start``
+     - 0.42
+     - 0.3
+     - 0.4
+   * - packer queue write data (``dq_wdata``)
+     - 512
+     - 8
+     - ``line_finish``
+     - 0.42
+     - 0.5
+     - 0.8
+   * - packer management word
+     - 64
+     - 1
+     - ``line_mgmt``
+     - 0
+     - 0.1
+     - 0.1
+   * - packer header write data (``hq_wdata``)
+     - 64
+     - 1
+     - ``head_write || mgmt_write``
+     - 0.42
+     - 0.1
+     - 0.1
+   * - total
+     - 5,888
+     - 94
+     -
+     -
+     - 8.4
+     - 9.2
+
+So release 1.2 should draw about 89.4 mW at the workload, 8.6% less than 1.1,
+with the clock tree at about 3.5 mW and the flops at about 7.4 mW. These three
+figures stand in the sign-off configuration as goals, each with a little room
+above it. The saving stays under 10% because 71% of the block's power is in
+the macros, which this release leaves as they are, and register gates can only
+reach the 28.6 mW of logic.
+
+Banks left ungated:
+
+- The scanner, the CRC and ``stage_hdr`` load on every cycle, and have no enable
+  to gate by.
+- The DRAM port registers clear to zero whenever no channel loads, because the
+  interface holds ``dram_hdr`` and ``dram_data`` at zero while ``dram_valid`` is
+  low. They load on every clk_mem cycle and would need that rule changed first.
+- The entry tags (8 bits an entry) and spans (4 bits) would need a gate for every
+  8 or 4 flops, which costs about a fifth of what it saves.
+- The counters and control registers of the register file and the sequence
+  checker load on every cycle or seldom carry data, for at most 0.3 mW.
+- The macros' clocks. The macro views charge 1.345 pJ on every edge of both clock
+  pins whatever the enables do, and gating each write and read clock by its
+  enable would save about 8.2 mW at the workload by those views (27.6 mW at
+  idle). That figure rests on the typical-only abstract model and is an
+  estimate of the model's behaviour, not of a real memory, which gates its own
+  array by its enables. A gate ahead of a macro clock also adds its delay to
+  the macro's clock, where the 1 ns queue write from the packer and the macros'
+  50 ps hold at every corner already bind. We leave them for a release with
+  the real memories' views.
+
+The gates therefore sit on clk_lnk only. clk_mem and clk_fab carry no gate, and
+the token return and the header macro's clk_mem write and clk_fab read keep
+their clock paths as they were.
+
+Wrapper
+~~~~~~~
+
+``rpe_clkgate`` instantiates the kit's integrated clock gate
+(``ICGx2_ASAP7_75t_R``): a latch that is open while the clock is low, followed
+by an AND. Its enable is sampled before the rising edge and held through the
+high phase, so a glitch on the enable never reaches the gated clock. The test
+enable is ``scan_en``, which opens every gate in scan shift. Simulation uses the
+kit's own model of the cell, like the clock muxes, in both simulators and in
+the netlists.
+
+A bank behind a gate is written ``always_ff @(posedge gated_clk)`` without an
+enable, so the select gates go. No gated bank has a reset. Its contents before
+the first write are unknown, as they were before, and are never read, since
+the entry and segment state that says what is valid stays on the free-running
+clock and is reset. A register with a synchronous reset could not sit behind
+a gate unless the reset also opened the gate, so none does.
+
+Clock trees with gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+A gated register sees the clock after the gate and the small tree below it. As
+a leaf sink of the clk_lnk tree, the gated registers arrived 77 ps after the
+rest in a first trial, and hold repair ran out of buffers. So the gates get a
+tree of their own, ``clk_gate_root``, from a root buffer at the clock entry
+beside clk_lnk's, and the tree builder builds a small tree below each gate.
+The tree balance step treats ``clk_gate_root`` as a fifth tree: its mean
+arrival is taken at the gated registers, through the gates, and delay cells
+ahead of its root buffer bring it to the same mean as the others. The gated
+registers' arrival then spreads with the gates' trees only, which the trial
+routing reports.
+
+The placer puts each gate by its registers, since its output net ties it to
+them. The packer's gates are cloned per 64-bit lane (four on ``line_start``,
+eight on ``line_finish``), so that each sits by its lane's flops instead of
+one gate pulling a long net across the data macros' row.
+
+A gate's clock arrives at the gate about one tree level ahead of its
+registers, so its enable has that much less than a cycle, less the gate's own
+setup. The enables come from the slot and pack cycles' registers through a
+rank compare and a row decode (ring), the allocation (headers) or the phase
+(packer). Their checks are setup checks at the gates' ``ENA`` pins, held to the
+same margins as every other path at both corners.
+
+Scan and test mode
+~~~~~~~~~~~~~~~~~~
+
+In shift, ``scan_en`` opens every gate, so the 8 chains shift through every
+gated flop at every edge. In capture ``scan_en`` is low and each gate follows
+its functional enable, which is built from scanned registers. The chains keep
+the flops of one gate next to each other, so that few links join registers
+whose clock paths part at the root.
+
+The timer passes no rising edge through an integrated gate whose test enable
+is held at 1. The shift-mode sessions of the flow and of the own clock checks
+therefore leave ``scan_en`` free, so that the gated registers are timed and
+repaired in shift. The sign-off holds it at 1 as the shift constraints say and
+times them itself.
+
+Cross-ratio paths through gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dq_wdata`` and ``hq_wdata`` are launched on gated clk_lnk registers and
+written into the data and header macros on clk_mem. These paths keep their
+1 ns, and their launch clock now passes a gate, so their launch-to-capture skew
+is counted from the gated registers' arrival. The cross-ratio report of the
+release run lists them with the others. The token return and the header
+macro's clk_fab read have no gate on either side.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gives 31,227 cells and 8,463.5 um2, against 38,020 cells and
+9,312.9 um2 for release 1.1 (9.1% less area), because 5,888 select gates go and
+94 gates come in. The routed design at the locked outline came to 49.3%
+utilization, below the 50 to 54% window, so the outline is drawn again for
+52% (see Floorplan). No cell is added to hold the figure.
+
 Size
 ----
 
@@ -354,10 +612,10 @@ instances. The measured counts are in the run records.
 Floorplan
 ---------
 
-The outline is an L: a bounding box of 173 x 148 um less a notch of 55 x 65 um
+The outline is an L: a bounding box of 165.5 x 148 um less a notch of 55 x 65 um
 at the northeast corner, where the PHY's lane-adaptation block sits. That is
-25,604 - 3,575 = 22,029 um2. The rows stand 1.08 um inside the die on every
-edge, so the core takes 21,326 um2.
+24,494 - 3,575 = 20,919 um2. The rows stand 1.08 um inside the die on every
+edge, so the core takes 20,232 um2.
 
 Utilization counts standard cells, taps and macros over the core, and leaves
 fill and decap out. The first outline (175 x 150 um with the same notch) was
@@ -365,15 +623,29 @@ sized from estimates: at 0.36 um2 a scan flop, 0.12 um2 a gate and 0.08 um2 a
 buffer, the cells take about 8,500 um2 and the twelve macros 3,180 um2. The
 first whole sign-off run (r007) measured 11,100 um2 on the routed design,
 50.6% of that core. The outline was then drawn again around that area: at
-173 x 148 um it gives 11,100 / 21,326 = 52.0%, the middle of the 50 to 54%
-window. The notch keeps its size, since the PHY's block does.
+173 x 148 um it gave 11,100 / 21,326 = 52.0%, the middle of the 50 to 54%
+window, and releases 1.0 to 1.1 kept it (52.89% routed in r018).
+
+The clock gates of release 1.2 took 9% of the cell area away. At 173 x 148 um
+the gated design used 10,509 um2 routed (r019), 49.3% of that core, below the
+window. So the L is drawn once more for 52%: 10,509 / 0.52 = 20,210 um2 of
+core. The width gives way and the height stays, because the west edge is full
+above the header macros (the 137 fabric and ring pins at 0.192 um start at
+119.1 um and end at 145.4 um). At 165.5 um the core is 20,232 um2, which gives
+51.9% for that area. The east edge comes 7.5 um closer to the data macros'
+row, and the DRAM port's last pins (header bits, ending near 154 um) still
+sit west of it. The notch, the pin sides and the order within every pin run
+stay as they were, and each run keeps its offset from the macros or from the
+notch corner that it is tied to, so only the notch's and the north edge's runs
+move west by about 7.5 um.
 
 The target holds for the routed design. From placement to routing, clock
-trees, hold buffers and the last repair grew the used area of r007 from 48.4%
-to 50.6% of its core, a factor of 1.045. The check of the placed design
-(``make check-floorplan``) therefore holds it to 50 / 1.045 to 54 / 1.045,
-that is 47.8 to 51.7%, and ``make signoff`` checks the routed design against
-50 to 54%.
+trees, hold buffers and the last repair grew the used area of r007 by a factor
+of 1.045, and that of the gated design at the new outline by 1.085, since
+the hold buffers stayed while the placed cells shrank. The check of the placed
+design (``make check-floorplan``) therefore holds it to 50 / 1.085 to
+54 / 1.085, that is 46.1 to 49.8%, and ``make signoff`` checks the routed
+design against 50 to 54%.
 
 Data flows from the notch to the southwest:
 

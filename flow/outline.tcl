@@ -1,6 +1,6 @@
 # L outline of the block, in microns
 
-set die_width    173.0
+set die_width    165.5
 set die_height   148.0
 set notch_width   55.0
 set notch_height  65.0

@@ -74,10 +74,10 @@ foreach inst [$block getInsts] {
   }
 }
 # The target of 50 to 54% holds for the routed design. Clock trees, hold
-# buffers and the last repair grew the used area by a factor of 1.045 from
-# placement to routing, so the placed design is held to the target divided by
-# that growth.
-set growth 1.045
+# buffers and the last repair grew the used area by a factor of 1.085 from
+# placement to routing with the clock gates in, so the placed design is held to
+# the target divided by that growth.
+set growth 1.085
 set low [expr {50.0 / $growth}]
 set high [expr {54.0 / $growth}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]

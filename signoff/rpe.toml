@@ -94,8 +94,8 @@ reason = "answer fields held steady by the register domain from its acknowledge 
 # 97.8 mW, 5.7 mW of it in the clock tree and 13.5 mW in the flops. The 94 gates
 # save about 8.4 mW, 6.1 of it in the flops and 2.2 in the leaf clock nets and
 # buffers behind them, which puts power_mw at 89.4, clock_power_mw at 3.5 and
-# sequential_power_mw at 7.4 mW. Each maximum leaves about 10% of that saving
-# for the estimate's error.
+# sequential_power_mw at 7.4 mW. The maxima leave 1.1, 0.5 and 0.6 mW above
+# those figures for the estimate's error.
 [[goal]]
 figure = "power_mw"
 max = 90.5
