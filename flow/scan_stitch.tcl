@@ -172,8 +172,10 @@ dict for {clock flops} $scan_by_tree {
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
     # The flops of one clock gate follow each other, so that few links of a
-    # chain join registers whose clock paths part at the tree's root.
-    set groups [dict create]
+    # chain join registers whose clock paths part at the tree's root. The
+    # ungated flops come first, so no scan input starts on a gated flop, whose
+    # clock the timer drops while scan_en is held at 1.
+    set groups [dict create "" {}]
     foreach flop [lrange $by_x $first $last] {
       dict lappend groups [scan_stitch::gate_of $flop] $flop
     }
