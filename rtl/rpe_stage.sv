@@ -332,10 +332,10 @@ module rpe_stage
     end
   end
 
-  // Each entry's header bits take a clock gate. The tag bits keep their select,
-  // since eight flops do not pay for a gate.
+  // Each entry's header bits and tag bits take a clock gate of their own.
   for (genvar i = 0; i < STAGE_PACKETS; i++) begin : g_header
     logic header_clk;
+    logic tag_clk;
 
     rpe_clkgate u_gate (
       .clk         (clk),
@@ -348,10 +348,15 @@ module rpe_stage
       entry_word[i][63:8] <= hdr_port[i % 2];
     end
 
-    always_ff @(posedge clk) begin
-      if (tag_write_entry[i]) begin
-        entry_word[i][7:0] <= tag_port[i % 2];
-      end
+    rpe_clkgate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_write_entry[i]),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      entry_word[i][7:0] <= tag_port[i % 2];
     end
   end
 
@@ -563,6 +568,21 @@ module rpe_stage
     end
   end
 
+  // Write data by group of four rows. A group's data stays at zero unless one
+  // of its rows is written, so the flops of the other rows see no data toggle
+  // behind their stopped clocks.
+  localparam int GROUPS = ROWS / 4;
+
+  logic [BEAT_SEGS-1:0][GROUPS-1:0][63:0] group_data;
+
+  always_comb begin
+    for (int b = 0; b < BEAT_SEGS; b++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_data[b][g] = (bank_write[b] && (|bank_rows[b][4 * g +: 4])) ? bank_data[b] : '0;
+      end
+    end
+  end
+
   // one clock gate per ring segment
   for (genvar b = 0; b < BEAT_SEGS; b++) begin : g_bank
     for (genvar r = 0; r < ROWS; r++) begin : g_row
@@ -576,7 +596,7 @@ module rpe_stage
       );
 
       always_ff @(posedge segment_clk) begin
-        ring[b][r] <= bank_data[b];
+        ring[b][r] <= group_data[b][r / 4];
       end
     end
   end
