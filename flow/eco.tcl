@@ -1,30 +1,35 @@
-# Buffer chain on test_mode in the routed design
+# Buffer chains on test_mode in the routed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
-# Test mode net
-# test_mode is held by case analysis in both modes, so repair mostly leaves it, and
-# one small driver at the south-west corner reaches the reset bypass muxes about
-# 110 um north. The chain is placed by location: one buffer half way along, one at
-# the centre of the loads.
-set net_names [lsort -unique [lmap object [get_nets -of_objects [get_pins u_rst_*.u_bypass.u_mux/B2]] {get_full_name $object}]]
-if {[llength $net_names] == 0} {
-  error "test_mode reaches no reset bypass mux"
+# Test mode nets
+# test_mode is held by case analysis in both modes, so repair never sees its
+# slew, and its nets run from the south-west corner to the reset bypass muxes
+# about 110 um north and to the clock muxes at the notch. A net whose loads lie
+# far from its driver gets a chain: one buffer half way along, one at the
+# centre of the loads. Repair sometimes buffers test_mode on its own, and then
+# the muxes hang on several nets. So the chains go where the extracted slew
+# says, and the check is repeated once the chains are routed.
+proc test_mode_nets {} {
+  set names {}
+  foreach pattern {u_rst_*.u_bypass.u_mux/B2 u_rst_*.u_bypass.u_select/A u_clkgen.u_*_mux.u_mux/B2 u_clkgen.u_*_mux.u_select/A} {
+    foreach object [get_nets -quiet -of_objects [get_pins -quiet $pattern]] {
+      lappend names [get_full_name $object]
+    }
+  }
+  return [lsort -unique $names]
 }
 
-# Repair sometimes buffers test_mode on its own, and then the muxes hang on
-# several nets. The chain is left out in that case, and the slew check below
-# judges repair's buffers instead.
-set chain_nets $net_names
-if {[llength $net_names] > 1} {
-  utl::info FLW 60 "test_mode reaches the reset bypass muxes on [llength $net_names] nets, already buffered; no chain added"
-} else {
-  set net_name [lindex $net_names 0]
+# Buffers half way along a net and at its loads' centre; returns the chain's
+# cells and nets.
+proc add_chain {net_name name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
   set net [$block findNet $net_name]
-
   set load_x 0.0
   set load_y 0.0
   set loads 0
@@ -39,30 +44,35 @@ if {[llength $net_names] > 1} {
       incr loads
     }
   }
-  set dbu [$block getDefUnits]
+  if {![info exists driver_x]} {
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set driver_x [$box xCenter]
+      set driver_y [$box yCenter]
+    }
+  }
   set end_x [expr {$load_x / $loads / $dbu}]
   set end_y [expr {$load_y / $loads / $dbu}]
   set middle_x [expr {($driver_x / $dbu + $end_x) / 2}]
   set middle_y [expr {($driver_y / $dbu + $end_y) / 2}]
 
-  remove_fillers
-  global_route -start_incremental
-
   set middle [insert_buffer -net $net_name -buffer_cell BUFx4_ASAP7_75t_L \
-    -location [list $middle_x $middle_y] -buffer_name test_mode_middle -net_name test_mode_middle_net]
+    -location [list $middle_x $middle_y] -buffer_name ${name}_middle -net_name ${name}_middle_net]
   set end [insert_buffer -net [[[$middle findITerm Y] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
-    -location [list $end_x $end_y] -buffer_name test_mode_end -net_name test_mode_end_net]
-  set chain [list [$middle getName] [$end getName]]
-  set chain_nets {}
+    -location [list $end_x $end_y] -buffer_name ${name}_end -net_name ${name}_end_net]
+  set nets {}
   foreach inst [list $middle $end] {
-    lappend chain_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
   }
-  set chain_nets [lsort -unique $chain_nets]
+  return [list [list [$middle getName] [$end getName]] [lsort -unique $nets]]
+}
 
-  # Legalize the new buffers only
+# Places the new cells alone and routes their nets again.
+proc route_chains {cells nets} {
+  set block [ord::get_db_block]
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $chain} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $cells} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -72,10 +82,8 @@ if {[llength $net_names] > 1} {
     $inst setPlacementStatus PLACED
   }
   global_connect
-
-  # Reroute the chain
-  foreach chain_net $chain_nets {
-    set wire [[$block findNet $chain_net] getWire]
+  foreach net_name $nets {
+    set wire [[$block findNet $net_name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
@@ -85,24 +93,60 @@ if {[llength $net_names] > 1} {
   detailed_route -output_drc $drc_report -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
-
-  # Router violations
   if {[file size $drc_report] > 0} {
     error "routing violations after the ECO, see $drc_report"
   }
 }
 
-# Slew at the slow corner, extracted
-# Under case analysis the timer starts test_mode's nets at zero slew, so the check
-# lifts it.
+# Test mode nets over the slew limit at the slow corner, extracted. Under case
+# analysis the timer starts test_mode's nets at zero slew, so the check lifts it.
 source [file join [file dirname [file normalize [info script]]] via_resistance.tcl]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-read_spef -corner slow $::env(OBJECTS_DIR)/eco.spef
 unset_case_analysis [get_ports test_mode]
-foreach chain_net $chain_nets {
-  report_check_types -max_slew -corner slow -net $chain_net -max_count 20
+
+proc violating_nets {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco.spef
+  read_spef -corner slow $::env(OBJECTS_DIR)/eco.spef
+  set found {}
+  foreach net_name [test_mode_nets] {
+    with_output_to_variable report [list report_check_types -max_slew -corner slow -net $net_name -violators]
+    if {[string match *VIOLATED* $report]} {
+      lappend found $net_name
+    }
+  }
+  return $found
+}
+
+set chained {}
+set round 0
+set pending [test_mode_nets]
+if {[llength $pending] > 1} {
+  utl::info FLW 60 "test_mode reaches the bypass and clock muxes on [llength $pending] nets, already buffered"
+  set pending {}
+}
+while {1} {
+  if {[llength $pending]} {
+    incr round
+    remove_fillers
+    global_route -start_incremental
+    set cells {}
+    set nets {}
+    foreach net_name $pending {
+      lassign [add_chain $net_name test_mode_${round}_[llength $chained]] chain_cells chain_nets
+      lappend cells {*}$chain_cells
+      lappend nets {*}$chain_nets
+      lappend chained $net_name
+    }
+    route_chains $cells $nets
+    utl::info FLW 61 "round $round: chains on [llength $pending] test_mode nets"
+  }
+  set pending [violating_nets]
+  if {![llength $pending] || $round >= 2} break
+}
+
+foreach net_name [test_mode_nets] {
+  report_check_types -max_slew -corner slow -net $net_name -max_count 20
 }
 report_check_types -max_slew -corner slow -violators
 set slew_violations [sta::max_slew_violation_count]
