@@ -255,3 +255,97 @@ case that broke the plan or the specification as first written.
        rest of the block with zero, since some untouched endpoints already sit
        at 17.2 ps of hold at the flow's extraction.
      - ECO stage log (changed registers 36 ps hold or more, no repair)
+
+Clock gating review
+-------------------
+
+The clock gating of release 1.2 changes the clock architecture, so its plan
+(the plan's section Clock gating, with the requirements and the interface
+specification) was reviewed by a reviewer who had no part in it. The reviewer
+worked the cases through the documents and checked figures against the kit's
+gate cell, with small netlists in the timer and the simulator. Each row is a
+case as the reviewer put it, with what the runs then showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - With ``scan_en`` held at 1 the timer passes no rising edge through a
+       gate, so in shift the paths into and out of the 5,888 gated flops,
+       the scan links between gate groups among them, would go untimed, and
+       so would the shift-mode views at the top.
+     - serious
+     - The sign-off times the gated registers in shift: its shift reports
+       of r019 hold paths launched at gated ring flops, with the clock through
+       the gate. The flow's and the own checks' shift sessions leave
+       ``scan_en`` free. Chains now start on ungated flops and end on clk_ring
+       flops, so no scan port's path passes a gate and the shift views keep
+       every port arc.
+     - sign-off shift timing (r019, r020); chain report; views check and top
+       trial (r021)
+   * - G2
+     - A gate's clock leads its flops by about 77 ps and the gate needs 63 to
+       71 ps of setup, so an enable has about 130 ps less than the select path
+       it replaced. Any 1.1 staging select path with less than that slack
+       fails at the gate's ``ENA``.
+     - medium
+     - The plan gives the enable's budget. The enables are checked like every
+       other path, at both corners.
+     - r019: worst ``ENA`` setup +154 ps at SS (block worst +78 ps), hold at
+       ``ENA`` +125 ps or more at FF; r020 and r021 the same check
+   * - G3
+     - The gates' tree is balanced by its mean arrival only, which bounds no
+       register's insertion or skew. Between ungated and gated clk_lnk flops
+       a pair can need about 88 ps of hold, as the 77 ps offset of the first
+       trial did when hold repair ran out of buffers.
+     - medium
+     - The trial routing reports each gate's registers (their means span
+       33 to 39 ps), the own skew and insertion check counts every gated
+       register, and hold repair covers the pairs.
+     - own clock check (skew and insertion with gated registers), hold
+       buffer count against 1.1 (r019: 6,657 against 7,127)
+   * - G4
+     - A link reset that acts at an edge where clk_mem rises would clear a
+       queue write register at that edge, so a zero-delay simulation and the
+       silicon would disagree on one queue write.
+     - medium
+     - No change: the write enables and the gated data registers load only
+       when ``mem_phase`` is set, also while the link side is in reset or
+       flushes, so none of them changes at a clk_mem rising edge. The plan now
+       says so.
+     - bench runs ``test=rst_lnk`` and ``test=sync`` on RTL and netlists
+   * - G5
+     - The plan puts a lockup latch wherever a chain changes clock tree, and
+       the gates' tree parts from clk_lnk's at the pin, yet the chains add
+       none there.
+     - minor
+     - The plan says that gated registers belong to clk_lnk's tree for the
+       chains, and that the links are repaired for hold instead.
+     - scan shift simulation through every chain; shift hold at sign-off
+   * - G6
+     - The outline is locked, yet the plan draws it again, and its floorplan
+       text still derived 173 x 148 um. About 1,000 of the 6,793 fewer cells
+       were not explained by the removed selects.
+     - medium
+     - The outline is drawn again for the specification's 52%, within the
+       locked area's maximum, with the notch, pin sides and pin order kept;
+       the plan and the integration notes give the derivation. The other
+       cells were 792 inverters that fed the selects' enables and a few
+       reshaped gates.
+     - own utilization check (routed 52.0% at 165.5 x 148 um); pin order
+       check; top trial
+   * - G7
+     - ``scan_en`` is held in both modes, so its path to the gates' and the
+       flops' test enables is timed in none, while capture needs it to fall
+       in time.
+     - minor
+     - As before the gates: ``scan_en`` is a test-time signal that the tester
+       settles before the capture edge. The plan and the integration notes
+       say so.
+     - none (open, as for every scan flop since release 1.0)

@@ -34,7 +34,7 @@ For the top this means:
 Outline
 -------
 
-The block is an L: a bounding box of 173 x 148 um less a notch of 55 x 65 um at
+The block is an L: a bounding box of 165.5 x 148 um less a notch of 55 x 65 um at
 its northeast corner, where the PHY's lane-adaptation block sits. The die and
 core are drawn as the L itself. The core sits 20 sites (1.08 um) inside the die
 at the sides and 4 rows (1.08 um) at the top and bottom.
@@ -49,24 +49,27 @@ at the sides and 4 rows (1.08 um) at the top and bottom.
      - 0
      - 0
    * - southeast
-     - 173
+     - 165.5
      - 0
    * - notch, east edge
-     - 173
+     - 165.5
      - 83
    * - notch, inner corner
-     - 118
+     - 110.5
      - 83
    * - notch, north edge
-     - 118
+     - 110.5
      - 148
    * - northwest
      - 0
      - 148
 
-The outline is fixed: it gives 52% utilization on the routed area of the first
-whole sign-off run, as the design plan derives. The die area is 25,604 um2 as a
-bounding box, and the L itself is 22,029 um2.
+The outline gives 52% utilization on the routed area, as the design plan
+derives. Releases 1.0 to 1.1 had a bounding box of 173 x 148 um. The clock gates
+of release 1.2 took 9% of the cell area away, so from 1.2 the L is 7.5 um
+narrower, with the same notch, the same pin sides and the same order in every
+pin run. The die area is 24,494 um2 as a bounding box, and the L itself is
+20,919 um2.
 
 Pins
 ----
@@ -448,9 +451,9 @@ and split where it crosses the inner corner. It then adds the L as a polygon on
 the OVERLAP layer, which is how LEF describes a block that is not a rectangle::
 
    LAYER OVERLAP ;
-    POLYGON  0 0  0 148  118 148  118 83  173 83  173 0 ;
+    POLYGON  0 0  0 148  110.5 148  110.5 83  165.5 83  165.5 0 ;
 
-``SIZE`` stays 173 BY 148, the bounding box. The step then opens each signal
+``SIZE`` stays 165.5 BY 148, the bounding box. The step then opens each signal
 pin to its edge: it cuts the pin's shape, widened by two tracks on each side
 and carried to the nearest edge of the L (for the notch pins, the notch edge),
 out of the obstruction on the pin's layer. One track on each side left 651
@@ -466,7 +469,7 @@ read a copy with those three lines restored, or OpenROAD drops the polygon with
 warning ODB-0176 and the block stands as its full bounding box.
 ``make handoff`` reads the abstract back in OpenROAD with such a copy and stops
 on any warning or error. The read-back gives the L as two OVERLAP boxes,
-(0, 0) to (173, 83) and (0, 83) to (118, 148).
+(0, 0) to (165.5, 83) and (0, 83) to (110.5, 148).
 
 Parasitics
 ~~~~~~~~~~

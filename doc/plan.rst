@@ -421,6 +421,13 @@ gates, and the gates' own power.
      - 0.026
      - 1.4
      - 1.4
+   * - staging entry tags, bits 7 to 0 (from r020)
+     - 128
+     - 16
+     - ``tag_write_entry[i]``
+     - 0.026
+     - 0.2
+     - 0.2
    * - packer first half line (``line_low``)
      - 256
      - 4
@@ -450,17 +457,18 @@ gates, and the gates' own power.
      - 0.1
      - 0.1
    * - total
-     - 5,888
-     - 94
+     - 6,016
+     - 110
      -
      -
-     - 8.4
-     - 9.2
+     - 8.6
+     - 9.4
 
-So release 1.2 should draw about 89.4 mW at the workload, 8.6% less than 1.1,
-with the clock tree at about 3.5 mW and the flops at about 7.4 mW. These three
-figures stand in the sign-off configuration as goals, each with a little room
-above it. The saving stays under 10% because 71% of the block's power is in
+With the first 94 gates, release 1.2 should draw about 89.4 mW at the
+workload, 8.6% less than 1.1, with the clock tree at about 3.5 mW and the
+flops at about 7.4 mW. These three figures stand in the sign-off configuration
+as goals, each with a little room above it, and were written there before the
+gated design was first signed off. The saving stays under 10% because 71% of the block's power is in
 the macros, which this release leaves as they are, and register gates can only
 reach the 28.6 mW of logic.
 
@@ -471,8 +479,8 @@ Banks left ungated:
 - The DRAM port registers clear to zero whenever no channel loads, because the
   interface holds ``dram_hdr`` and ``dram_data`` at zero while ``dram_valid`` is
   low. They load on every clk_mem cycle and would need that rule changed first.
-- The entry tags (8 bits an entry) and spans (4 bits) would need a gate for every
-  8 or 4 flops, which costs about a fifth of what it saves.
+- The entry spans (4 bits an entry) would need a gate for every 4 flops, which
+  costs about a fifth of what it saves.
 - The counters and control registers of the register file and the sequence
   checker load on every cycle or seldom carry data, for at most 0.3 mW.
 - The macros' clocks. The macro views charge 1.345 pJ on every edge of both clock
@@ -489,8 +497,25 @@ The gates therefore sit on clk_lnk only. clk_mem and clk_fab carry no gate, and
 the token return and the header macro's clk_mem write and clk_fab read keep
 their clock paths as they were.
 
-Wrapper
-~~~~~~~
+What the first sign-off showed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sign-off of the gated design (r019, 94 gates, at the old outline) gave
+89.7 mW in all, on the expected total, but 8.8 mW in the flops against the
+7.4 mW expected, and the combinational logic that much below its share. A
+gated ring flop still drew 0.32 uW at the workload, almost all of it at its D
+pin. In release 1.1 the select held D while a row was not written. Without it
+every flop of a bank sees the bank's write data change on every write to any
+of its 16 rows. The estimate had left that out, since it moved power between
+the two groups rather than adding any.
+
+So the ring's write data go to the rows by group of four: a group's data are
+held at zero unless one of its rows is written. That costs 1,024 AND gates (a
+group's data is one AND a bit) and spares three quarters of the ring's flops
+their data toggles, about 0.8 mW in the flops. The entry tags got gates of
+their own as well (16 gates, 0.2 mW), since their selects had held them the
+same way. Release 1.2 ships with these 110 gates.
+
 
 ``rpe_clkgate`` instantiates the kit's integrated clock gate
 (``ICGx2_ASAP7_75t_R``): a latch that is open while the clock is low, followed
@@ -526,27 +551,45 @@ them. The packer's gates are cloned per 64-bit lane (four on ``line_start``,
 eight on ``line_finish``), so that each sits by its lane's flops instead of
 one gate pulling a long net across the data macros' row.
 
-A gate's clock arrives at the gate about one tree level ahead of its
-registers, so its enable has that much less than a cycle, less the gate's own
-setup. The enables come from the slot and pack cycles' registers through a
-rank compare and a row decode (ring), the allocation (headers) or the phase
-(packer). Their checks are setup checks at the gates' ``ENA`` pins, held to the
-same margins as every other path at both corners.
+A gate's clock arrives at the gate ahead of its registers by the gate and the
+small tree below it (about 70 ps at the slow corner), and the gate needs about
+65 ps of setup against the scan flop's 30 ps. An enable path therefore has
+about 100 ps less than the select path it replaces, and about 20 ps more of
+on-chip variation, since the gates' tree parts from clk_lnk's at the pin. The
+enables come from the slot and pack cycles' registers through a rank compare
+and a row decode (ring), the allocation (headers and tags) or the phase
+(packer). Their checks are setup checks at the gates' ``ENA`` pins, held to
+the same margins as every other path at both corners. In r019 the worst of
+them had 154 ps at the slow corner (an entry header's gate, from the
+scanner's slot count), where the block's worst path had 78 ps.
 
 Scan and test mode
 ~~~~~~~~~~~~~~~~~~
 
 In shift, ``scan_en`` opens every gate, so the 8 chains shift through every
 gated flop at every edge. In capture ``scan_en`` is low and each gate follows
-its functional enable, which is built from scanned registers. The chains keep
-the flops of one gate next to each other, so that few links join registers
-whose clock paths part at the root.
+its functional enable, which is built from scanned registers. ``scan_en`` is a
+test-time signal: the constraints hold it at 0 or 1 in each mode, so its
+transition is timed in neither, and the tester must settle it before the
+capture edge as for every scan flop.
+
+The gated registers belong to clk_lnk's tree for the chains: the gates' tree
+starts at the same pin and is balanced to the same arrival, so a chain takes
+no lockup latch between gated and ungated flops, and those links are repaired
+for hold like any other. The chains keep the flops of one gate next to each
+other, so that few links join registers whose clock paths part at the pin,
+and every chain starts on an ungated flop.
 
 The timer passes no rising edge through an integrated gate whose test enable
-is held at 1. The shift-mode sessions of the flow and of the own clock checks
-therefore leave ``scan_en`` free, so that the gated registers are timed and
-repaired in shift. The sign-off holds it at 1 as the shift constraints say and
-times them itself.
+is held at 1, so with the shift constraints as they stand a timing model or a
+flow session would leave the gated registers untimed. The shift-mode
+sessions of the flow and of the own clock checks therefore leave ``scan_en``
+free, so that the gated registers are timed and repaired in shift. The
+sign-off holds it at 1 as the shift constraints say and times them itself (in
+r019 its shift reports hold paths launched at gated ring flops, with the
+clock through the gate). Since the chains start on ungated flops and end on
+clk_ring flops, no scan port's own path passes a gate, and the shift-mode
+timing models of the hand-off need no such step.
 
 Cross-ratio paths through gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -554,16 +597,22 @@ Cross-ratio paths through gates
 ``dq_wdata`` and ``hq_wdata`` are launched on gated clk_lnk registers and
 written into the data and header macros on clk_mem. These paths keep their
 1 ns, and their launch clock now passes a gate, so their launch-to-capture skew
-is counted from the gated registers' arrival. The cross-ratio report of the
+is counted from the gated registers' arrival. Their gates open only with
+``line_finish`` or the header writes, which are qualified by the clk_lnk phase
+where clk_mem falls (``mem_phase``), also while the link side is held in reset
+or flushes. So the rule that every register a clk_mem macro reads changes only
+at that edge still holds with the gates in. The cross-ratio report of the
 release run lists them with the others. The token return and the header
 macro's clk_fab read have no gate on either side.
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-Synthesis gives 31,227 cells and 8,463.5 um2, against 38,020 cells and
-9,312.9 um2 for release 1.1 (9.1% less area), because 5,888 select gates go and
-94 gates come in. The routed design at the locked outline came to 49.3%
+With the first 94 gates synthesis gave 31,227 cells and 8,463.5 um2, against
+38,020 cells and 9,312.9 um2 for release 1.1 (9.1% less area). The selects were
+mostly inverting ``OAI22`` and ``AO32`` cells (5,952 fewer), and 792 inverters
+that fed their enables went with them. With the ring's data groups and the
+tags' gates release 1.2 synthesizes to 32,344 cells and 8,560.7 um2. The routed design at the locked outline came to 49.3%
 utilization, below the 50 to 54% window, so the outline is drawn again for
 52% (see Floorplan). No cell is added to hold the figure.
 
