@@ -190,6 +190,16 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 0
      - 54,124 placed
      - 52.9%
+   * - r019
+     - 9c90aaa, clock gates at 173 x 148 um
+     - route and ECO; sign-off of timing, power and clocks passes
+     - +70.9
+     - 0
+     - +19.7
+     - 0
+     - not judged
+     - 46,392 routed
+     - 49.3%
    * - r018
      - 3a1c190, release 1.1
      - whole sign-off of both configurations and ``--release``, SIGNOFF PASS; top trial passes
@@ -208,6 +218,8 @@ clocks, and overflow counts tracks over the reduced capacity of global routing
 RTL freeze is declared at 922d209 after r005. The outline was drawn at
 175 x 150 um with a 55 x 65 um notch until r008, and from r009 on at
 173 x 148 um with the same notch, which gives 52% on r007's routed area.
+From release 1.2 (after r019) it is 165.5 x 148 um with the same notch, which
+gives 52% with the clock gates in.
 
 Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r003-placement-from-clean-checkout.rst``, ``r004-first-route-and-signoff.rst``,
@@ -217,4 +229,4 @@ Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r011-signoff-pass.rst``, ``r012-views-at-a-top.rst``,
 ``r013-release-1.0.rst`` with its generated cross-ratio report
 ``r013-cross-ratio.rst``, ``r014-top-routed.rst``, ``r015-divided-models.rst``, ``r016-release-1.0.1.rst``,
-``r017-eco1.rst``, ``r018-release-1.1.rst``.
+``r017-eco1.rst``, ``r018-release-1.1.rst``, ``r019-clock-gates.rst``.
