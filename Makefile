@@ -67,7 +67,8 @@ check-bad-pin-order:
 ci: signoff-sources unit check-bad-unit mutant-proofs place check-floorplan check-feed-points check-pin-order equiv early
 
 # Every level from the sources to the GDS, then the whole sign-off, the
-# project's own checks on the final layout and the hand-off views
+# project's own checks on the final layout, the idle power and the hand-off
+# views
 FINAL_DEF ?= $(BUILD)/flow/results/asap7/rpe/eco/final.def
 
 # The clock checks read the sign-off's own parasitics, so their slacks and
@@ -82,6 +83,7 @@ signoff: eco unit check-feed-points
 	  CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef
 	$(MAKE) bench-netlist BENCH_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) BENCH_NETLIST_RUNS=+test=acklat \
 	  BENCH_NETLIST_WORK=$(BUILD)/bench/final
+	$(MAKE) power-idle
 	$(MAKE) handoff
 	$(MAKE) floorplan-images
 
