@@ -87,6 +87,10 @@ Sign-off
      -
      - +154.1 (``u_stage.g_header[13]``)
      -
+   * - idle power (``make power-idle``, with the allowance)
+     - 85.4
+     - 76.6
+     - 76.2
    * - cells and taps, routed
      - 54,121
      - 46,392
