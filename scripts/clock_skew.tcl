@@ -25,10 +25,11 @@ set ratio_clocks {clk_lnk clk_mem clk_fab}
 set balance_exclusions {u_clkgen.mem_div* u_clkgen.fab_div*}
 
 # Clock tree of a sink
-# The sink's clock net is followed back through buffers and inverters. A tree
-# that reaches the clk_lnk port that way is clk_lnk's own, one that stops at a
-# gate (the test mux) is a divided tree. This holds in both modes. Every net
-# walked keeps its answer, so sinks on a known net cost one look-up.
+# The sink's clock net is followed back through buffers, inverters and clock
+# gates. A tree that reaches the clk_lnk port that way is clk_lnk's own, one
+# that stops at any other cell (the test mux) is a divided tree. This holds in
+# both modes. Every net walked keeps its answer, so sinks on a known net cost
+# one look-up.
 set net_trees [dict create]
 proc sink_tree {pin} {
   global net_trees
@@ -53,6 +54,11 @@ proc sink_tree {pin} {
     }
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
+    # A clock gate's registers belong to the tree that feeds its clock pin.
+    if {[regexp {^ICG} $master]} {
+      set net [get_nets -of_objects [get_pins [get_full_name $cell]/CLK]]
+      continue
+    }
     if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set tree divided
       break
