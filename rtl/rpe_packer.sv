@@ -135,6 +135,8 @@ module rpe_packer
   logic line_start;
   logic line_finish;
   logic line_mgmt;
+  logic low_load;
+  logic mgmt_load;
   logic line_advance;
   logic line_write;
   logic [POS_BITS-1:0] line_pos_next;
@@ -149,6 +151,13 @@ module rpe_packer
                       && !line_domain_rst && (line_vc != 2'd3) && (line_span != 4'd0);
     line_finish     = second_pull && mem_phase && line_judged;
     line_mgmt       = !second_pull && line_judged && line_keep && !line_domain_rst
+                      && (line_vc == 2'd3) && (line_span != 4'd0) && !mgmt_full;
+    // The clock gates load as the pulls do, whatever the domain resets say,
+    // so that no gate enable comes from a clk_mem or clk_fab register. The
+    // extra loads land while the register holds nothing that is read.
+    low_load        = !second_pull && !mem_phase && (line_judged ? line_keep : line_ended)
+                      && (line_vc != 2'd3) && (line_span != 4'd0);
+    mgmt_load       = !second_pull && line_judged && line_keep
                       && (line_vc == 2'd3) && (line_span != 4'd0) && !mgmt_full;
     line_advance    = line_finish || line_skip || line_mgmt;
     line_write      = line_finish && line_keep && !mem_rst;
@@ -194,7 +203,7 @@ module rpe_packer
 
     rpe_clkgate u_gate (
       .clk         (clk),
-      .enable      (line_start),
+      .enable      (low_load),
       .test_enable (test_enable),
       .gated_clk   (low_clk)
     );
@@ -227,7 +236,7 @@ module rpe_packer
 
   rpe_clkgate u_mgmt_gate (
     .clk         (clk),
-    .enable      (line_mgmt),
+    .enable      (mgmt_load),
     .test_enable (test_enable),
     .gated_clk   (mgmt_clk)
   );
@@ -265,18 +274,23 @@ module rpe_packer
   logic head_advance;
   logic head_write;
   logic mgmt_write;
+  logic word_load;
+  logic word_mgmt;
   logic mgmt_next;
 
   always_comb begin
     head_advance = 1'b0;
     head_write   = 1'b0;
     mgmt_write   = 1'b0;
+    word_load    = 1'b0;
+    word_mgmt    = 1'b0;
     mgmt_next    = mgmt_second;
     if (quiesce) begin
       mgmt_next = 1'b0;
       if ((|owed) && owed[head_ptr[IDX_BITS-1:0]]) begin
         if (mem_phase) begin
           head_write   = !mem_rst;
+          word_load    = 1'b1;
           head_advance = 1'b1;
         end
       end else if (|owed) begin
@@ -285,10 +299,13 @@ module rpe_packer
     end else if (mgmt_second) begin
       if (mem_phase) begin
         mgmt_write   = !fab_rst;
+        word_load    = 1'b1;
+        word_mgmt    = 1'b1;
         head_advance = 1'b1;
         mgmt_next    = 1'b0;
       end
     end else if (head_judged && head_passed) begin
+      word_load = mem_phase && head_keep;
       if (!head_keep || head_domain_rst) begin
         head_advance = 1'b1;
       end else if (mem_phase) begin
@@ -330,17 +347,20 @@ module rpe_packer
     end
   end
 
+  // The header word's gate opens for every write the header writer attempts,
+  // also one that a domain reset then drops, so that its enable comes from
+  // clk_lnk registers alone. A dropped write sets no write enable.
   logic header_clk;
 
   rpe_clkgate u_header_gate (
     .clk         (clk),
-    .enable      (head_write || mgmt_write),
+    .enable      (word_load),
     .test_enable (test_enable),
     .gated_clk   (header_clk)
   );
 
   always_ff @(posedge header_clk) begin
-    hq_wdata <= head_write ? head_word : mgmt_word;
+    hq_wdata <= word_mgmt ? mgmt_word : head_word;
   end
 
   // management payload word, handed from the line writer to the header writer
