@@ -107,9 +107,17 @@ if {[llength $unclocked]} {
   puts "note [llength $unclocked] clock pins reached by no clock: [lrange $unclocked 0 4]"
 }
 
-set derated [sink_arrivals $sinks]
+# A clock gate's clock pin is no sink of its own, but it captures the paths to
+# its enable, so it gets arrivals for the cross-ratio pairs.
+set gate_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_pins [get_pins "[$inst getName]/CLK"]
+  }
+}
+set derated [sink_arrivals [concat $sinks $gate_pins]]
 remove_derates
-set plain [sink_arrivals $sinks]
+set plain [sink_arrivals [concat $sinks $gate_pins]]
 
 # Insertion
 # Limits apply at the slow corner, by the tree that feeds the sink.
