@@ -120,6 +120,7 @@ module rpe_link_side
     .SLOTS (SLOTS)
   ) u_stage (
     .clk               (clk),
+    .test_enable       (1'b0),
     .quiesce           (quiesce),
     .mem_rst           (mem_rst),
     .fab_rst           (fab_rst),
@@ -147,6 +148,7 @@ module rpe_link_side
     .SLOTS (SLOTS)
   ) u_packer (
     .clk               (clk),
+    .test_enable       (1'b0),
     .lnk_rst           (rst),
     .mem_phase         (mem_phase),
     .mem_rst           (mem_rst),

@@ -73,6 +73,7 @@ module rpe_scan_stage
     .SLOTS (SLOTS)
   ) u_stage (
     .clk               (clk),
+    .test_enable       (1'b0),
     .quiesce           (quiesce),
     .mem_rst           (mem_rst),
     .fab_rst           (fab_rst),
