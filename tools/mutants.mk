@@ -22,8 +22,9 @@ seqchk_dup_match_stuck.files := rtl/rpe_pkg.sv rtl/rpe_seqchk.sv
 # staged entry number only beside staged_entry, which is all that its readers
 # look at.
 MUTANT_LINK_SIDE := rtl/rpe_pkg.sv rtl/rpe_scanner.sv rtl/rpe_seqchk.sv rtl/rpe_stage.sv rtl/rpe_packer.sv \
-  tests/cases/mutants/rpe_link_side.sv
-MUTANT_SCAN_STAGE := rtl/rpe_pkg.sv rtl/rpe_scanner.sv rtl/rpe_stage.sv tests/cases/mutants/rpe_scan_stage.sv
+  tests/cases/mutants/rpe_clkgate_model.sv tests/cases/mutants/rpe_link_side.sv
+MUTANT_SCAN_STAGE := rtl/rpe_pkg.sv rtl/rpe_scanner.sv rtl/rpe_stage.sv tests/cases/mutants/rpe_clkgate_model.sv \
+  tests/cases/mutants/rpe_scan_stage.sv
 
 stage_third_entry_bit1.top         := rpe_link_side
 stage_third_entry_bit1.files       := $(MUTANT_LINK_SIDE)
@@ -88,7 +89,11 @@ mutant-proof-%:
 	  status=$$?; grep -E 'Verdict|diagnosis' eqcheck.log; echo "$*: equivalence exit $$status"; exit $$status
 
 # Yosys and ABC: a miter of the original and the patched unit, latch
-# correspondence, then property directed reachability. eqcheck found no
+# correspondence, then property directed reachability. The miter has one
+# clock, so the registers behind clock gates take their gates' enables as load
+# enables in both copies (scripts/gates_as_enables.py). With every gate kept as
+# a latch and a gated clock under clk2fflogic instead, the proof was undecided
+# after 900 s. eqcheck found no
 # relation between the registers of the link side for the staging mutant
 # within 900 s (twice) or 3000 s. Here every register starts at 0 and every
 # input, the resets among them, is free in every cycle. The miter must keep
@@ -110,6 +115,7 @@ mutant-miter-%:
 	cp --parents $($*.miter_files) $(MUTANTS_DIR)/$*-miter/original/
 	cp --parents $($*.miter_files) $(MUTANTS_DIR)/$*-miter/mutant/
 	patch -p1 --batch --forward --fuzz=0 -s -d $(MUTANTS_DIR)/$*-miter/mutant < tests/cases/mutants/$*.patch
+	python3 scripts/gates_as_enables.py $(foreach copy,original mutant,$(addprefix $(MUTANTS_DIR)/$*-miter/$(copy)/,$(filter rtl/%,$($*.miter_files))))
 	printf '%s\n' $(call MUTANT_MITER_SCRIPT,$*,$($*.miter_top),$($*.miter_files)) > $(MUTANTS_DIR)/$*-miter/miter.ys
 	cd $(MUTANTS_DIR)/$*-miter && TMPDIR=/tmp yosys -q -l miter.log miter.ys > /dev/null 2>&1 \
 	  || { tail -n 5 miter.log; exit 1; }
@@ -133,6 +139,13 @@ check-bad-mutant-proofs:
 	  echo "$(MUTANT_BAD): equivalence failed without a difference (see $(MUTANTS_DIR)/bad-proof.log)"; exit 1; \
 	fi; \
 	echo "$(MUTANT_BAD): equivalence failed as expected (not equivalent)"
+	@cp tests/cases/mutants/gate_two_blocks.sv $(MUTANTS_DIR)/gate_two_blocks.sv
+	@if python3 scripts/gates_as_enables.py $(MUTANTS_DIR)/gate_two_blocks.sv > $(MUTANTS_DIR)/bad-gates.log 2>&1; then \
+	  echo "gate_two_blocks: rewritten, but must fail"; exit 1; \
+	elif ! grep -q "2 blocks clocked by held_clk" $(MUTANTS_DIR)/bad-gates.log; then \
+	  echo "gate_two_blocks: failed for another reason (see $(MUTANTS_DIR)/bad-gates.log)"; exit 1; \
+	fi; \
+	echo "gate_two_blocks: the gate rewrite failed as expected (two blocks on one gated clock)"
 	@$(MUTANTS_MAKE) mutant-miter-$(MUTANT_BAD) > $(MUTANTS_DIR)/bad-miter.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ]; then \
