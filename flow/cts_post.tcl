@@ -111,13 +111,18 @@ proc delay_root {root_name cell index} {
 # The delay cells sit at the entry on short wires, where the estimate holds
 # to about 1.5 ps a cell, so they are counted by the estimate, and a second
 # trial adds what that count missed.
-proc trial_means {trees} {
+proc trial_run {} {
   upvar flow_dir flow_dir
   write_db $::env(RESULTS_DIR)/4_trial.odb
   write_sdc $::env(RESULTS_DIR)/4_trial.sdc
   set trial [exec [info nameofexecutable] -exit -no_splash -threads $::env(NUM_CORES) \
     [file join $flow_dir tree_trial.tcl] 2>@1]
   file delete $::env(RESULTS_DIR)/4_trial.odb $::env(RESULTS_DIR)/4_trial.sdc
+  return $trial
+}
+
+proc trial_means {trees} {
+  set trial [uplevel trial_run]
   set means {}
   foreach {root clock} $trees {
     if {![regexp "tree $root mean (\\S+)" $trial -> mean]} {
@@ -160,6 +165,86 @@ foreach trial {first second} {
 }
 foreach {root clock} $trees {
   lappend kept [$block findInst ${root}_buffer] [[[$block findInst ${root}_buffer] findITerm A] getNet]
+}
+
+# Gate balance
+# The gates' tree meets the others by its gate at nine tenths of the range,
+# since the trees below the gates differ: a gate with eight flops has no
+# buffer level below it and runs about 30 ps early, while a few large ones run
+# late. Each gate whose registers come more than 5 ps before clk_lnk's mean
+# then gets delay cells ahead of its clock pin, and each one more than 12 ps
+# after it takes its clock from one level up the gates' tree. Only the few
+# outliers above that band may move: moving 42 gates up at once slowed the
+# whole tree by 50 ps, since the upper nets are long. The gate's own cell
+# gives its registers' early and late arrivals about 18 ps apart, which the
+# skew between a late and an early register counts in full, so the band is
+# kept narrow.
+set ::gate_serial 0
+set ::gate_delay_cells {}
+proc delay_gate {gate} {
+  global gate_serial
+  set block [ord::get_db_block]
+  set pin [$gate findITerm CLK]
+  set input [$pin getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] clk_gate_delay_${gate_serial}_buffer]
+  set output [odb::dbNet_create $block clk_gate_delay_$gate_serial]
+  $output setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::gate_delay_cells $buffer $output
+  incr gate_serial
+}
+
+set trial [trial_run]
+if {![regexp {tree clk_lnk_root mean (\S+)} $trial -> gate_target]} {
+  utl::error FLW 42 "the trial routing reported no arrival for clk_lnk_root"
+}
+estimate_parasitics -placement
+unset_timing_derate
+set delayed 0
+set lifted 0
+foreach {line name mean} [regexp -all -inline {gate (\S+) mean (\S+)} $trial] {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    utl::error FLW 43 "no clock gate $name"
+  }
+  set offset [expr {$mean - $gate_target}]
+  if {$offset < -5.0} {
+    set start [arrival $name/CLK clk_lnk]
+    set cells 0
+    while {$cells < 6 && [arrival $name/CLK clk_lnk] - $start < -$offset - 2.0} {
+      delay_gate $gate
+      incr cells
+      estimate_parasitics -placement
+    }
+    incr delayed
+  } elseif {$offset > 12.0} {
+    set pin [$gate findITerm CLK]
+    set left [$pin getNet]
+    set driver [driver_inst $left]
+    if {![is_tree_cell $driver]} continue
+    set above [[$driver findITerm A] getNet]
+    if {$above eq [$block findNet clk_gate_root]} continue
+    $pin disconnect
+    $pin connect $above
+    if {[llength [$left getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $left
+    }
+    incr lifted
+  }
+}
+lappend kept {*}$::gate_delay_cells
+utl::info FLW 44 "gates against clk_lnk's mean of [format %.1f $gate_target] ps: $delayed early ones delayed, $lifted late ones moved up a level"
+detailed_placement
+set trial [trial_run]
+if {[regexp {gated registers (\S+) to (\S+)} $trial -> early late]} {
+  utl::info FLW 41 "gated registers: gates' means [format %.1f $early] to [format %.1f $late] ps, routed"
 }
 
 # The entry, the roots and the delay cells stay as built from here on.

@@ -22,18 +22,23 @@ file delete $spef
 
 set_propagated_clock [all_clocks]
 unset_timing_derate
-foreach {root clock} {clk_lnk_root clk_lnk clk_gate_root clk_lnk clk_mem_root clk_mem clk_fab_root clk_fab clk_ring_root clk_ring} {
+foreach {root clock} {clk_lnk_root clk_lnk clk_mem_root clk_mem clk_fab_root clk_fab clk_ring_root clk_ring} {
   puts "tree $root mean [mean_arrival $root $clock]"
 }
 
-# Each clock gate's registers, by the same measure
+# Each clock gate's registers, by the same measure. The gates' tree stands for
+# the gate at nine tenths of their range, not for their mean: its early gates
+# can be delayed one by one, its late ones cannot.
 set gated {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated [mean_arrival [[$inst findITerm GCLK] getNet] clk_lnk]
+    set mean [mean_arrival [[$inst findITerm GCLK] getNet] clk_lnk]
+    puts "gate [$inst getName] mean $mean"
+    lappend gated $mean
   }
 }
 if {[llength $gated]} {
   set gated [lsort -real $gated]
+  puts "tree clk_gate_root mean [lindex $gated [expr {9 * [llength $gated] / 10}]]"
   puts "gated registers [lindex $gated 0] to [lindex $gated end]"
 }
