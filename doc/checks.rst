@@ -117,7 +117,7 @@ of rows.
      - limit
    * - insertion, clk_lnk tree
      - latest arrival at a sink whose clock net leads back to the clk_lnk pin
-       through buffers and inverters only
+       through buffers, inverters and clock gates only
      - 350 ps at the slow corner
    * - insertion, divided tree
      - latest arrival at a sink behind a test mux
@@ -132,7 +132,12 @@ of rows.
      - 80 ps
 
 Sinks are sorted into trees by structure rather than by clock name, so the
-insertion limits apply in ``shift`` too, where clk_lnk reaches every sink. At the
+insertion limits apply in ``shift`` too, where clk_lnk reaches every sink. A
+clock gate is followed through its clock pin, so gated registers belong to
+clk_lnk's tree and group. A gate's own clock pin is no sink, but a path to its
+enable is captured there, so it takes part in the cross-ratio pairs. In
+``shift`` the session leaves ``scan_en`` free, because the timer passes no
+rising edge through a gate whose test enable is held at 1. At the
 fast corner insertion is reported without a limit. The skew figures take no
 credit for common path pessimism, so a pair that shares most of its tree reads
 somewhat worse than it would in a timing report.
