@@ -540,11 +540,20 @@ a leaf sink of the clk_lnk tree, the gated registers arrived 77 ps after the
 rest in a first trial, and hold repair ran out of buffers. So the gates get a
 tree of their own, ``clk_gate_root``, from a root buffer at the clock entry
 beside clk_lnk's, and the tree builder builds a small tree below each gate.
-The tree balance step treats ``clk_gate_root`` as a fifth tree: its mean
-arrival is taken at the gated registers, through the gates, and delay cells
-ahead of its root buffer bring it to the same mean as the others. The gated
-registers' arrival then spreads with the gates' trees only, which the trial
-routing reports.
+The tree balance step treats ``clk_gate_root`` as a fifth tree, measured at
+the gated registers through the gates, and delay cells ahead of its root buffer
+bring it to the others. The trees below the gates differ, though: a gate with
+eight flops (an entry's tags) has no buffer level below it and runs about 30 ps
+early, and a few large gates run late. So the gates' tree is balanced by its
+gate at nine tenths of the range rather than by its mean, and then each gate
+is balanced on its own against clk_lnk's mean in a second routed trial: one
+whose registers come more than 5 ps early gets delay cells ahead of its clock
+pin, and one more than 12 ps late takes its clock from one level up the
+gates' tree. Only a few outliers may move up, because moving many loads the
+upper nets of the gates' tree, which are long. The gate's own cell gives its
+registers' early and late arrivals about 18 ps apart, and the skew between a
+late register and an early one counts that in full, so the band is kept
+narrow: in the routed trial the gates' means span about 30 ps.
 
 The placer puts each gate by its registers, since its output net ties it to
 them. The packer's gates are cloned per 64-bit lane (four on ``line_start``,
