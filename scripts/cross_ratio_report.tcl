@@ -55,6 +55,12 @@ if {!$multicycles} {
 # Pairs are grouped by clocks and by launch and capture register groups. Slack is
 # taken with the SDC's derates, skew with and without them.
 set sinks [clock_sinks]
+# A clock gate's clock pin captures the paths to its enable.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend sinks [get_pins "[$inst getName]/CLK"]
+  }
+}
 set derated [sink_arrivals $sinks]
 set pairs [cross_ratio_pairs $report_clocks]
 set groups [dict create]
