@@ -136,6 +136,8 @@ ifneq ($(XCHECK_NETLIST),)
 endif
 
 # Scan shift simulation of the stitched netlist
+# The cells come from Liberty, which leaves the clock gates out, so their
+# models are read beside them.
 $(CHECKS_DIR)/scan/cells.v: $(CHECKS_CELL_LIBS)
 	@mkdir -p $(CHECKS_DIR)/scan/lib
 	for lib in $(CHECKS_CELL_LIBS); do \
@@ -159,7 +161,7 @@ define scan_shift
 	$(SCAN_TRACE) $(1) --plusargs $(2)/chains.args
 	verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 	  -Wno-UNOPTFLAT --top-module rpe_scan_tb -Mdir $(2)/obj -o rpe_scan \
-	  $(CHECKS_DIR)/scan/cells.v $(CHECKS_MACRO_MODELS) $(1) tb/scan/rpe_scan_tb.sv > $(2)/build.log 2>&1 \
+	  $(CHECKS_DIR)/scan/cells.v models/icg_cells.v $(CHECKS_MACRO_MODELS) $(1) tb/scan/rpe_scan_tb.sv > $(2)/build.log 2>&1 \
 	  || { tail -20 $(2)/build.log; echo "scan shift: build failed"; exit 1; }
 	$(2)/obj/rpe_scan $$(cat $(2)/chains.args) > $(2)/run.log 2>&1; status=$$?; \
 	  grep "^SCAN" $(2)/run.log; \
