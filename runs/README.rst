@@ -200,6 +200,16 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - not judged
      - 46,392 routed
      - 49.3%
+   * - r020
+     - 6f7d2d9, 165.5 x 148 um, 110 gates
+     - whole sign-off: all but ``record`` pass, goals met; own skew, insertion and scan checks fail
+     - +81.8
+     - 0
+     - +19.8
+     - 0
+     - 0
+     - 47,962 routed
+     - 52.4%
    * - r018
      - 3a1c190, release 1.1
      - whole sign-off of both configurations and ``--release``, SIGNOFF PASS; top trial passes
@@ -229,4 +239,4 @@ Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r011-signoff-pass.rst``, ``r012-views-at-a-top.rst``,
 ``r013-release-1.0.rst`` with its generated cross-ratio report
 ``r013-cross-ratio.rst``, ``r014-top-routed.rst``, ``r015-divided-models.rst``, ``r016-release-1.0.1.rst``,
-``r017-eco1.rst``, ``r018-release-1.1.rst``, ``r019-clock-gates.rst``.
+``r017-eco1.rst``, ``r018-release-1.1.rst``, ``r019-clock-gates.rst``, ``r020-new-outline.rst``.
