@@ -1,4 +1,4 @@
-# Buffer chains on test_mode in the routed design
+# Buffer chains on test_mode and scan_en in the routed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -6,22 +6,40 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Test mode nets
-# test_mode is held by case analysis in both modes, so repair never sees its
-# slew, and its nets run from the south-west corner to the reset bypass muxes
-# about 110 um north and to the clock muxes at the notch. A net whose loads lie
-# far from its driver gets a chain: one buffer half way along, one at the
-# centre of the loads. Repair sometimes buffers test_mode on its own, and then
-# the muxes hang on several nets. So the chains go where the extracted slew
-# says, and the check is repeated once the chains are routed.
+# Test mode and scan enable nets
+# test_mode and scan_en are held by case analysis in the functional mode, and
+# test_mode in shift as well, so repair never sees some of their slew. Their
+# nets run from the south-west corner to the reset bypass muxes about 110 um
+# north, to the clock muxes at the notch, and to every scan flop and clock
+# gate. A net whose extracted slew is over the limit gets a chain: one buffer
+# half way along, one at the centre of its loads. Repair may already have
+# split such a net, so the chains go where the slew says, and the check is
+# repeated once they are routed. The nets are followed from the two ports
+# through buffers and inverters.
 proc test_mode_nets {} {
+  set block [ord::get_db_block]
   set names {}
-  foreach pattern {u_rst_*.u_bypass.u_mux/B2 u_rst_*.u_bypass.u_select/A u_clkgen.u_*_mux.u_mux/B2 u_clkgen.u_*_mux.u_select/A} {
-    foreach object [get_nets -quiet -of_objects [get_pins -quiet $pattern]] {
-      lappend names [get_full_name $object]
+  set waiting {}
+  foreach port {test_mode scan_en} {
+    lappend waiting [[$block findBTerm $port] getNet]
+  }
+  while {[llength $waiting]} {
+    set net [lindex $waiting 0]
+    set waiting [lrange $waiting 1 end]
+    if {[$net getName] in $names} continue
+    lappend names [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend waiting [$output getNet]
+        }
+      }
     }
   }
-  return [lsort -unique $names]
+  return [lsort $names]
 }
 
 # Buffers half way along a net and at its loads' centre; returns the chain's
@@ -98,11 +116,12 @@ proc route_chains {cells nets} {
   }
 }
 
-# Test mode nets over the slew limit at the slow corner, extracted. Under case
-# analysis the timer starts test_mode's nets at zero slew, so the check lifts it.
+# Nets over the slew limit at the slow corner, extracted. Under case analysis
+# the timer starts a held net at zero slew, so the check lifts it.
 source [file join [file dirname [file normalize [info script]]] via_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 
 proc violating_nets {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -120,11 +139,7 @@ proc violating_nets {} {
 
 set chained {}
 set round 0
-set pending [test_mode_nets]
-if {[llength $pending] > 1} {
-  utl::info FLW 60 "test_mode reaches the bypass and clock muxes on [llength $pending] nets, already buffered"
-  set pending {}
-}
+set pending {}
 while {1} {
   if {[llength $pending]} {
     incr round
@@ -139,7 +154,7 @@ while {1} {
       lappend chained $net_name
     }
     route_chains $cells $nets
-    utl::info FLW 61 "round $round: chains on [llength $pending] test_mode nets"
+    utl::info FLW 61 "round $round: chains on [llength $pending] test_mode and scan_en nets"
   }
   set pending [violating_nets]
   if {![llength $pending] || $round >= 2} break
