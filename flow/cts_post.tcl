@@ -178,15 +178,18 @@ foreach {root clock} $trees {
 # whole tree by 50 ps, since the upper nets are long. The gate's own cell
 # gives its registers' early and late arrivals about 18 ps apart, which the
 # skew between a late and an early register counts in full, so the band is
-# kept narrow.
+# kept narrow. The sign-off counts about 2 uW for each delay cell, so a gate
+# that is far off (an entry's tags, about 80 ps) gets the kit's small hold
+# buffers, about 35 ps each for a third of that power, and BUFx2 cells only
+# for the last steps.
 set ::gate_serial 0
 set ::gate_delay_cells {}
-proc delay_gate {gate} {
+proc delay_gate {gate cell} {
   global gate_serial
   set block [ord::get_db_block]
   set pin [$gate findITerm CLK]
   set input [$pin getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] clk_gate_delay_${gate_serial}_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clk_gate_delay_${gate_serial}_buffer]
   set output [odb::dbNet_create $block clk_gate_delay_$gate_serial]
   $output setSigType CLOCK
   $pin disconnect
@@ -217,10 +220,12 @@ foreach {line name mean} [regexp -all -inline {gate (\S+) mean (\S+)} $trial] {
   if {$offset < -5.0} {
     set start [arrival $name/CLK clk_lnk]
     set cells 0
-    while {$cells < 6 && [arrival $name/CLK clk_lnk] - $start < -$offset - 2.0} {
-      delay_gate $gate
+    set missing [expr {-$offset - 2.0}]
+    while {$cells < 6 && $missing > 0.0} {
+      delay_gate $gate [expr {$missing >= 35.0 ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_SL"}]
       incr cells
       estimate_parasitics -placement
+      set missing [expr {-$offset - 2.0 - ([arrival $name/CLK clk_lnk] - $start)}]
     }
     incr delayed
   } elseif {$offset > 12.0} {
