@@ -298,18 +298,21 @@ case as the reviewer put it, with what the runs then showed.
      - The plan gives the enable's budget. The enables are checked like every
        other path, at both corners.
      - r019: worst ``ENA`` setup +154 ps at SS (block worst +78 ps), hold at
-       ``ENA`` +125 ps or more at FF; r020 and r021 the same check
+       ``ENA`` +125 ps or more at FF; r021: +162.9 ps setup, +108.1 ps hold
    * - G3
      - The gates' tree is balanced by its mean arrival only, which bounds no
        register's insertion or skew. Between ungated and gated clk_lnk flops
        a pair can need about 88 ps of hold, as the 77 ps offset of the first
        trial did when hold repair ran out of buffers.
      - medium
-     - The trial routing reports each gate's registers (their means span
-       33 to 39 ps), the own skew and insertion check counts every gated
-       register, and hold repair covers the pairs.
-     - own clock check (skew and insertion with gated registers), hold
-       buffer count against 1.1 (r019: 6,657 against 7,127)
+     - The gates' tree is balanced by its gate at nine tenths of the range,
+       and then each gate on its own against clk_lnk's mean: early gates get
+       delay cells, late outliers move up a level. The own skew and insertion
+       check counts every gated register and found the first balance short
+       (r020: 110 ps skew, 358 ps insertion with derates).
+     - own clock check, r021: clk_lnk 49 ps skew (79 with derates),
+       insertion 326 ps (342 with derates), cross-ratio pairs 76 ps at most;
+       hold +15.7 ps at sign-off
    * - G4
      - A link reset that acts at an edge where clk_mem rises would clear a
        queue write register at that edge, so a zero-delay simulation and the
@@ -338,8 +341,8 @@ case as the reviewer put it, with what the runs then showed.
        the plan and the integration notes give the derivation. The other
        cells were 792 inverters that fed the selects' enables and a few
        reshaped gates.
-     - own utilization check (routed 52.0% at 165.5 x 148 um); pin order
-       check; top trial
+     - own utilization check at 165.5 x 148 um (a trial 52.0%, r021 see the
+       README); pin order check; top trial (r021)
    * - G7
      - ``scan_en`` is held in both modes, so its path to the gates' and the
        flops' test enables is timed in none, while capture needs it to fall

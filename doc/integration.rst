@@ -6,6 +6,39 @@ This page gives what the top-level owner and the neighbours need. The ports and
 their rules are in the interface specification, and the reasons behind the
 numbers are in the design plan.
 
+Release 1.2
+-----------
+
+Release 1.2 gates the clocks of the staging ring, the staging entries' header
+and tag bits and the packer's line, data and header registers with 110 of the
+kit's integrated clock gates, and draws 89.1 mW at the workload against
+97.8 mW in 1.1 (76.6 mW against 85.4 mW with the link idle). The gates sit on
+clk_lnk only. Ports, clocks, resets, budgets, the supplies and the function at
+the pins are those of 1.1.
+
+For the top this means:
+
+- Take every view of 1.2 (``make handoff``): GDS, LEF, netlist, SPEF and the
+  timing models all change, since the layout is new.
+- The outline is 7.5 um narrower: a bounding box of 165.5 x 148 um with the same
+  55 x 65 um notch (below). The east edge comes 7.5 um west, and the
+  lane-adaptation block, which sits against the notch's inner edges, moves west
+  with them.
+- The pin sides and the order within every pin run are unchanged. The runs tied
+  to the notch (beat, clock, sync and valid) and the north-edge run (ack, nak
+  and tokens) move 7.5 um west with the notch. The DRAM port's runs, which are
+  tied to the data macros, and the west edge's runs keep their places. The pin
+  table below is the new one.
+- ``scan_en`` is also the clock gates' test enable, so it opens every gate in
+  scan shift. The tester must settle it before a capture edge, as for the scan
+  flops; the constraints hold it constant in each mode and time no transition
+  of it.
+- The constraints, resolved and top-facing, keep their form. Their delays
+  follow the new trees' mean arrivals, by a few ps (the PHY inputs' budgets at
+  the slow corner read 281.2 and 725.4 ps, against 279.4 and 724.4 ps in 1.1).
+- Release 1.2 is not signed off: the plan's goal on the clock tree's power
+  (4.0 mW) is missed by 0.03 mW. Every target of the specification is met.
+
 Release 1.1
 -----------
 
@@ -201,12 +234,14 @@ Power
 Signals use M1 to M7. The block's supply pins are its M7 straps, which the top's
 M8 grid must strap over. The block's static IR-drop share is 2% per rail, judged
 with feed points on the M7 straps every 20 um, which stand for the top's M8
-straps: 97 on VDD and 104 on VSS, listed in ``signoff/rpe.power.toml`` and
+straps: 94 on VDD and 97 on VSS at release 1.2's outline, listed in
+``signoff/rpe.power.toml`` and
 written from the placed design by ``scripts/ir_sources.py``. If the top's M8
 straps reach the block's straps less often, the block's drop grows. On that
 assumption the sign-off of r011 read 1.23% (8.6 mV) on VDD and 1.09% on VSS,
-both at a header macro (``u_hdrq.g_mem[2]``), at a power of 97.8 mW. The top's
-own drop comes on top of that share.
+both at a header macro (``u_hdrq.g_mem[2]``), at a power of 97.8 mW, and that
+of release 1.2 the same to the printed digit at 89.1 mW (r021). The top's own
+drop comes on top of that share.
 
 The register-file macros have typical timing and power views only. Every path
 into or out of a macro, the power and the IR drop are therefore estimates: the
@@ -218,9 +253,10 @@ Test
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``test_mode``
 and ``scan_en`` at 1 and clk_lnk at up to 100 MHz. In test mode both divided
-clocks are clk_lnk and the reset pins act directly. The chains hold 1,294 to
-1,297 flops each (r011), start on clk_lnk flops, end on clk_ring flops, and
-cross from one clock tree to another through lockup latches. Four of them
+clocks are clk_lnk and the reset pins act directly. ``scan_en`` also opens the
+clock gates, so every gated flop shifts. The chains hold 1,293 to 1,297 flops
+each (r021), start on ungated clk_lnk flops, end on clk_ring flops, and cross
+from one clock tree to another through lockup latches. Four of them
 invert from ``scan_in`` to ``scan_out`` and four do not, because the kit's scan
 flops have only an inverted output. ``make check-scan-shift`` shifts a pattern
 through every chain on the final netlist.

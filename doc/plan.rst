@@ -516,6 +516,14 @@ their data toggles, about 0.8 mW in the flops. The entry tags got gates of
 their own as well (16 gates, 0.2 mW), since their selects had held them the
 same way. Release 1.2 ships with these 110 gates.
 
+The release run (r021) drew 89.1 mW, 9.0% less than 1.1, with 7.90 mW in the
+flops. The clock tree came to 4.03 mW against the 3.5 mW expected and the goal
+of 4.0 mW. The estimate had counted the leaf clock that the gates stop, but
+not what the gates add in the tree: the gates' own tree (0.19 mW), the gates
+(0.07 mW) and the delay cells that bring each gate's registers into clk_lnk's
+band (0.20 mW in r021), which the skew limit needs (see Clock trees with
+gates). That goal is therefore missed, and release 1.2 is not signed off.
+
 
 ``rpe_clkgate`` instantiates the kit's integrated clock gate
 (``ICGx2_ASAP7_75t_R``): a latch that is open while the clock is low, followed
