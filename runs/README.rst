@@ -210,6 +210,16 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 0
      - 47,962 routed
      - 52.4%
+   * - r021
+     - 2987e8b, release 1.2
+     - whole sign-off: all but the clock tree power goal pass (pending); own checks, views and top trial pass
+     - +115.6
+     - 0
+     - +19.8
+     - 0
+     - 0
+     - 49,254 routed
+     - 53.2%
    * - r018
      - 3a1c190, release 1.1
      - whole sign-off of both configurations and ``--release``, SIGNOFF PASS; top trial passes
@@ -239,4 +249,5 @@ Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r011-signoff-pass.rst``, ``r012-views-at-a-top.rst``,
 ``r013-release-1.0.rst`` with its generated cross-ratio report
 ``r013-cross-ratio.rst``, ``r014-top-routed.rst``, ``r015-divided-models.rst``, ``r016-release-1.0.1.rst``,
-``r017-eco1.rst``, ``r018-release-1.1.rst``, ``r019-clock-gates.rst``, ``r020-new-outline.rst``.
+``r017-eco1.rst``, ``r018-release-1.1.rst``, ``r019-clock-gates.rst``, ``r020-new-outline.rst``, ``r021-release-1.2.rst`` with its generated cross-ratio
+report ``r021-cross-ratio.rst``.

@@ -7,149 +7,164 @@ sequence numbers, answers the transmit engine with cumulative acks and naks, and
 queues accepted packets by virtual channel in twelve two-port SRAM macros. Three
 memory channels drain to the DRAM controller on clk_mem (divide by 2) and one
 management channel to the fabric on clk_fab (divide by 4). It is one flat block
-in ASAP7 on an L-shaped outline of 173 x 148 um, with the PHY's lane-adaptation
-block in the 55 x 65 um notch.
+in ASAP7 on an L-shaped outline of 165.5 x 148 um, with the PHY's
+lane-adaptation block in the 55 x 65 um notch.
 
-![floorplan of the routed design of release 1.1, run r018](runs/img/floorplan_r018.png)
+![floorplan of the routed design of release 1.2, run r021](runs/img/floorplan_r021.png)
 
-The picture is the routed design of release 1.1 (r018), whose floorplan is that
-of 1.0 and 1.0.1: the data macros (D0 to D7) in facing pairs along the south
-edge with their pin edges (magenta) toward the channels (yellow), the header
-macros (H0 to H3) on the west edge, the pin groups by colour, the notch in
-light grey, and the cell density in grey. ECO 1 changed three cells' worth of
-it, near (60, 125) um; `runs/r018-release-1.1.rst` shows that region.
+The picture is the routed design of release 1.2 (r021): the data macros (D0 to
+D7) in facing pairs along the south edge with their pin edges (magenta) toward
+the channels (yellow), the header macros (H0 to H3) on the west edge, the pin
+groups by colour, the notch in light grey, and the cell density in grey.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is built from commit 3a1c190; the commits after it add the run's
-records and documents only. It counts a CRC mismatch in `CRC_ERROR_COUNT`
-whether the CRC check (`LNK_CTRL` bit 0) is enabled or not, so that link
-bring-up can read the lane's error rate with the check off. Acceptance, acks
-and naks stay as the check enable decides them in the checker's cycle. The rule,
-with its cycles and its one difference from 1.0.1, is in `doc/interface.rst`
-(CRC check and its count).
+Release 1.2 is built from commit 2987e8b; the commits after it add the
+run's records and documents only. It recovers power with integrated clock
+gates: 110 gates from the kit behind one wrapper (`rtl/rpe_clkgate.sv`) stop
+the clock of the staging ring's 64 segments, the 16 staging entries' header
+and tag bits, and the packer's line, data and header registers, 6,016 flops in
+all, whenever they do not load. The select gates that held those flops are
+gone. The design plan's section Clock gating gives the power breakdown of 1.1,
+each gated bank with its enable and activity, the banks left ungated and why,
+the clock trees with gates, scan, and the cross-ratio paths that the gates
+touch; its review is rows G1 to G7 of `doc/design_review.rst`.
 
-The change was made as ECO 1 on the routed database of release 1.0.1, which
-`make` still rebuilds from the frozen RTL and scripts. The RTL, reference model
-and testbench changes are a patch (`eco/eco1.patch`) that make applies to a
-copy under `build/eco1/src`, and `flow/eco1.tcl` edits the routed database:
-a tie cell and two inverters added in free sites, six gate pins rewired, nine
-nets rerouted, no cell moved or removed (r017, `doc/eco1.rst`). Its
-configuration `signoff/rpe_eco1.toml` has the same locked limits, a `[frozen]`
-table (ports, pins, pin order, outline, placement and clock trees kept) and
-the change as its own goals.
+At the workload the block draws 89.1 mW against 97.8 mW in release 1.1
+(9.0% less), and with the link idle 76.6 mW against 85.4 mW. The saving
+stays under 10% because 71% of the power is in the SRAM macros (36 mW of it the
+sign-off's fixed allowance), which register gates do not reach; gating the
+macros' clocks is left for a release with the real memories' views. With 9% less
+cell area the outline was drawn again for the specification's 52%: the L is
+7.5 um narrower (165.5 x 148 um) with the same notch, the same pin sides and the
+same order in every pin run.
 
-Run r018 (`make signoff` from a fresh clone with the locked limits beside it,
-then `signoff run --release` on both configurations on that build) ended in
-SIGNOFF PASS for release 1.0.1's database and for ECO 1, with nothing pending
-and every own check passing on both.
-`make signoff` took 74 minutes, the two release runs 25 and 18 minutes (record
-17 of 17 each), and `make top-trial` on the same build passed its geometry, pin
-access, port timing (every group within 3.4 ps of flat, no hold slack
-optimistic) and routing parts with release 1.1's views.
+**Release 1.2 is not signed off.** Run r021 (`make signoff
+SIGNOFF_FLAGS="-j 10 --record"` from a fresh clone with the locked limits
+beside it) passed every sign-off check but one of the plan's power goals: the
+clock tree draws 4.03 mW against the plan's maximum of 4.0 mW, because the
+delay cells that balance each clock gate against clk_lnk (about 0.2 mW) were
+not in the plan's estimate. That goal stands in `signoff/pending`, so the
+sign-off reads OPEN and `signoff run --release` cannot pass. The block's total
+(89.1 mW against at most 90.5) and its flops (7.90 mW against at most 8.0)
+meet their goals, and every own check passes. The layouts tried with fewer
+delay cells failed the skew or insertion limits (r021).
 
-Earlier releases: 1.0 (r013) and 1.0.1 (r016), which changed the hand-off
-views only, giving the timing models the DRAM and fabric interfaces (r015).
+Release 1.1 (r018) is built from commit 3a1c190, where `make signoff` still
+rebuilds it with ECO 1; `doc/eco1.rst`, r017 and r018 are its record. Earlier
+releases: 1.0 (r013) and 1.0.1 (r016).
 
-What changed since 1.0.1:
+What changed since 1.1:
 
-- The counting rule above. Acceptance now reads the enable in the checker's
-  cycle alone; a packet judged in the first cycle after a write that sets bit 0
-  is nak'd and replayed, where 1.0.1 accepted it (open, see below).
-- The layout by ECO 1, and with it the GDS, netlist and SPEF. The timing
-  models' arcs move by at most 0.01 ps and their area by the three cells; the
-  LEF keeps its pins and outline; the pin table and every SDC are unchanged
-  (r018). Ports, clocks and every figure of the table below are the same as
-  in 1.0.1.
-- A new test `crc_count` in the twelfth bench run (`+test=errors,crc_count
-  +seed=2`), a unit bench of the rule's edges (`make eco1-unit`), and the
-  equivalence of the ECO netlist with the patched copy (`make equiv-eco1`).
+- The counting rule of 1.1 (CRC mismatches counted with the check disabled) is
+  now in the mainline RTL and testbench, with the twelfth bench run
+  `+test=errors,crc_count +seed=2` and the unit bench `make unit`, whose bad
+  input puts the count's gating back.
+- The clock gates, and with them the clock trees: the gates get a tree of their
+  own from a root beside clk_lnk's, balanced with the others and gate by gate,
+  and the scan chains keep each gate's flops together and start on ungated
+  flops.
+- The outline, and so every view: GDS, LEF, netlist, SPEF, timing models and
+  the pin table, whose notch and north-edge runs move 7.5 um west
+  (`doc/integration.rst`).
+- New own checks: the four-state reset check probes every gate's enable, and
+  `make power-idle` gives the idle power.
 
-Figures below come from the ECO configuration's sign-off in r018 unless a row
-names another run; they equal 1.0.1's (r013, r016). Paths into the SRAM macros
-rest on their typical-only timing views, so those slacks, and the power and IR
-drop, are estimates. Clock figures are read from the sign-off's own SPEF.
+Figures below come from the sign-off of r021 unless a row names another run.
+Paths into the SRAM macros rest on their typical-only timing views, so those
+slacks, and the power and IR drop, are estimates. Clock figures are read from
+the sign-off's own SPEF.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, both modes and corners | met, 3% uncertainty | +75.0 ps (sign-off slack, CRC combine `u_crc.sum_residue` at the slow corner) | r018 |
-| hold, both modes and corners | met, 10 ps uncertainty | +17.1 ps (sign-off slack, fast corner) | r018 |
-| clk_mem, clk_fab setup, slow corner | 500, 250 MHz | +184.6, +619.2 ps (flow's extraction) | r013 |
-| throughput, `bench_sustained_beats_per_kcycle` | 1000 | 1000 | bench run `test=workload`, r018 |
-| ack latency | 10 clk_lnk cycles | 7 on the RTL and on the ECO netlist | bench run `test=acklat`, r018 |
-| insertion, slow corner | 350 ps clk_lnk, 420 ps divided | 313, 321 ps (329, 337 with 5% derates) | r018 |
-| skew within domains and across ratio paths | 80 ps | at most 46 ps without derates, 76 ps with 5% derates | r018 |
-| input and output delays | the specification's budgets, both modes | every port budgeted; sign-off's `sdc` passes | r018 |
-| SLVT share | at most 28% | 3.29% | r018 |
-| utilization | 52% (50 to 54%) | 52.9% routed; 49.7% after placement (window 47.8 to 51.7%) | r018, CI |
-| die area | at most 25,604 um2 | 25,604 um2 (173 x 148 um bounding box) | r018 |
-| static IR drop | 2% per rail | 1.23% (8.6 mV) VDD, 1.09% VSS, fed every 20 um on the M7 straps | r018 |
-| routing | M1 to M7, clean | 0 router violations, sign-off drc and lvs pass | r018 |
-| placed instances | about 48,000 | 50,575 standard cells, 3,549 taps and 12 macros | r018 |
-| scan | 8 chains, all shift | 8 chains shift on the ECO netlist | r018 |
-| ECO 1 change | the plan's: 3 cells added, none removed, resized or moved, 8 to 16 nets rerouted | 3, 0, 0, 0, 9 (sign-off's `frozen` figures) | r018 |
+| setup, both modes and corners | met, 3% uncertainty | +126.7 ps (sign-off slack, `u_stage.free_segments` at the slow corner) | r021 |
+| hold, both modes and corners | met, 10 ps uncertainty | +15.7 ps (sign-off slack, fast corner) | r021 |
+| clock gate enables, both corners | met, as every path | +162.9 ps setup (slow corner), +108.1 ps hold (fast corner) | r021 |
+| throughput, `bench_sustained_beats_per_kcycle` | 1000 | 1000 | bench run `test=workload`, r021 |
+| ack latency | 10 clk_lnk cycles | 7 on the RTL and on the final netlist | bench run `test=acklat`, r021 |
+| insertion, slow corner | 350 ps clk_lnk, 420 ps divided | 326, 330 ps (342, 347 with 5% derates) | r021 |
+| skew within domains and across ratio paths | 80 ps | at most 49 ps without derates, 79 ps with 5% derates (clk_lnk) | r021 |
+| input and output delays | the specification's budgets, both modes | every port budgeted; sign-off's `sdc` passes | r021 |
+| SLVT share | at most 28% | 5.67% | r021 |
+| utilization | 52% (50 to 54%) | 53.2% routed; 48.8% after placement (window 46.1 to 49.8%) | r021, CI |
+| die area | at most 25,604 um2 | 24,494 um2 (165.5 x 148 um bounding box) | r021 |
+| static IR drop | 2% per rail | 1.23% (8.6 mV) VDD, 1.09% VSS, fed every 20 um on the M7 straps | r021 |
+| routing | M1 to M7, clean | 0 router violations, sign-off drc and lvs pass | r021 |
+| placed instances | about 48,000 | 45,705 standard cells (110 of them clock gates), 3,549 taps and 12 macros | r021 |
+| scan | 8 chains, all shift | 8 chains shift on the final netlist, through all 110 gates | r021 |
+| power at the workload (plan's goals) | at most 90.5 mW; clock tree 4.0 mW; flops 8.0 mW | 89.07 mW (97.85 in 1.1); clock tree 4.03 mW (not met, pending); flops 7.90 mW | r021 |
+| idle power | | 76.6 mW (85.4 in 1.1), `make power-idle` | r021 |
 
 ### Exit criteria
 
-The exit criteria of release 1.0 hold for 1.1 as they were shown then, since
-ECO 1 changed no clock, port or path between the ratio clocks; r018 repeats the
-own checks on the ECO's database.
+Release 1.2 changes the clock trees, so r021 shows the criteria again on its own
+database.
 
 | criterion | evidence | run |
 |---|---|---|
-| 1. all targets met in both modes at this outline | SIGNOFF PASS with nothing pending on both configurations, and every own check passing (table above) | r018 |
-| 2. skew and slack of every cross-ratio path, and a reason for each multicycle | `runs/r013-cross-ratio.rst` (generated by `make cross-ratio-page`): 119 register groups at each corner, worst hold +24 ps, worst setup +195 ps, largest skew 32 ps (63 ps with derates); no multicycle path. The ECO's report in r018 passes too | r013, r018 |
-| 3. ack latency bound in simulation with a full-rate burst of minimum-size packets | 7 clk_lnk cycles against 10, on the RTL and the final netlist, with 16-byte packets back to back and beats carrying three packets | r013, r018 |
-| 4. hand-off views | `make handoff` (below); at a scratch top the geometry and pin access pass, every signal net routes clean, and every port group times through the models within 5 ps of the flat block in both modes and at both corners, with no hold slack optimistic | r014, r015, r016, r018 |
+| 1. all targets met in both modes at this outline | every target of the specification met: all sign-off checks pass but the plan's clock tree power goal, which is no target of the specification, and every own check passes (table above) | r021 |
+| 2. skew and slack of every cross-ratio path, and a reason for each multicycle | `runs/r021-cross-ratio.rst` (generated by `make cross-ratio-page`): 115 register groups at each corner, worst hold +16 ps, worst setup +187 ps, largest skew 46 ps (76 ps with derates); no multicycle path | r021 |
+| 3. ack latency bound in simulation with a full-rate burst of minimum-size packets | 7 clk_lnk cycles against 10, on the RTL and the final netlist, with 16-byte packets back to back and beats carrying three packets | r021 |
+| 4. hand-off views | `make handoff` (below); at a scratch top the geometry and pin access pass, every signal net routes clean, and every port group times through the models within 5 ps of the flat block in both modes and at both corners, with no hold slack optimistic | r014, r015, r021 |
 
 ### Surviving mutants
 
 The sign-off's mutants check catches 28 of the 30 general mutants and all 20
-control mutants, on the frozen RTL and on the patched copy of ECO 1 alike, and
-the same two survive. Neither can be seen at the block's pins, and
-`make mutant-proofs` (part of CI) proves both equal to the design in about a
-minute, the sequence checker's on the frozen RTL and on the patched copy.
-`make check-bad-mutant-proofs` shows both kinds of proof failing on a mutant of
-the same line that the queue writes do show.
+control mutants, and the same two as in 1.1 survive. Neither can be seen at the
+block's pins, and `make mutant-proofs` (part of CI) proves both equal to the
+design, the staging one in about eight minutes. `make check-bad-mutant-proofs`
+shows both kinds of proof failing on a mutant of the same line that the queue
+writes do show.
 
 | unit | line | change | how it is answered |
 |---|---|---|---|
-| `rpe_seqchk` (`rtl/rpe_seqchk.sv`) | 262 (261 in the patched copy) | `!is_match[k]` stuck at 1 in the replay event `ev_dup` | proved equivalent on `rpe_seqchk` from a link reset by the equivalence checker; every reset sets `expect_seq[j]` to E + j, so a packet whose sequence number matches is never also behind E |
-| `rpe_stage` (`rtl/rpe_stage.sv`) | 144 | bit 1 of `tail_plus[2]` (`tail_idx + 2`) inverted | proved equivalent on the scanner and the staging buffer by Yosys and ABC, with every register starting at 0; two packets that fit fill all four segments, so a third entry is never taken in one beat. The equivalence checker gave no answer on this unit within 3000 s |
+| `rpe_seqchk` (`rtl/rpe_seqchk.sv`) | 261 | `!is_match[k]` stuck at 1 in the replay event `ev_dup` | proved equivalent on `rpe_seqchk` from a link reset by the equivalence checker; every reset sets `expect_seq[j]` to E + j, so a packet whose sequence number matches is never also behind E |
+| `rpe_stage` (`rtl/rpe_stage.sv`) | 145 | bit 1 of `tail_plus[2]` (`tail_idx + 2`) inverted | proved equivalent on the scanner and the staging buffer by Yosys and ABC, with every register starting at 0; two packets that fit fill all four segments, so a third entry is never taken in one beat. The miter has one clock, so its gated registers are first rewritten as load-enabled ones (`scripts/gates_as_enables.py`) |
 
 The second proof compares a staged entry number only where `staged_entry` is
 set. That the sequence checker and the packer read it no further (as
 `judge_idx` under `judge_valid`) is taken from reading the RTL and is not
 proved, and the proof does not cover registers that power up at values other
-than 0.
+than 0. The rewrite of the gated registers rests on the gate's function (a
+register behind it loads exactly when the enable was true before the edge),
+which the proof takes as given.
 
 ## Status
 
 Closed: the full-size RTL of every unit with `SLOTS` = 3; the top-level
-testbench with twelve runs passing in both simulators; line and branch coverage
-over 90% (98.8% and 97.7%); mutants over their bars, with both survivors proved
-equivalent; six planted design faults, each caught by the sign-off; the
-protocol models; synthesis, floorplan, power grid, scan, clock trees, routing,
-the closure flow's ECO stage and the GDS at the locked outline; equivalence of
-the placed netlist to the RTL; the divided clocks defined at their divider
-flops; the hand-off views, checked against each other, routed at a scratch top,
-and timed there through the models in both modes; the four exit criteria above.
-ECO 1: the counting rule in the specification, the plan and its review (rows E1
-to E7 of `doc/design_review.rst`), the patch with its new test and unit bench,
-the ECO stage on the released database, its sign-off with nothing pending, the
-own checks on its database, and release 1.1's views at the scratch top.
+testbench with twelve runs passing in both simulators, and the unit bench of the
+CRC counting rule; line and branch coverage over 90% (98.9% and 97.7%); mutants over their
+bars, with both survivors proved equivalent; seven planted design faults, each
+caught by the sign-off; the protocol models; synthesis, floorplan, power grid,
+scan, clock trees with clock gates, routing, the closure flow's ECO stage and
+the GDS at the outline drawn for 52%; equivalence of the placed netlist to the
+RTL, gates in; the divided clocks defined at their divider flops; the power
+goals on the total and on the flops; the hand-off views, checked against each other, routed at a scratch
+top, and timed there through the models in both modes; the four exit criteria
+above.
 
 Open:
 
-- ECO 1 judges one packet unlike 1.0.1: a mismatching packet whose verdict is
-  loaded at the edge where a write sets `LNK_CTRL` bit 0 was accepted by 1.0.1
-  and is nak'd and replayed by 1.1. The change request asks that nothing change
-  with the check enabled; this exception needs the customer's agreement, or a
-  one-cycle copy of the enable in the checker (a new flop) to remove it
-  (`doc/eco1.rst`, review row E4).
+- The plan's goal on the clock tree's power: 4.03 mW against at most 4.0 mW
+  (r021, in `signoff/pending`), so release 1.2 is not signed off. The delay
+  cells that bring each clock gate's registers into clk_lnk's band cost about
+  0.2 mW; the layouts tried with fewer of them, or with smaller gates, failed
+  the skew or insertion limits. Not tried yet: a gates' tree built to the
+  gates' own latencies by the tree builder, or a coarser band for the gates
+  with the skew check's room found elsewhere.
+- Release 1.1's counting rule judges one packet unlike 1.0.1: a mismatching
+  packet whose verdict is loaded at the edge where a write sets `LNK_CTRL` bit 0
+  was accepted by 1.0.1 and is nak'd and replayed from 1.1 on. This needs the
+  customer's agreement, or a one-cycle copy of the enable in the checker (a new
+  flop) to remove it (`doc/eco1.rst`, review row E4).
 - A packet in the ignored rest of a beat after a slot overflow enters no
   counter, so a CRC mismatch there is not counted; the specification says so,
   and no committed test puts a mismatch there (review row E5).
+- `scan_en` is held at 0 or 1 in each mode, so its transition to the gates' and
+  flops' test enables is timed in neither; the tester must settle it before the
+  capture edge (review row G7).
+- The macros' clocks are not gated; by the typical-only macro views that would
+  save about 8 mW more at the workload (an estimate of the model, see the plan).
 - The models' input hold guard of 3 ps covers the lumped input net with the
   `BUFx2` driver that the top-facing constraints assume; a top with weaker
   drivers should check input hold flat.
@@ -169,23 +184,26 @@ workload, wrap and rst_ring runs carry no management records, so a planted
 fault that returns each channel 3 header token twice passes them (the other
 nine runs catch it); the proof of the staging mutant rests in one step on
 reading the RTL, as said above; the register-file macros have typical-only
-views, so every figure that involves them is an estimate. In the ECO's bench
-run the window of a `LNK_CTRL` write allows either outcome for a mismatching
-packet judged inside it, since the bench cannot see the cycle the write takes
-effect; the unit bench checks that window edge by edge, on the checker and the
-register port with the verdict driven by the bench, not through the CRC unit.
+views, so every figure that involves them is an estimate. In the bench run
+`errors,crc_count` the window of a `LNK_CTRL` write allows either outcome for a
+mismatching packet judged inside it, since the bench cannot see the cycle the
+write takes effect; the unit bench checks that window edge by edge, on the
+checker and the register port with the verdict driven by the bench, not through
+the CRC unit. The clock trees meet the skew and insertion limits with little
+room: clk_lnk's skew is 79 ps with derates against 80, and its insertion
+342 ps with derates against 350 (r021).
 
-RTL is frozen at commit 922d209, and release 1.0.1's RTL and testbench are
-locked; ECO 1 changes only a patched copy. The outline is the locked one, a 173
-x 148 um bounding box with the 55 x 65 um notch (an L of 22,029 um2), drawn
-from r007's routed area; its derivation is in `doc/plan.rst`.
+The testbench of release 1.1 is locked, and the RTL follows it. The outline is a
+165.5 x 148 um bounding box with the 55 x 65 um notch (an L of 20,919 um2),
+drawn for 52% on the gated design's routed area; its derivation is in
+`doc/plan.rst`.
 
 ## Hand-off views
 
-`make handoff` builds them into `build/handoff/` from the final database of
-ECO 1, and checks them against each other; `make signoff` ends with it.
-`make handoff HANDOFF_VARIANT=eco` builds release 1.0.1's views instead.
-`doc/integration.rst` describes each view and how the top must use it.
+`make handoff` builds them into `build/handoff/` from the final database (the
+closure flow's ECO stage) and checks them against each other; `make signoff`
+ends with it. `doc/integration.rst` describes each view and how the top must
+use it.
 
 | file | view |
 |---|---|
@@ -212,15 +230,14 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the lock, design, bench, mutant and coverage sign-off groups of both configurations, the ECO's unit bench and its bad input, the surviving mutants' proofs, then synthesis, floorplan, scan and placement, the floorplan, feed point and pin order checks, equivalence of the placed netlist, and the early sign-off of the placed design |
+| `make ci` | the test command: the lock, design, bench, mutant and coverage sign-off groups, the unit bench and its bad input, the surviving mutants' proofs, then synthesis, floorplan, scan and placement, the floorplan, feed point and pin order checks, equivalence of the placed netlist, and the early sign-off of the placed design |
 | `make bench` | every testbench run in the simulator |
+| `make unit` | the unit bench of the CRC counting rule's edges (`make check-bad-unit` gives it the count gated again) |
 | `make synth` | synthesis to `build/synth/rpe.v` |
 | `make place` | floorplan, power grid, scan and placement |
-| `make eco` | clock trees, routing, fill, the closure flow's ECO stage and the GDS: release 1.0.1's database |
-| `make eco1` | ECO 1 on that database, and its GDS |
-| `make eco1-src`, `make eco1-synth` | the patched copy under `build/eco1/src`, and its synthesis |
-| `make eco1-unit`, `make equiv-eco1` | the unit bench of the counting rule's edges, and the equivalence of the ECO netlist with the patched copy |
-| `make signoff` | every stage to the GDS, ECO 1 included, the sign-off of both configurations, the project's own checks and the ack latency run on both databases, the hand-off views and the pictures |
+| `make eco` | clock trees, routing, fill, the closure flow's ECO stage and the GDS |
+| `make signoff` | every stage to the GDS, the sign-off, the project's own checks, the ack latency run on the final netlist, the idle power, the hand-off views and the pictures |
+| `make power-idle` | power of the final netlist with the link idle, on the sign-off's typical parasitics |
 | `make handoff` | the hand-off views in `build/handoff/`, and the check that they agree |
 | `make top-trial` | the hand-off views at a scratch top: geometry, pin access, port timing through the models against flat, and routing (outside CI) |
 | `make checks` | the project's own checks of skew, insertion, the divided clocks' paths, cross-ratio paths, utilization, Vt share, reset and scan shift |
@@ -234,15 +251,17 @@ when the content of one of its inputs changes (sources, scripts, the previous
 stage's result, `SLOTS`, or a flow variable given on make's command line); the
 hashes are kept in `build/stamps/`, and deleting a stamp redoes that stage.
 `make signoff SIGNOFF_FLAGS="-j 10 --record"` passes options to the sign-off
-command, and `signoff run signoff/rpe.toml --release` and `signoff run
-signoff/rpe_eco1.toml --release` on the same build apply the release bars.
+command, and `signoff run signoff/rpe.toml --release` on the same build applies
+the release bars.
 
 ## Documents
 
 - `doc/plan.rst`: the design plan, clocking, floorplan, sizes and margins
 - `doc/interface.rst`: ports, packet format, rules and registers
-- `doc/design_review.rst`: the review tables, of the plan and of ECO 1
-- `doc/eco1.rst`: the plan of ECO 1, traced from the release netlist
+- `doc/design_review.rst`: the review tables, of the plan, of ECO 1 and of the
+  clock gating
+- `doc/eco1.rst`: the plan of ECO 1, traced from release 1.0.1's netlist (the
+  record of release 1.1)
 - `doc/protocol_models.rst`: the protocol models
 - `doc/integration.rst`: notes for the top level, with the pin order table
 - `doc/checks.rst`: the project's own checks
