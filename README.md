@@ -45,7 +45,8 @@ beside it) passed every sign-off check but one of the plan's power goals: the
 clock tree draws 4.03 mW against the plan's maximum of 4.0 mW, because the
 delay cells that balance each clock gate against clk_lnk (about 0.2 mW) were
 not in the plan's estimate. That goal stands in `signoff/pending`, so the
-sign-off reads OPEN and `signoff run --release` cannot pass. The block's total
+sign-off reads OPEN (r021 itself read FAIL, since the row came in after it had
+read the list) and `signoff run --release` cannot pass. The block's total
 (89.1 mW against at most 90.5) and its flops (7.90 mW against at most 8.0)
 meet their goals, and every own check passes. The layouts tried with fewer
 delay cells failed the skew or insertion limits (r021).
