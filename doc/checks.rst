@@ -48,10 +48,7 @@ crashes and a report that has no verdict all count as failures, never as a pass.
      - ``SCAN_NETLIST``
      - all eight chains shift a pattern through at their traced length
 
-For ECO 1, ``make signoff`` runs ``make checks`` a second time on the ECO's
-database and netlist, with ``CHECKS_DESIGN=eco/rpe_eco1.json`` so that the reset
-check reads the patched copy of the RTL, and the results go to
-``build/checks-eco1/``. Three more checks belong to the ECO:
+Three more checks run beside them:
 
 .. list-table::
    :header-rows: 1
@@ -60,21 +57,21 @@ check reads the patched copy of the RTL, and the results go to
      - script
      - passes when
      - bad input
-   * - ``eco1-unit``
-     - ``tb/unit/rpe_eco1_edges_tb.sv`` of the patched copy
-     - the checker and the register port follow the counting rule at every edge
-       (last line ``UNIT PASS``)
-     - ``check-bad-eco1-unit``: the frozen RTL with the verdict gated as in
-       1.0.1
-   * - ``equiv-eco1``
-     - ``tools/equiv_job.tcl``
-     - the ECO's routed netlist is proved equal to the synthesis of the patched
-       copy, register by register
-     - ``check-bad-equiv-eco1``: release 1.0.1's netlist
+   * - ``unit``
+     - ``tb/unit/rpe_eco1_edges_tb.sv``
+     - the sequence checker and the register port follow the CRC counting rule
+       at every edge (last line ``UNIT PASS``)
+     - ``check-bad-unit``: the RTL with ``tests/faults/crc_count_gated.patch``,
+       which gates the count again
+   * - ``power-idle``
+     - ``tb/power/rpe_idle_tb.sv``, ``scripts/power_idle.tcl``
+     - the VCD of the idle testbench on the final netlist annotates 90% of the
+       pins or more, and the power is printed (no limit)
+     - ``check-bad-power-idle``: a VCD scope that names nothing
    * - ``endpoint-slack``
      - ``scripts/endpoint_slack.tcl``
-     - a report of setup and hold slack at the six registers that the ECO
-       changed, with no limit; it fails only when a register is missing
+     - a report of setup and hold slack at named registers, with no limit; it
+       fails only when a register is missing
      - none, since it judges nothing
 
 ``CHECK_DEF`` defaults to the final database as DEF, and ``SCAN_NETLIST`` to the
