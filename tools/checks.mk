@@ -58,7 +58,7 @@ checks:
 	echo "checks: all passed"
 
 checks-bad: check-bad-clock-skew check-bad-divided-clocks check-bad-cross-ratio check-bad-cross-ratio-page check-bad-mutant-proofs check-bad-utilization check-bad-vt-share \
-  check-bad-reset-xcheck check-bad-gate-xcheck check-bad-scan-shift check-bad-views
+  check-bad-reset-xcheck check-bad-gate-xcheck check-bad-scan-shift check-bad-views check-bad-power-idle
 
 # Clock insertion and skew
 check-clock-skew:
