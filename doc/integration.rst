@@ -298,9 +298,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final database
-of ECO 1 (release 1.1), then checks that they agree. ``HANDOFF_VARIANT=eco``
-writes release 1.0.1's views from its own database instead. It takes about a minute once the
-layout is built. It brings the layout up to date first, and, as everywhere in the
+(the closure flow's ECO stage), then checks that they agree. It takes about a
+minute once the layout is built. It brings the layout up to date first, and, as everywhere in the
 build, a stage is redone only when the content of one of its inputs changed.
 ``make signoff`` ends with it.
 
