@@ -563,8 +563,13 @@ registers' early and late arrivals about 18 ps apart, and the skew between a
 late register and an early one counts that in full, so the band is kept
 narrow: in the routed trial the gates' means span about 30 ps.
 
-The placer puts each gate by its registers, since its output net ties it to
-them. The packer's gates are cloned per 64-bit lane (four on ``line_start``,
+The placer puts each gate on the path between its enable's logic and its
+registers: in r021 a gate stands a median 35 um (at most 75 um) from the
+centre of its registers, which themselves spread over a median 99 um (half the
+perimeter of their box), so the small tree below each gate reaches them. A
+trial that moved every gate to its registers' centre before the clock trees
+missed clk_lnk's skew limit (85 ps with derates), and was dropped. The
+packer's gates are cloned per 64-bit lane (four on ``line_start``,
 eight on ``line_finish``), so that each sits by its lane's flops instead of
 one gate pulling a long net across the data macros' row.
 

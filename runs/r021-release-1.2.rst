@@ -79,6 +79,16 @@ working build, each with the flow rerun from the clock tree stage):
      - 351 ps (fail)
      - 85 ps (fail)
      -
+   * - RVT fine steps and hold buffers at the roots alone
+     - 294 to 338 ps
+     - 355 ps (fail)
+     - 94 ps (fail)
+     -
+   * - this run's, with each gate moved to its registers' centre first
+     - 296 to 325 ps
+     - 349 ps
+     - 85 ps (fail)
+     -
 
 The entry tags' gates, with eight flops and no buffer level below them, ran
 about 80 ps early against the large gates, and a gate's own cell sets its
@@ -179,6 +189,11 @@ Before and after
    * - SLVT share
      - 3.29%
      - 5.67%
+
+The gates stand a median 35 um (at most 75 um) from the centre of their
+registers, which spread over a median 99 um; 37 of the 110 stand inside their
+registers' box. The placer sets them on the path from their enables' logic,
+and the trial that moved them to the centre missed the skew limit (above).
 
 Not met: the goal on ``clock_power_mw`` (4.03 mW, pending), so release 1.2 is
 not signed off.

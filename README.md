@@ -161,6 +161,10 @@ Open:
 - A packet in the ignored rest of a beat after a slot overflow enters no
   counter, so a CRC mismatch there is not counted; the specification says so,
   and no committed test puts a mismatch there (review row E5).
+- The gates are placed on the path from their enables' logic to their
+  registers, a median 35 um (at most 75 um) from their registers' centre,
+  rather than by them; moving them to the centre missed clk_lnk's skew limit in
+  a trial (r021).
 - `scan_en` is held at 0 or 1 in each mode, so its transition to the gates' and
   flops' test enables is timed in neither; the tester must settle it before the
   capture edge (review row G7).
