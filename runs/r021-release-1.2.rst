@@ -132,6 +132,15 @@ Own checks and the rest::
    VIEWS PASS
    TOP TRIAL GEOMETRY PASS / ACCESS PASS / TIMING PASS (both timers) / ROUTE PASS
 
+``signoff run signoff/rpe.toml --release -j 10`` on the same build, with the
+pending row in place, took 23 minutes::
+
+   PASS  drc          3 of 3 items passed, 844 s
+   FAIL  goals        4 of 5 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 280 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL rpe (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
+
 The cross-ratio report is ``r021-cross-ratio.rst``: 115 register groups at each
 corner, worst hold +16 ps, worst setup +187 ps, largest skew 46 ps (76 ps with
 derates), no multicycle path. At the scratch top every port group timed
