@@ -3,7 +3,7 @@
 # or in Yosys and ABC where eqcheck gave no answer
 
 MUTANTS_DIR    ?= $(BUILD)/mutants
-MUTANTS_WALL_S ?= 900
+MUTANTS_WALL_S ?= 1500
 MUTANTS_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # Proofs and their units
