@@ -55,14 +55,13 @@ proc arrival {pin clock} {
   return $late
 }
 
-# One register of each leaf cell stands for the tree. The root is a net or its
-# name.
-proc mean_arrival {root clock} {
+# Clock arrivals at the registers of each leaf cell below a root, a net or
+# its name: at the first register of each leaf only, or at every one
+proc leaf_arrivals {root clock every} {
   if {[catch {$root getName}]} {
     set root [[ord::get_db_block] findNet $root]
   }
-  set total 0.0
-  set count 0
+  set times {}
   foreach pair [tree_cells $root] {
     lassign $pair inst leaf
     if {!$leaf} continue
@@ -70,15 +69,31 @@ proc mean_arrival {root clock} {
       if {[[[$load getInst] getMaster] isSequential] && ![is_clock_gate [$load getInst]] && ![$load isOutputSignal]} {
         set time [arrival "[[$load getInst] getName]/[[$load getMTerm] getName]" $clock]
         if {$time ne ""} {
-          set total [expr {$total + $time}]
-          incr count
+          lappend times $time
         }
-        break
+        if {!$every} break
       }
     }
   }
-  if {!$count} {
+  if {![llength $times]} {
     utl::error FLW 33 "no clock arrivals found on the tree of [$root getName]"
   }
-  return [expr {$total / $count}]
+  return $times
+}
+
+# One register of each leaf cell stands for the tree.
+proc mean_arrival {root clock} {
+  set times [leaf_arrivals $root $clock 0]
+  set total 0.0
+  foreach time $times {
+    set total [expr {$total + $time}]
+  }
+  return [expr {$total / [llength $times]}]
+}
+
+# Every register below a root, by the same measure: their earliest and latest
+# arrivals
+proc arrival_range {root clock} {
+  set times [lsort -real [leaf_arrivals $root $clock 1]]
+  return [list [lindex $times 0] [lindex $times end]]
 }

@@ -231,7 +231,7 @@ utl::info FLW 27 "[llength $::macro_clock_pins] macro clock pins taken off their
 # Every gate is a clk_lnk sink, and its registers see the clock only after the
 # gate and the small tree below it. So the gates get a tree of their own, from
 # a root buffer beside clk_lnk's, and the two trees are balanced against each
-# other like the ratio trees, each by the mean arrival at its registers. The
+# other like the ratio trees, and then gate by gate (flow/cts_post.tcl). The
 # nets below the gates get trees of their own too. The tree builder only
 # builds the nets it is given, so all of these join its list.
 set gate_root_net [odb::dbNet_create $block clk_gate_root]
@@ -256,6 +256,56 @@ foreach inst [$block getInsts] {
   $gated setSigType CLOCK
   lappend gated_nets [$gated getName]
 }
+
+# Each gate stands at the centre of its registers, so the small tree below it
+# reaches them evenly. The placer had put each gate beside its enable's logic:
+# in r021 a gate stood a median 35 um (at most 75 um) from its registers'
+# centre, at the edge of their spread, so one side of its tree was long. The
+# enable, which loads one pin, takes the long wire instead. The legalization
+# below finds the nearest free site.
+proc gated_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[gated_registers [$output getNet]]
+        }
+      }
+    } else {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set moved 0
+set travel 0.0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set registers [gated_registers [[$inst findITerm GCLK] getNet]]
+  if {![llength $registers]} {
+    utl::error FLW 38 "clock gate [$inst getName] clocks no register"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach register $registers {
+    set box [$register getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set box [$inst getBBox]
+  set x [expr {round($sum_x / [llength $registers] - ([$box xMax] - [$box xMin]) / 2.0)}]
+  set y [expr {round($sum_y / [llength $registers] - ([$box yMax] - [$box yMin]) / 2.0)}]
+  lassign [$inst getLocation] old_x old_y
+  set travel [expr {$travel + (abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+utl::info FLW 39 "$moved clock gates moved to their registers' centres, [format %.0f [expr {$travel / max($moved, 1)}]] um each on average"
+
 set tree_args $::env(CTS_ARGS)
 set nets_at [lsearch -exact $tree_args -clk_nets]
 if {$nets_at < 0} {

@@ -12,8 +12,10 @@ source [file join $flow_dir clock_trees.tcl]
 # loads its buffer with 25 fF, twice a leaf's usual load, so the buffer is a
 # strong one. A leaf-sized cell on both pins of a data macro clocked it about
 # 40 ps after the clk_lnk registers that write it, the worst launch-to-capture
-# skew of the design.
-set macro_buffer_cell BUFx16f_ASAP7_75t_R
+# skew of the design. BUFx12f gives the same delay into 25 fF as BUFx16f
+# (38 ps at the slow corner) for a fifth less internal energy: with BUFx16f
+# the 24 buffers drew 0.27 mW of the clock group in r021.
+set macro_buffer_cell BUFx12f_ASAP7_75t_R
 set leaves [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry macro_name pin net_name
@@ -132,7 +134,7 @@ proc trial_means {trees} {
     utl::info FLW 34 "tree $root: mean arrival [format %.1f $mean] ps at the slow corner, routed"
   }
   if {[regexp {gated registers (\S+) to (\S+)} $trial -> early late]} {
-    utl::info FLW 41 "gated registers: gates' means [format %.1f $early] to [format %.1f $late] ps, routed"
+    utl::info FLW 41 "gated registers: gates' middles [format %.1f $early] to [format %.1f $late] ps, routed"
   }
   return $means
 }
@@ -144,7 +146,8 @@ set delay_cells [dict create]
 foreach trial {first second} {
   set routed [trial_means $trees]
   if {$trial eq "first"} {
-    set target [tcl::mathfunc::max $target {*}[dict values $routed]]
+    # The gates' tree follows the others and does not set their target.
+    set target [tcl::mathfunc::max $target {*}[dict values [dict remove $routed clk_gate_root]]]
   }
   estimate_parasitics -placement
   unset_timing_derate
@@ -168,26 +171,38 @@ foreach {root clock} $trees {
 }
 
 # Gate balance
-# The gates' tree meets the others by its gate at nine tenths of the range,
-# since the trees below the gates differ: a gate with eight flops has no
-# buffer level below it and runs about 30 ps early, while a few large ones run
-# late. Each gate whose registers come more than 5 ps before clk_lnk's mean
-# then gets delay cells ahead of its clock pin, and each one more than 12 ps
-# after it takes its clock from one level up the gates' tree. Only the few
-# outliers above that band may move: moving 42 gates up at once slowed the
-# whole tree by 50 ps, since the upper nets are long. The gate's own cell
-# gives its registers' early and late arrivals about 18 ps apart, which the
-# skew between a late and an early register counts in full, so the band is
-# kept narrow. The sign-off counts about 2 uW for each delay cell, so a gate
-# that is far off (an entry's tags, about 80 ps) gets the kit's small hold
-# buffers, about 35 ps each for a third of that power, and BUFx2 cells only
-# for the last steps.
+# The trees below the gates differ: a gate with eight flops has a single
+# buffer below it, and one with 64 spread over 100 um has a long net after
+# it. So the gates' tree meets the others by its latest gate, taken at the
+# middle of that gate's registers, and every other gate is then balanced on
+# its own in a second routed trial: one whose registers' middle comes more
+# than 5 ps before the middle of clk_lnk's own registers gets delay cells,
+# until it is within 8 ps of it, and one more than 12 ps after it takes its
+# clock from one level up the gates' tree. The skew limit takes the latest
+# register against the earliest, gated or not, so each gate is centred on
+# the window of the ungated registers rather than on their mean: in a trial
+# that centred the gates' means 2 ps early, the latest ring registers came
+# 20 ps after clk_lnk's mean and the skew with derates missed by 2 ps.
+# A delay cell ahead of a gate switches at the full clock rate. In r021 86
+# BUFx2 cells there drew 0.19 mW of the clock group (2.2 uW each for about
+# 17 ps). Behind the gate a delay cell switches only while the gate is open:
+# at the workload the ring's and headers' gates are open in under 5% of the
+# cycles, the packer's in 42%. So where a gate drives a single tree cell, its
+# delay cells go between the two; a gate that drives its registers directly
+# (an entry's tags) gets them ahead of its clock pin, as the slow edge of a
+# delay cell would reach its registers. The gate's clock then comes earlier
+# against its registers, which costs the enable's setup what the delay cells
+# add (r021: the worst enable had 163 ps at the slow corner). Each step takes
+# the kit's hold buffers, from the slowest that fits the missing delay, which
+# give 20 to 90 ps for 0.7 to 1 uW at full rate, and a BUFx2 only where less
+# than the fastest of them is missing. The delay is measured at a register
+# below the gate, so that a slow edge into the gate or into its tree counts.
 set ::gate_serial 0
 set ::gate_delay_cells {}
-proc delay_gate {gate cell} {
+set ::gate_delay_sides [dict create ahead 0 behind 0]
+proc delay_pin {pin near cell} {
   global gate_serial
   set block [ord::get_db_block]
-  set pin [$gate findITerm CLK]
   set input [$pin getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clk_gate_delay_${gate_serial}_buffer]
   set output [odb::dbNet_create $block clk_gate_delay_$gate_serial]
@@ -196,36 +211,117 @@ proc delay_gate {gate cell} {
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
   $pin connect $output
-  lassign [$gate getLocation] x y
+  lassign [$near getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend ::gate_delay_cells $buffer $output
   incr gate_serial
+  return $buffer
+}
+
+# Where a gate's delay cells go: ahead of the single tree cell that the gate
+# drives, or else ahead of the gate's clock pin
+proc gate_delay_pin {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [is_tree_cell [[lindex $loads 0] getInst]]} {
+    return [lindex $loads 0]
+  }
+  return [$gate findITerm CLK]
+}
+
+# A register below a gate, as a pin name
+proc gate_register {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst]} {
+      set found [gate_register [output_net $inst]]
+      if {$found ne ""} {
+        return $found
+      }
+    } elseif {[[$inst getMaster] isSequential] && ![is_clock_gate $inst]} {
+      return "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+# Delay cells for the gates, slowest first, with their delay at the slow
+# corner for a 20 ps input edge into 1.5 fF, from the kit's Liberty.
+set ::gate_delay_ladder {
+  {HB4xp67_ASAP7_75t_R 88.8} {HB3xp67_ASAP7_75t_R 70.9} {HB2xp67_ASAP7_75t_R 54.6}
+  {HB1xp67_ASAP7_75t_R 39.7} {HB1xp67_ASAP7_75t_L 31.0} {HB1xp67_ASAP7_75t_SL 25.6}
+  {BUFx2_ASAP7_75t_SL 19.6}
+}
+
+# The slowest cell of the ladder within 8 ps over the missing delay, or the
+# fastest one
+proc fitting_delay {missing} {
+  foreach step $::gate_delay_ladder {
+    lassign $step cell delay
+    if {$delay <= $missing + 8.0} {
+      return $cell
+    }
+  }
+  return [lindex $::gate_delay_ladder end 0]
+}
+
+# The clock's arrival at a pin, slow corner, without derates
+proc pin_arrival {pin} {
+  set time [arrival $pin clk_lnk]
+  if {$time eq ""} {
+    utl::error FLW 45 "no clk_lnk arrival at $pin"
+  }
+  return $time
 }
 
 set trial [trial_run]
-if {![regexp {tree clk_lnk_root mean (\S+)} $trial -> gate_target]} {
+if {![regexp {range clk_lnk_root (\S+) (\S+)} $trial -> lnk_early lnk_late]} {
   utl::error FLW 42 "the trial routing reported no arrival for clk_lnk_root"
 }
+set gate_target [expr {($lnk_early + $lnk_late) / 2.0}]
 estimate_parasitics -placement
 unset_timing_derate
 set delayed 0
 set lifted 0
-foreach {line name mean} [regexp -all -inline {gate (\S+) mean (\S+)} $trial] {
+set gate_lines [regexp -all -inline {gate (\S+) mean \S+ range (\S+) (\S+)} $trial]
+if {![llength $gate_lines]} {
+  utl::error FLW 49 "the trial routing reported no clock gate"
+}
+foreach {line name early late} $gate_lines {
   set gate [$block findInst $name]
   if {$gate eq "NULL"} {
     utl::error FLW 43 "no clock gate $name"
   }
-  set offset [expr {$mean - $gate_target}]
+  set offset [expr {($early + $late) / 2.0 - $gate_target}]
   if {$offset < -5.0} {
-    set start [arrival $name/CLK clk_lnk]
+    set pin [gate_delay_pin $gate]
+    dict incr ::gate_delay_sides [expr {[$pin getInst] eq $gate ? "ahead" : "behind"}]
+    set probe [gate_register [[$gate findITerm GCLK] getNet]]
+    if {$probe eq ""} {
+      utl::error FLW 47 "no register below clock gate $name"
+    }
+    set start [pin_arrival $probe]
     set cells 0
-    set missing [expr {-$offset - 2.0}]
-    while {$cells < 6 && $missing > 0.0} {
-      delay_gate $gate [expr {$missing >= 35.0 ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_SL"}]
-      incr cells
+    set missing [expr {-$offset}]
+    while {$cells < 6 && $missing > 8.0} {
+      set choice [lsearch -exact -index 0 $::gate_delay_ladder [fitting_delay $missing]]
+      set before [pin_arrival $probe]
+      set buffer [delay_pin $pin $gate [lindex $::gate_delay_ladder $choice 0]]
       estimate_parasitics -placement
-      set missing [expr {-$offset - 2.0 - ([arrival $name/CLK clk_lnk] - $start)}]
+      # A step that overshoots by more than 8 ps takes the next faster cell.
+      while {[pin_arrival $probe] - $before > $missing + 8.0 && $choice < [llength $::gate_delay_ladder] - 1} {
+        incr choice
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $::gate_delay_ladder $choice 0]]
+        estimate_parasitics -placement
+      }
+      incr cells
+      set missing [expr {-$offset - ([pin_arrival $probe] - $start)}]
     }
     incr delayed
   } elseif {$offset > 12.0} {
@@ -245,11 +341,16 @@ foreach {line name mean} [regexp -all -inline {gate (\S+) mean (\S+)} $trial] {
   }
 }
 lappend kept {*}$::gate_delay_cells
-utl::info FLW 44 "gates against clk_lnk's mean of [format %.1f $gate_target] ps: $delayed early ones delayed, $lifted late ones moved up a level"
+set used [dict create]
+foreach {buffer output} $::gate_delay_cells {
+  dict incr used [[$buffer getMaster] getName]
+}
+utl::info FLW 46 "gates' delay cells: [expr {[llength $::gate_delay_cells] / 2}] ([join [lmap {cell count} $used {string cat "$count $cell"}] {, }]), for [dict get $::gate_delay_sides behind] gates behind them and [dict get $::gate_delay_sides ahead] ahead"
+utl::info FLW 44 "gates against the middle of clk_lnk's registers, [format %.1f $gate_target] ps: $delayed early ones delayed, $lifted late ones moved up a level"
 detailed_placement
 set trial [trial_run]
 if {[regexp {gated registers (\S+) to (\S+)} $trial -> early late]} {
-  utl::info FLW 41 "gated registers: gates' means [format %.1f $early] to [format %.1f $late] ps, routed"
+  utl::info FLW 41 "gated registers: gates' middles [format %.1f $early] to [format %.1f $late] ps, routed"
 }
 
 # The entry, the roots and the delay cells stay as built from here on.

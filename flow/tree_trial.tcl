@@ -25,20 +25,23 @@ unset_timing_derate
 foreach {root clock} {clk_lnk_root clk_lnk clk_mem_root clk_mem clk_fab_root clk_fab clk_ring_root clk_ring} {
   puts "tree $root mean [mean_arrival $root $clock]"
 }
+puts "range clk_lnk_root [arrival_range clk_lnk_root clk_lnk]"
 
-# Each clock gate's registers, by the same measure. The gates' tree stands for
-# the gate at nine tenths of their range, not for their mean: its early gates
-# can be delayed one by one, its late ones cannot.
+# Each clock gate's registers: their mean and range by the same measure. The
+# gates' tree stands for its latest gate, by the middle of that gate's range,
+# so that every gate comes early or on time once the trees are balanced, and
+# the early ones can be delayed one by one.
 set gated {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    set mean [mean_arrival [[$inst findITerm GCLK] getNet] clk_lnk]
-    puts "gate [$inst getName] mean $mean"
-    lappend gated $mean
+    set net [[$inst findITerm GCLK] getNet]
+    lassign [arrival_range $net clk_lnk] early late
+    puts "gate [$inst getName] mean [mean_arrival $net clk_lnk] range $early $late"
+    lappend gated [expr {($early + $late) / 2.0}]
   }
 }
 if {[llength $gated]} {
   set gated [lsort -real $gated]
-  puts "tree clk_gate_root mean [lindex $gated [expr {9 * [llength $gated] / 10}]]"
+  puts "tree clk_gate_root mean [lindex $gated end]"
   puts "gated registers [lindex $gated 0] to [lindex $gated end]"
 }
