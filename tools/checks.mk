@@ -46,18 +46,18 @@ endef
 
 .PHONY: checks checks-bad check-clock-skew check-divided-clocks check-bad-divided-clocks check-cross-ratio check-bad-cross-ratio-page check-utilization check-vt-share \
   check-reset-xcheck check-scan-shift check-bad-clock-skew check-bad-cross-ratio check-bad-utilization \
-  check-bad-vt-share check-bad-reset-xcheck check-bad-gate-xcheck check-bad-scan-shift
+  check-bad-vt-share check-bad-reset-xcheck check-bad-gate-xcheck check-bad-scan-shift check-gate-placement check-bad-gate-placement
 
 # Every check runs, and the target fails if any of them failed.
 checks:
 	@failed=""; \
-	for check in check-clock-skew check-divided-clocks check-cross-ratio check-utilization check-vt-share check-reset-xcheck check-scan-shift; do \
+	for check in check-clock-skew check-divided-clocks check-cross-ratio check-utilization check-vt-share check-gate-placement check-reset-xcheck check-scan-shift; do \
 	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks: all passed"
 
-checks-bad: check-bad-clock-skew check-bad-divided-clocks check-bad-cross-ratio check-bad-cross-ratio-page check-bad-mutant-proofs check-bad-utilization check-bad-vt-share \
+checks-bad: check-bad-clock-skew check-bad-divided-clocks check-bad-cross-ratio check-bad-cross-ratio-page check-bad-mutant-proofs check-bad-utilization check-bad-vt-share check-bad-gate-placement \
   check-bad-reset-xcheck check-bad-gate-xcheck check-bad-scan-shift check-bad-views check-bad-power-idle
 
 # Clock insertion and skew
@@ -88,6 +88,13 @@ check-utilization:
 check-vt-share:
 	$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/vt_share.tcl) RUN_LOG_NAME_STEM=vt_share \
 	  CHECK_DEF=$(abspath $(CHECK_DEF))
+
+# Clock gates by their registers: inside their registers' box and within this
+# distance of their centre
+GATE_DISTANCE_UM ?= 15
+check-gate-placement:
+	$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/gate_placement.tcl) RUN_LOG_NAME_STEM=gate_placement \
+	  CHECK_DEF=$(abspath $(CHECK_DEF)) GATE_DISTANCE_UM=$(GATE_DISTANCE_UM)
 
 # Four-state reset simulation, of the RTL and, when XCHECK_NETLIST is given, of that
 # netlist. The RTL's wrappers instantiate kit cells, so both runs read the kit's
@@ -188,6 +195,12 @@ check-bad-cross-ratio:
 check-bad-utilization:
 	$(call expect_failure,utilization,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/utilization.tcl) \
 	  RUN_LOG_NAME_STEM=bad_utilization CHECK_DEF=$(abspath tests/cases/checks/utilization_sparse.def),limits 50 to 54%)
+
+# A gate about 120 um from the four registers that it clocks
+check-bad-gate-placement:
+	$(call expect_failure,gate_placement,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/gate_placement.tcl) \
+	  RUN_LOG_NAME_STEM=bad_gate_placement CHECK_DEF=$(abspath tests/cases/checks/gate_far.def) \
+	  GATE_DISTANCE_UM=$(GATE_DISTANCE_UM),u_gate.u_icg is)
 
 # With clk_mem made a plain clock at its mux output, no divider lies in its paths.
 check-bad-divided-clocks:
