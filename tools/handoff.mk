@@ -153,8 +153,9 @@ $(HANDOFF_WORK)/rpe_func_%_divided.json: $(HANDOFF_DIR)/rpe.spef $(HANDOFF_WORK)
 
 # Every input's hold check carries a guard, because the top drives each input
 # into the pin's lumped capacitance, which reads the arrival later than the
-# block's real net does (doc/integration.rst gives the figures).
-MODEL_HOLD_GUARD ?= 3
+# block's real net does (doc/integration.rst gives the figures). 3 ps covered
+# up to r021; in r022 scan_in[7]'s 77 um net to its first cell read 4.0 ps.
+MODEL_HOLD_GUARD ?= 4.5
 
 $(HANDOFF_DIR)/rpe_func_%.lib: $(HANDOFF_WORK)/rpe_func_%_writer.lib $(HANDOFF_WORK)/rpe_func_%_divided.json \
   $(HANDOFF_DIR)/rpe_func.sdc scripts/model_arcs.py
