@@ -3,9 +3,10 @@ Project checks
 
 Sign-off judges timing, layout and the testbench, but several targets of the
 specification fall outside it: clock insertion and skew, the divided clocks'
-paths, the cross-ratio report, utilization on the L, the SLVT share, the
-four-state reset run and the scan shift run. Each of these has a short script of
-our own and a make target in ``tools/checks.mk``. ``make checks`` runs all seven
+paths, the cross-ratio report, utilization on the L, the SLVT share, where the
+clock gates stand, the four-state reset run and the scan shift run. Each of
+these has a short script of our own and a make target in ``tools/checks.mk``.
+``make checks`` runs all eight
 and fails if any one fails, and
 ``make checks-bad`` runs each check on a small bad input that it must fail on.
 
@@ -39,6 +40,11 @@ crashes and a report that has no verdict all count as failures, never as a pass.
      - ``scripts/vt_share.tcl``
      - ``CHECK_DEF``
      - SLVT at most 28%
+   * - ``check-gate-placement``
+     - ``scripts/gate_placement.tcl``
+     - ``CHECK_DEF``
+     - every clock gate inside its registers' box and within 15 um of their
+       centre
    * - ``check-reset-xcheck``
      - ``tb/xcheck/rpe_xcheck_tb.sv``, ``tb/xcheck/rpe_gate_xprobe.sv``
      - the RTL of ``design.json``, and ``XCHECK_NETLIST`` when given
@@ -220,6 +226,25 @@ standard cells and are not counted.
 
 Run it with ``make check-vt-share``.
 
+Clock gates by their registers
+------------------------------
+
+The design plan (Clock trees with gates) puts each clock gate by the registers
+that it clocks, at their centre. For each integrated clock gate the script follows its output
+through buffers, inverters and hold buffers to the registers it clocks, takes
+the mean of their cells' centres and their bounding box, and measures the
+Manhattan distance from the gate's own centre to that mean. A gate passes when
+it lies inside the box and within ``GATE_DISTANCE_UM`` (15 um) of the centre.
+The report gives the median and largest
+distance and the registers' median spread (half the perimeter of their box). A
+gate that drives nothing or clocks no register fails, and so does a database
+without gates. Its bad input, ``tests/cases/checks/gate_far.def``, puts one gate
+about 120 um from its four registers (``make check-bad-gate-placement``). The
+final database of r021, whose gates the placer had left beside their enables'
+logic, fails it too (35 um median, 75 um largest).
+
+Run it with ``make check-gate-placement``.
+
 Four-state reset
 ----------------
 
@@ -345,6 +370,10 @@ expected reason.
      - ``vt_slvt_heavy.def``, two SLVT cells in five, with fill, decap and a tap
        that must not count
      - SLVT share 40%
+   * - ``check-bad-gate-placement``
+     - ``gate_far.def``, one clock gate about 120 um from the four registers
+       that it clocks
+     - ``u_gate.u_icg`` outside its registers' box
    * - ``check-bad-reset-xcheck``
      - ``xcheck_unreset_ack.sv``, a stand-in block whose ack valid register has
        no reset

@@ -288,7 +288,7 @@ case as the reviewer put it, with what the runs then showed.
        flops, so no scan port's path passes a gate and the shift views keep
        every port arc.
      - sign-off shift timing (r019, r020); chain report; views check and top
-       trial (r021)
+       trial (r021, r022)
    * - G2
      - A gate's clock leads its flops by about 77 ps and the gate needs 63 to
        71 ps of setup, so an enable has about 130 ps less than the select path
@@ -298,21 +298,27 @@ case as the reviewer put it, with what the runs then showed.
      - The plan gives the enable's budget. The enables are checked like every
        other path, at both corners.
      - r019: worst ``ENA`` setup +154 ps at SS (block worst +78 ps), hold at
-       ``ENA`` +125 ps or more at FF; r021: +162.9 ps setup, +108.1 ps hold
+       ``ENA`` +125 ps or more at FF; r021: +162.9 ps setup, +108.1 ps hold;
+       r022, with the delay cells behind the gates: +110.7 ps setup (block
+       worst +80.7 ps), +149.7 ps hold
    * - G3
      - The gates' tree is balanced by its mean arrival only, which bounds no
        register's insertion or skew. Between ungated and gated clk_lnk flops
        a pair can need about 88 ps of hold, as the 77 ps offset of the first
        trial did when hold repair ran out of buffers.
      - medium
-     - The gates' tree is balanced by its gate at nine tenths of the range,
-       and then each gate on its own against clk_lnk's mean: early gates get
-       delay cells, late outliers move up a level. The own skew and insertion
-       check counts every gated register and found the first balance short
-       (r020: 110 ps skew, 358 ps insertion with derates).
+     - The gates' tree is balanced by its latest gate, and then each gate on
+       its own against the middle of clk_lnk's ungated registers: early gates
+       get delay cells behind them, late outliers move up a level (r021
+       balanced by the gate at nine tenths of the range against clk_lnk's
+       mean, with the delay cells ahead of the gates). The own skew and
+       insertion check counts every gated register and found the first
+       balance short (r020: 110 ps skew, 358 ps insertion with derates).
      - own clock check, r021: clk_lnk 49 ps skew (79 with derates),
        insertion 326 ps (342 with derates), cross-ratio pairs 76 ps at most;
-       hold +15.7 ps at sign-off
+       hold +15.7 ps at sign-off; r022: clk_lnk 38 ps skew (68 with
+       derates), insertion 320 ps (336 with derates), cross-ratio pairs 71 ps
+       at most, hold +15.0 ps at sign-off
    * - G4
      - A link reset that acts at an edge where clk_mem rises would clear a
        queue write register at that edge, so a zero-delay simulation and the
@@ -341,8 +347,8 @@ case as the reviewer put it, with what the runs then showed.
        the plan and the integration notes give the derivation. The other
        cells were 792 inverters that fed the selects' enables and a few
        reshaped gates.
-     - own utilization check at 165.5 x 148 um (a trial 52.0%, r021 see the
-       README); pin order check; top trial (r021)
+     - own utilization check at 165.5 x 148 um (a trial 52.0%; 53.2% in r021
+       and r022); pin order check; top trial (r021, r022)
    * - G7
      - ``scan_en`` is held in both modes, so its path to the gates' and the
        flops' test enables is timed in none, while capture needs it to fall

@@ -11,15 +11,21 @@ Release 1.2
 
 Release 1.2 gates the clocks of the staging ring, the staging entries' header
 and tag bits and the packer's line, data and header registers with 110 of the
-kit's integrated clock gates, and draws 89.1 mW at the workload against
-97.8 mW in 1.1 (76.6 mW against 85.4 mW with the link idle). The gates sit on
-clk_lnk only. Ports, clocks, resets, budgets, the supplies and the function at
-the pins are those of 1.1.
+kit's integrated clock gates, and draws 88.9 mW at the workload against
+97.8 mW in 1.1 (76.4 mW against 85.4 mW with the link idle, r022). The gates
+sit on clk_lnk only. Ports, clocks, resets, budgets, the supplies and the
+function at the pins are those of 1.1. The release is the database of run
+r022 (built at commit 93f6fa7), with the views of commit c03d5b6, whose
+models carry the larger input hold guard (below); the views of the first run
+of 1.2 (r021) were not signed off and must not be used.
 
 For the top this means:
 
-- Take every view of 1.2 (``make handoff``): GDS, LEF, netlist, SPEF and the
-  timing models all change, since the layout is new.
+- Take every view of 1.2 (``make handoff`` on r022's build): GDS, LEF,
+  netlist, SPEF and the timing models all change, since the layout is new. A
+  top that took r021's views takes them again: the outline, the pin table and
+  the constraints' form are the same, but the clock trees, and so the models'
+  arcs and the resolved budgets, differ.
 - The outline is 7.5 um narrower: a bounding box of 165.5 x 148 um with the same
   55 x 65 um notch (below). The east edge comes 7.5 um west, and the
   lane-adaptation block, which sits against the notch's inner edges, moves west
@@ -35,9 +41,9 @@ For the top this means:
   of it.
 - The constraints, resolved and top-facing, keep their form. Their delays
   follow the new trees' mean arrivals, by a few ps (the PHY inputs' budgets at
-  the slow corner read 281.2 and 725.4 ps, against 279.4 and 724.4 ps in 1.1).
-- Release 1.2 is not signed off: the plan's goal on the clock tree's power
-  (4.0 mW) is missed by 0.03 mW. Every target of the specification is met.
+  the slow corner read 280.8 and 725.4 ps in r022, against 279.4 and 724.4 ps in 1.1).
+- Release 1.2 is signed off (r022: SIGNOFF PASS with nothing pending, and the
+  release bars).
 
 Release 1.1
 -----------
@@ -240,7 +246,7 @@ written from the placed design by ``scripts/ir_sources.py``. If the top's M8
 straps reach the block's straps less often, the block's drop grows. On that
 assumption the sign-off of r011 read 1.23% (8.6 mV) on VDD and 1.09% on VSS,
 both at a header macro (``u_hdrq.g_mem[2]``), at a power of 97.8 mW, and that
-of release 1.2 the same to the printed digit at 89.1 mW (r021). The top's own
+of release 1.2 the same to the printed digit at 88.9 mW (r022). The top's own
 drop comes on top of that share.
 
 The register-file macros have typical timing and power views only. Every path
@@ -255,7 +261,7 @@ Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``test_mode``
 and ``scan_en`` at 1 and clk_lnk at up to 100 MHz. In test mode both divided
 clocks are clk_lnk and the reset pins act directly. ``scan_en`` also opens the
 clock gates, so every gated flop shifts. The chains hold 1,293 to 1,297 flops
-each (r021), start on ungated clk_lnk flops, end on clk_ring flops, and cross
+each (r022), start on ungated clk_lnk flops, end on clk_ring flops, and cross
 from one clock tree to another through lockup latches. Four of them
 invert from ``scan_in`` to ``scan_out`` and four do not, because the kit's scan
 flops have only an inverted output. ``make check-scan-shift`` shifts a pattern
@@ -370,7 +376,8 @@ corners (r015), and every signal net routed (r014).
 - Against flat timing of the block, every port group read within 3.4 ps in
   setup and hold, in both modes and at both corners, and no hold slack read
   larger than flat, with the router's timer and with OpenSTA alike (r015,
-  r016). The models' input hold checks carry a 3 ps guard for that (below).
+  r016). The models' input hold checks carry a guard for that (below), of
+  4.5 ps from r022 on.
 - The signal pins sit in openings cut through the block's obstruction to their
   edge, two tracks wider than the pin on each side. The pins on the notch's
   sides stand 0.096 um back from the notch edge, so the top routes a short
@@ -422,13 +429,20 @@ load on their pins. Their falling edges follow from clk_lnk's falling arrival
 at the block's pin, so they take the top's own rise-to-fall difference of its
 clk_lnk tree. No interface of the block uses them.
 
-Every input's hold check in the four models carries a guard of 3 ps. The top
-drives an input pin into the pin's capacitance as one lump, while the block's
-input net has resistance. At the scratch top the driver then read 2.1 ps
-slower and the slew at the pin 7.5 ps faster than on the real net
+Every input's hold check in the four models carries a guard of 4.5 ps. The
+top drives an input pin into the pin's capacitance as one lump, while the
+block's input net has resistance. At the scratch top the driver then read
+2.1 ps slower and the slew at the pin 7.5 ps faster than on the real net
 (``scan_in[3]``, slow corner), and hold read up to 2.5 ps optimistic before the
-guard (r015). A top that drives these inputs from a weaker cell than the
-top-facing constraints assume (``BUFx2``) should check their hold flat.
+guard (r015), which was then 3 ps. The longer the net from the pin to its
+first cell, the larger the error: ``scan_in[7]`` runs 77 um to an inverter,
+and in r022 its net took 8.6 ps from the pin to that inverter (4.9 ps in
+r021) and its hold read 4.0 ps optimistic before the guard, so the guard is
+4.5 ps from r022 on. The other inputs with a hold check read between 0.3 ps
+pessimistic and 2.2 ps optimistic (``scan_in[6]``) before it, so their models
+are pessimistic by 2.3 to 4.8 ps. A top that drives these
+inputs from a weaker cell than the top-facing constraints assume (``BUFx2``)
+should check their hold flat.
 
 Constraints
 ~~~~~~~~~~~

@@ -516,13 +516,19 @@ their data toggles, about 0.8 mW in the flops. The entry tags got gates of
 their own as well (16 gates, 0.2 mW), since their selects had held them the
 same way. Release 1.2 ships with these 110 gates.
 
-The release run (r021) drew 89.1 mW, 9.0% less than 1.1, with 7.90 mW in the
+The first release run (r021) drew 89.1 mW, 9.0% less than 1.1, with 7.90 mW in the
 flops. The clock tree came to 4.03 mW against the 3.5 mW expected and the goal
 of 4.0 mW. The estimate had counted the leaf clock that the gates stop, but
 not what the gates add in the tree: the gates' own tree (0.19 mW), the gates
 (0.07 mW) and the delay cells that bring each gate's registers into clk_lnk's
 band (0.20 mW in r021), which the skew limit needs (see Clock trees with
-gates). That goal is therefore missed, and release 1.2 is not signed off.
+gates). That goal was missed.
+
+In r022 the delay cells sit behind the gates and are hold buffers where they
+fit, the gates stand at their registers' centres, and the macros' clock
+buffers are smaller (see Clock trees with gates). The clock tree came to
+3.83 mW, the flops to 7.89 mW and the block to 88.9 mW (9.2% less than 1.1),
+with every goal met; r022 is the release run of 1.2.
 
 
 ``rpe_clkgate`` instantiates the kit's integrated clock gate
@@ -547,31 +553,45 @@ A gated register sees the clock after the gate and the small tree below it. As
 a leaf sink of the clk_lnk tree, the gated registers arrived 77 ps after the
 rest in a first trial, and hold repair ran out of buffers. So the gates get a
 tree of their own, ``clk_gate_root``, from a root buffer at the clock entry
-beside clk_lnk's, and the tree builder builds a small tree below each gate.
-The tree balance step treats ``clk_gate_root`` as a fifth tree, measured at
-the gated registers through the gates, and delay cells ahead of its root buffer
-bring it to the others. The trees below the gates differ, though: a gate with
-eight flops (an entry's tags) has no buffer level below it and runs about 30 ps
-early, and a few large gates run late. So the gates' tree is balanced by its
-gate at nine tenths of the range rather than by its mean, and then each gate
-is balanced on its own against clk_lnk's mean in a second routed trial: one
-whose registers come more than 5 ps early gets delay cells ahead of its clock
-pin, and one more than 12 ps late takes its clock from one level up the
-gates' tree. Only a few outliers may move up, because moving many loads the
-upper nets of the gates' tree, which are long. The gate's own cell gives its
-registers' early and late arrivals about 18 ps apart, and the skew between a
-late register and an early one counts that in full, so the band is kept
-narrow: in the routed trial the gates' means span about 30 ps.
+beside clk_lnk's, and the tree builder builds a small tree below each gate
+(one buffer below each of the 110 gates in r022).
 
-The placer puts each gate on the path between its enable's logic and its
-registers: in r021 a gate stands a median 35 um (at most 75 um) from the
-centre of its registers, which themselves spread over a median 99 um (half the
-perimeter of their box), so the small tree below each gate reaches them. A
-trial that moved every gate to its registers' centre before the clock trees
-missed clk_lnk's skew limit (85 ps with derates), and was dropped. The
-packer's gates are cloned per 64-bit lane (four on ``line_start``,
-eight on ``line_finish``), so that each sits by its lane's flops instead of
-one gate pulling a long net across the data macros' row.
+Before the trees are built, each gate is moved to the centre of the registers
+that it clocks, and legalized there. The placer had put each gate beside its
+enable's logic, at the edge of its registers' spread: in r021 a gate stood a
+median 35 um (at most 75 um) from their centre, while the registers spread
+over a median 99 um (half the perimeter of their box), so one side of the
+tree below it was long. At the centre the enable, which loads one pin, takes
+the long wire instead. The own check ``make check-gate-placement`` holds each
+gate inside its registers' box and within 15 um of their centre.
+
+The tree balance step treats ``clk_gate_root`` as a fifth tree. The trees
+below the gates differ, though: a gate's registers arrive anywhere in a band
+of about 80 ps, by the gate's distance from the entry and the size of the
+tree below it. So the gates' tree meets the others by its latest gate (the
+middle of that gate's registers' arrivals), and every other gate is then
+balanced on its own in a second routed trial against the middle of the window
+of clk_lnk's ungated registers, rather than their mean, since the skew limit
+takes the latest register against the earliest, gated or not. A gate whose
+registers' middle comes more than 5 ps early gets delay cells until it is
+within 8 ps; one more than 12 ps late would take its clock from one level up
+the gates' tree (none in r022).
+
+The delay cells sit between the gate and the one buffer that it drives, so
+they switch only while the gate is open: under 5% of the cycles for the
+ring's and headers' gates at the workload, 42% for the packer's. Ahead of the
+gate they switched on every cycle, and in r021 86 of them (``BUFx2``, about
+2.2 uW each) drew 0.19 mW of the clock group. They are the kit's hold
+buffers, from the slowest that fits the missing delay (``HB4xp67`` to
+``HB1xp67``, 20 to 90 ps), and a ``BUFx2`` where less than the fastest of
+them is missing; each step is measured at a register below the gate, so that
+the slow edge of a hold buffer into the next cell counts. The macros' clock
+buffers went from ``BUFx16f`` to ``BUFx12f``, which is as fast into a macro
+pin's 25 fF for a fifth less energy.
+
+The packer's gates are cloned per 64-bit lane (four on ``line_start``, eight on
+``line_finish``), so that each sits by its lane's flops instead of one gate
+pulling a long net across the data macros' row.
 
 A gate's clock arrives at the gate ahead of its registers by the gate and the
 small tree below it (about 70 ps at the slow corner), and the gate needs about
@@ -583,7 +603,11 @@ and a row decode (ring), the allocation (headers and tags) or the phase
 (packer). Their checks are setup checks at the gates' ``ENA`` pins, held to
 the same margins as every other path at both corners. In r019 the worst of
 them had 154 ps at the slow corner (an entry header's gate, from the
-scanner's slot count), where the block's worst path had 78 ps.
+scanner's slot count), where the block's worst path had 78 ps. With the delay
+cells behind the gates, a gate's clock comes earlier still by what they add
+(up to about 75 ps): in r022 the worst enable had 110.7 ps at the slow corner
+(an entry tag's gate, from the same slot count), against 162.9 ps in r021,
+and the block's worst path 80.7 ps.
 
 Scan and test mode
 ~~~~~~~~~~~~~~~~~~

@@ -211,7 +211,7 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 47,962 routed
      - 52.4%
    * - r021
-     - 2987e8b, release 1.2
+     - 2987e8b, first release run of 1.2
      - whole sign-off: all but the clock tree power goal pass (pending); own checks, views and top trial pass
      - +115.6
      - 0
@@ -219,6 +219,16 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 0
      - 0
      - 49,254 routed
+     - 53.2%
+   * - r022
+     - 93f6fa7, release 1.2
+     - whole sign-off and ``--release``, SIGNOFF PASS with the power goals met; own checks, views and top trial pass
+     - +71.9
+     - 0
+     - +19.7
+     - 0
+     - 0
+     - 49,351 routed
      - 53.2%
    * - r018
      - 3a1c190, release 1.1
@@ -250,4 +260,5 @@ Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r013-release-1.0.rst`` with its generated cross-ratio report
 ``r013-cross-ratio.rst``, ``r014-top-routed.rst``, ``r015-divided-models.rst``, ``r016-release-1.0.1.rst``,
 ``r017-eco1.rst``, ``r018-release-1.1.rst``, ``r019-clock-gates.rst``, ``r020-new-outline.rst``, ``r021-release-1.2.rst`` with its generated cross-ratio
-report ``r021-cross-ratio.rst``.
+report ``r021-cross-ratio.rst``, ``r022-release-1.2.rst`` with
+``r022-cross-ratio.rst``.

@@ -10,28 +10,32 @@ management channel to the fabric on clk_fab (divide by 4). It is one flat block
 in ASAP7 on an L-shaped outline of 165.5 x 148 um, with the PHY's
 lane-adaptation block in the 55 x 65 um notch.
 
-![floorplan of the routed design of release 1.2, run r021](runs/img/floorplan_r021.png)
+![floorplan of the routed design of release 1.2, run r022](runs/img/floorplan_r022.png)
 
-The picture is the routed design of release 1.2 (r021): the data macros (D0 to
+The picture is the routed design of release 1.2 (r022): the data macros (D0 to
 D7) in facing pairs along the south edge with their pin edges (magenta) toward
 the channels (yellow), the header macros (H0 to H3) on the west edge, the pin
 groups by colour, the notch in light grey, and the cell density in grey.
 
 ## Release 1.2
 
-Release 1.2 is built from commit 2987e8b; the commits after it add the
-run's records and documents only. It recovers power with integrated clock
-gates: 110 gates from the kit behind one wrapper (`rtl/rpe_clkgate.sv`) stop
-the clock of the staging ring's 64 segments, the 16 staging entries' header
-and tag bits, and the packer's line, data and header registers, 6,016 flops in
-all, whenever they do not load. The select gates that held those flops are
-gone. The design plan's section Clock gating gives the power breakdown of 1.1,
-each gated bank with its enable and activity, the banks left ungated and why,
-the clock trees with gates, scan, and the cross-ratio paths that the gates
-touch; its review is rows G1 to G7 of `doc/design_review.rst`.
+Release 1.2 is built from commit c03d5b6 and signed off by run r022, whose
+clone was made at 93f6fa7: c03d5b6 changes only the timing models' input hold
+guard (4.5 ps, `doc/integration.rst`), and the models were made again on
+r022's build with it. The commits after it add the run's records and documents
+only. It recovers power
+with integrated clock gates: 110 gates from the kit behind one wrapper
+(`rtl/rpe_clkgate.sv`) stop the clock of the staging ring's 64 segments, the
+16 staging entries' header and tag bits, and the packer's line, data and
+header registers, 6,016 flops in all, whenever they do not load. The select
+gates that held those flops are gone. The design plan's section Clock gating
+gives the power breakdown of 1.1, each gated bank with its enable and
+activity, the banks left ungated and why, the clock trees with gates, scan,
+and the cross-ratio paths that the gates touch; its review is rows G1 to G7 of
+`doc/design_review.rst`.
 
-At the workload the block draws 89.1 mW against 97.8 mW in release 1.1
-(9.0% less), and with the link idle 76.6 mW against 85.4 mW. The saving
+At the workload the block draws 88.9 mW against 97.8 mW in release 1.1
+(9.2% less), and with the link idle 76.4 mW against 85.4 mW. The saving
 stays under 10% because 71% of the power is in the SRAM macros (36 mW of it the
 sign-off's fixed allowance), which register gates do not reach; gating the
 macros' clocks is left for a release with the real memories' views. With 9% less
@@ -39,17 +43,18 @@ cell area the outline was drawn again for the specification's 52%: the L is
 7.5 um narrower (165.5 x 148 um) with the same notch, the same pin sides and the
 same order in every pin run.
 
-**Release 1.2 is not signed off.** Run r021 (`make signoff
-SIGNOFF_FLAGS="-j 10 --record"` from a fresh clone with the locked limits
-beside it) passed every sign-off check but one of the plan's power goals: the
-clock tree draws 4.03 mW against the plan's maximum of 4.0 mW, because the
-delay cells that balance each clock gate against clk_lnk (about 0.2 mW) were
-not in the plan's estimate. That goal stands in `signoff/pending`, so the
-sign-off reads OPEN (r021 itself read FAIL, since the row came in after it had
-read the list) and `signoff run --release` cannot pass. The block's total
-(89.1 mW against at most 90.5) and its flops (7.90 mW against at most 8.0)
-meet their goals, and every own check passes. The layouts tried with fewer
-delay cells failed the skew or insertion limits (r021).
+Run r022 (`make signoff SIGNOFF_FLAGS="-j 10 --record"` from a fresh clone with
+the locked limits beside it) gave SIGNOFF PASS with nothing pending, the plan's
+three power goals met (total 88.9 mW against at most 90.5, clock tree 3.83 mW
+against 4.0, flops 7.89 mW against 8.0), and every own check passing;
+`signoff run --release` on its build passed too. The first release run of the
+gated design, r021, had missed the clock tree goal (4.03 mW): the delay cells
+that balanced each gate against clk_lnk switched on every cycle ahead of the
+gates. From r022 they sit behind the gates, where they switch only while a
+gate is open, and are the kit's hold buffers; the gates stand at the centre of
+their registers, and each is balanced to the middle of clk_lnk's ungated
+registers (design plan, Clock trees with gates). r021's database is not a
+release.
 
 Release 1.1 (r018) is built from commit 3a1c190, where `make signoff` still
 rebuilds it with ECO 1; `doc/eco1.rst`, r017 and r018 are its record. Earlier
@@ -61,52 +66,55 @@ What changed since 1.1:
   now in the mainline RTL and testbench, with the twelfth bench run
   `+test=errors,crc_count +seed=2` and the unit bench `make unit`, whose bad
   input puts the count's gating back.
-- The clock gates, and with them the clock trees: the gates get a tree of their
-  own from a root beside clk_lnk's, balanced with the others and gate by gate,
-  and the scan chains keep each gate's flops together and start on ungated
-  flops.
+- The clock gates, and with them the clock trees: each gate stands at the
+  centre of its registers, the gates get a tree of their own from a root
+  beside clk_lnk's, balanced with the others and gate by gate with delay cells
+  behind the gates, and the scan chains keep each gate's flops together and
+  start on ungated flops.
 - The outline, and so every view: GDS, LEF, netlist, SPEF, timing models and
   the pin table, whose notch and north-edge runs move 7.5 um west
   (`doc/integration.rst`).
-- New own checks: the four-state reset check probes every gate's enable, and
+- New own checks: the four-state reset check probes every gate's enable,
+  `make check-gate-placement` holds each gate by its registers, and
   `make power-idle` gives the idle power.
 
-Figures below come from the sign-off of r021 unless a row names another run.
+Figures below come from the sign-off of r022 unless a row names another run.
 Paths into the SRAM macros rest on their typical-only timing views, so those
 slacks, and the power and IR drop, are estimates. Clock figures are read from
 the sign-off's own SPEF.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, both modes and corners | met, 3% uncertainty | +126.7 ps (sign-off slack, `u_stage.free_segments` at the slow corner) | r021 |
-| hold, both modes and corners | met, 10 ps uncertainty | +15.7 ps (sign-off slack, fast corner) | r021 |
-| clock gate enables, both corners | met, as every path | +162.9 ps setup (slow corner), +108.1 ps hold (fast corner) | r021 |
-| throughput, `bench_sustained_beats_per_kcycle` | 1000 | 1000 | bench run `test=workload`, r021 |
-| ack latency | 10 clk_lnk cycles | 7 on the RTL and on the final netlist | bench run `test=acklat`, r021 |
-| insertion, slow corner | 350 ps clk_lnk, 420 ps divided | 326, 330 ps (342, 347 with 5% derates) | r021 |
-| skew within domains and across ratio paths | 80 ps | at most 49 ps without derates, 79 ps with 5% derates (clk_lnk) | r021 |
-| input and output delays | the specification's budgets, both modes | every port budgeted; sign-off's `sdc` passes | r021 |
-| SLVT share | at most 28% | 5.67% | r021 |
-| utilization | 52% (50 to 54%) | 53.2% routed; 48.8% after placement (window 46.1 to 49.8%) | r021, CI |
-| die area | at most 25,604 um2 | 24,494 um2 (165.5 x 148 um bounding box) | r021 |
-| static IR drop | 2% per rail | 1.23% (8.6 mV) VDD, 1.09% VSS, fed every 20 um on the M7 straps | r021 |
-| routing | M1 to M7, clean | 0 router violations, sign-off drc and lvs pass | r021 |
-| placed instances | about 48,000 | 45,705 standard cells (110 of them clock gates), 3,549 taps and 12 macros | r021 |
-| scan | 8 chains, all shift | 8 chains shift on the final netlist, through all 110 gates | r021 |
-| power at the workload (plan's goals) | at most 90.5 mW; clock tree 4.0 mW; flops 8.0 mW | 89.07 mW (97.85 in 1.1); clock tree 4.03 mW (not met, pending); flops 7.90 mW | r021 |
-| idle power | | 76.6 mW (85.4 in 1.1), `make power-idle` | r021 |
+| setup, both modes and corners | met, 3% uncertainty | +80.7 ps (sign-off slack, `u_seqchk.expect_seq` at the slow corner) | r022 |
+| hold, both modes and corners | met, 10 ps uncertainty | +15.0 ps (sign-off slack, fast corner) | r022 |
+| clock gate enables, both corners | met, as every path | +110.7 ps setup (slow corner), +149.7 ps hold (fast corner) | r022 |
+| throughput, `bench_sustained_beats_per_kcycle` | 1000 | 1000 | bench run `test=workload`, r022 |
+| ack latency | 10 clk_lnk cycles | 7 on the RTL and on the final netlist | bench run `test=acklat`, r022 |
+| insertion, slow corner | 350 ps clk_lnk, 420 ps divided | 320, 327 ps (336, 343 with 5% derates) | r022 |
+| skew within domains and across ratio paths | 80 ps | at most 47 ps without derates (clk_mem), 77 ps with 5% derates (clk_mem); clk_lnk 38 ps (68) | r022 |
+| input and output delays | the specification's budgets, both modes | every port budgeted; sign-off's `sdc` passes | r022 |
+| SLVT share | at most 28% | 4.04% | r022 |
+| utilization | 52% (50 to 54%) | 53.2% routed; 48.8% after placement (window 46.1 to 49.8%) | r022, CI |
+| die area | at most 25,604 um2 | 24,494 um2 (165.5 x 148 um bounding box) | r022 |
+| static IR drop | 2% per rail | 1.23% (8.6 mV) VDD, 1.09% VSS, fed every 20 um on the M7 straps | r022 |
+| routing | M1 to M7, clean | 0 router violations, sign-off drc and lvs pass | r022 |
+| placed instances | about 48,000 | 45,802 standard cells (110 of them clock gates), 3,549 taps and 12 macros | r022 |
+| scan | 8 chains, all shift | 8 chains shift on the final netlist, through all 110 gates | r022 |
+| power at the workload (plan's goals) | at most 90.5 mW; clock tree 4.0 mW; flops 8.0 mW | 88.89 mW (97.85 in 1.1); clock tree 3.83 mW; flops 7.89 mW | r022 |
+| idle power | | 76.4 mW (85.4 in 1.1), `make power-idle` | r022 |
+| clock gates by their registers (plan) | inside their registers' box, within 15 um of their centre | median 0.6 um, at most 10.1 um | r022 |
 
 ### Exit criteria
 
-Release 1.2 changes the clock trees, so r021 shows the criteria again on its own
+Release 1.2 changes the clock trees, so r022 shows the criteria again on its own
 database.
 
 | criterion | evidence | run |
 |---|---|---|
-| 1. all targets met in both modes at this outline | every target of the specification met: all sign-off checks pass but the plan's clock tree power goal, which is no target of the specification, and every own check passes (table above) | r021 |
-| 2. skew and slack of every cross-ratio path, and a reason for each multicycle | `runs/r021-cross-ratio.rst` (generated by `make cross-ratio-page`): 115 register groups at each corner, worst hold +16 ps, worst setup +187 ps, largest skew 46 ps (76 ps with derates); no multicycle path | r021 |
-| 3. ack latency bound in simulation with a full-rate burst of minimum-size packets | 7 clk_lnk cycles against 10, on the RTL and the final netlist, with 16-byte packets back to back and beats carrying three packets | r021 |
-| 4. hand-off views | `make handoff` (below); at a scratch top the geometry and pin access pass, every signal net routes clean, and every port group times through the models within 5 ps of the flat block in both modes and at both corners, with no hold slack optimistic | r014, r015, r021 |
+| 1. all targets met in both modes at this outline | SIGNOFF PASS with nothing pending, the plan's power goals met, and every own check passes (table above) | r022 |
+| 2. skew and slack of every cross-ratio path, and a reason for each multicycle | `runs/r022-cross-ratio.rst` (generated by `make cross-ratio-page`): 115 register groups at each corner, worst hold +23 ps, worst setup +133 ps, largest skew 41 ps (71 ps with derates); no multicycle path | r022 |
+| 3. ack latency bound in simulation with a full-rate burst of minimum-size packets | 7 clk_lnk cycles against 10, on the RTL and the final netlist, with 16-byte packets back to back and beats carrying three packets | r022 |
+| 4. hand-off views | `make handoff` (below); at a scratch top the geometry and pin access pass, every signal net routes clean, and every port group times through the models within 5 ps of the flat block in both modes and at both corners, with no hold slack optimistic | r014, r015, r022 |
 
 ### Surviving mutants
 
@@ -139,20 +147,15 @@ bars, with both survivors proved equivalent; seven planted design faults, each
 caught by the sign-off; the protocol models; synthesis, floorplan, power grid,
 scan, clock trees with clock gates, routing, the closure flow's ECO stage and
 the GDS at the outline drawn for 52%; equivalence of the placed netlist to the
-RTL, gates in; the divided clocks defined at their divider flops; the power
-goals on the total and on the flops; the hand-off views, checked against each other, routed at a scratch
-top, and timed there through the models in both modes; the four exit criteria
-above.
+RTL, gates in; the divided clocks defined at their divider flops; the plan's
+power goals on the total, the clock tree and the flops; the clock gates at
+their registers' centres; release 1.2's sign-off (r022: SIGNOFF PASS with
+nothing pending, and the release bars); the hand-off views, checked against
+each other, routed at a scratch top, and timed there through the models in both
+modes; the four exit criteria above.
 
 Open:
 
-- The plan's goal on the clock tree's power: 4.03 mW against at most 4.0 mW
-  (r021, in `signoff/pending`), so release 1.2 is not signed off. The delay
-  cells that bring each clock gate's registers into clk_lnk's band cost about
-  0.2 mW; the layouts tried with fewer of them, or with smaller gates, failed
-  the skew or insertion limits. Not tried yet: a gates' tree built to the
-  gates' own latencies by the tree builder, or a coarser band for the gates
-  with the skew check's room found elsewhere.
 - Release 1.1's counting rule judges one packet unlike 1.0.1: a mismatching
   packet whose verdict is loaded at the edge where a write sets `LNK_CTRL` bit 0
   was accepted by 1.0.1 and is nak'd and replayed from 1.1 on. This needs the
@@ -161,10 +164,6 @@ Open:
 - A packet in the ignored rest of a beat after a slot overflow enters no
   counter, so a CRC mismatch there is not counted; the specification says so,
   and no committed test puts a mismatch there (review row E5).
-- The gates are placed on the path from their enables' logic to their
-  registers, a median 35 um (at most 75 um) from their registers' centre,
-  rather than by them; moving them to the centre missed clk_lnk's skew limit in
-  a trial (r021).
 - `scan_en` is held at 0 or 1 in each mode, so its transition to the gates' and
   flops' test enables is timed in neither; the tester must settle it before the
   capture edge (review row G7).
@@ -195,8 +194,12 @@ mismatching packet judged inside it, since the bench cannot see the cycle the
 write takes effect; the unit bench checks that window edge by edge, on the
 checker and the register port with the verdict driven by the bench, not through
 the CRC unit. The clock trees meet the skew and insertion limits with little
-room: clk_lnk's skew is 79 ps with derates against 80, and its insertion
-342 ps with derates against 350 (r021).
+room: clk_mem's skew is 77 ps with derates against 80, clk_lnk's 68 ps (76 ps
+in shift), and clk_lnk's insertion 336 ps with derates against 350 (r022).
+Balancing the gates behind their outputs took about 50 ps from the gate
+enables' setup slack (+110.7 ps against +162.9 ps in r021), and the block's
+worst setup path, in the sequence checker, came in at +80.7 ps against
++126.7 ps in r021.
 
 The testbench of release 1.1 is locked, and the RTL follows it. The outline is a
 165.5 x 148 um bounding box with the 55 x 65 um notch (an L of 20,919 um2),
@@ -245,7 +248,7 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 | `make power-idle` | power of the final netlist with the link idle, on the sign-off's typical parasitics |
 | `make handoff` | the hand-off views in `build/handoff/`, and the check that they agree |
 | `make top-trial` | the hand-off views at a scratch top: geometry, pin access, port timing through the models against flat, and routing (outside CI) |
-| `make checks` | the project's own checks of skew, insertion, the divided clocks' paths, cross-ratio paths, utilization, Vt share, reset and scan shift |
+| `make checks` | the project's own checks of skew, insertion, the divided clocks' paths, cross-ratio paths, utilization, Vt share, the clock gates' placement, reset and scan shift |
 | `make cross-ratio-page RUN=rNNN` | the cross-ratio report of a run as a page under `runs/` |
 | `make pin-order-doc` | the pin order table of the integration notes |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
