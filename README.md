@@ -23,11 +23,13 @@ Release 1.2 is built from commit c03d5b6 and signed off by run r022, whose
 clone was made at 93f6fa7: c03d5b6 changes only the timing models' input hold
 guard (4.5 ps, `doc/integration.rst`), and the models were made again on
 r022's build with it. The commits after it add the run's records and documents
-only. It recovers power
-with integrated clock gates: 110 gates from the kit behind one wrapper
-(`rtl/rpe_clkgate.sv`) stop the clock of the staging ring's 64 segments, the
-16 staging entries' header and tag bits, and the packer's line, data and
-header registers, 6,016 flops in all, whenever they do not load. The select
+only.
+
+Release 1.2 recovers power with integrated clock gates: 110 gates from the kit
+behind one wrapper (`rtl/rpe_clkgate.sv`) stop the clock of the staging ring's
+64 segments, the 16 staging entries' header and tag bits, and the packer's
+line, data and header registers, 6,016 flops in all, whenever they do not
+load. The select
 gates that held those flops are gone. The design plan's section Clock gating
 gives the power breakdown of 1.1, each gated bank with its enable and
 activity, the banks left ungated and why, the clock trees with gates, scan,
