@@ -91,8 +91,8 @@ corner in the functional mode; the rows with gates at the centre ran with 5 to
      - 68
      - 336
 
-In the third and fourth rows the latest registers were gated ones, about
-20 ps after clk_lnk's mean: a gate aimed at the mean of the ungated registers,
+In the third and fourth rows the latest registers were gated ring registers,
+20 to 26 ps after clk_lnk's mean: a gate aimed at the mean of the ungated registers,
 with its own registers spread about 18 ps around their middle, reaches past
 the window that the skew limit counts. Centring each gate on the window closed
 that. The same configuration at 8 flow threads on the working build gave the
