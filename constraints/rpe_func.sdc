@@ -1,8 +1,25 @@
 # Chemainus-RPE functional mode (times in ps, loads in fF)
 
+# Speed grade
+# Read alone, this file constrains the 1.0 GHz grade. The 900 ps grade's file
+# sets grade_lnk_period and reads this one, so the two grades differ in the
+# period alone: the divided clocks follow at 2 and 4 times it, each setup
+# uncertainty is 3% of its clock's period, and the bounds of one clk_lnk period
+# follow it too. The port budgets are absolute times at both grades. The
+# variable is cleared once read, so a later read of this file alone is the
+# 1.0 GHz grade again.
+if {[info exists grade_lnk_period]} {
+  set lnk_period $grade_lnk_period
+  unset grade_lnk_period
+} else {
+  set lnk_period 1000
+}
+set mem_period [expr {2 * $lnk_period}]
+set fab_period [expr {4 * $lnk_period}]
+
 # Link clock
-create_clock -name clk_lnk -period 1000 [get_ports clk_lnk]
-set_clock_uncertainty -setup 30 [get_clocks clk_lnk]
+create_clock -name clk_lnk -period $lnk_period [get_ports clk_lnk]
+set_clock_uncertainty -setup [expr {0.03 * $lnk_period}] [get_clocks clk_lnk]
 
 # Divided clocks
 # Both are defined at their divider flops. The flops have only an inverted
@@ -13,8 +30,8 @@ set mem_divider [get_pins u_clkgen.mem_div*/QN]
 set fab_divider [get_pins u_clkgen.fab_div*/QN]
 create_generated_clock -name clk_mem -source [get_ports clk_lnk] -divide_by 2 -invert $mem_divider
 create_generated_clock -name clk_fab -source [get_ports clk_lnk] -divide_by 4 -invert $fab_divider
-set_clock_uncertainty -setup 60 [get_clocks clk_mem]
-set_clock_uncertainty -setup 120 [get_clocks clk_fab]
+set_clock_uncertainty -setup [expr {0.03 * $mem_period}] [get_clocks clk_mem]
+set_clock_uncertainty -setup [expr {0.03 * $fab_period}] [get_clocks clk_fab]
 
 # Forwarded clocks
 # The ports carry the mux outputs, which are the flops' outputs inverted, so
@@ -24,8 +41,8 @@ set mem_mux [get_pins u_clkgen.u_mem_mux.u_mux/Y]
 set fab_mux [get_pins u_clkgen.u_fab_mux.u_mux/Y]
 create_generated_clock -name dram_clk -source $mem_mux -master_clock clk_mem -divide_by 1 -invert [get_ports dram_clk]
 create_generated_clock -name fab_clk -source $fab_mux -master_clock clk_fab -divide_by 1 -invert [get_ports fab_clk]
-set_clock_uncertainty -setup 60 [get_clocks dram_clk]
-set_clock_uncertainty -setup 120 [get_clocks fab_clk]
+set_clock_uncertainty -setup [expr {0.03 * $mem_period}] [get_clocks dram_clk]
+set_clock_uncertainty -setup [expr {0.03 * $fab_period}] [get_clocks fab_clk]
 
 # Ring clock
 create_clock -name clk_ring -period 5000 [get_ports clk_ring]
@@ -94,7 +111,7 @@ set_output_delay {*}$ring_side -min 0 $ring_outputs
 # The chains start on clk_lnk flops and end on clk_ring flops. scan_en is held low
 # here, so these ports carry no function. The specification gives them a budget
 # only in shift, so they take the same 30% of their clock's period here.
-set_input_delay {*}$link_side -max 300 [get_ports {scan_in[*]}]
+set_input_delay {*}$link_side -max [expr {0.3 * $lnk_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$link_side -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$ring_side -max 1500 [get_ports {scan_out[*]}]
 set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[*]}]
@@ -104,7 +121,7 @@ set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[*]}]
 # delay is bounded to one clk_lnk period and hold is not checked, since the pin
 # changes at any time.
 set reset_pins [get_ports {rst_lnk_n rst_mem_n rst_fab_n rst_ring_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_pins
+set_max_delay $lnk_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # Ring crossings
@@ -112,7 +129,7 @@ set_false_path -hold -from $reset_pins
 # handshake synchronizer or is data held steady by one, so it is bounded to one
 # clk_lnk period from the launching register, and hold is not checked.
 set ratio_clocks [get_clocks {clk_lnk clk_mem clk_fab}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to $ratio_clocks
+set_max_delay $lnk_period -ignore_clock_latency -from [get_clocks clk_ring] -to $ratio_clocks
 set_false_path -hold -from [get_clocks clk_ring] -to $ratio_clocks
-set_max_delay 1000 -ignore_clock_latency -from $ratio_clocks -to [get_clocks clk_ring]
+set_max_delay $lnk_period -ignore_clock_latency -from $ratio_clocks -to [get_clocks clk_ring]
 set_false_path -hold -from $ratio_clocks -to [get_clocks clk_ring]

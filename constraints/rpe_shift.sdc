@@ -1,4 +1,4 @@
-# Chemainus-RPE scan shift mode (times in ps, loads in fF)
+# Chemainus-RPE scan test mode, shift and capture (times in ps, loads in fF)
 
 # Clocks
 # The tester drives both clock pins at 100 MHz in phase. The test muxes feed clk_lnk
@@ -14,10 +14,12 @@ set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Mode
-# Scan shift: the test muxes bypass the dividers and the resets, and every flop
-# loads its scan input.
+# Scan test: the test muxes bypass the dividers and the resets. scan_en is left
+# free, as the tester drives it, so that both shift (every flop loads its scan
+# input) and capture (every flop loads its D pin, with the dividers bypassed)
+# are timed here at 100 MHz, hold included, and scan_en's own transitions are
+# timed as an input with the shift budget.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -36,9 +38,10 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Link clock ports
-# Every port gets 30% of the period on each side. Chains start on clk_lnk flops.
+# Every port gets 30% of the period on each side. Chains start on clk_lnk flops,
+# and scan_en reaches flops of every tree.
 set link_side [at_mean_arrival clk_lnk]
-set link_inputs [get_ports {phy_data[*] phy_ctl[*] phy_valid lnk_sync rst_lnk_n rst_mem_n rst_fab_n dram_ready[*] fab_ready scan_in[*]}]
+set link_inputs [get_ports {phy_data[*] phy_ctl[*] phy_valid lnk_sync rst_lnk_n rst_mem_n rst_fab_n dram_ready[*] fab_ready scan_in[*] scan_en}]
 set_input_delay {*}$link_side -max 3000 $link_inputs
 set_input_delay {*}$link_side -min 0 $link_inputs
 set link_outputs [get_ports {tx_ack_valid tx_ack_nak tx_ack_seq[*] tx_tok_hdr[*] tx_tok_dat[*] dram_valid[*] dram_hdr[*] dram_data[*] fab_valid fab_last fab_data[*]}]

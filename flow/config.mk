@@ -9,9 +9,11 @@ export PLATFORM        = asap7
 
 # Netlist and constraints
 # The netlist comes from the project's own synthesis, so the flow reads it as
-# it is. Both may be given on make's command line.
+# it is. Both may be given on make's command line. One layout serves both speed
+# grades, so it is built against the 900 ps grade's constraints, the tighter of
+# the two in setup (the grades' hold checks are the same).
 SYNTH_NETLIST ?= $(PROJECT_DIR)/build/synth/rpe.v
-FLOW_SDC      ?= $(PROJECT_DIR)/constraints/rpe_func.sdc
+FLOW_SDC      ?= $(PROJECT_DIR)/constraints/rpe_func_900ps.sdc
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export SDC_FILE            = $(FLOW_SDC)
 

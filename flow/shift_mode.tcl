@@ -9,10 +9,6 @@ set_mode func
 read_sdc -mode func $::env(TREE_SDC_FILE)
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 set_mode shift
-# The timer passes no rising edge through an integrated clock gate whose test
-# enable is held at 1, so here scan_en is left free and the gated registers
-# stay timed in shift. The sign-off holds it at 1 and times them itself.
-unset_case_analysis [get_ports scan_en]
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set_propagated_clock [all_clocks]
