@@ -5,7 +5,7 @@ FLOW_THREADS ?= 8
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/rpe/base
 FLOW_REPORTS := $(FLOW_WORK)/reports
 FLOW_NETLIST ?= $(BUILD)/synth/rpe.v
-FLOW_SDC     ?= constraints/rpe_func.sdc
+FLOW_SDC     ?= constraints/rpe_func_900ps.sdc
 LAYPNR       := $(shell command -v laypnr)
 OPENROAD     := $(shell command -v openroad)
 
@@ -27,7 +27,7 @@ flow_keep = $(foreach file,$(1),-o $(abspath $(FLOW_RESULTS))/$(file))
 # Stage inputs
 # A hook added to flow/config.mk, or a file that a hook sources, must be listed
 # here as well, or a change to it will not redo its stage.
-FLOORPLAN_INPUTS := flow/config.mk $(FLOW_NETLIST) $(FLOW_SDC) flow/outline.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS := flow/config.mk $(FLOW_NETLIST) $(FLOW_SDC) constraints/rpe_func.sdc flow/outline.tcl flow/floorplan.tcl \
   flow/pin_order.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/global_place_post.tcl flow/scan_place.tcl flow/scan_stitch.tcl \
   scripts/place_report.tcl scripts/layout_image.tcl

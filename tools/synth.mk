@@ -23,7 +23,7 @@ $(SYNTH_WORDS): $(SYNTH_NETLIST) ;
 
 # SLOTS changes the netlist and is hashed with the inputs
 $(STAMPS)/synth: FORCE
-	$(call stamp,tools/synth.tcl constraints/rpe_func.sdc design.json $(RTL_FILES),SLOTS=$(SLOTS))
+	$(call stamp,tools/synth.tcl constraints/rpe_func_900ps.sdc constraints/rpe_func.sdc design.json $(RTL_FILES),SLOTS=$(SLOTS))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	mkdir -p $(SYNTH_DIR)

@@ -66,7 +66,8 @@ if {$by_unit} {
   exit 0
 }
 
-read_sdc -read_dir /opt/signoff constraints/rpe_func.sdc
+# One netlist serves both speed grades, so it is mapped for the faster one.
+read_sdc -read_dir /opt/signoff constraints/rpe_func_900ps.sdc
 foreach clock {clk_lnk clk_mem clk_fab clk_ring dram_clk fab_clk} {
   if {[llength [get_clocks -quiet $clock]] != 1} {
     error "constraints did not create clock $clock"
