@@ -9,7 +9,8 @@ FLOW_SDC     ?= constraints/rpe_func_900ps.sdc
 LAYPNR       := $(shell command -v laypnr)
 OPENROAD     := $(shell command -v openroad)
 
-# The netlist and constraints are copied in as the flow's synthesis results,
+# The netlist and constraints are copied in as the flow's synthesis results
+# (the 900 ps grade's constraints with the 1.0 GHz file that they read),
 # and -o keeps the flow from remaking them. laypnr runs every step; openroad
 # only draws the pictures, since it cannot read laypnr's databases, and
 # KLayout streams the GDS.
@@ -59,6 +60,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp constraints/rpe_func.sdc $(FLOW_RESULTS)/rpe_func.sdc
 	$(ORFS) floorplan
 
 # Global placement with scan stitching, repair and detailed placement, then
