@@ -11,3 +11,6 @@ foreach blockage [$block getBlockages] {
 
 # Netlist for equivalence checking, without the taps
 write_verilog -remove_cells $::env(REMOVE_CELLS_FOR_LEC) $::env(RESULTS_DIR)/3_3_place_gp.v
+
+# Spare cells
+source [file join [file dirname [file normalize [info script]]] spares.tcl]

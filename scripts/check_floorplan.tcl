@@ -386,11 +386,39 @@ for {set index 0} {$index < 8} {incr index} {
     lappend broken "chain $index: $length"
   }
 }
+# Spare flops, whose inputs all sit on tie cells' nets, stay out of the chains.
+proc tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [[$other getInst] getMaster]
+      }
+    }
+    if {[llength $drivers] != 1 || ![string match TIE* [[lindex $drivers 0] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
+  if {[string match SDF* $master] && [tied_spare $inst]} {
+    incr spare_flops
+  } elseif {[string match SDF* $master]} {
     incr scan_flops
   } elseif {[string match DFF* $master]} {
     incr plain_flops
@@ -398,7 +426,7 @@ foreach inst $cells {
 }
 set chained [expr {[llength $lengths] ? [tcl::mathop::+ {*}$lengths] : 0}]
 result "scan chains" [expr {[llength $broken] == 0 && $chained == $scan_flops && $plain_flops == 0}] \
-  "lengths {$lengths}, $chained of $scan_flops scan flops chained, $plain_flops flops without scan [lrange $broken 0 2]"
+  "lengths {$lengths}, $chained of $scan_flops scan flops chained, $plain_flops flops without scan, $spare_flops tied spares left out [lrange $broken 0 2]"
 if {[llength $lengths] == 8} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
