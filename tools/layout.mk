@@ -30,7 +30,7 @@ flow_keep = $(foreach file,$(1),-o $(abspath $(FLOW_RESULTS))/$(file))
 # here as well, or a change to it will not redo its stage.
 FLOORPLAN_INPUTS := flow/config.mk $(FLOW_NETLIST) $(FLOW_SDC) constraints/rpe_func.sdc flow/outline.tcl flow/floorplan.tcl \
   flow/pin_order.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/global_place_post.tcl flow/scan_place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS := flow/global_place_post.tcl flow/spares.tcl flow/scan_place.tcl flow/scan_stitch.tcl \
   scripts/place_report.tcl scripts/layout_image.tcl
 CTS_INPUTS   := flow/cts.tcl flow/cts_post.tcl flow/clock_trees.tcl flow/tree_trial.tcl flow/shift_mode.tcl \
   flow/stage_report.tcl flow/via_resistance.tcl constraints/rpe_shift.sdc
