@@ -251,6 +251,18 @@ def sdc_faults(path):
     return [f"{path} line {line} sources another file" for line in lines]
 
 
+CLOCK = re.compile(r"^\s*create_clock\s+(?:.*\s)?-name\s+\{?(\S+?)\}?\s+(?:.*\s)?-period\s+([0-9.]+)", re.M)
+
+
+def period_faults(path, clock, period):
+    """A speed grade's file must define its clock at the grade's period."""
+    with open(path) as handle:
+        found = [float(value) for name, value in CLOCK.findall(handle.read()) if name == clock]
+    if not found:
+        raise ViewError(f"{path}: no create_clock of {clock}")
+    return [f"{path}: clock {clock} has a period of {value:g} ps, not {period:g}" for value in found if abs(value - period) > 1e-3]
+
+
 # Liberty
 
 TOKEN = re.compile(r'\s+|\\\r?\n|/\*.*?\*/|"((?:[^"\\]|\\.)*)"|([(){}:;,])|([^\s(){}:;,"\\]+)', re.S)
@@ -379,6 +391,7 @@ def liberty_view(path, top):
     pins = liberty_pins(cells[0])
     ports = {}
     arcs = {}
+    checks = collections.defaultdict(set)
     faults = []
     for name, group in pins.items():
         direction = group.value("direction")
@@ -398,6 +411,11 @@ def liberty_view(path, top):
         if direction == "output" and group.value("clock") == "true" and not timings:
             faults.append(f"clock output {name} has no arc")
         for timing in timings:
+            kind = timing.value("timing_type") or ""
+            for check in ("setup", "hold"):
+                if kind.startswith(check):
+                    checks[name].add(check)
+        for timing in timings:
             timing_type = timing.value("timing_type")
             if timing_type not in CORNER_TABLES or (timing_type != "minimum_period" and direction != "output"):
                 continue
@@ -412,7 +430,7 @@ def liberty_view(path, top):
                 if table_key in arcs:
                     raise ViewError(f"{path}: two {table.kind} tables for {' '.join(filter(None, key))}")
                 arcs[table_key] = min(numbers) * scale
-    return ports, arcs, faults
+    return ports, arcs, checks, faults
 
 
 # Comparisons
@@ -473,6 +491,10 @@ def main():
     parser.add_argument("--pair", nargs=2, action="append", required=True, metavar=("SLOW", "FAST"),
                         help="slow and fast Liberty of one mode")
     parser.add_argument("--port", default="tx_ack_valid", help="output whose clock-to-output is printed")
+    parser.add_argument("--period", nargs=3, action="append", default=[], metavar=("SDC", "CLOCK", "PS"),
+                        help="constraints that must define CLOCK at PS")
+    parser.add_argument("--checked", nargs=2, action="append", default=[], metavar=("LIBERTY", "PORT"),
+                        help="an input that must have setup and hold checks in one of the --pair models")
     args = parser.parse_args()
 
     failed = False
@@ -520,6 +542,13 @@ def main():
                 failed = True
                 report(faults, "constraint faults")
 
+        for path, clock, period in args.period:
+            faults = period_faults(path, clock, float(period))
+            print(f"constraints {path}: {clock} " + ("at " + period + " ps" if not faults else "at another period"))
+            if faults:
+                failed = True
+                report(faults, "period faults")
+
         if args.pins:
             with open(args.pins, newline="") as handle:
                 listed = [row["pin"] for row in csv.DictReader(handle)]
@@ -532,12 +561,24 @@ def main():
                 print(f"pin table against the LEF: {len(faults)} faults")
                 report(faults, "pin table faults")
 
+        checked = collections.defaultdict(list)
+        for path, port in args.checked:
+            checked[path].append(port)
+        unread = sorted(set(checked) - {path for pair in args.pair for path in pair})
+        if unread:
+            raise ViewError(f"{unread[0]} is given to --checked but not to --pair")
         for slow_path, fast_path in args.pair:
             views = {}
             for path in (slow_path, fast_path):
-                ports, arcs, faults = liberty_view(path, args.top)
+                ports, arcs, checks, faults = liberty_view(path, args.top)
                 views[path] = arcs
                 faults += compare_ports("netlist", netlist, path, ports)
+                for port in checked.get(path, []):
+                    missing = [check for check in ("setup", "hold") if check not in checks.get(port, set())]
+                    if missing:
+                        faults.append(f"{port} has no {' and no '.join(missing)} check in {path}")
+                    else:
+                        print(f"Liberty {path}: {port} has setup and hold checks")
                 periods = sum(1 for key in arcs if key[2] == "minimum_period")
                 print(f"Liberty {path}: {len(ports)} ports, {len(arcs) - periods} clock-to-output and {periods} period tables")
                 if faults:

@@ -268,6 +268,11 @@ class Edit:
                 width = len(self.loads)
                 delay = [[(arrival[row * width + column] - mux[row]) / derate for column in range(width)]
                          for row in range(len(self.slews))]
+                # Arrivals are taken within one root period, so a port that
+                # reads ahead of its mux has wrapped past a period.
+                if min(min(row) for row in delay) <= 0:
+                    raise ModelError(f"{clock}: {entry['port']} arrives ahead of the mux output ({limit} {edge}), "
+                                     "so an arrival wrapped past the root period")
                 transition = [slew[row * width:(row + 1) * width] for row in range(len(self.slews))]
                 port += [f"        cell_{edge}({clock}_load) {{", format_values(delay), "        }",
                          f"        {edge}_transition({clock}_load) {{", format_values(transition), "        }"]

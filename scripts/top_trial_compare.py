@@ -178,7 +178,7 @@ def compare(case, sdc, model_path, flat_path, reference_path, tolerance):
 
 
 def table(case, rows):
-    mode, corner = case.split("_")
+    mode, corner = case.rsplit("_", 1)
     title = f"{mode} mode, {corner} corner"
     header = ["ports", "budget", "setup, model", "setup, flat", "setup, worst difference", "setup, model alone",
               "hold, model", "hold, flat", "hold, worst difference", "hold, model alone"]
