@@ -2,8 +2,10 @@
 
 TOP_TRIAL_DIR     := $(BUILD)/top-trial
 TOP_TRIAL_LOGS    := $(FLOW_WORK)/logs/asap7/rpe/top_trial
-TOP_TRIAL_MODES   := $(HANDOFF_MODES)
 TOP_TRIAL_CORNERS := $(HANDOFF_CORNERS)
+# The timing part runs once a grade, into a folder of its own, and the other
+# parts once for all grades (TOP_TRIAL_GRADES=900ps runs one grade).
+TOP_TRIAL_GRADES  ?= $(HANDOFF_GRADES)
 TOP_TRIAL_TOP     := rpe_top_trial
 # Every layer's track pitch divides 8.64 um, so a margin of two such steps
 # keeps the block's pins on the top's tracks.
@@ -29,7 +31,7 @@ top-trial:
 	@failed=""; \
 	$(TOP_TRIAL_MAKE) top-trial-geometry || failed="$$failed geometry"; \
 	$(TOP_TRIAL_MAKE) top-trial-access || failed="$$failed access"; \
-	$(TOP_TRIAL_MAKE) top-trial-timing || failed="$$failed timing"; \
+	$(foreach grade,$(TOP_TRIAL_GRADES),$(TOP_TRIAL_MAKE) top-trial-timing-$(grade) || failed="$$failed timing_$(grade)"; ) \
 	$(TOP_TRIAL_MAKE) top-trial-route || failed="$$failed route"; \
 	if [ -n "$$failed" ]; then echo "top trial failed:$$failed"; exit 1; fi; \
 	echo "top trial: all passed"
@@ -69,35 +71,37 @@ $(TOP_TRIAL_DIR)/$(TOP_TRIAL_TOP).v: $(HANDOFF_DIR)/rpe.v scripts/top_trial_netl
 # Timing models at the top
 # Three sessions a mode and corner: the model at the top with the hand-off's
 # constraints for the top, the flat block with the block's resolved SDC, and
-# the flat block with the constraints for the top.
-# $(1): mode, $(2): corner
+# the flat block with the constraints for the top. A grade's functional
+# tables go to its own folder, and the shift tables, which every grade
+# shares, to the trial's folder.
+# $(1): mode, $(2): corner, $(3): folder
 define top_trial_case
-$(TOP_TRIAL_DIR)/top_$(1)_$(2).sdc: $(HANDOFF_DIR)/rpe_$(1)_$(2)_top.sdc scripts/top_trial_sdc.py
+$(3)/top_$(1)_$(2).sdc: $(HANDOFF_DIR)/rpe_$(1)_$(2)_top.sdc scripts/top_trial_sdc.py
 	@mkdir -p $$(@D)
 	python3 scripts/top_trial_sdc.py $$< $$@
 
-$(TOP_TRIAL_DIR)/model_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe_$(1)_$(2).lib $(TOP_TRIAL_DIR)/top_$(1)_$(2).sdc \
+$(3)/model_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe_$(1)_$(2).lib $(3)/top_$(1)_$(2).sdc \
   $(TOP_TRIAL_DIR)/$(TOP_TRIAL_TOP).v flow/top_trial_timing.tcl
 	rm -f $$@
 	$$(call top_trial_run,model_$(1)_$(2),$(2),flow/top_trial_timing.tcl,TRIAL_VIEW=model \
 	  TRIAL_LIBERTY=$(abspath $(HANDOFF_DIR))/rpe_$(1)_$(2).lib TRIAL_NETLIST=$(abspath $(TOP_TRIAL_DIR))/$(TOP_TRIAL_TOP).v \
-	  TRIAL_TOP=$(TOP_TRIAL_TOP) TRIAL_SDC=$(abspath $(TOP_TRIAL_DIR))/top_$(1)_$(2).sdc TRIAL_REPORT=$$(abspath $$@))
+	  TRIAL_TOP=$(TOP_TRIAL_TOP) TRIAL_SDC=$(abspath $(3))/top_$(1)_$(2).sdc TRIAL_REPORT=$$(abspath $$@))
 
-$(TOP_TRIAL_DIR)/model_sta_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe_$(1)_$(2).lib $(TOP_TRIAL_DIR)/top_$(1)_$(2).sdc \
+$(3)/model_sta_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe_$(1)_$(2).lib $(3)/top_$(1)_$(2).sdc \
   $(TOP_TRIAL_DIR)/$(TOP_TRIAL_TOP).v flow/top_trial_timing.tcl
 	rm -f $$@
 	$$(call top_trial_run,model_sta_$(1)_$(2),$(2),flow/top_trial_timing.tcl,OPENROAD_EXE=$(TOP_TRIAL_STA) TRIAL_VIEW=model \
 	  TRIAL_LIBERTY=$(abspath $(HANDOFF_DIR))/rpe_$(1)_$(2).lib TRIAL_NETLIST=$(abspath $(TOP_TRIAL_DIR))/$(TOP_TRIAL_TOP).v \
-	  TRIAL_TOP=$(TOP_TRIAL_TOP) TRIAL_SDC=$(abspath $(TOP_TRIAL_DIR))/top_$(1)_$(2).sdc TRIAL_REPORT=$$(abspath $$@))
+	  TRIAL_TOP=$(TOP_TRIAL_TOP) TRIAL_SDC=$(abspath $(3))/top_$(1)_$(2).sdc TRIAL_REPORT=$$(abspath $$@))
 
-$(TOP_TRIAL_DIR)/flat_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe.v $(HANDOFF_DIR)/rpe.spef $(HANDOFF_DIR)/rpe_$(1).sdc flow/top_trial_timing.tcl
+$(3)/flat_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe.v $(HANDOFF_DIR)/rpe.spef $(HANDOFF_DIR)/rpe_$(1).sdc flow/top_trial_timing.tcl
 	@mkdir -p $$(@D)
 	rm -f $$@
 	$$(call top_trial_run,flat_$(1)_$(2),$(2),flow/top_trial_timing.tcl,TRIAL_VIEW=flat \
 	  TRIAL_NETLIST=$(abspath $(HANDOFF_DIR))/rpe.v TRIAL_SPEF=$(abspath $(HANDOFF_DIR))/rpe.spef \
 	  TRIAL_SDC=$(abspath $(HANDOFF_DIR))/rpe_$(1).sdc TRIAL_REPORT=$$(abspath $$@))
 
-$(TOP_TRIAL_DIR)/flat_top_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe.v $(HANDOFF_DIR)/rpe.spef \
+$(3)/flat_top_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe.v $(HANDOFF_DIR)/rpe.spef \
   $(HANDOFF_DIR)/rpe_$(1)_$(2)_top.sdc flow/top_trial_timing.tcl
 	@mkdir -p $$(@D)
 	rm -f $$@
@@ -106,26 +110,49 @@ $(TOP_TRIAL_DIR)/flat_top_$(1)_$(2).csv: $(HANDOFF_DIR)/rpe.v $(HANDOFF_DIR)/rpe
 	  TRIAL_SDC=$(abspath $(HANDOFF_DIR))/rpe_$(1)_$(2)_top.sdc TRIAL_REPORT=$$(abspath $$@))
 endef
 
-$(foreach mode,$(TOP_TRIAL_MODES),$(foreach corner,$(TOP_TRIAL_CORNERS),$(eval $(call top_trial_case,$(mode),$(corner)))))
+# A grade's modes, each as mode:folder
+top_trial_modes = $(call grade_mode,$(1)):$(TOP_TRIAL_DIR)/$(1) shift:$(TOP_TRIAL_DIR)
 
-TOP_TRIAL_CASES = $(foreach mode,$(TOP_TRIAL_MODES),$(foreach corner,$(TOP_TRIAL_CORNERS),$(mode)_$(corner)))
-TOP_TRIAL_TABLES = $(foreach case,$(TOP_TRIAL_CASES),$(foreach view,model flat flat_top,$(TOP_TRIAL_DIR)/$(view)_$(case).csv))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(TOP_TRIAL_CORNERS),\
+  $(eval $(call top_trial_case,$(call grade_mode,$(grade)),$(corner),$(TOP_TRIAL_DIR)/$(grade)))))
+$(foreach corner,$(TOP_TRIAL_CORNERS),$(eval $(call top_trial_case,shift,$(corner),$(TOP_TRIAL_DIR))))
+
+# The cases of a grade, each as mode:corner:folder
+top_trial_cases = $(foreach entry,$(call top_trial_modes,$(1)),$(foreach corner,$(TOP_TRIAL_CORNERS),\
+  $(firstword $(subst :, ,$(entry))):$(corner):$(lastword $(subst :, ,$(entry)))))
+case_mode   = $(word 1,$(subst :, ,$(1)))
+case_corner = $(word 2,$(subst :, ,$(1)))
+case_folder = $(word 3,$(subst :, ,$(1)))
+case_table  = $(call case_folder,$(2))/$(1)_$(call case_mode,$(2))_$(call case_corner,$(2)).csv
 
 # The comparison always runs, so a failed one is never taken as up to date.
 # The models are read by laypnr's timer and by OpenSTA, either of which a top
 # may use, and both readings are held to the same flat tables.
-# $(1): model table prefix, $(2): report, $(3): timer's name
+# $(1): grade, $(2): model table prefix, $(3): report, $(4): timer's name
 define top_trial_compare
-	python3 scripts/top_trial_compare.py --output $(2) --timer "$(3)" \
-	  $(foreach case,$(TOP_TRIAL_CASES),--case $(case) $(HANDOFF_DIR)/rpe_$(firstword $(subst _, ,$(case))).sdc \
-	    $(TOP_TRIAL_DIR)/$(1)_$(case).csv $(TOP_TRIAL_DIR)/flat_$(case).csv $(TOP_TRIAL_DIR)/flat_top_$(case).csv)
+	python3 scripts/top_trial_compare.py --output $(3) --timer "$(4), $(1) grade" \
+	  $(foreach case,$(call top_trial_cases,$(1)),--case $(call case_mode,$(case))_$(call case_corner,$(case)) \
+	    $(HANDOFF_DIR)/rpe_$(call case_mode,$(case)).sdc $(call case_table,$(2),$(case)) \
+	    $(call case_table,flat,$(case)) $(call case_table,flat_top,$(case)))
 endef
 
-top-trial-timing: $(TOP_TRIAL_TABLES) $(foreach case,$(TOP_TRIAL_CASES),$(TOP_TRIAL_DIR)/model_sta_$(case).csv)
+# $(1): grade
+define top_trial_timing
+.PHONY: top-trial-timing-$(1)
+top-trial-timing-$(1): $(foreach case,$(call top_trial_cases,$(1)),$(foreach view,model model_sta flat flat_top,$(call case_table,$(view),$(case))))
 	@status=0; \
-	$(call top_trial_compare,model,$(TOP_TRIAL_DIR)/timing.rst,laypnr) || status=1; \
-	$(call top_trial_compare,model_sta,$(TOP_TRIAL_DIR)/timing_sta.rst,OpenSTA) || status=1; \
-	exit $$status
+	$(call top_trial_compare,$(1),model,$(TOP_TRIAL_DIR)/$(1)/timing.rst,laypnr) || status=1; \
+	$(call top_trial_compare,$(1),model_sta,$(TOP_TRIAL_DIR)/$(1)/timing_sta.rst,OpenSTA) || status=1; \
+	exit $$$$status
+endef
+
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call top_trial_timing,$(grade))))
+
+# Every part of the timing comparison runs, and the target fails if any failed.
+top-trial-timing:
+	@failed=""; \
+	$(foreach grade,$(TOP_TRIAL_GRADES),$(TOP_TRIAL_MAKE) top-trial-timing-$(grade) || failed="$$failed $(grade)"; ) \
+	if [ -n "$$failed" ]; then echo "top trial timing failed:$$failed"; exit 1; fi
 
 # Bad inputs
 # The small abstract of tests/cases/top_trial passes first, then each bad copy
