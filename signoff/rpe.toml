@@ -9,12 +9,12 @@ sdc = ["constraints/rpe_func.sdc"]
 name = "shift"
 sdc = ["constraints/rpe_shift.sdc"]
 
-# Power at the workload, expected from the clock gating plan: release 1.1 drew
-# 97.8 mW, 5.7 mW of it in the clock tree and 13.5 mW in the flops. The 94 gates
-# save about 8.4 mW, 6.1 of it in the flops and 2.2 in the leaf clock nets and
-# buffers behind them, which puts power_mw at 89.4, clock_power_mw at 3.5 and
-# sequential_power_mw at 7.4 mW. The maxima leave 1.1, 0.5 and 0.6 mW above
-# those figures for the estimate's error.
+# Power at the workload, expected from the plan (Speed grades, Power at
+# 900 ps): release 1.2 drew 88.9 mW, 3.83 mW of it in the clock tree and
+# 7.89 mW in the flops (r022). The layout of 1.3 is built for 900 ps, with
+# about 1,100 more SLVT cells, some larger flops and 555 spare cells whose
+# inputs and clocks are tied, which puts it at about 89.4, 3.85 and 7.92 mW.
+# The maxima of 1.2 stay.
 [[goal]]
 figure = "power_mw"
 max = 90.5

@@ -9,3 +9,24 @@ sdc = ["constraints/rpe_func_900ps.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rpe_shift.sdc"]
+
+# The workload's clock follows the grade.
+[power]
+workload = "test=workload +period_ns=0.9"
+
+# Power at the workload, expected from the plan (Speed grades, Power at
+# 900 ps): release 1.2's database drew 98.6 mW at this grade, 4.25 mW of it
+# in the clock tree and 8.75 mW in the flops, and the layout of 1.3 adds
+# about 0.5 mW, which puts it at about 99.1, 4.27 and 8.78 mW. The maxima
+# are the 1.0 GHz grade's scaled with the clock rate (by 1.111).
+[[goal]]
+figure = "power_mw"
+max = 100.5
+
+[[goal]]
+figure = "clock_power_mw"
+max = 4.45
+
+[[goal]]
+figure = "sequential_power_mw"
+max = 8.9
