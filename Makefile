@@ -18,6 +18,7 @@ include tools/sim.mk
 include tools/synth.mk
 include tools/layout.mk
 include tools/checks.mk
+include make/spares.mk
 include tools/mutants.mk
 include tools/handoff.mk
 include tools/top_trial.mk
@@ -32,9 +33,25 @@ SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 signoff-sources:
 	signoff run signoff/rpe.toml --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/sources
 
-# constraints and taps on the placed design
+# Sign-off configuration of a grade, and its output folder under $(BUILD)/signoff
+# $(1): grade, $(2): folder name at 1.0 GHz
+grade_config = signoff/rpe$(call grade_suffix,$(1),_).toml
+grade_out    = $(BUILD)/signoff/$(2)$(call grade_suffix,$(1),_)
+
+# Constraints and taps on the placed design, at each grade
+# The grades run side by side, each with its log beside its folder, and the
+# target fails when any of them failed.
 early: $(PLACED_DEF)
-	signoff run signoff/rpe.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	@mkdir -p $(BUILD)/signoff
+	@runs=""; \
+	$(foreach grade,$(GRADES),\
+	  echo "signoff run $(call grade_config,$(grade)) --early $(PLACED_DEF) --out $(call grade_out,$(grade),early)"; \
+	  signoff run $(call grade_config,$(grade)) --early $(PLACED_DEF) --out $(call grade_out,$(grade),early) \
+	    > $(call grade_out,$(grade),early).log 2>&1 & runs="$$runs $$!:$(grade)";) \
+	failed=""; \
+	for run in $$runs; do wait $${run%%:*} || failed="$$failed $${run#*:}"; done; \
+	$(foreach grade,$(GRADES),cat $(call grade_out,$(grade),early).log;) \
+	if [ -n "$$failed" ]; then echo "early sign-off failed at:$$failed"; exit 1; fi
 
 # The IR-drop feed points in signoff/rpe.power.toml must sit on the placed
 # design's M7 straps, so they are written again and compared.
@@ -63,21 +80,29 @@ check-bad-pin-order:
 	  --doc tests/cases/checks/pin_order_stale.inc,is not the table that)
 
 # CI: sources and bench, the unit bench, the surviving mutants' proofs, flow
-# through global placement, equivalence, early sign-off
+# through global placement, equivalence, early sign-off at each grade
 ci: signoff-sources unit check-bad-unit mutant-proofs place check-floorplan check-feed-points check-pin-order equiv early
 
-# Every level from the sources to the GDS, then the whole sign-off, the
-# project's own checks on the final layout, the idle power and the hand-off
-# views
+# Every level from the sources to the GDS, then the whole sign-off at each
+# grade on the same database, the project's own checks on the final layout
+# (those that read the functional constraints at each grade), the idle power at
+# each grade and the hand-off views
 FINAL_DEF ?= $(BUILD)/flow/results/asap7/rpe/eco/final.def
 
 # The clock checks read the sign-off's own parasitics, so their slacks and
-# arrivals are the sign-off's.
+# arrivals are the sign-off's. Both grades extract the same layout, and the
+# checks of both read the 1.0 GHz grade's folder.
 SIGNOFF_SPEF = $(abspath $(BUILD)/signoff/full/parasitics)
 SIGNOFF_FLAGS ?=
 
+# Every grade's sign-off runs before the target fails on any of them.
 signoff: eco unit check-feed-points
-	signoff run signoff/rpe.toml --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS)
+	@failed=""; \
+	$(foreach grade,$(GRADES),\
+	  echo "signoff run $(call grade_config,$(grade)) --out $(call grade_out,$(grade),full) $(SIGNOFF_FLAGS)"; \
+	  signoff run $(call grade_config,$(grade)) --out $(call grade_out,$(grade),full) $(SIGNOFF_FLAGS) \
+	    || failed="$$failed $(grade)";) \
+	if [ -n "$$failed" ]; then echo "sign-off failed at:$$failed"; exit 1; fi
 	$(MAKE) checks CHECK_DEF=$(abspath $(FINAL_DEF)) SCAN_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
 	  XCHECK_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
 	  CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef
@@ -87,11 +112,14 @@ signoff: eco unit check-feed-points
 	$(MAKE) handoff
 	$(MAKE) floorplan-images
 
-# The cross-ratio report of a run as a page under runs/, from the checks' output
+# The cross-ratio report of a run as a page under runs/ for each grade, from
+# the checks' output: runs/r023-cross-ratio.rst at 1.0 GHz and
+# runs/r023-cross-ratio-900ps.rst at 900 ps
 cross-ratio-page:
 	@test -n "$(RUN)" || { echo "cross-ratio-page: give the run's name, as RUN=r011"; exit 1; }
-	python3 scripts/cross_ratio_table.py $(BUILD)/checks/cross_ratio.txt --run $(RUN) \
-	  --commit $$(git rev-parse --short HEAD) -o runs/$(RUN)-cross-ratio.rst
+	$(foreach grade,$(GRADES),\
+	  python3 scripts/cross_ratio_table.py $(BUILD)/checks$(call grade_suffix,$(grade),_)/cross_ratio.txt --run $(RUN) \
+	    --grade $(grade) --commit $$(git rev-parse --short HEAD) -o runs/$(RUN)-cross-ratio$(call grade_suffix,$(grade),-).rst &&) true
 
 # Floorplan pictures of the placed and the final design
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef

@@ -6,9 +6,9 @@ specification fall outside it: clock insertion and skew, the divided clocks'
 paths, the cross-ratio report, utilization on the L, the SLVT share, where the
 clock gates stand, the four-state reset run and the scan shift run. Each of
 these has a short script of our own and a make target in ``tools/checks.mk``.
-``make checks`` runs all eight
-and fails if any one fails, and
-``make checks-bad`` runs each check on a small bad input that it must fail on.
+``make checks`` runs all eight, the three that read the functional constraints
+once at each speed grade, and fails if any one fails. ``make checks-bad`` runs
+each check on a small bad input that it must fail on.
 
 A check that cannot run fails. A missing database, netlist or SDC, a session that
 crashes and a report that has no verdict all count as failures, never as a pass.
@@ -22,11 +22,12 @@ crashes and a report that has no verdict all count as failures, never as a pass.
      - passes when
    * - ``check-clock-skew``
      - ``scripts/clock_skew.tcl``
-     - ``CHECK_DEF``, both SDC files, slow and fast Liberty
+     - ``CHECK_DEF``, the grade's func SDC and the shift SDC, slow and fast
+       Liberty
      - every row passes in both modes at both corners
    * - ``check-divided-clocks``
      - ``scripts/divided_clock_paths.tcl``
-     - ``CHECK_DEF``, the func SDC, slow and fast Liberty
+     - ``CHECK_DEF``, the grade's func SDC, slow and fast Liberty
      - every path into clk_mem and clk_fab, and the token return into clk_lnk, has the divider flop and its mux in its clock path
    * - ``check-cross-ratio``
      - ``scripts/cross_ratio_report.tcl``
@@ -45,6 +46,12 @@ crashes and a report that has no verdict all count as failures, never as a pass.
      - ``CHECK_DEF``
      - every clock gate inside its registers' box and within 15 um of their
        centre
+   * - ``check-spare-cells``
+     - ``scripts/spare_cells.tcl``
+     - ``CHECK_DEF``
+     - every spare's inputs tied, outputs open, each group complete, every
+       row point within 25 um of a group and the busiest units' registers
+       within 18 um
    * - ``check-reset-xcheck``
      - ``tb/xcheck/rpe_xcheck_tb.sv``, ``tb/xcheck/rpe_gate_xprobe.sv``
      - the RTL of ``design.json``, and ``XCHECK_NETLIST`` when given
@@ -71,14 +78,24 @@ Three more checks run beside them:
        which gates the count again
    * - ``power-idle``
      - ``tb/power/rpe_idle_tb.sv``, ``scripts/power_idle.tcl``
-     - the VCD of the idle testbench on the final netlist annotates 90% of the
-       pins or more, and the power is printed (no limit)
-     - ``check-bad-power-idle``: a VCD scope that names nothing
+     - at each grade, the VCD of the idle testbench on the final netlist
+       annotates 90% of the pins or more, and the power is printed (no limit)
+     - ``check-bad-power-idle``: a VCD scope that names nothing, and
+       ``idle_tb_clock_moved.sv``, a testbench whose clk_lnk line cannot be set
+       to a grade
    * - ``endpoint-slack``
      - ``scripts/endpoint_slack.tcl``
      - a report of setup and hold slack at named registers, with no limit; it
        fails only when a register is missing
      - none, since it judges nothing
+
+The idle testbench drives clk_lnk at 1.0 GHz. For each grade, ``make power-idle``
+compiles a copy of it in the grade's folder with clk_lnk's half cycle set to
+the grade's (0.45 ns at 900 ps), and fails when that line is not found. The
+VCD's toggle rates are then the grade's, and the power script reads the
+grade's SDC and adds the macros' allowance from the grade's limits (3.0 mW
+each at 1.0 GHz, 3.34 mW at 900 ps). ``clk_ring`` stays at 200 MHz at both
+grades.
 
 ``CHECK_DEF`` defaults to the final database as DEF, and ``SCAN_NETLIST`` to the
 final netlist. Both can be set on the command line to check an earlier stage, for
@@ -87,11 +104,73 @@ The layout checks run in OpenROAD through the flow's ``run`` target, so they rea
 the same LEF and Liberty files as the flow. Their logs are in
 ``build/checks/flow/logs``.
 
+Speed grades
+------------
+
+One layout is signed off at two speed grades, and only the functional
+constraints differ between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - clk_lnk, clk_mem, clk_fab
+     - func SDC
+     - sign-off configuration
+   * - ``1000ps``
+     - 1.0, 2.0, 4.0 ns
+     - ``constraints/rpe_func.sdc``
+     - ``signoff/rpe.toml``
+   * - ``900ps``
+     - 0.9, 1.8, 3.6 ns
+     - ``constraints/rpe_func_900ps.sdc``
+     - ``signoff/rpe_900ps.toml``
+
+The 900 ps file sets the period and sources ``rpe_func.sdc`` from its own
+folder, so the checks read both files in place, and any copy of it needs
+``rpe_func.sdc`` beside it. The clock insertion and skew, divided clock and
+cross-ratio checks read the functional SDC and run once at each grade, and so
+does the idle power, whose clock rate is the grade's. The other checks read no
+constraints and run once. The test mode has no grade, so the skew and
+cross-ratio checks time ``shift`` in the 1.0 GHz grade's run only.
+
+``GRADES`` (default ``1000ps 900ps``) lists the grades that ``make checks``,
+``make power-idle``, ``make signoff``, ``make early`` and
+``make cross-ratio-page`` cover. A single check runs at ``GRADE`` (default
+``1000ps``), for example ``make check-cross-ratio GRADE=900ps``. The 1.0 GHz
+grade keeps the plain names of folders and files, and the other grade adds its
+name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - 1.0 GHz
+     - 900 ps
+   * - sign-off
+     - ``build/signoff/full``
+     - ``build/signoff/full_900ps``
+   * - early sign-off
+     - ``build/signoff/early``
+     - ``build/signoff/early_900ps``
+   * - checks and their logs
+     - ``build/checks``
+     - ``build/checks_900ps``
+   * - idle power
+     - ``build/power-idle``
+     - ``build/power-idle_900ps``
+   * - cross-ratio page
+     - ``runs/rNNN-cross-ratio.rst``
+     - ``runs/rNNN-cross-ratio-900ps.rst``
+
+Both grades extract the same layout, so the clock checks of both read the
+parasitics in ``build/signoff/full/parasitics``.
+
 Clock insertion and skew
 ------------------------
 
-The script times each mode (``func`` with ``constraints/rpe_func.sdc``, ``shift``
-with ``constraints/rpe_shift.sdc``) at each corner in a session of its own, with
+The script times each mode (``func`` with the grade's SDC, ``shift`` with
+``constraints/rpe_shift.sdc``) at each corner in a session of its own, with
 clocks propagated. One session per corner is needed because a divided clock's
 latency mixes the corners when several are loaded at once. Parasitics come from
 ``CHECK_SPEF_SLOW`` and ``CHECK_SPEF_FAST`` when they are set, from extraction when
@@ -138,10 +217,11 @@ Sinks are sorted into trees by structure rather than by clock name, so the
 insertion limits apply in ``shift`` too, where clk_lnk reaches every sink. A
 clock gate is followed through its clock pin, so gated registers belong to
 clk_lnk's tree and group. A gate's own clock pin is no sink, but a path to its
-enable is captured there, so it takes part in the cross-ratio pairs. In
-``shift`` the session leaves ``scan_en`` free, because the timer passes no
-rising edge through a gate whose test enable is held at 1. At the
-fast corner insertion is reported without a limit. The skew figures take no
+enable is captured there, so it takes part in the cross-ratio pairs.
+``constraints/rpe_shift.sdc`` leaves ``scan_en`` free, which the checks rely on
+because the timer passes no rising edge through a gate whose test enable is
+held at 1. At the fast corner insertion is reported without a limit. The skew
+figures take no
 credit for common path pessimism, so a pair that shares most of its tree reads
 somewhat worse than it would in a timing report.
 
@@ -193,16 +273,29 @@ the worst setup and hold slack of the group with the SDC's derates. A group
 without a timed setup or hold path fails, because no exception may remove a path
 among the ratio clocks.
 
-The script also reads the mode's SDC as text. Every ``set_multicycle_path`` must
-have its reason in the comment line right above it, and the report prints each
-multicycle path with that reason. One without a reason fails the check. Only the
-SDC file itself is read, not files that it sources.
+The script also reads the mode's SDC as text, with every ``.sdc`` file that it
+sources, because the 900 ps grade's file holds only its period and reads every
+exception from ``rpe_func.sdc``. Every ``set_multicycle_path`` must have its
+reason in the comment line right above it, and the report prints each multicycle
+path with that reason. One without a reason fails the check, and the report
+names its file and line. Each functional session's first line gives the clk_lnk
+period that was timed and the files that were read, for example:
 
-Run it with ``make check-cross-ratio``. Its output is kept in
-``build/checks/cross_ratio.txt``, and ``make cross-ratio-page RUN=rNNN`` turns it
-into the page ``runs/rNNN-cross-ratio.rst`` (``scripts/cross_ratio_table.py``),
-which is committed with the run's record. The page is refused unless the report
-ended in ``PASS``.
+.. code-block:: text
+
+   func | slow | timed with clk_lnk at 900 ps from rpe_func_900ps.sdc, rpe_func.sdc
+
+Negative slack is left to the sign-off, so it does not fail this check. A
+session that finds some prints how many groups have negative setup or hold
+slack and the worst figure.
+
+Run it with ``make check-cross-ratio`` (``GRADE=900ps`` for the other grade).
+Its output is kept in ``build/checks/cross_ratio.txt`` and
+``build/checks_900ps/cross_ratio.txt``, and ``make cross-ratio-page RUN=rNNN``
+turns them into the pages ``runs/rNNN-cross-ratio.rst`` and
+``runs/rNNN-cross-ratio-900ps.rst`` (``scripts/cross_ratio_table.py``), which
+are committed with the run's record. A page is refused unless its report ended
+in ``PASS`` and every functional session timed the grade's clk_lnk period.
 
 Utilization
 -----------
@@ -211,8 +304,8 @@ Utilization is the area of the standard cells and taps plus the macros, over the
 core area of the L. Fill and decap cells are left out, because they only occupy
 what placement left free. The core area is taken from ``flow/outline.tcl``, and
 the check first makes sure that the database's die is that outline. With the
-outline of 173 x 148 um less the 55 x 65 um notch, the core is 21,326 um2, so
-the window of 50% to 54% is 10,663 to 11,516 um2 of cells and macros.
+outline of 165.5 x 148 um less the 55 x 65 um notch, the core is 20,232 um2, so
+the window of 50% to 54% is 10,116 to 10,925 um2 of cells, spares and macros.
 
 Run it with ``make check-utilization``. It works on a placed or a final database.
 
@@ -223,6 +316,11 @@ The share counts SLVT instances over all standard-cell instances other than fill
 decap and taps. The flavour is read from the end of the cell name (``_L``, ``_R``,
 ``_SL``), and a cell whose name has none of these stops the check. Macros are not
 standard cells and are not counted.
+
+It also gives the share by unit. Registers and macros keep their unit's
+name through synthesis and gates do not, so each gate is counted with the
+unit of the nearest register or macro that its output reaches. Clock tree
+cells, spares and the port buffers that reach no register are counted apart.
 
 Run it with ``make check-vt-share``.
 
@@ -244,6 +342,22 @@ final database of r021, whose gates the placer had left beside their enables'
 logic, fails it too (35 um median, 75 um largest).
 
 Run it with ``make check-gate-placement``.
+
+Spare cells
+-----------
+
+The design plan (Spare cells) gives the rule. ``scripts/spare_cells.tcl``
+finds every ``spare_*`` cell. Each input, clock pins included, must sit on a
+net that a tie cell alone drives, each output must be open, and a group's low
+tie may drive only its own group. Each group must hold the whole mix within
+10 um of its centre. The check then holds every point of the rows outside the
+macros to 25 um of a complete group, and the registers of the sequence
+checker, ring, register block, token counters and dispatchers to 18 um, and
+reports the groups, the mix and their area. A database without spares fails.
+The floorplan check leaves spare flops whose inputs are all tied out of its
+scan flop count, and the clock checks leave them out of their sinks.
+
+Run it with ``make check-spare-cells``.
 
 Four-state reset
 ----------------
@@ -363,6 +477,18 @@ expected reason.
    * - ``check-bad-cross-ratio``
      - ``multicycle_no_reason.sdc``, a multicycle path with no comment above it
      - multicycle without a reason
+   * - ``check-bad-cross-ratio``
+     - ``multicycle_no_reason_900ps.sdc``, which sets the 900 ps period and
+       sources the case above
+     - multicycle without a reason, found in ``multicycle_no_reason.sdc`` at
+       line 4
+   * - ``check-bad-cross-ratio-page``
+     - ``cross_ratio_failed.txt``, a report that ended in ``FAIL``
+     - the report did not end in ``PASS``
+   * - ``check-bad-cross-ratio-page``
+     - ``cross_ratio_other_grade.txt``, a passing report timed at 1000 ps,
+       offered as the 900 ps grade's
+     - clk_lnk timed at 1000 ps, not at the 900 ps grade
    * - ``check-bad-utilization``
      - ``utilization_sparse.def``, three macros and a few cells on the L
      - utilization outside 50% to 54%
@@ -374,6 +500,11 @@ expected reason.
      - ``gate_far.def``, one clock gate about 120 um from the four registers
        that it clocks
      - ``u_gate.u_icg`` outside its registers' box
+   * - ``check-bad-spare-cells``
+     - ``spare_faults.def``, groups that lack a NOR2, tie an AOI21 input to
+       logic, let a buffer drive a register and leave rows out of reach;
+       ``spare_none.def``, a layout without spares
+     - each fault named, and ``no spare_* cells``
    * - ``check-bad-reset-xcheck``
      - ``xcheck_unreset_ack.sv``, a stand-in block whose ack valid register has
        no reset

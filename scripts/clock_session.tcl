@@ -82,12 +82,6 @@ proc load_session {} {
   }
   read_def $def
   read_sdc $sdc
-  # The timer passes no rising edge through an integrated clock gate whose
-  # test enable is held at 1, which would leave the gated registers out of the
-  # shift-mode checks, so scan_en is left free there.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-  }
   set_propagated_clock [all_clocks]
 
   set spef_variable CHECK_SPEF_[string toupper $corner]
@@ -145,12 +139,36 @@ proc clock_names {pin} {
   lsort [lmap clock [get_property $pin clocks] { get_name $clock }]
 }
 
+# Spare flop whose inputs, its clock among them, all sit on tie cells' nets
+proc tied_spare {cell} {
+  if {![string match spare_* [get_full_name $cell]]} {
+    return 0
+  }
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $input]
+    if {![llength $net] || [llength [get_ports -quiet -of_objects $net]]} {
+      return 0
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1 || ![string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Clock sinks
 # Every register clock pin and every macro clock pin. A macro's write clock
 # launches nothing, so the register search misses it; macros are taken from the
 # database's block masters and their pins from the Liberty clock attribute.
+# Spare flops with their clock tied low are no sinks, and are left out.
 proc clock_sinks {} {
-  set sinks [all_registers -clock_pins]
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    if {![tied_spare [get_cells -of_objects $pin]]} {
+      lappend sinks $pin
+    }
+  }
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
       if {![$master isBlock]} continue

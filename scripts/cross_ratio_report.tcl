@@ -16,39 +16,90 @@ set sdc [lindex $::env(CHECK_SESSION) 2]
 set report_clocks {clk_lnk clk_mem clk_fab}
 set report_failures 0
 
+# Constraint files
+# A grade's SDC sets its period and sources the common file, so every SDC that
+# the mode's file sources is read as well. Each source argument is evaluated in
+# an interpreter of its own, where info script names the file that holds it.
+proc constraint_files {sdc} {
+  set files [list [file normalize $sdc]]
+  for {set index 0} {$index < [llength $files]} {incr index} {
+    set file [lindex $files $index]
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    foreach {match argument} [regexp -all -inline -line {^\s*source\s+(.+?)\s*$} $text] {
+      set reader [interp create]
+      $reader eval [list set script $file]
+      $reader eval {
+        rename info tcl_info
+        proc info {args} {
+          if {$args eq "script"} {
+            return $::script
+          }
+          tcl_info {*}$args
+        }
+      }
+      set status [catch {$reader eval [list subst $argument]} path]
+      interp delete $reader
+      if {$status} {
+        error "cannot resolve 'source $argument' in $file: $path"
+      }
+      if {[file extension $path] ne ".sdc"} continue
+      if {![file readable $path]} {
+        error "$file sources $path, which cannot be read"
+      }
+      set path [file normalize $path]
+      if {$path ni $files} {
+        lappend files $path
+      }
+    }
+  }
+  return $files
+}
+
+if {[catch {constraint_files $sdc} sdc_files]} {
+  puts "error $sdc_files"
+  exit 1
+}
+set period [get_property [get_clocks clk_lnk] period]
+puts "| $mode | $corner | timed with clk_lnk at [format %.0f $period] ps from [join [lmap file $sdc_files { file tail $file }] {, }]"
+
 # Multicycle paths
 # Each one needs the reason for it in the comment line right above, because
 # only an enable that qualifies the capture allows it.
-set sdc_file [open $sdc r]
-set sdc_lines [split [read $sdc_file] \n]
-close $sdc_file
-set comment {}
 set multicycles 0
-for {set index 0} {$index < [llength $sdc_lines]} {incr index} {
-  set line [string trim [lindex $sdc_lines $index]]
-  if {[string match "#*" $line]} {
-    lappend comment [string trim [string trimleft $line #]]
-    continue
-  }
-  if {[regexp {^set_multicycle_path\M} $line]} {
-    incr multicycles
-    set command $line
-    while {[string index $command end] eq "\\" && $index + 1 < [llength $sdc_lines]} {
-      incr index
-      set command "[string range $command 0 end-1] [string trim [lindex $sdc_lines $index]]"
-    }
-    set reason [string trim [lindex $comment end]]
-    if {$reason eq ""} {
-      incr report_failures
-      puts "| $mode | $corner | multicycle at line [expr {$index + 1}] without a reason: $command"
-    } else {
-      puts "| $mode | $corner | multicycle: $command | reason: $reason"
-    }
-  }
+foreach file $sdc_files {
+  set channel [open $file r]
+  set sdc_lines [split [read $channel] \n]
+  close $channel
   set comment {}
+  for {set index 0} {$index < [llength $sdc_lines]} {incr index} {
+    set line [string trim [lindex $sdc_lines $index]]
+    if {[string match "#*" $line]} {
+      lappend comment [string trim [string trimleft $line #]]
+      continue
+    }
+    if {[regexp {^set_multicycle_path\M} $line]} {
+      incr multicycles
+      set start [expr {$index + 1}]
+      set command $line
+      while {[string index $command end] eq "\\" && $index + 1 < [llength $sdc_lines]} {
+        incr index
+        set command "[string range $command 0 end-1] [string trim [lindex $sdc_lines $index]]"
+      }
+      set reason [string trim [lindex $comment end]]
+      if {$reason eq ""} {
+        incr report_failures
+        puts "| $mode | $corner | multicycle in [file tail $file] at line $start without a reason: $command"
+      } else {
+        puts "| $mode | $corner | multicycle: $command | reason: $reason"
+      }
+    }
+    set comment {}
+  }
 }
 if {!$multicycles} {
-  puts "| $mode | $corner | no multicycle path in [file tail $sdc]"
+  puts "| $mode | $corner | no multicycle path in [join [lmap file $sdc_files { file tail $file }] {, }]"
 }
 
 # Register groups
@@ -106,6 +157,22 @@ dict for {key members} $groups {
 }
 if {![dict size $groups]} {
   puts "| $mode | $corner | no cross-ratio path in this mode"
+}
+
+# Negative slack is the sign-off's to judge, and is only counted here.
+foreach check {setup hold} {
+  set negative 0
+  set worst inf
+  dict for {key checks} $slacks {
+    set slack [dict get $checks $check]
+    if {$slack ne "untimed" && $slack < 0} {
+      incr negative
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  if {$negative} {
+    puts "| $mode | $corner | $negative of [dict size $groups] groups with negative $check slack, worst $worst ps"
+  }
 }
 
 puts "session done"

@@ -124,6 +124,7 @@ foreach {name index} {sequential 1 combinational 2 clock 3 macro 4} {
 set macros [llength [get_cells -filter "ref_name =~ fakeregfile_*" *]]
 set with_macros [expr {$total * 1e3 + $macros * $macro_mw}]
 
+puts [format "POWER clk_lnk_period_ps %.0f" [get_property [get_clocks clk_lnk] period]]
 puts [format "POWER total_mw %.3f" [expr {$total * 1e3}]]
 puts [format "POWER internal_mw %.3f" [expr {$internal * 1e3}]]
 puts [format "POWER switching_mw %.3f" [expr {$switching * 1e3}]]

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN rpe ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 0 148000 ) ( 118000 148000 ) ( 118000 83000 ) ( 173000 83000 ) ( 173000 0 ) ;
+DIEAREA ( 0 0 ) ( 0 148000 ) ( 110500 148000 ) ( 110500 83000 ) ( 165500 83000 ) ( 165500 0 ) ;
 COMPONENTS 8 ;
     - u_dataq.g_ram\[0\].u_ram.u_mem fakeregfile_128x64 + FIXED ( 1080 11904 ) FN ;
     - u_dataq.g_ram\[1\].u_ram.u_mem fakeregfile_128x64 + FIXED ( 21440 11904 ) N ;
