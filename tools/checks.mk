@@ -4,17 +4,30 @@
 # the flow's LEF and Liberty. The reset check runs in Poppy, the scan check in
 # Verilator on cell models that Yosys builds from the Liberty files.
 
-CHECKS_DIR      ?= $(BUILD)/checks
+# Speed grades
+# One layout is signed off at each grade, and only the functional constraints
+# differ between them. The 1.0 GHz grade keeps the plain names of files and
+# folders, and another grade adds its name (build/checks_900ps). A grade's
+# file sources rpe_func.sdc from its own folder, so both are read in place.
+GRADES ?= 1000ps 900ps
+GRADE  ?= 1000ps
+grade_suffix = $(if $(filter 1000ps,$(1)),,$(2)$(1))
+GRADE_SDC = constraints/rpe_func$(call grade_suffix,$(GRADE),_).sdc
+
+CHECKS_DIR      ?= $(BUILD)/checks$(call grade_suffix,$(GRADE),_)
 CHECKS_FLOW     := $(abspath $(CHECKS_DIR)/flow)
 CHECKS_RESULTS  := $(BUILD)/flow/results/asap7/rpe/base
 CHECKS_OPENROAD := $(shell command -v openroad)
 CHECK_DEF       ?= $(CHECKS_RESULTS)/final.def
-CHECK_MODES     ?= func $(abspath constraints/rpe_func.sdc) shift $(abspath constraints/rpe_shift.sdc)
 CHECK_CORNERS   ?= slow fast
 SCAN_NETLIST    ?= $(CHECKS_RESULTS)/6_final.v
 XCHECK_NETLIST  ?=
-DIVIDED_SDC     ?= constraints/rpe_func.sdc
+DIVIDED_SDC     ?= $(GRADE_SDC)
 CHECK_SEED      ?= 1
+
+# The test mode has no grade, so it is timed with the 1.0 GHz grade only.
+CHECK_MODES ?= func $(abspath $(GRADE_SDC))$(if $(filter 1000ps,$(GRADE)), shift $(abspath constraints/rpe_shift.sdc))
+
 CHECKS_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 CHECKS_NLDM       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -48,16 +61,27 @@ endef
   check-reset-xcheck check-scan-shift check-bad-clock-skew check-bad-cross-ratio check-bad-utilization \
   check-bad-vt-share check-bad-reset-xcheck check-bad-gate-xcheck check-bad-scan-shift check-gate-placement check-bad-gate-placement
 
-# Every check runs, and the target fails if any of them failed.
+# Every check runs, and the target fails if any of them failed. The checks
+# that read the functional constraints run once at each grade.
+CHECKS_BY_GRADE := check-clock-skew check-divided-clocks check-cross-ratio
+CHECKS_ONCE     := check-utilization check-vt-share check-gate-placement check-spare-cells check-reset-xcheck check-scan-shift
+
 checks:
 	@failed=""; \
-	for check in check-clock-skew check-divided-clocks check-cross-ratio check-utilization check-vt-share check-gate-placement check-reset-xcheck check-scan-shift; do \
+	for grade in $(GRADES); do \
+	  for check in $(CHECKS_BY_GRADE); do \
+	    echo "== $$check at $$grade"; \
+	    $(CHECKS_MAKE) $$check GRADE=$$grade || failed="$$failed $$check($$grade)"; \
+	  done; \
+	done; \
+	for check in $(CHECKS_ONCE); do \
+	  echo "== $$check"; \
 	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
-	echo "checks: all passed"
+	echo "checks: all passed at $(GRADES)"
 
-checks-bad: check-bad-clock-skew check-bad-divided-clocks check-bad-cross-ratio check-bad-cross-ratio-page check-bad-mutant-proofs check-bad-utilization check-bad-vt-share check-bad-gate-placement \
+checks-bad: check-bad-clock-skew check-bad-divided-clocks check-bad-cross-ratio check-bad-cross-ratio-page check-bad-mutant-proofs check-bad-utilization check-bad-vt-share check-bad-gate-placement check-bad-spare-cells \
   check-bad-reset-xcheck check-bad-gate-xcheck check-bad-scan-shift check-bad-views check-bad-power-idle
 
 # Clock insertion and skew
@@ -187,10 +211,15 @@ check-bad-clock-skew:
 	  RUN_LOG_NAME_STEM=bad_clock_skew CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_CORNERS=slow \
 	  CHECK_MODES="func $(abspath tests/cases/checks/clock_mem_late.sdc)",clk_mem.* pairs.*FAIL)
 
+# The second case holds its multicycle path in the file that it sources, as a
+# grade's constraints hold every path exception.
 check-bad-cross-ratio:
 	$(call expect_failure,cross_ratio,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/cross_ratio_report.tcl) \
 	  RUN_LOG_NAME_STEM=bad_cross_ratio CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_CORNERS=slow \
 	  CHECK_MODES="func $(abspath tests/cases/checks/multicycle_no_reason.sdc)",without a reason)
+	$(call expect_failure,cross_ratio_sourced,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/cross_ratio_report.tcl) \
+	  RUN_LOG_NAME_STEM=bad_cross_ratio_sourced CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_CORNERS=slow \
+	  CHECK_MODES="func $(abspath tests/cases/checks/multicycle_no_reason_900ps.sdc)",multicycle in multicycle_no_reason.sdc at line 4 without a reason)
 
 check-bad-utilization:
 	$(call expect_failure,utilization,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/utilization.tcl) \
@@ -207,9 +236,12 @@ check-bad-divided-clocks:
 	$(call expect_failure,divided_clocks,$(CHECKS_MAKE) check-divided-clocks CHECK_CORNERS=slow \
 	  CHECKS_DIR=$(CHECKS_DIR)/bad/divided DIVIDED_SDC=tests/cases/checks/divided_clock_at_mux.sdc,no u_clkgen.mem_div in the clock path)
 
+# The second report passed at 1.0 GHz and is offered as the 900 ps grade's.
 check-bad-cross-ratio-page:
 	$(call expect_failure,cross_ratio_page,python3 scripts/cross_ratio_table.py tests/cases/checks/cross_ratio_failed.txt \
 	  --run bad --commit none -o $(CHECKS_DIR)/bad/cross_ratio_page.rst,did not end in PASS)
+	$(call expect_failure,cross_ratio_page_grade,python3 scripts/cross_ratio_table.py tests/cases/checks/cross_ratio_other_grade.txt \
+	  --run bad --commit none --grade 900ps -o $(CHECKS_DIR)/bad/cross_ratio_page_grade.rst,times clk_lnk at 1000 ps$(comma) not at the 900ps grade)
 
 check-bad-vt-share:
 	$(call expect_failure,vt_share,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/vt_share.tcl) \
