@@ -12,7 +12,8 @@ seen from outside are in the interface specification. This document explains how
 the block is built, and derives its main sizes and margins.
 
 It is hardened as one flat level, ``rpe``, in ASAP7 at 1.0 GHz (slow corner SS,
-0.63 V, 100 C), with about 48,000 placed instances.
+0.63 V, 100 C), with about 48,000 placed instances. From release 1.3 the same
+layout also serves a 900 ps grade (see Speed grades).
 
 Clocks
 ------
@@ -302,8 +303,9 @@ completes whole.
 Test
 ----
 
-Mode ``shift`` holds ``test_mode`` and ``scan_en`` at 1 and runs clk_lnk and
-clk_ring at 100 MHz. Eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` are
+Mode ``shift`` holds ``test_mode`` at 1 and runs clk_lnk and clk_ring at
+100 MHz. ``scan_en`` is free in it from release 1.3, so shift and capture are
+both timed there (see Test mode timing). Eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` are
 balanced within 5%, with a lockup latch wherever a chain changes clock tree, and
 no chain ends on a synchronizer's first stage. The flops are swapped to scan flops
 after the floorplan, and the chains are stitched by location after the first
@@ -614,10 +616,10 @@ Scan and test mode
 
 In shift, ``scan_en`` opens every gate, so the 8 chains shift through every
 gated flop at every edge. In capture ``scan_en`` is low and each gate follows
-its functional enable, which is built from scanned registers. ``scan_en`` is a
-test-time signal: the constraints hold it at 0 or 1 in each mode, so its
-transition is timed in neither, and the tester must settle it before the
-capture edge as for every scan flop.
+its functional enable, which is built from scanned registers. Up to release 1.2
+the constraints held ``scan_en`` at 0 or 1 in each mode, so its transition
+was timed in neither. From 1.3 the test mode leaves it free and times it (see
+Test mode timing).
 
 The gated registers belong to clk_lnk's tree for the chains: the gates' tree
 starts at the same pin and is balanced to the same arrival, so a chain takes
@@ -627,13 +629,12 @@ other, so that few links join registers whose clock paths part at the pin,
 and every chain starts on an ungated flop.
 
 The timer passes no rising edge through an integrated gate whose test enable
-is held at 1, so with the shift constraints as they stand a timing model or a
-flow session would leave the gated registers untimed. The shift-mode
-sessions of the flow and of the own clock checks therefore leave ``scan_en``
-free, so that the gated registers are timed and repaired in shift. The
-sign-off holds it at 1 as the shift constraints say and times them itself (in
-r019 its shift reports hold paths launched at gated ring flops, with the
-clock through the gate). Since the chains start on ungated flops and end on
+is held at 1. Up to release 1.2, when the shift constraints held ``scan_en``
+at 1, the shift-mode sessions of the flow and of the own clock checks left it
+free, so that the gated registers were timed and repaired in shift, and the
+sign-off timed them itself (in r019 its shift reports hold paths launched at
+gated ring flops, with the clock through the gate). From 1.3 the constraints
+leave it free, and every session reads them as they are. Since the chains start on ungated flops and end on
 clk_ring flops, no scan port's own path passes a gate, and the shift-mode
 timing models of the hand-off need no such step.
 
@@ -661,6 +662,314 @@ that fed their enables went with them. With the ring's data groups and the
 tags' gates release 1.2 synthesizes to 32,344 cells and 8,560.7 um2. The routed design at the locked outline came to 49.3%
 utilization, below the 50 to 54% window, so the outline is drawn again for
 52% (see Floorplan). No cell is added to hold the figure.
+
+Speed grades
+------------
+
+From release 1.3 one layout serves two speed grades. The 1.0 GHz grade is the
+one the block was built for. The 900 ps grade runs clk_lnk at 0.9 ns
+(1.11 GHz), clk_mem at 1.8 ns and clk_fab at 3.6 ns. clk_ring and scan shift
+keep their 5 ns and 10 ns, and every other requirement stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - clk_lnk
+     - clk_mem
+     - clk_fab
+     - setup uncertainty
+   * - 1.0 GHz
+     - 1.0 ns
+     - 2.0 ns
+     - 4.0 ns
+     - 30, 60, 120 ps
+   * - 900 ps
+     - 0.9 ns
+     - 1.8 ns
+     - 3.6 ns
+     - 27, 54, 108 ps
+
+The port budgets are the same absolute times at both grades (PHY beat
+400 ps, ``tx_*`` 450 ps, DRAM 900 and 800 ps, fabric 2.0 ns, ring 2.5 ns), and
+so are the insertion, skew, SLVT, utilization and IR-drop targets. Hold
+uncertainty is 10 ps at both. A hold check compares the same two edges at
+either period, so the grades have the same hold checks, and the 900 ps
+grade is the harder one in setup on every path. We therefore build the
+layout against the 900 ps grade and sign it off against both.
+
+``constraints/rpe_func.sdc`` holds the 1.0 GHz grade.
+``constraints/rpe_func_900ps.sdc`` sets the period to 900 ps and reads it, so
+the grades cannot drift apart. Everything that the specification ties to
+the period follows it: the divided clocks at 2 and 4 times clk_lnk, the
+setup uncertainties at 3%, the one-period bounds on the reset pins and the
+ring crossings, and the scan inputs' 30% in the functional mode. Synthesis
+and the flow read the 900 ps file. The test mode's constraints are shared.
+
+Release 1.2 at 900 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed database (r022, rebuilt from c03d5b6) was timed by the
+sign-off's timing check against the 900 ps limits, in both modes and at both
+corners. Setup failed at 16 of 23,010 functional endpoints at the slow
+corner, by at most 16.3 ps. Nothing failed at the fast corner, and hold was
+the same as at 1.0 GHz (+15.0 ps at the fast corner, a scan link in the
+scanner). By class, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - failing
+     - worst setup slack
+     - under 100 ps
+   * - expected-sequence loop (``expect_seq``)
+     - 96
+     - 12
+     - −16.3 ps
+     - 48
+   * - staging (``free_packets`` from the packer's head pointer)
+     - 11,186
+     - 1
+     - −7.2 ps
+     - 50
+   * - CRC combine (``sum_residue``)
+     - 1,050
+     - 1
+     - −4.0 ps
+     - 145
+   * - macro inputs from ``dram_ready`` (header read address)
+     - 115
+     - 1
+     - −2.1 ps
+     - 30
+   * - packer (``line_rows`` from ``line_ptr``)
+     - 2,010
+     - 1
+     - −1.1 ps
+     - 208
+   * - gate enables (``ENA``)
+     - 110
+     - 0
+     - +13.7 ps
+     - 92
+   * - rest of the sequence checker
+     - 162
+     - 0
+     - +13.7 ps
+     - 34
+   * - token counters
+     - 280
+     - 0
+     - +35.8 ps
+     - 29
+   * - ``tx_*`` outputs
+     - 21
+     - 0
+     - +185.5 ps
+     - 0
+   * - 512-bit queue write into the clk_mem macros
+     - 837
+     - 0
+     - +295.1 ps
+     - 0
+
+Every failing path was short by under 2% of the period, and each was a path
+that synthesis and repair had left in RVT or LVT at 1.0 GHz because it met
+timing there. The worst one, the expected-sequence loop, runs from
+``hdr_taken`` through 20 cells to ``expect_seq``: 100 ps of clock-to-output,
+761 ps of logic and 18 ps of setup, against 900 ps less 27 ps of
+uncertainty and 10 ps of clock skew after pessimism removal.
+
+Budgets at 900 ps
+~~~~~~~~~~~~~~~~~
+
+The budgets at the slow corner with derates, from the paths of r022 at
+900 ps. Clock-to-output is that of the launching cell, skew is the capture
+clock's arrival less the launch clock's after pessimism removal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - period
+     - clock-to-output
+     - setup
+     - uncertainty
+     - insertion and skew
+     - left for logic
+   * - clk_lnk register to register (loop, staging, CRC, packer)
+     - 900 ps
+     - 75 to 100 ps
+     - 18 to 35 ps
+     - 27 ps
+     - −10 to −40 ps of skew
+     - 700 to 770 ps
+   * - gate enables
+     - 900 ps
+     - 75 to 100 ps
+     - 63 to 71 ps at ``ENA``
+     - 27 ps
+     - the gate's clock leads its registers by up to 75 ps
+     - about 630 ps
+   * - queue write into clk_mem macros
+     - 900 ps (one clk_lnk period)
+     - 75 to 100 ps
+     - the macro's, with 10% derate
+     - 27 ps
+     - −10 to −40 ps
+     - about 700 ps
+   * - ``tx_*`` outputs
+     - 900 ps
+     - 75 to 100 ps
+     - 450 ps outside the block
+     - 27 ps
+     - counted from the registers' mean arrival
+     - about 330 ps to the pin
+   * - ``dram_ready`` into clk_mem
+     - 1.8 ns
+     - 900 ps outside the block
+     - the macro's or the flop's
+     - 54 ps
+     - counted from ``dram_clk``
+     - about 800 ps
+   * - clk_mem to clk_fab (header macro read on clk_fab, token return)
+     - 1.8 ns
+     - the macro's, with 10% derate
+     - 18 to 35 ps
+     - 108 ps
+     - −10 to −40 ps
+     - about 1.5 ns
+
+The port budgets count from the registers' mean clock arrival, so the tree's
+insertion is not taken from them. The ``tx_*`` registers keep about 190 ps at
+900 ps, and no early clock branch is needed for them.
+
+Fixes
+~~~~~
+
+Each class fits its budget without a change to the RTL: the deepest path, the
+expected-sequence loop, needs 16 ps out of 761 ps of logic, which one step
+of threshold voltage on part of its 20 cells gives. The loop keeps its four
+registers (E to E+3) and its one-cycle select, and the checker already sits
+in one place at the north edge, so the loop takes no placement bound. So the
+fixes are the flow's own, at the cause:
+
+- Synthesis maps for 900 ps, so the deep cones (loop, CRC combine, staging's
+  counts) come out with more parallel logic.
+- The flow's repair works to the same margins (40 ps of setup, 20 ps of
+  hold) against the 900 ps constraints, and swaps cells to SLVT and sizes
+  them where a path needs it. The SLVT share is planned at under 10% overall
+  against the specification's 28%: the clock trees stay as they are (about
+  80% SLVT, 1,300 cells), the sequence checker may go to about 15%, and the
+  other units stay under 10%.
+- Hold is repaired against the same checks as at 1.0 GHz, so the swaps to
+  SLVT can only add hold buffers where they speed up a short path. The fast
+  corner's hold is checked at both grades like every other figure.
+- No useful skew is planned, and the trees keep the window of 1.0 GHz.
+
+A flow trial built this way from the current RTL (r023, without spare
+cells) met the 900 ps grade at the sign-off: setup +65.2 ps at the slow
+corner (the checker's ``naks`` from ``expect_seq``), hold +17.1 ps at the
+fast corner, no failing endpoint in either mode, and 6.2% SLVT. The loop
+came to +89.3 ps, the gate enables to +74.7 ps, the ``tx_*`` outputs to
++197.1 ps.
+
+.. list-table:: SLVT share by unit (gates counted with the nearest register they reach)
+   :header-rows: 1
+
+   * - unit
+     - r022 (1.0 GHz)
+     - r023 (900 ps)
+   * - sequence checker
+     - 5.3%
+     - 12.7%
+   * - packer
+     - 2.1%
+     - 7.9%
+   * - registers and counters
+     - 9.2%
+     - 7.2%
+   * - staging
+     - 1.4%
+     - 4.2%
+   * - token counters
+     - 0.8%
+     - 4.2%
+   * - CRC
+     - 1.3%
+     - 3.7%
+   * - DRAM dispatcher
+     - 2.3%
+     - 3.2%
+   * - scanner
+     - 0.2%
+     - 1.2%
+   * - clock trees
+     - 78.1%
+     - 84.0%
+   * - block
+     - 4.04%
+     - 6.23%
+
+Power at 900 ps
+~~~~~~~~~~~~~~~
+
+Dynamic power follows the clock rate. At 900 ps the macros' own power grows
+with clk_mem's rate, and the sign-off's allowance for each macro rises from
+3.0 to 3.34 mW. Release 1.2's database timed at 900 ps in the sign-off's
+power check drew 98.6 mW at the workload (r022 at 900 ps), against 88.9 mW at
+1.0 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - r022 at 1.0 GHz
+     - r022 at 900 ps
+     - 1.3 expected at 1.0 GHz
+     - 1.3 expected at 900 ps
+   * - block
+     - 88.9 mW
+     - 98.6 mW
+     - 89.4 mW
+     - 99.1 mW
+   * - clock tree
+     - 3.83 mW
+     - 4.25 mW
+     - 3.85 mW
+     - 4.27 mW
+   * - flops
+     - 7.89 mW
+     - 8.75 mW
+     - 7.92 mW
+     - 8.78 mW
+
+The layout of 1.3 adds about 0.5 mW at either grade: the leakage of about
+1,100 more SLVT cells (the SLVT cells of r022 leak about a third of the
+block's 1.6 mW), a few larger flops and about 400 more repair buffers. The
+spare cells switch nothing, since their inputs and clocks are tied, and
+leak about 0.02 mW. So 1.3 should draw about 0.5 mW (0.6%) more than 1.2 at
+1.0 GHz, and 11.5% more at 900 ps. The goals in each configuration keep
+1.2's maxima at 1.0 GHz (90.5, 4.0 and 8.0 mW) and scale them with the clock
+rate at 900 ps (100.5, 4.45 and 8.9 mW). The IR drop grows with the power:
+r022 dropped 1.23% at 1.0 GHz, and about 1.4% is expected at 900 ps, against
+the 2% limit.
+
+Test mode timing
+~~~~~~~~~~~~~~~~
+
+Up to release 1.2 the test mode held ``scan_en`` at 1, so neither its own
+transitions nor the functional paths that capture takes with the dividers
+bypassed were timed. From 1.3 the test mode leaves ``scan_en`` free with the
+shift budget of 3 ns, and test_mode stays at 1. The timer then times shift
+(scan input to scan flop) and capture (every functional path, on clk_lnk and
+clk_ring at 100 MHz with the dividers bypassed) together, hold included, and
+``scan_en`` to every scan flop and gate. On r022's database this mode had
+32,979 endpoints and no failure: hold +15.0 ps at the fast corner, and
+``scan_en`` to its 10,470 pins +18.8 ps of hold and 5.4 ns of setup. The flow's repair already saw
+``scan_en`` free in this mode.
 
 Size
 ----
@@ -771,3 +1080,58 @@ grid of their own, with M5 straps at 1.08 um and M6 straps at 2.7 um over each
 macro and vias up to M7. Only the area over the macros loses routing tracks to
 it. The feed points are listed in ``signoff/rpe.power.toml``, which
 ``scripts/ir_sources.py`` writes from the placed DEF.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the layout carries spare cells, so that a later functional
+change can be made in metal only. They are placed after global placement in
+37 groups of 15 cells, 555 cells and 73.4 um2 in all. Each group holds what
+our own changes have needed so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in a group
+     - kind
+   * - 2 ``INVx1``, ``BUFx2``
+     - inverters and a buffer
+   * - ``NAND2x1``, ``NOR2x1``, ``XOR2x1``
+     - simple gates
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - complex gates
+   * - ``AO22x1``
+     - a multiplexer, with both select senses at hand
+   * - 2 ``SDFHx1``
+     - the design's flop (it has no asynchronous-reset flop)
+   * - ``TIEHIx1``, ``TIELOx1``
+     - a spare high tie, and the low tie that holds every input of the group
+
+The logic is RVT like most of the netlist, the ties LVT like the flow's own.
+No clock gate is kept spare, because the clock tree step takes every gate as
+a clk_lnk sink with registers of its own.
+
+Every point of the rows outside the macros lies within 25 um of a complete
+group, and every register of the sequence checker, the register ring, the
+register block with its counters, the token counters and both dispatchers
+within 18 um, since functional changes land there most often. A grid of 6 by
+5 points (about 27 by 29 um) gives 26 groups, after the four points in the
+notch are dropped and those on a macro are moved beside it. Eleven more
+groups stand by those units: two by the sequence checker, two by the ring,
+one by the register block, five by the DRAM dispatcher's registers along the
+south edge and one by the fabric dispatcher. On a placed database the
+farthest row point was 19.7 um from a group, and the farthest such register
+15.1 um. The names (``spare_<group>_<kind>_<n>``) tell them apart from the
+design's cells.
+
+The spares take 0.36 points of utilization of the 20,232 um2 core and about
+0.7% of the routed cell area. Their 555 cells are about 1% of the 48,000
+placed instances that the block was sized for.
+
+A spare flop's clock pin is tied low through its group's tie cell, like its
+other inputs. It then loads no clock tree, draws no clock power and adds no
+skew. A change that uses one moves that pin to a nearby leaf net of the tree.
+Clocked at clk_lnk, the 74 spare flops would draw about 0.12 mW at 1.0 GHz
+and 0.13 mW at 900 ps (1.36 uW of internal power each with the data held, in
+the kit's typical Liberty, and 0.23 uW for 0.48 fF of clock pin at 0.7 V),
+before the tree buffers that would reach them.
