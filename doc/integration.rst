@@ -6,6 +6,73 @@ This page gives what the top-level owner and the neighbours need. The ports and
 their rules are in the interface specification, and the reasons behind the
 numbers are in the design plan.
 
+Release 1.3
+-----------
+
+Release 1.3 adds a second speed grade. The block signs off at 1.0 GHz, as
+before, and at 900 ps, with clk_lnk at 0.9 ns (1.11 GHz), clk_mem at 1.8 ns
+and clk_fab at 3.6 ns. Ports, pin order, supplies and the function are the
+same at both grades, so one GDS, abstract, netlist, parasitics file and pin
+table serve both. The layout is new: it is built against the 900 ps grade
+and carries spare cells for metal-only changes (design plan, Spare cells).
+
+For the top this means:
+
+- Take both grades' views from one ``make handoff``. Each grade has its own
+  resolved functional constraints, top-facing constraints and functional
+  timing models. The 1.0 GHz files keep the names of 1.2 (``rpe_func.sdc``,
+  ``rpe_func_slow_top.sdc``, ``rpe_func_slow.lib``), and the 900 ps grade's
+  carry ``_900ps`` after ``func`` (``rpe_func_900ps.sdc``,
+  ``rpe_func_900ps_slow_top.sdc``, ``rpe_func_900ps_slow.lib``). Read a
+  grade's models only with that grade's top-facing constraints.
+- The two grades' models have the same delay and check arcs. Only clk_lnk's
+  minimum period differs, because the model writer counts the grade's setup
+  uncertainty into it, so it is 3 ps lower in the 900 ps models.
+- The scan test files (``rpe_shift.sdc``, its top-facing files and models)
+  serve both grades, and they changed. ``scan_en`` is no longer held at 1, so
+  shift and capture are both timed at 100 MHz, and ``scan_en`` is an input
+  with the shift budget of 3.0 ns. The shift models gain setup and hold checks
+  on ``scan_en`` against clk_lnk and clk_ring. ``test_mode`` is still held at 1.
+
+The port budgets are the same absolute times at both grades, while the clocks
+are faster, so a neighbour keeps its own budget and the block's share of the
+period shrinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock period at 1.0 GHz and 900 ps
+     - budget outside the block (in, out)
+     - left to the block at 900 ps (at 1.0 GHz)
+   * - PHY beat, ``lnk_sync``
+     - clk_lnk, 1.0 and 0.9 ns
+     - 400 ps in
+     - 500 ps (600 ps)
+   * - ack, nak and tokens
+     - clk_lnk, 1.0 and 0.9 ns
+     - 450 ps out
+     - 450 ps (550 ps)
+   * - DRAM controller
+     - ``dram_clk``, 2.0 and 1.8 ns
+     - 900 ps in, 800 ps out
+     - 900 ps in, 1.0 ns out (1.1 ns, 1.2 ns)
+   * - fabric
+     - ``fab_clk``, 4.0 and 3.6 ns
+     - 2.0 ns in, 2.0 ns out
+     - 1.6 ns (2.0 ns)
+   * - ring
+     - clk_ring, 5.0 ns at both
+     - 2.5 ns in, 2.5 ns out
+     - 2.5 ns (unchanged)
+
+The setup uncertainties follow the periods (27, 54 and 108 ps at 900 ps), and
+hold stays 10 ps. What is bounded to one clk_lnk period follows it too: each
+reset pin to its synchronizer and the ring crossings are bounded to 900 ps,
+and the scan inputs get 270 ps in the functional mode. The ack latency bound
+is counted in clk_lnk cycles, so the top may still add three register stages
+on the beat's way in or on the ``tx_*`` wires at either grade.
+
 Release 1.2
 -----------
 
@@ -188,7 +255,7 @@ Assert all four resets together, pulse ``lnk_sync`` once, keep the resets
 asserted for at least 8 clk_ring cycles after the pulse, then release them in
 any order. Each reset pin is asynchronous and is synchronized in its own domain.
 Within the block, each reset pin is bounded to one clk_lnk period to the first
-stage of its synchronizer (``set_max_delay 1000 -ignore_clock_latency``), and
+stage of its synchronizer (``set_max_delay`` of 1000 ps, or 900 ps at the 900 ps grade, with ``-ignore_clock_latency``), and
 its hold is not checked.
 
 Timing budgets
@@ -227,9 +294,9 @@ which count from the forwarded clock pins.
      - 2.5 ns
    * - ``scan_in``, ``scan_out`` in ``func``
      - clk_lnk, clk_ring
-     - 300 ps
+     - 300 ps (270 ps at 900 ps)
      - 1.5 ns
-   * - every port in ``shift``
+   * - every port in ``shift``, ``scan_en`` included
      - clk_lnk or clk_ring at 100 MHz
      - 3.0 ns
      - 3.0 ns
@@ -258,7 +325,10 @@ Test
 ----
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``test_mode``
-and ``scan_en`` at 1 and clk_lnk at up to 100 MHz. In test mode both divided
+and ``scan_en`` at 1 and clk_lnk at up to 100 MHz. The test mode's constraints
+hold only ``test_mode`` (at 1). ``scan_en`` is a free input with the 3.0 ns
+budget from 1.3 on, so shift, capture and its own transitions to every scan
+flop and clock gate are timed at 100 MHz. In test mode both divided
 clocks are clk_lnk and the reset pins act directly. ``scan_en`` also opens the
 clock gates, so every gated flop shifts. The chains hold 1,293 to 1,297 flops
 each (r022), start on ungated clk_lnk flops, end on clk_ring flops, and cross
@@ -304,8 +374,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final database
-(the closure flow's ECO stage), then checks that they agree. It takes about a
-minute once the layout is built. It brings the layout up to date first, and, as everywhere in the
+(the closure flow's ECO stage), then checks that they agree. It takes about four
+minutes once the layout is built, with two sessions at a time. It brings the layout up to date first, and, as everywhere in the
 build, a stage is redone only when the content of one of its inputs changed.
 ``make signoff`` ends with it.
 
@@ -356,10 +426,10 @@ Using the views at a top
 
 The views were tried at a scratch top (``make top-trial``): the abstract
 placed beside a filled notch, the router's pin access search, every port
-timed through the models against the flat block in both modes and at both
-corners (r015), and every signal net routed (r014).
+timed through the models against the flat block in both modes, at both corners and at both speed grades (r015; both grades
+from 1.3 on), and every signal net routed (r014).
 
-- Read each timing model with its own corner's top-facing constraints. In
+- Read each timing model with its own grade's and corner's top-facing constraints. In
   those files the clk_lnk and clk_ring budgets count from the clock port,
   already moved by the reference register's arrival at that corner, and each
   output keeps the credit for the clock path that its launching register
@@ -421,7 +491,7 @@ is checked at the same edge as in the block). The phase follows from the
 dividers, and the testbench checks the divided and forwarded clock edges at
 the ports in every run. The ready inputs' capture is seen on clk_lnk at the top,
 so the constraints also give paths from ``dram_clk`` and ``fab_clk`` to clk_lnk
-the divided clocks' setup uncertainty (60 ps and 120 ps). Both apply to any
+the divided clocks' setup uncertainty (60 ps and 120 ps at 1.0 GHz, 54 ps and 108 ps at 900 ps). Both apply to any
 path of the top between those clocks too, which is pessimistic there.
 
 The forwarded clocks' rising edges arrive at the top as in the block, for any
@@ -429,7 +499,7 @@ load on their pins. Their falling edges follow from clk_lnk's falling arrival
 at the block's pin, so they take the top's own rise-to-fall difference of its
 clk_lnk tree. No interface of the block uses them.
 
-Every input's hold check in the four models carries a guard of 4.5 ps. The
+Every input's hold check in every model carries a guard of 4.5 ps. The
 top drives an input pin into the pin's capacitance as one lump, while the
 block's input net has resistance. At the scratch top the driver then read
 2.1 ps slower and the slew at the pin 7.5 ps faster than on the real net
@@ -447,7 +517,7 @@ should check their hold flat.
 Constraints
 ~~~~~~~~~~~
 
-The top reads ``rpe_func.sdc`` and ``rpe_shift.sdc``. They stand alone, with every
+The top reads ``rpe_func.sdc`` at 1.0 GHz or ``rpe_func_900ps.sdc`` at 900 ps, and ``rpe_shift.sdc``. They stand alone, with every
 port budget written out as a plain ``set_input_delay`` or ``set_output_delay``
 against a reference pin. Our own files in ``constraints/`` get those budgets from
 ``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``, which they source, and they need
@@ -548,10 +618,10 @@ straps of the LEF. For example::
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``scripts/check_views.py`` runs at the end of ``make handoff`` and on its own as
+``scripts/check_views.py`` runs once for each speed grade at the end of ``make handoff`` and on its own as
 ``make check-views``. It fails on any of these:
 
-- The netlist, the LEF and the four models differ in a port or its direction,
+- The netlist, the LEF and the models differ in a port or its direction,
   with bus bits counted one by one, or the pin table does not list each of the
   LEF's signal pins exactly once.
 - The LEF lacks a power or a ground pin with shapes on M7.
@@ -567,13 +637,19 @@ Checks of the views
 - A model has an arc on a falling clock edge, since every register of the
   block is clocked on a rising one, or a clock output without arcs. The model
   writer's own functional models fail here on both counts.
+- A grade's resolved or top-facing functional constraints define clk_lnk at
+  another period than the grade's (1000 or 900 ps).
+- ``scan_en`` lacks a setup or a hold check in a shift model.
 
 ``scripts/pin_table.py`` fails on a pin that stands more than 1 um from every
 edge. ``make check-bad-views`` runs both scripts on small cases in
 ``tests/cases/checks/`` that they must fail: a fast model that carries the slow
 clock-to-output, a model with a falling-edge arc, a LEF that lacks one bus bit, a LEF whose obstruction still
 covers the notch, a LEF with a pin over the notch, a LEF whose OVERLAP shape is
-the bounding box, constraints that source another file, and a DEF with a pin in the
-middle of the block.
+the bounding box, constraints that source another file, a DEF with a pin in the
+middle of the block, the 1.0 GHz constraints checked as the 900 ps grade's, a
+model whose input has lost its hold check, and forwarded clock arrivals that
+read ahead of their mux output, which ``scripts/model_arcs.py`` must refuse
+because an arrival then wrapped past a clk_lnk period.
 
 The README lists what stays open at release 1.0.1.

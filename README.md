@@ -166,12 +166,9 @@ Open:
 - A packet in the ignored rest of a beat after a slot overflow enters no
   counter, so a CRC mismatch there is not counted; the specification says so,
   and no committed test puts a mismatch there (review row E5).
-- `scan_en` is held at 0 or 1 in each mode, so its transition to the gates' and
-  flops' test enables is timed in neither; the tester must settle it before the
-  capture edge (review row G7).
 - The macros' clocks are not gated; by the typical-only macro views that would
   save about 8 mW more at the workload (an estimate of the model, see the plan).
-- The models' input hold guard of 3 ps covers the lumped input net with the
+- The models' input hold guard of 4.5 ps (since c03d5b6) covers the lumped input net with the
   `BUFx2` driver that the top-facing constraints assume; a top with weaker
   drivers should check input hold flat.
 - The multicycle paths and clock uncertainties that the top-facing constraints
@@ -211,20 +208,23 @@ drawn for 52% on the gated design's routed area; its derivation is in
 ## Hand-off views
 
 `make handoff` builds them into `build/handoff/` from the final database (the
-closure flow's ECO stage) and checks them against each other; `make signoff`
-ends with it. `doc/integration.rst` describes each view and how the top must
-use it.
+closure flow's ECO stage) and checks them against each other, once for each
+speed grade; `make signoff` ends with it. The layout, abstract, netlist,
+parasitics, pin table and the scan test files serve both grades. The
+functional constraints and timing models come once a grade: the 1.0 GHz
+grade's files keep the names of release 1.2, and the 900 ps grade's carry
+`_900ps`. `doc/integration.rst` describes each view and how the top must use it.
 
 | file | view |
 |---|---|
 | `rpe.gds` | layout; the register-file macros are empty cells that the top merges by name |
 | `rpe.v` | netlist |
 | `rpe.lef` | abstract of the L, with its OVERLAP polygon and every signal pin open to its edge |
-| `rpe_func_slow.lib`, `rpe_func_fast.lib`, `rpe_shift_slow.lib`, `rpe_shift_fast.lib` | timing models, each written in a session with one corner; the functional ones with the divided clocks' arcs added from flat timing |
 | `rpe.spef` | parasitics |
-| `rpe_func.sdc`, `rpe_shift.sdc` | constraints of both modes, resolved, with the divided clocks at their divider flops |
-| `rpe_<mode>_<corner>_top.sdc` | constraints to read with the timing models at a top, with the DRAM and fabric ports' multicycle paths |
 | `rpe_pins.csv` | pin table of the final layout |
+| `rpe_func.sdc`, `rpe_func_900ps.sdc`, `rpe_shift.sdc` | constraints of the 1.0 GHz grade, the 900 ps grade and scan test, resolved, with the divided clocks at their divider flops |
+| `rpe_func_<corner>_top.sdc`, `rpe_func_900ps_<corner>_top.sdc`, `rpe_shift_<corner>_top.sdc` | constraints to read with the timing models at a top, with the DRAM and fabric ports' multicycle paths |
+| `rpe_func_<corner>.lib`, `rpe_func_900ps_<corner>.lib`, `rpe_shift_<corner>.lib` | timing models at the slow and fast corners, each written in a session with one corner; the functional ones with the divided clocks' arcs added from flat timing |
 
 The pin order for the PHY and DRAM controller neighbours is the table in
 `doc/integration.rst`, generated from the list that the floorplan step writes as
@@ -234,24 +234,24 @@ it places the pins and checked against the placed design in CI
 ## Using it
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD with
-OpenROAD-flow-scripts, Yosys and ABC, Verilator, ImageMagick for the pictures,
+OpenROAD-flow-scripts, Yosys and ABC, Verilator, ImageMagick and pngquant for the pictures,
 and the team's synthesis, place and route, simulation and equivalence tools
 listed in `tools/README.rst`, which also says which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the lock, design, bench, mutant and coverage sign-off groups, the unit bench and its bad input, the surviving mutants' proofs, then synthesis, floorplan, scan and placement, the floorplan, feed point and pin order checks, equivalence of the placed netlist, and the early sign-off of the placed design |
+| `make ci` | the test command: the lock, design, bench, mutant and coverage sign-off groups, the unit bench and its bad input, the surviving mutants' proofs, then synthesis, floorplan, scan and placement, the floorplan, feed point and pin order checks, equivalence of the placed netlist, and the early sign-off of the placed design at both speed grades |
 | `make bench` | every testbench run in the simulator |
 | `make unit` | the unit bench of the CRC counting rule's edges (`make check-bad-unit` gives it the count gated again) |
 | `make synth` | synthesis to `build/synth/rpe.v` |
 | `make place` | floorplan, power grid, scan and placement |
 | `make eco` | clock trees, routing, fill, the closure flow's ECO stage and the GDS |
-| `make signoff` | every stage to the GDS, the sign-off, the project's own checks, the ack latency run on the final netlist, the idle power, the hand-off views and the pictures |
-| `make power-idle` | power of the final netlist with the link idle, on the sign-off's typical parasitics |
-| `make handoff` | the hand-off views in `build/handoff/`, and the check that they agree |
-| `make top-trial` | the hand-off views at a scratch top: geometry, pin access, port timing through the models against flat, and routing (outside CI) |
-| `make checks` | the project's own checks of skew, insertion, the divided clocks' paths, cross-ratio paths, utilization, Vt share, the clock gates' placement, reset and scan shift |
-| `make cross-ratio-page RUN=rNNN` | the cross-ratio report of a run as a page under `runs/` |
+| `make signoff` | every stage to the GDS, the sign-off at both speed grades on the same database, the project's own checks (those that read the functional constraints at each grade), the ack latency run on the final netlist, the idle power at each grade, the hand-off views and the pictures |
+| `make power-idle` | power of the final netlist with the link idle, at each grade's clock rate, on the sign-off's typical parasitics |
+| `make handoff` | the hand-off views of both speed grades in `build/handoff/`, and the check that they agree |
+| `make top-trial` | the hand-off views at a scratch top: geometry, pin access, port timing through the models against flat at each speed grade (`TOP_TRIAL_GRADES=900ps` for one), and routing (outside CI) |
+| `make checks` | the project's own checks of skew, insertion, the divided clocks' paths and cross-ratio paths at each speed grade, and of utilization, Vt share, the clock gates' placement, the spare cells, reset and scan shift |
+| `make cross-ratio-page RUN=rNNN` | the cross-ratio report of a run as a page under `runs/` for each grade (`rNNN-cross-ratio.rst` at 1.0 GHz, `rNNN-cross-ratio-900ps.rst` at 900 ps) |
 | `make pin-order-doc` | the pin order table of the integration notes |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
@@ -261,8 +261,10 @@ when the content of one of its inputs changes (sources, scripts, the previous
 stage's result, `SLOTS`, or a flow variable given on make's command line); the
 hashes are kept in `build/stamps/`, and deleting a stamp redoes that stage.
 `make signoff SIGNOFF_FLAGS="-j 10 --record"` passes options to the sign-off
-command, and `signoff run signoff/rpe.toml --release` on the same build applies
-the release bars.
+command at both grades, and `signoff run signoff/rpe.toml --release` on the same
+build applies the release bars. `GRADES=1000ps` (or `900ps`) limits the
+targets that cover the grades to one of them, and `doc/checks.rst` (Speed
+grades) lists the folders and pages of each.
 
 ## Documents
 
