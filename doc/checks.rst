@@ -330,7 +330,9 @@ Clock gates by their registers
 The design plan (Clock trees with gates) puts each clock gate by the registers
 that it clocks, at their centre. For each integrated clock gate the script follows its output
 through buffers, inverters and hold buffers to the registers it clocks, takes
-the mean of their cells' centres and their bounding box, and measures the
+the mean of their cells' centres and the bounding box of their cells (not of
+their centres, which has no width where the registers stand in one column),
+and measures the
 Manhattan distance from the gate's own centre to that mean. A gate passes when
 it lies inside the box and within ``GATE_DISTANCE_UM`` (15 um) of the centre.
 The report gives the median and largest

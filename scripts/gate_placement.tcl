@@ -3,8 +3,9 @@
 # Each integrated clock gate should stand among the registers that it clocks,
 # so that the tree below it reaches them evenly. For every gate, the registers
 # below it (through tree cells) give a centre, the mean of their cells'
-# centres, and a bounding box. A gate passes when its own centre lies inside
-# that box and within GATE_DISTANCE_UM (Manhattan) of that centre. The report
+# centres, and the bounding box of their cells. A gate passes when its own
+# centre lies inside that box and within GATE_DISTANCE_UM (Manhattan) of that
+# centre. The report
 # gives the distances' median and largest value, and the registers' spread.
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -72,21 +73,28 @@ foreach inst [$block getInsts] {
     set failed 1
     continue
   }
+  # The box spans the registers' cells, not their centres, since registers
+  # that stand in one column or row leave a box of centres without width.
   set xs {}
   set ys {}
+  set edges_x {}
+  set edges_y {}
   foreach register $registers {
     lassign [centre $register] x y
     lappend xs $x
     lappend ys $y
+    set box [$register getBBox]
+    lappend edges_x [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    lappend edges_y [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
   }
   set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   lassign [centre $inst] gate_x gate_y
   set distance [expr {abs($gate_x - $mean_x) + abs($gate_y - $mean_y)}]
-  set low_x [tcl::mathfunc::min {*}$xs]
-  set high_x [tcl::mathfunc::max {*}$xs]
-  set low_y [tcl::mathfunc::min {*}$ys]
-  set high_y [tcl::mathfunc::max {*}$ys]
+  set low_x [tcl::mathfunc::min {*}$edges_x]
+  set high_x [tcl::mathfunc::max {*}$edges_x]
+  set low_y [tcl::mathfunc::min {*}$edges_y]
+  set high_y [tcl::mathfunc::max {*}$edges_y]
   set inside [expr {$gate_x >= $low_x && $gate_x <= $high_x && $gate_y >= $low_y && $gate_y <= $high_y}]
   lappend distances $distance
   lappend spreads [expr {$high_x - $low_x + $high_y - $low_y}]
