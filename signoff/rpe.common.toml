@@ -63,6 +63,16 @@ from = ["u_rst_lnk.held", "u_rst_mem.held", "u_rst_fab.held"]
 modes = ["func"]
 reason = "synchronized domain resets, taken into clk_ring through a synchronizer each"
 
+# In test mode the reset pins drive the domain resets directly, bypassing
+# their synchronizers, and the ring node takes each domain's reset through its
+# own two-stage synchronizer, as in the functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_lnk_n", "rst_mem_n", "rst_fab_n"]
+to = ["u_ring.g_domain[*].u_rst_sync.meta"]
+modes = ["shift"]
+reason = "domain resets in test mode, straight from their pins, taken into clk_ring through a synchronizer each"
+
 # Ring handshakes: request toggles in, acknowledge toggles out
 [[crossing]]
 scheme = "synchroniser"
