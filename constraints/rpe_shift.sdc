@@ -13,6 +13,12 @@ create_generated_clock -name fab_clk -source [get_ports clk_lnk] -divide_by 1 [g
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# The two clock pins come from unrelated sources in function, and capture
+# times the ring crossings between them as single-cycle paths. Their hold
+# checks carry another 10 ps, which the top may take as skew between the pins.
+set_clock_uncertainty -hold 20 -from [get_clocks clk_lnk] -to [get_clocks clk_ring]
+set_clock_uncertainty -hold 20 -from [get_clocks clk_ring] -to [get_clocks clk_lnk]
+
 # Mode
 # Scan test: the test muxes bypass the dividers and the resets. scan_en is left
 # free, as the tester drives it, so that both shift (every flop loads its scan

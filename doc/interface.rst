@@ -27,7 +27,7 @@ All ports are sampled or driven at the rising edge of the clock given.
    * - ``clk_lnk``
      - in
      - root
-     - link clock, 1.0 GHz
+     - link clock, 1.0 GHz, or 1.11 GHz (0.9 ns) at the 900 ps grade
    * - ``lnk_sync``
      - in
      - clk_lnk
@@ -71,7 +71,7 @@ All ports are sampled or driven at the rising edge of the clock given.
    * - ``dram_clk``
      - out
      - clk_mem
-     - forwarded clk_mem, 500 MHz
+     - forwarded clk_mem, 500 MHz, or 556 MHz (1.8 ns) at the 900 ps grade
    * - ``rst_mem_n``
      - in
      - async
@@ -95,7 +95,7 @@ All ports are sampled or driven at the rising edge of the clock given.
    * - ``fab_clk``
      - out
      - clk_fab
-     - forwarded clk_fab, 250 MHz
+     - forwarded clk_fab, 250 MHz, or 278 MHz (3.6 ns) at the 900 ps grade
    * - ``rst_fab_n``
      - in
      - async
@@ -130,8 +130,8 @@ All ports are sampled or driven at the rising edge of the clock given.
      - 1 in scan modes: dividers bypassed, resets taken from the pins
    * - ``scan_en``
      - in
-     - static
-     - scan shift enable
+     - clk_lnk in test mode
+     - scan shift enable (1 shifts, 0 captures)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - clk_lnk
@@ -144,6 +144,15 @@ clk_mem and clk_fab are made on the block by dividing clk_lnk by 2 and by 4. Eve
 rising edge of clk_mem and of clk_fab coincides with a rising edge of clk_lnk, and
 every rising edge of clk_fab coincides with a rising edge of clk_mem. They leave the
 block as ``dram_clk`` and ``fab_clk``. In test mode both are clk_lnk.
+
+The block comes in two speed grades with the same function and the same
+cycle counts: clk_lnk at 1.0 ns (1.0 GHz) or at 0.9 ns (1.11 GHz), and the
+divided clocks at 2 and 4 times clk_lnk's period. clk_ring runs at up to
+200 MHz at both grades.
+
+In test mode clk_lnk and clk_ring run at up to 100 MHz and rise together at
+the pins, within 10 ps of each other, since capture passes data between
+them.
 
 ``lnk_sync`` restarts both dividers. If ``lnk_sync`` is sampled high at clk_lnk
 edge n and low at edge n+1, then clk_mem and clk_fab both rise at clk_lnk edge

@@ -643,7 +643,7 @@ Cross-ratio paths through gates
 
 ``dq_wdata`` and ``hq_wdata`` are launched on gated clk_lnk registers and
 written into the data and header macros on clk_mem. These paths keep their
-1 ns, and their launch clock now passes a gate, so their launch-to-capture skew
+one clk_lnk period, and their launch clock now passes a gate, so their launch-to-capture skew
 is counted from the gated registers' arrival. Their gates open only with
 ``line_finish`` or the header writes, which are qualified by the clk_lnk phase
 where clk_mem falls (``mem_phase``), also while the link side is held in reset
@@ -834,13 +834,20 @@ clock's arrival less the launch clock's after pessimism removal.
      - 54 ps
      - counted from ``dram_clk``
      - about 800 ps
-   * - clk_mem to clk_fab (header macro read on clk_fab, token return)
+   * - clk_mem to clk_fab (header macro written on clk_mem, read on clk_fab)
      - 1.8 ns
      - the macro's, with 10% derate
      - 18 to 35 ps
      - 108 ps
      - −10 to −40 ps
      - about 1.5 ns
+   * - token return (clk_mem or clk_fab into clk_lnk)
+     - 900 ps (one clk_lnk period)
+     - 75 to 100 ps
+     - 18 to 35 ps
+     - 27 ps
+     - launched up to 30 ps late on a divided tree
+     - about 710 ps
 
 The port budgets count from the registers' mean clock arrival, so the tree's
 insertion is not taken from them. The ``tx_*`` registers keep about 190 ps at
@@ -870,9 +877,13 @@ fixes are the flow's own, at the cause:
 - No useful skew is planned, and the trees keep the window of 1.0 GHz.
 
 A flow trial built this way from the current RTL (r023, without spare
-cells) met the 900 ps grade at the sign-off: setup +65.2 ps at the slow
-corner (the checker's ``naks`` from ``expect_seq``), hold +17.1 ps at the
-fast corner, no failing endpoint in either mode, and 6.2% SLVT. The loop
+cells) met the 900 ps grade in the sign-off's timing checks, which were the
+only ones run on it: setup +65.2 ps at the slow corner (the checker's
+``naks`` from ``expect_seq``), hold +17.1 ps at the fast corner in the
+functional mode and +13.4 ps in the test mode (``rst_lnk_n`` into its
+synchronizer), no failing endpoint in either mode, and 6.2% SLVT. The token
+return, the tightest path of the cross-ratio report at 900 ps on r022
+(+35.8 ps), came to +116.4 ps. The loop
 came to +89.3 ps, the gate enables to +74.7 ps, the ``tx_*`` outputs to
 +197.1 ps.
 
@@ -946,11 +957,14 @@ power check drew 98.6 mW at the workload (r022 at 900 ps), against 88.9 mW at
      - 7.92 mW
      - 8.78 mW
 
-The layout of 1.3 adds about 0.5 mW at either grade: the leakage of about
-1,100 more SLVT cells (the SLVT cells of r022 leak about a third of the
-block's 1.6 mW), a few larger flops and about 400 more repair buffers. The
-spare cells switch nothing, since their inputs and clocks are tied, and
-leak about 0.02 mW. So 1.3 should draw about 0.5 mW (0.6%) more than 1.2 at
+The layout of 1.3 was expected to add about 0.5 mW at either grade, for
+about 1,100 more SLVT cells, a few larger flops and about 400 more repair
+buffers. That estimate gave most of it to the SLVT cells' leakage, which is
+wrong: the macros leak 1.55 mW of the block's 1.63 mW, and all 1,852 SLVT
+cells of r022 leak 0.07 mW, so 1,100 more add about 0.04 mW. What 1.3 really
+adds is dynamic (more LVT and SLVT cells, repair buffers and large tree
+buffers), and that was not estimated cell by cell. The spare cells switch
+nothing, since their inputs and clocks are tied, and leak almost nothing. So 1.3 should draw about 0.5 mW (0.6%) more than 1.2 at
 1.0 GHz, and 11.5% more at 900 ps. The goals in each configuration keep
 1.2's maxima at 1.0 GHz (90.5, 4.0 and 8.0 mW) and scale them with the clock
 rate at 900 ps (100.5, 4.45 and 8.9 mW). The IR drop grows with the power:
