@@ -95,13 +95,18 @@ FINAL_DEF ?= $(BUILD)/flow/results/asap7/rpe/eco/final.def
 SIGNOFF_SPEF = $(abspath $(BUILD)/signoff/full/parasitics)
 SIGNOFF_FLAGS ?=
 
-# Every grade's sign-off runs before the target fails on any of them.
+# The grades' sign-offs run side by side, each with its log beside its
+# folder, and the target fails when any of them failed.
 signoff: eco unit check-feed-points
-	@failed=""; \
+	@mkdir -p $(BUILD)/signoff
+	@runs=""; \
 	$(foreach grade,$(GRADES),\
 	  echo "signoff run $(call grade_config,$(grade)) --out $(call grade_out,$(grade),full) $(SIGNOFF_FLAGS)"; \
 	  signoff run $(call grade_config,$(grade)) --out $(call grade_out,$(grade),full) $(SIGNOFF_FLAGS) \
-	    || failed="$$failed $(grade)";) \
+	    > $(call grade_out,$(grade),full).log 2>&1 & runs="$$runs $$!:$(grade)";) \
+	failed=""; \
+	for run in $$runs; do wait $${run%%:*} || failed="$$failed $${run#*:}"; done; \
+	$(foreach grade,$(GRADES),cat $(call grade_out,$(grade),full).log;) \
 	if [ -n "$$failed" ]; then echo "sign-off failed at:$$failed"; exit 1; fi
 	$(MAKE) checks CHECK_DEF=$(abspath $(FINAL_DEF)) SCAN_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
 	  XCHECK_NETLIST=$(abspath $(dir $(FINAL_DEF))6_final.v) \
