@@ -354,7 +354,116 @@ case as the reviewer put it, with what the runs then showed.
        flops' test enables is timed in none, while capture needs it to fall
        in time.
      - minor
-     - As before the gates: ``scan_en`` is a test-time signal that the tester
-       settles before the capture edge. The plan and the integration notes
-       say so.
-     - none (open, as for every scan flop since release 1.0)
+     - From release 1.3 the test mode leaves ``scan_en`` free with the shift
+       budget, so shift, capture with the dividers bypassed and ``scan_en``
+       itself are timed at 100 MHz, hold included. Up to 1.2 the tester had
+       to settle it before the capture edge.
+     - the sign-off's test mode timing at both corners: on r022's database
+       32,979 endpoints, ``scan_en`` to 10,470 pins with +18.8 ps of hold and
+       5.4 ns of setup; the release run of 1.3 (r025)
+
+Speed grade review
+------------------
+
+The 900 ps grade of release 1.3 was reviewed by a reviewer who had no part in
+its plan, with the requirements, the design plan (Speed grades, Spare cells)
+and the interface specification. The reviewer recomputed the ratio-path and
+port budgets at 0.9, 1.8 and 3.6 ns and compared them with the sign-off's
+timing reports of r022 at both grades and of the trial r023 at 900 ps, grouped
+by launch and capture clock in both modes and at both corners. The power
+table was checked against r022's power check at 900 ps and its instance
+list, and Vt, cell types and cell area were counted in both netlists. The
+loop's budget, the class table, r023's figures, the SLVT shares, the
+``scan_en`` figures, the spare cells' area and the scaled power goals matched
+their sources. Each row is a case as the reviewer put it, with what was done
+and what the runs then showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The budget table put the token return with clk_mem to clk_fab, at
+       1.8 ns with about 1.5 ns for logic. It is a path from clk_mem or
+       clk_fab into clk_lnk, timed at one clk_lnk period: ``hq3_free`` to
+       ``u_hdr3.room[1]`` had +132.8 ps on r022 at 1.0 GHz and +35.8 ps at
+       900 ps, under the flow's 40 ps margin. About 710 ps is left for logic.
+       An older section still said that the queue writes keep 1 ns.
+     - medium
+     - The token return has its own row (900 ps, 27 ps, launched up to
+       30 ps late on a divided tree, about 710 ps for logic), and the older
+       text says one clk_lnk period.
+     - own cross-ratio report at 900 ps; sign-off setup at the slow corner
+       at 900 ps (r023: token return +116.4 ps; r025 in its record)
+   * - V2
+     - With ``scan_en`` free, capture times the ring crossings as
+       single-cycle paths between clk_lnk and clk_ring, whose pins the test
+       constraints put in phase with no skew. In r023 at the fast corner the
+       hold slack was +15.2 ps from clk_lnk to clk_ring (43 endpoints) and
+       +22.6 ps the other way (371 endpoints). Nothing bounded the skew
+       between the two pins at a top, so more than about 15 ps would fail
+       capture in silicon while the block signs off.
+     - medium
+     - The test constraints carry 10 ps more hold uncertainty between the two
+       clocks (20 ps in all), which the flow repairs to. The interface
+       specification and the integration notes require the two pins to rise
+       within 10 ps of each other in test mode.
+     - sign-off hold in the test mode at the fast corner (on r024's database
+       before repair, with the extra 10 ps: +9.6 ps; r025 in its record)
+   * - V3
+     - The expected 0.5 mW of 1.3 was mostly put down to the leakage of about
+       1,100 more SLVT cells, said to leak a third of the block's 1.6 mW. In
+       r022 at 900 ps all 1,852 SLVT cells leak 0.072 mW, and the macros
+       1.547 mW of 1.628. What 1.3 adds is dynamic (more LVT and SLVT cells,
+       repair buffers, larger tree buffers) and was not estimated. The goals
+       on the flops leave 1.7% (900 ps) and 1.4% (1.0 GHz), and IR drop at
+       900 ps was scaled, not run.
+     - medium
+     - The plan's leakage sentence is corrected. The goals stay as written
+       before the first sign-off, and the power and IR-drop checks of both
+       grades measure them.
+     - sign-off power and IR drop at both grades (r024, r025)
+   * - V4
+     - At the 165.5 um outline r022 measured 53.23% routed, and the spares
+       add 0.36 points, so 1.3 comes to about 53.6%, 0.4 points (about
+       80 um2) under the 54% ceiling. A later change or more hold buffers
+       must fit in that.
+     - minor
+     - The plan states the measured figure with the spares in and the
+       headroom left; the window is the specification's and stays.
+     - own utilization check (r024: 53.59%; r025 in its record)
+   * - V5
+     - The plan gave r023's hold as +17.1 ps in either mode, but the test
+       mode read +13.4 ps (``rst_lnk_n`` into ``u_rst_lnk.meta``, an input
+       with 0 ps minimum delay). With the 4 to 6 ps that a top adds, about
+       7 ps remain.
+     - minor
+     - The plan quotes both modes. The input is covered at a top by the
+       models' hold guard (4.5 ps); the flow's repair is unchanged.
+     - sign-off hold in the test mode at the fast corner; the scratch top's
+       timing comparison of the shift models
+   * - V6
+     - The interface specification gave only 1.0 GHz, 500 MHz and 250 MHz
+       for clk_lnk, ``dram_clk`` and ``fab_clk``, so a neighbour reading it
+       would expect a 2.0 ns ``dram_clk`` at the 900 ps grade.
+     - minor
+     - The specification gives both grades' rates, and the test mode's pin
+       relation of V2.
+     - the bench's workload run at ``+period_ns=0.9`` in the 900 ps grade's
+       sign-off (power check)
+   * - V7
+     - The plan said that r023 met the 900 ps grade at the sign-off, but only
+       the timing checks ran on it; power, IR drop, crossings, equivalence
+       and the 1.0 GHz grade did not, and no cross-ratio report was made on
+       trees that had changed (r022's tightest skew was already 71 ps with
+       derates against 80).
+     - minor
+     - The plan says that only the timing checks ran on r023. The whole
+       sign-off of both grades and the own cross-ratio reports run on the
+       release database.
+     - ``make signoff`` at both grades on the release database (r025)

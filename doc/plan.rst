@@ -1139,7 +1139,9 @@ farthest row point was 19.7 um from a group, and the farthest such register
 design's cells.
 
 The spares take 0.36 points of utilization of the 20,232 um2 core and about
-0.7% of the routed cell area. Their 555 cells are about 1% of the 48,000
+0.7% of the routed cell area. With them the working build of 1.3 (r024) came
+to 53.59% routed, so 0.4 points (about 80 um2) of the 50 to 54% window are
+left for later changes and their hold buffers. Their 555 cells are about 1% of the 48,000
 placed instances that the block was sized for.
 
 A spare flop's clock pin is tied low through its group's tie cell, like its

@@ -270,8 +270,8 @@ grades) lists the folders and pages of each.
 
 - `doc/plan.rst`: the design plan, clocking, floorplan, sizes and margins
 - `doc/interface.rst`: ports, packet format, rules and registers
-- `doc/design_review.rst`: the review tables, of the plan, of ECO 1 and of the
-  clock gating
+- `doc/design_review.rst`: the review tables, of the plan, of ECO 1, of the
+  clock gating and of the speed grade
 - `doc/eco1.rst`: the plan of ECO 1, traced from release 1.0.1's netlist (the
   record of release 1.1)
 - `doc/protocol_models.rst`: the protocol models
