@@ -177,6 +177,17 @@ def main():
         out.append(f'<text x="{px(x + macro_width / 2):.1f}" y="{py(y + macro_height / 2):.1f}" font-size="13" '
                    f'fill="white" text-anchor="middle" dominant-baseline="middle">{label}</text>')
 
+    # Spare cell groups, each at the mean of its cells
+    groups = defaultdict(list)
+    for name, master, x, y, orient in components:
+        match = re.match(r"spare_([^_]+)_", name)
+        if match:
+            groups[match.group(1)].append((x, y))
+    for cells in groups.values():
+        x = sum(cell[0] for cell in cells) / len(cells)
+        y = sum(cell[1] for cell in cells) / len(cells)
+        out.append(f'<rect x="{px(x) - 4:.1f}" y="{py(y) - 4:.1f}" width="8" height="8" fill="#ff8c00" stroke="black"/>')
+
     # Pin groups, as marks just outside the edge they sit on
     counts = defaultdict(int)
     for name, x, y in pins:
@@ -202,6 +213,10 @@ def main():
         out.append(f'<circle cx="{legend_x + 5:.1f}" cy="{y:.1f}" r="5" fill="{color}"/>')
         out.append(f'<text x="{legend_x + 16:.1f}" y="{y + 4:.1f}" font-size="12">{label} ({count})</text>')
     y = legend_y + 20 * len(entries) + 10
+    if groups:
+        out.append(f'<rect x="{legend_x:.1f}" y="{y - 8:.1f}" width="12" height="12" fill="#ff8c00" stroke="black"/>')
+        out.append(f'<text x="{legend_x + 18:.1f}" y="{y + 2:.1f}" font-size="12">spare cell group ({len(groups)})</text>')
+        y += 20
     for label, fill in (("data macro (Dn)", "#4a78b5"), ("header macro (Hn)", "#6aa84f"),
                         ("channel", "#ffd700"), ("notch: PHY lane adaptation", "#e0e0e0")):
         out.append(f'<rect x="{legend_x:.1f}" y="{y - 8:.1f}" width="12" height="12" fill="{fill}" stroke="black"/>')
