@@ -1,4 +1,4 @@
-# Buffer chains on test_mode and scan_en in the routed design
+# Buffer chains on test_mode and scan_en, and the divided trees' trim, in the routed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -167,6 +167,100 @@ report_check_types -max_slew -corner slow -violators
 set slew_violations [sta::max_slew_violation_count]
 if {$slew_violations > 0} {
   error "$slew_violations pins over the slew limit after the ECO"
+}
+
+# Divided tree trim
+# The skew check takes a domain's latest clock arrival with the 5% late
+# derate against its earliest with the 5% early derate, so at about 300 ps of
+# insertion 30 ps of the 80 ps limit go to the derates. In r025 clk_mem came
+# to 82.8 ps that way: the data macros g_ram[4] and g_ram[5] hang 26 to 38 um
+# from their tree's nearest leaf and were clocked at 339 ps, while the DRAM
+# port registers below the macros were clocked from 288 ps (slow corner,
+# extracted, without derates). A tree cell above the earliest registers'
+# leaves is moved from SLVT to RVT, which has the same footprint and needs no
+# new routing, until the skew with derates is 4 ps inside the limit. The
+# cells chosen are those one level above the leaf buffers, and the leaves
+# themselves once those are all RVT.
+proc slow_arrivals {clock} {
+  set clock [lindex [get_clocks $clock] 0]
+  set period [get_property $clock period]
+  set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && is_clock"] {
+      if {[get_name $clock] in [lmap c [get_property $pin clocks] {get_name $c}]} {
+        lappend pins $pin
+      }
+    }
+  }
+  set found [dict create]
+  foreach pin $pins {
+    # The divided clocks are defined inverted at their flops, so their
+    # registers' rising edges come on the clocks' falling ones.
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    if {![regexp "\\([get_name $clock] \[v^\]\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} continue
+    set times {}
+    foreach time [list $early $late] {
+      lappend times [expr {$time - $period * floor($time / $period)}]
+    }
+    dict set found [get_full_name $pin] $times
+  }
+  return $found
+}
+
+proc driver_cell {pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return {}
+  }
+  return [get_cells -of_objects $driver]
+}
+
+unset_timing_derate
+foreach clock {clk_mem clk_fab} {
+  for {set round 0} {$round < 6} {incr round} {
+    set arrivals [slow_arrivals $clock]
+    set latest 0.0
+    set earliest inf
+    dict for {pin times} $arrivals {
+      lassign $times early late
+      set latest [expr {max($latest, $late)}]
+      set earliest [expr {min($earliest, $early)}]
+    }
+    set derated [expr {1.05 * $latest - 0.95 * $earliest}]
+    utl::info FLW 62 "$clock tree: [dict size $arrivals] sinks, [format %.1f $earliest] to [format %.1f $latest] ps at the slow corner, [format %.1f $derated] ps with derates"
+    if {$derated <= 76.0} break
+    set level_above {}
+    set leaves {}
+    dict for {pin times} $arrivals {
+      if {[lindex $times 0] > $earliest + 3.0} continue
+      set leaf [driver_cell [get_pins $pin]]
+      if {![llength $leaf]} continue
+      lappend leaves [get_full_name $leaf]
+      set above [driver_cell [get_pins -of_objects $leaf -filter "direction == input"]]
+      if {[llength $above]} {
+        lappend level_above [get_full_name $above]
+      }
+    }
+    set swapped 0
+    foreach group [list [lsort -unique $level_above] [lsort -unique $leaves]] {
+      foreach name $group {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_R} slower]} {
+          replace_cell $cell $slower
+          utl::info FLW 63 "$clock tree: $name from $master to $slower"
+          incr swapped
+        }
+      }
+      if {$swapped} break
+    }
+    if {!$swapped} {
+      utl::warn FLW 64 "$clock tree: no SLVT tree cell left above its earliest registers"
+      break
+    }
+  }
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
