@@ -876,6 +876,19 @@ fixes are the flow's own, at the cause:
   corner's hold is checked at both grades like every other figure.
 - No useful skew is planned, and the trees keep the window of 1.0 GHz.
 
+The first release run of 1.3 (r025) passed both sign-offs but missed the own
+skew check in clk_mem: 51.4 ps without derates, and 82.8 ps with the 5%
+derates against 80. The data macros ``g_ram[4]`` and ``g_ram[5]`` stand 26 to
+38 um from their tree's nearest leaf, on the far end of that leaf's input
+net, and were clocked at 339 ps, while the DRAM port registers below the
+macros were clocked from 288 ps. The derates alone take 0.05 of the sum of
+the two, about 31 ps. So the closure flow's ECO stage now trims the divided
+trees on the routed design: while a divided domain's skew with derates is
+within 4 ps of the limit, the tree cells one level above the earliest
+registers' leaves go from SLVT to RVT, which has the same footprint and needs
+no new routing. On r025's routed design seven such cells took clk_mem to
+71.9 ps with derates by the stage's own extraction.
+
 A flow trial built this way from the current RTL (r023, without spare
 cells) met the 900 ps grade in the sign-off's timing checks, which were the
 only ones run on it: setup +65.2 ps at the slow corner (the checker's
@@ -1100,7 +1113,7 @@ Spare cells
 
 From release 1.3 the layout carries spare cells, so that a later functional
 change can be made in metal only. They are placed after global placement in
-37 groups of 15 cells, 555 cells and 73.4 um2 in all. Each group holds what
+groups of 15 cells: 36 groups, 540 cells and 71.4 um2 in the layout of 1.3. Each group holds what
 our own changes have needed so far:
 
 .. list-table::
@@ -1130,24 +1143,24 @@ group, and every register of the sequence checker, the register ring, the
 register block with its counters, the token counters and both dispatchers
 within 18 um, since functional changes land there most often. A grid of 6 by
 5 points (about 27 by 29 um) gives 26 groups, after the four points in the
-notch are dropped and those on a macro are moved beside it. Eleven more
-groups stand by those units: two by the sequence checker, two by the ring,
-one by the register block, five by the DRAM dispatcher's registers along the
-south edge and one by the fabric dispatcher. On a placed database the
-farthest row point was 19.7 um from a group, and the farthest such register
-15.1 um. The names (``spare_<group>_<kind>_<n>``) tell them apart from the
+notch are dropped and those on a macro are moved beside it. More groups then
+stand by those units wherever their registers are out of reach: in the
+layout of 1.3 ten, one by the sequence checker, one by the ring, one by the
+register block, six by the DRAM dispatcher's registers along the south edge
+and one by the fabric dispatcher. The placement script aims at 22 and 15 um,
+so that legalization keeps the groups inside the rule. The names (``spare_<group>_<kind>_<n>``) tell them apart from the
 design's cells.
 
 The spares take 0.36 points of utilization of the 20,232 um2 core and about
 0.7% of the routed cell area. With them the working build of 1.3 (r024) came
 to 53.59% routed, so 0.4 points (about 80 um2) of the 50 to 54% window are
-left for later changes and their hold buffers. Their 555 cells are about 1% of the 48,000
+left for later changes and their hold buffers. Their 540 cells are about 1% of the 48,000
 placed instances that the block was sized for.
 
 A spare flop's clock pin is tied low through its group's tie cell, like its
 other inputs. It then loads no clock tree, draws no clock power and adds no
 skew. A change that uses one moves that pin to a nearby leaf net of the tree.
-Clocked at clk_lnk, the 74 spare flops would draw about 0.12 mW at 1.0 GHz
+Clocked at clk_lnk, the 72 spare flops would draw about 0.12 mW at 1.0 GHz
 and 0.13 mW at 900 ps (1.36 uW of internal power each with the data held, in
 the kit's typical Liberty, and 0.23 uW for 0.48 fF of clock pin at 0.7 V),
 before the tree buffers that would reach them.
