@@ -40,9 +40,13 @@ ECO_INPUTS   := flow/eco.tcl flow/route_image.tcl
 
 # Other variables on make's command line reach the flow's make too and are
 # hashed with the floorplan's inputs. The project's own variables are left out,
-# since they set thread counts, folders, or the inputs of later checks.
+# since they set thread counts, folders, grades, runs or the inputs of later
+# checks. The grades' sub-makes give GRADE on their command line, and with it
+# hashed the idle power of release 1.3's first complete run redid the layout
+# from the floorplan (run r026).
 PROJECT_VARIABLES := THREADS SLOTS BUILD SYNTH_DIR SYNTH_THREADS FLOW_WORK FLOW_THREADS FLOW_NETLIST FLOW_SDC \
-  EQUIV_% BENCH_% CHECK% SCAN_NETLIST XCHECK_NETLIST PLACED_% FINAL_DEF SIGNOFF_% MODEL_% HANDOFF_%
+  EQUIV_% BENCH_% CHECK% SCAN_NETLIST XCHECK_NETLIST PLACED_% FINAL_DEF SIGNOFF_% MODEL_% HANDOFF_% \
+  GRADE GRADES IDLE_% TOP_TRIAL_% TOP_ROUTE_% RUN MUTANT_%
 FLOW_SETTINGS = $(foreach name,$(sort $(filter-out $(PROJECT_VARIABLES),$(COMMAND_VARIABLES))),$(name)=$($(name)))
 
 .PHONY: floorplan place check-floorplan cts route final gds eco
