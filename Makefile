@@ -8,7 +8,7 @@ BUILD ?= build
 THREADS ?= 4
 SLOTS ?= 3
 
-.PHONY: all bench model synth equiv floorplan place check-floorplan check-feed-points signoff-sources early ci signoff cross-ratio-page floorplan-images pin-order-doc check-pin-order check-bad-pin-order clean
+.PHONY: all bench model synth equiv floorplan place check-floorplan check-feed-points signoff-sources early ci signoff cross-ratio-page floorplan-images pin-order-doc check-pin-order check-bad-pin-order flow-settings check-flow-settings clean
 
 all: place
 
@@ -79,9 +79,27 @@ check-bad-pin-order:
 	$(call expect_failure,pin_order_stale,python3 scripts/pin_order_doc.py tests/cases/checks/pin_order_list.csv \
 	  --doc tests/cases/checks/pin_order_stale.inc,is not the table that)
 
+# The flow settings that make's command line adds to the floorplan's stamp
+flow-settings:
+	@echo '$(FLOW_SETTINGS)'
+
+# The variables that the grades' and checks' sub-makes put on their command
+# line must leave the layout's stamps as they are, while a flow variable given
+# there must reach them (its bad input).
+STAMP_FREE_VARIABLES := GRADE=900ps GRADES=900ps RUN=r000 TOP_TRIAL_CASE=trial TOP_TRIAL_GRADES=900ps \
+  IDLE_WINDOW_NS=100 CHECK_DEF=none.def BENCH_NETLIST=none.v SCAN_NETLIST=none.v
+check-flow-settings:
+	@settings=$$($(MAKE) --no-print-directory -s flow-settings $(STAMP_FREE_VARIABLES)); \
+	if [ "$$settings" != '$(FLOW_SETTINGS)' ]; then \
+	  echo "FLOW SETTINGS FAIL: the project's own variables reach the layout's stamps: '$$settings'"; exit 1; fi
+	@settings=$$($(MAKE) --no-print-directory -s flow-settings CORE_UTILIZATION=40); \
+	case " $$settings " in *" CORE_UTILIZATION=40 "*) ;; \
+	  *) echo "FLOW SETTINGS FAIL: a flow variable does not reach the layout's stamps: '$$settings'"; exit 1;; esac
+	@echo "FLOW SETTINGS PASS: $(words $(STAMP_FREE_VARIABLES)) project variables leave the stamps alone, CORE_UTILIZATION reaches them"
+
 # CI: sources and bench, the unit bench, the surviving mutants' proofs, flow
 # through global placement, equivalence, early sign-off at each grade
-ci: signoff-sources unit check-bad-unit mutant-proofs place check-floorplan check-feed-points check-pin-order equiv early
+ci: signoff-sources check-flow-settings unit check-bad-unit mutant-proofs place check-floorplan check-feed-points check-pin-order equiv early
 
 # Every level from the sources to the GDS, then the whole sign-off at each
 # grade on the same database, the project's own checks on the final layout

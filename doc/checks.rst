@@ -459,6 +459,22 @@ sign-off) writes it again from the placed design and fails when it differs
 from the committed file, for example after a change of the strap pitch. With
 one point taken out of the committed list it failed as it should.
 
+Stage stamps
+------------
+
+A layout stage is redone when the content of its inputs changes, and the flow
+variables given on make's command line count as inputs of the floorplan. The
+project's own variables do not: ``make signoff`` calls the idle power, the
+checks and the bench once a grade with ``GRADE`` on the sub-make's command
+line, and with ``GRADE`` counted the idle power of run r026 redid the whole
+layout from the floorplan after the sign-off. ``make check-flow-settings``
+(in CI) gives the variables that the sub-makes use (``GRADE``, ``GRADES``,
+``RUN``, ``TOP_TRIAL_CASE``, ``TOP_TRIAL_GRADES``, ``IDLE_WINDOW_NS``,
+``CHECK_DEF``, ``BENCH_NETLIST``, ``SCAN_NETLIST``) and fails if the settings
+that the stamps hash change; its own bad input, a flow variable
+(``CORE_UTILIZATION``), must reach them. With the list of the project's
+variables as it was before, the check failed on ``GRADE`` and five others.
+
 Bad inputs
 ----------
 
