@@ -99,7 +99,18 @@ check-flow-settings:
 
 # CI: sources and bench, the unit bench, the surviving mutants' proofs, flow
 # through global placement, equivalence, early sign-off at each grade
-ci: signoff-sources check-flow-settings unit check-bad-unit mutant-proofs place check-floorplan check-feed-points check-pin-order equiv early
+# The proofs take one thread for eight minutes or more, so they run beside the
+# flow's part, each with its own log, and CI fails when either failed.
+CI_FLOW_TARGETS := place check-floorplan check-feed-points check-pin-order equiv early
+ci: signoff-sources check-flow-settings unit check-bad-unit
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory mutant-proofs > $(BUILD)/mutant-proofs.log 2>&1 & proofs=$$!; \
+	$(MAKE) --no-print-directory $(CI_FLOW_TARGETS); flow=$$?; \
+	wait $$proofs; status=$$?; \
+	echo "== mutant proofs (run beside the flow)"; cat $(BUILD)/mutant-proofs.log; \
+	failed=""; [ $$flow -eq 0 ] || failed="$$failed flow"; [ $$status -eq 0 ] || failed="$$failed mutant-proofs"; \
+	if [ -n "$$failed" ]; then echo "ci failed at:$$failed"; exit 1; fi; \
+	echo "ci: all passed"
 
 # Every level from the sources to the GDS, then the whole sign-off at each
 # grade on the same database, the project's own checks on the final layout
