@@ -230,6 +230,56 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 0
      - 49,351 routed
      - 53.2%
+   * - r023
+     - 0535842, flow at the 900 ps grade, no spares (and r022 rebuilt, timed at 900 ps)
+     - flow to GDS, the sign-off's timing checks at 900 ps: no failing endpoint (r022 at 900 ps: 16, worst −16.3)
+     - +59.4 at 900 ps
+     - 0
+     - +19.7
+     - 0
+     - 0
+     - 49,744 routed
+     - 53.2%
+   * - r024
+     - 74ec3e3, spare cells, scan_en free in test mode
+     - whole sign-off at both grades: all but ``crossings`` (test mode resets) and ``record`` pass, goals met
+     - +80.2 at 900 ps
+     - 0
+     - +19.6
+     - 0
+     - 0
+     - 50,282 routed
+     - 53.6%
+   * - r025
+     - 4b49e9d, first release run of 1.3
+     - whole sign-off at both grades and ``--release``: SIGNOFF PASS; own clk_mem skew with derates fails (82.8 ps)
+     - +71.2 at 900 ps
+     - 0
+     - +19.7
+     - 0
+     - 0
+     - 50,331 routed
+     - 53.6%
+   * - r026
+     - cc3414b, second release run of 1.3
+     - whole sign-off at both grades, own checks and ``--release``: SIGNOFF PASS; the idle power then redid the layout (stamps), stopped
+     - +86.5 at 900 ps
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 50,331 routed
+     - 53.6%
+   * - r027
+     - cc5b55e, release 1.3
+     - whole sign-off at both grades, own checks, ``--release`` and the top trial at both grades: SIGNOFF PASS
+     - +86.5 at 900 ps
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 50,331 routed
+     - 53.6%
    * - r018
      - 3a1c190, release 1.1
      - whole sign-off of both configurations and ``--release``, SIGNOFF PASS; top trial passes
@@ -242,7 +292,7 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 52.9%
 
 From r004 on, slack is after routing with extracted parasitics and propagated
-clocks, and overflow counts tracks over the reduced capacity of global routing
+clocks (from r023 on at the 900 ps grade, which the layout is built for), and overflow counts tracks over the reduced capacity of global routing
 (none over the real tracks).
 
 RTL freeze is declared at 922d209 after r005. The outline was drawn at
@@ -261,4 +311,7 @@ Records: ``r001-first-synthesis.rst``, ``r002-first-placement.rst``,
 ``r013-cross-ratio.rst``, ``r014-top-routed.rst``, ``r015-divided-models.rst``, ``r016-release-1.0.1.rst``,
 ``r017-eco1.rst``, ``r018-release-1.1.rst``, ``r019-clock-gates.rst``, ``r020-new-outline.rst``, ``r021-release-1.2.rst`` with its generated cross-ratio
 report ``r021-cross-ratio.rst``, ``r022-release-1.2.rst`` with
-``r022-cross-ratio.rst``.
+``r022-cross-ratio.rst``, ``r023-900ps-trial.rst``, ``r024-spares.rst``,
+``r025-first-release-run.rst``, ``r026-release-run-stopped.rst``,
+``r027-release-1.3.rst`` with ``r027-cross-ratio.rst`` and
+``r027-cross-ratio-900ps.rst``.

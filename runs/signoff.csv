@@ -1,16 +1,31 @@
 name,figure,value
 rpe,bench_ack_latency_cycles,7
 rpe,bench_sustained_beats_per_kcycle,1000
-rpe,cell_area_um2,7481.96
+rpe,cell_area_um2,7554.09
 rpe,core_area_um2,23808.6
 rpe,die_area_um2,24494
 rpe,excepted_endpoints,1044
-rpe,exceptions,10
-rpe,hold_slack_ns,0.014958
+rpe,exceptions,9
+rpe,hold_slack_ns,0.013167
 rpe,max_delays_ns,1
 rpe,period_ns,1
-rpe,power_mw,88.8869
-rpe,setup_slack_ns,0.080735
-rpe,synth_cells,33110
-rpe,timed_endpoints,45022
-rpe,wire_length_um,336035
+rpe,power_mw,89.2431
+rpe,setup_slack_ns,0.183476
+rpe,synth_cells,33140
+rpe,timed_endpoints,55492
+rpe,wire_length_um,333323
+rpe_900ps,bench_ack_latency_cycles,7
+rpe_900ps,bench_sustained_beats_per_kcycle,1000
+rpe_900ps,cell_area_um2,7554.09
+rpe_900ps,core_area_um2,23808.6
+rpe_900ps,die_area_um2,24494
+rpe_900ps,excepted_endpoints,1044
+rpe_900ps,exceptions,9
+rpe_900ps,hold_slack_ns,0.013167
+rpe_900ps,max_delays_ns,0.9
+rpe_900ps,period_ns,0.9
+rpe_900ps,power_mw,99.013
+rpe_900ps,setup_slack_ns,0.086476
+rpe_900ps,synth_cells,33140
+rpe_900ps,timed_endpoints,55492
+rpe_900ps,wire_length_um,333323
