@@ -360,7 +360,8 @@ case as the reviewer put it, with what the runs then showed.
        to settle it before the capture edge.
      - the sign-off's test mode timing at both corners: on r022's database
        32,979 endpoints, ``scan_en`` to 10,470 pins with +18.8 ps of hold and
-       5.4 ns of setup; the release run of 1.3 (r025)
+       5.4 ns of setup; the release run of 1.3 (r027: no failing endpoint
+       in the test mode at either corner, hold +13.2 ps at ``rst_lnk_n``)
 
 Speed grade review
 ------------------
@@ -399,7 +400,7 @@ and what the runs then showed.
        30 ps late on a divided tree, about 710 ps for logic), and the older
        text says one clk_lnk period.
      - own cross-ratio report at 900 ps; sign-off setup at the slow corner
-       at 900 ps (r023: token return +116.4 ps; r025 in its record)
+       at 900 ps (r023: token return +116.4 ps; r027: +189.5 ps)
    * - V2
      - With ``scan_en`` free, capture times the ring crossings as
        single-cycle paths between clk_lnk and clk_ring, whose pins the test
@@ -414,7 +415,8 @@ and what the runs then showed.
        specification and the integration notes require the two pins to rise
        within 10 ps of each other in test mode.
      - sign-off hold in the test mode at the fast corner (on r024's database
-       before repair, with the extra 10 ps: +9.6 ps; r025 in its record)
+       before repair, with the extra 10 ps: +9.6 ps; r027: the test mode's
+       worst hold +13.2 ps, at ``rst_lnk_n``, no failing endpoint)
    * - V3
      - The expected 0.5 mW of 1.3 was mostly put down to the leakage of about
        1,100 more SLVT cells, said to leak a third of the block's 1.6 mW. In
@@ -427,7 +429,8 @@ and what the runs then showed.
      - The plan's leakage sentence is corrected. The goals stay as written
        before the first sign-off, and the power and IR-drop checks of both
        grades measure them.
-     - sign-off power and IR drop at both grades (r024, r025)
+     - sign-off power and IR drop at both grades (r024; r027: 89.24 and
+       99.01 mW, flops 7.89 and 8.75 mW, IR drop 1.23% and 1.37%)
    * - V4
      - At the 165.5 um outline r022 measured 53.23% routed, and the spares
        add 0.36 points, so 1.3 comes to about 53.6%, 0.4 points (about
@@ -436,7 +439,7 @@ and what the runs then showed.
      - minor
      - The plan states the measured figure with the spares in and the
        headroom left; the window is the specification's and stays.
-     - own utilization check (r024: 53.59%; r025 in its record)
+     - own utilization check (r024: 53.59%; r027: 53.58%)
    * - V5
      - The plan gave r023's hold as +17.1 ps in either mode, but the test
        mode read +13.4 ps (``rst_lnk_n`` into ``u_rst_lnk.meta``, an input
@@ -466,4 +469,4 @@ and what the runs then showed.
      - The plan says that only the timing checks ran on r023. The whole
        sign-off of both grades and the own cross-ratio reports run on the
        release database.
-     - ``make signoff`` at both grades on the release database (r025)
+     - ``make signoff`` at both grades on the release database (r027)

@@ -15,9 +15,23 @@ and clk_fab at 3.6 ns. Ports, pin order, supplies and the function are the
 same at both grades, so one GDS, abstract, netlist, parasitics file and pin
 table serve both. The layout is new: it is built against the 900 ps grade
 and carries spare cells for metal-only changes (design plan, Spare cells).
+The release is the database of run r027 (built at commit cc5b55e), signed
+off at both grades with nothing pending and with the release bars. It draws
+89.2 mW at the workload at 1.0 GHz (88.9 mW in 1.2) and 99.0 mW at 900 ps,
+76.5 and 84.9 mW with the link idle, and its IR drop is 1.23% and 1.37%
+(estimates, on the macros' typical-only views).
 
 For the top this means:
 
+- Take every view of 1.3: the GDS, LEF abstract, netlist, SPEF, constraints
+  and timing models all change, since the layout is new. The outline, the
+  notch, the pin sides, the pin order and the pin table are those of 1.2, and
+  the supplies are the same M7 straps.
+- The netlist and the GDS carry 540 spare cells in 36 groups, named
+  ``spare_<group>_<kind>_<n>``, with their inputs tied to their group's tie
+  cell and their outputs open. They are part of the block: a top's LVS and
+  equivalence read them from the block's netlist, and a metal-only change
+  inside the block may use them.
 - Take both grades' views from one ``make handoff``. Each grade has its own
   resolved functional constraints, top-facing constraints and functional
   timing models. The 1.0 GHz files keep the names of 1.2 (``rpe_func.sdc``,

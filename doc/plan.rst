@@ -887,7 +887,9 @@ trees on the routed design: while a divided domain's skew with derates is
 within 4 ps of the limit, the tree cells one level above the earliest
 registers' leaves go from SLVT to RVT, which has the same footprint and needs
 no new routing. On r025's routed design seven such cells took clk_mem to
-71.9 ps with derates by the stage's own extraction.
+71.9 ps with derates by the stage's own extraction. The release run of 1.3
+(r027) built the same layout, the stage moved the same seven cells, and the
+own check read 73 ps with derates on the sign-off's parasitics.
 
 A flow trial built this way from the current RTL (r023, without spare
 cells) met the 900 ps grade in the sign-off's timing checks, which were the
@@ -906,36 +908,47 @@ came to +89.3 ps, the gate enables to +74.7 ps, the ``tx_*`` outputs to
    * - unit
      - r022 (1.0 GHz)
      - r023 (900 ps)
+     - r027 (release 1.3)
    * - sequence checker
      - 5.3%
      - 12.7%
+     - 15.7%
    * - packer
      - 2.1%
      - 7.9%
+     - 9.7%
    * - registers and counters
      - 9.2%
      - 7.2%
+     - 7.4%
    * - staging
      - 1.4%
      - 4.2%
+     - 4.4%
    * - token counters
      - 0.8%
      - 4.2%
+     - 6.1%
    * - CRC
      - 1.3%
      - 3.7%
+     - 5.2%
    * - DRAM dispatcher
      - 2.3%
+     - 3.2%
      - 3.2%
    * - scanner
      - 0.2%
      - 1.2%
+     - 1.6%
    * - clock trees
      - 78.1%
      - 84.0%
+     - 80.8%
    * - block
      - 4.04%
      - 6.23%
+     - 6.68%
 
 Power at 900 ps
 ~~~~~~~~~~~~~~~
@@ -983,6 +996,13 @@ nothing, since their inputs and clocks are tied, and leak almost nothing. So 1.3
 rate at 900 ps (100.5, 4.45 and 8.9 mW). The IR drop grows with the power:
 r022 dropped 1.23% at 1.0 GHz, and about 1.4% is expected at 900 ps, against
 the 2% limit.
+
+The release run of 1.3 (r027) measured 89.24 mW at 1.0 GHz (clock tree 3.90,
+flops 7.89 mW) and 99.01 mW at 900 ps (4.32 and 8.75 mW), 0.2 to 0.1 mW under
+the estimates, and an IR drop of 1.23% and 1.37%. So 1.3 draws 0.35 mW (0.4%)
+more than 1.2's 88.9 mW at 1.0 GHz. With the link idle it draws 76.5 mW at
+1.0 GHz (76.4 mW in 1.2) and 84.9 mW at 900 ps (``make power-idle``). All
+of these rest on the macros' typical-only views and are estimates.
 
 Test mode timing
 ~~~~~~~~~~~~~~~~
