@@ -2,121 +2,133 @@
 
 Chemainus-RPE is the receive packet engine of a serial-attached memory buffer's
 x16 host port. It takes a 256-bit beat from the link PHY every clk_lnk cycle
-(1.0 GHz), finds and aligns up to three packets per beat, checks their CRC-32 and
-sequence numbers, answers the transmit engine with cumulative acks and naks, and
-queues accepted packets by virtual channel in twelve two-port SRAM macros. Three
-memory channels drain to the DRAM controller on clk_mem (divide by 2) and one
-management channel to the fabric on clk_fab (divide by 4). It is one flat block
-in ASAP7 on an L-shaped outline of 165.5 x 148 um, with the PHY's
-lane-adaptation block in the 55 x 65 um notch.
+(1.0 GHz, or 1.11 GHz in the 900 ps speed grade), finds and aligns up to three
+packets per beat, checks their CRC-32 and sequence numbers, answers the
+transmit engine with cumulative acks and naks, and queues accepted packets by
+virtual channel in twelve two-port SRAM macros. Three memory channels drain to
+the DRAM controller on clk_mem (divide by 2) and one management channel to the
+fabric on clk_fab (divide by 4). It is one flat block in ASAP7 on an L-shaped
+outline of 165.5 x 148 um, with the PHY's lane-adaptation block in the
+55 x 65 um notch.
 
-![floorplan of the routed design of release 1.2, run r022](runs/img/floorplan_r022.png)
+![floorplan of the routed design of release 1.3, run r027](runs/img/floorplan_r027.png)
 
-The picture is the routed design of release 1.2 (r022): the data macros (D0 to
+The picture is the routed design of release 1.3 (r027): the data macros (D0 to
 D7) in facing pairs along the south edge with their pin edges (magenta) toward
 the channels (yellow), the header macros (H0 to H3) on the west edge, the pin
-groups by colour, the notch in light grey, and the cell density in grey.
+groups by colour, the notch in light grey, the cell density in grey, and the
+36 spare cell groups as orange squares at their cells' mean.
+
+## Release 1.3
+
+Release 1.3 is built from commit cc5b55e and signed off by run r027, a clone
+made at that commit. The commits after it add the run's records and
+documents, and run CI's mutant proofs beside its flow part; none touches the
+RTL, the constraints, the layout flow or the views.
+
+One layout signs off at two speed grades: clk_lnk at 1.0 ns, clk_mem at
+2.0 ns and clk_fab at 4.0 ns (`signoff/rpe.toml`), and clk_lnk at 0.9 ns,
+clk_mem at 1.8 ns and clk_fab at 3.6 ns (`signoff/rpe_900ps.toml`, the 900 ps
+grade), with clk_ring, scan shift, the ports, the pins and the function the
+same at both. Release 1.2 stays reproducible from commit c03d5b6, where
+`make signoff` rebuilds it.
+
+What changed since 1.2:
+
+- The 900 ps grade: its own functional constraints
+  (`constraints/rpe_func_900ps.sdc` sets the period and reads
+  `constraints/rpe_func.sdc`, so the grades cannot drift apart), its locked
+  limits and its sign-off configuration; synthesis and the layout flow work
+  to the 900 ps constraints. No RTL changed: release 1.2 timed at 900 ps
+  missed by at most 16.3 ps at 16 endpoints (r023), which the flow closes
+  with synthesis for the period, sizing and SLVT (6.68% of the cells against
+  the limit of 28%). The design plan's section Speed grades gives the budget
+  of each path class and the fixes; its review is rows V1 to V7 of
+  `doc/design_review.rst`.
+- A new layout on the same floorplan and outline, with 540 spare cells in 36
+  groups (inverters, buffers, NAND, NOR, AOI, OAI, AO, XOR, scan flops and
+  tie cells, inputs tied, outputs open, named `spare_*`) for metal-only
+  changes (design plan, Spare cells).
+- The closure flow's ECO stage trims the divided clock trees (tree cells
+  above the earliest registers from SLVT to RVT) until clk_mem's skew with
+  derates is 4 ps inside the limit; in r027 it moved seven cells, 82.4 to
+  71.9 ps.
+- In the scan test mode `scan_en` is free, so shift and capture with the
+  dividers bypassed are both timed at 100 MHz, hold included (review row G7),
+  with 10 ps more hold uncertainty between clk_lnk and clk_ring, which a top
+  may use as skew between the pins.
+- The hand-off views come once a grade for the functional mode; the
+  integration notes say what a top takes for 1.3.
+
+At the workload the block draws 89.24 mW at 1.0 GHz, against 88.89 mW in
+release 1.2 (+0.4%, which the design plan's section Power at 900 ps puts in
+the faster cells and repair buffers of the 900 ps layout; the spares switch
+nothing), and 99.01 mW at
+900 ps, where the macros' sign-off allowance rises with clk_mem's rate from
+3.0 to 3.34 mW a macro. The plan's goals were written into each configuration
+before its first sign-off and hold at both grades.
+
+Run r027 (`make signoff FLOW_THREADS=8 SIGNOFF_FLAGS="-j 7 --record"` from a
+fresh clone with the locked limits beside it) gave SIGNOFF PASS at both grades
+on one database with nothing pending, and every own check passing at both
+grades; `signoff run --release` of both configurations on its build passed
+too, and so did `make top-trial` at both grades. The run before it, r026, had
+passed both sign-offs and the own checks on the same layout, and then stopped
+when the idle power redid the layout (`runs/r026-release-run-stopped.rst`).
+
+Figures below come from the sign-off of r027 at each grade unless a row names
+another run. Paths into the SRAM macros rest on their typical-only timing
+views, so those slacks, and the power and IR drop, are estimates. Clock
+figures are the own checks' on the sign-off's SPEF, with the 5% derates where
+said.
+
+| target | required | 1.0 GHz | 900 ps |
+|---|---|---|---|
+| setup, both modes and corners | met, 3% uncertainty | +183.5 ps (`u_crc.sum_residue[5]`, slow corner) | +86.5 ps (the same path) |
+| hold, both modes and corners | met, 10 ps uncertainty | +15.5 ps functional (`u_memdisp.hdr_commit_ptr[13]`, scan link, fast corner); +13.2 ps in scan test (`rst_lnk_n` into its synchronizer) | the same |
+| clock gate enables, both corners | met, as every path | +208.8 ps setup, +138.7 ps hold | +111.8 ps setup, +138.7 ps hold |
+| throughput, `bench_sustained_beats_per_kcycle` | 1000 | 1000 | 1000 (the workload at `+period_ns=0.9`) |
+| ack latency | 10 clk_lnk cycles | 7 on the RTL and on the final netlist | 7 (counted in cycles) |
+| insertion, slow corner | 350 ps clk_lnk, 420 ps divided | 329, 342 ps (346, 359 with derates) | the same tree |
+| skew within domains and across ratio paths | 80 ps | at most 43 ps without derates; with derates clk_lnk 71, clk_mem 73, clk_fab 58, clk_ring 44 ps, pairs at most 75 ps (clk_lnk to clk_mem) | the same tree |
+| input and output delays | the specification's budgets, both modes | every port budgeted; sign-off's `sdc` passes | the same budgets; `sdc` passes |
+| SLVT share | at most 28% | 6.68% (sequence checker 15.7%, clock trees 80.8%) | the same cells |
+| utilization | 52% (50 to 54%) | 53.58% routed; 49.2% after placement | the same |
+| die area | at most 25,604 um2 | 24,494 um2 (165.5 x 148 um bounding box) | the same |
+| static IR drop | 2% per rail | 1.23% (8.6 mV) VDD, 1.09% VSS | 1.37% (9.6 mV) VDD, 1.21% VSS |
+| routing | M1 to M7, clean | 0 router violations, sign-off drc and lvs pass | the same layout |
+| placed instances | about 48,000 | 46,242 standard cells (110 clock gates), 540 spare cells, 3,549 taps and 12 macros | the same |
+| spare cells (plan) | a complete group within 25 um of every core point, 18 um of the likeliest changes' registers | 36 complete groups of 15, 540 cells, 71.4 um2 | the same |
+| scan | 8 chains, all shift | 8 chains shift on the final netlist, through all 110 gates | the same |
+| power at the workload (plan's goals) | 90.5 mW; clock tree 4.0; flops 8.0 (900 ps: 100.5; 4.45; 8.9) | 89.24 mW; clock tree 3.90 mW; flops 7.89 mW | 99.01 mW; clock tree 4.32 mW; flops 8.75 mW |
+| idle power | | 76.5 mW (76.4 in 1.2), `make power-idle` | 84.9 mW |
+| clock gates by their registers (plan) | inside their registers' box, within 15 um of their centre | median 0.5 um, at most 7.4 um | the same |
 
 ## Release 1.2
 
-Release 1.2 is built from commit c03d5b6 and signed off by run r022, whose
-clone was made at 93f6fa7: c03d5b6 changes only the timing models' input hold
-guard (4.5 ps, `doc/integration.rst`), and the models were made again on
-r022's build with it. The commits after it add the run's records and documents
-only.
-
-Release 1.2 recovers power with integrated clock gates: 110 gates from the kit
-behind one wrapper (`rtl/rpe_clkgate.sv`) stop the clock of the staging ring's
-64 segments, the 16 staging entries' header and tag bits, and the packer's
-line, data and header registers, 6,016 flops in all, whenever they do not
-load. The select
-gates that held those flops are gone. The design plan's section Clock gating
-gives the power breakdown of 1.1, each gated bank with its enable and
-activity, the banks left ungated and why, the clock trees with gates, scan,
-and the cross-ratio paths that the gates touch; its review is rows G1 to G7 of
-`doc/design_review.rst`.
-
-At the workload the block draws 88.9 mW against 97.8 mW in release 1.1
-(9.2% less), and with the link idle 76.4 mW against 85.4 mW. The saving
-stays under 10% because 71% of the power is in the SRAM macros (36 mW of it the
-sign-off's fixed allowance), which register gates do not reach; gating the
-macros' clocks is left for a release with the real memories' views. With 9% less
-cell area the outline was drawn again for the specification's 52%: the L is
-7.5 um narrower (165.5 x 148 um) with the same notch, the same pin sides and the
-same order in every pin run.
-
-Run r022 (`make signoff SIGNOFF_FLAGS="-j 10 --record"` from a fresh clone with
-the locked limits beside it) gave SIGNOFF PASS with nothing pending, the plan's
-three power goals met (total 88.9 mW against at most 90.5, clock tree 3.83 mW
-against 4.0, flops 7.89 mW against 8.0), and every own check passing;
-`signoff run --release` on its build passed too. The first release run of the
-gated design, r021, had missed the clock tree goal (4.03 mW): the delay cells
-that balanced each gate against clk_lnk switched on every cycle ahead of the
-gates. From r022 they sit behind the gates, where they switch only while a
-gate is open, and are the kit's hold buffers; the gates stand at the centre of
-their registers, and each is balanced to the middle of clk_lnk's ungated
-registers (design plan, Clock trees with gates). r021's database is not a
-release.
-
-Release 1.1 (r018) is built from commit 3a1c190, where `make signoff` still
-rebuilds it with ECO 1; `doc/eco1.rst`, r017 and r018 are its record. Earlier
-releases: 1.0 (r013) and 1.0.1 (r016).
-
-What changed since 1.1:
-
-- The counting rule of 1.1 (CRC mismatches counted with the check disabled) is
-  now in the mainline RTL and testbench, with the twelfth bench run
-  `+test=errors,crc_count +seed=2` and the unit bench `make unit`, whose bad
-  input puts the count's gating back.
-- The clock gates, and with them the clock trees: each gate stands at the
-  centre of its registers, the gates get a tree of their own from a root
-  beside clk_lnk's, balanced with the others and gate by gate with delay cells
-  behind the gates, and the scan chains keep each gate's flops together and
-  start on ungated flops.
-- The outline, and so every view: GDS, LEF, netlist, SPEF, timing models and
-  the pin table, whose notch and north-edge runs move 7.5 um west
-  (`doc/integration.rst`).
-- New own checks: the four-state reset check probes every gate's enable,
-  `make check-gate-placement` holds each gate by its registers, and
-  `make power-idle` gives the idle power.
-
-Figures below come from the sign-off of r022 unless a row names another run.
-Paths into the SRAM macros rest on their typical-only timing views, so those
-slacks, and the power and IR drop, are estimates. Clock figures are read from
-the sign-off's own SPEF.
-
-| target | required | measured | run |
-|---|---|---|---|
-| setup, both modes and corners | met, 3% uncertainty | +80.7 ps (sign-off slack, `u_seqchk.expect_seq` at the slow corner) | r022 |
-| hold, both modes and corners | met, 10 ps uncertainty | +15.0 ps (sign-off slack, fast corner) | r022 |
-| clock gate enables, both corners | met, as every path | +110.7 ps setup (slow corner), +149.7 ps hold (fast corner) | r022 |
-| throughput, `bench_sustained_beats_per_kcycle` | 1000 | 1000 | bench run `test=workload`, r022 |
-| ack latency | 10 clk_lnk cycles | 7 on the RTL and on the final netlist | bench run `test=acklat`, r022 |
-| insertion, slow corner | 350 ps clk_lnk, 420 ps divided | 320, 327 ps (336, 343 with 5% derates) | r022 |
-| skew within domains and across ratio paths | 80 ps | at most 47 ps without derates (clk_mem), 77 ps with 5% derates (clk_mem); clk_lnk 38 ps (68) | r022 |
-| input and output delays | the specification's budgets, both modes | every port budgeted; sign-off's `sdc` passes | r022 |
-| SLVT share | at most 28% | 4.04% | r022 |
-| utilization | 52% (50 to 54%) | 53.2% routed; 48.8% after placement (window 46.1 to 49.8%) | r022, CI |
-| die area | at most 25,604 um2 | 24,494 um2 (165.5 x 148 um bounding box) | r022 |
-| static IR drop | 2% per rail | 1.23% (8.6 mV) VDD, 1.09% VSS, fed every 20 um on the M7 straps | r022 |
-| routing | M1 to M7, clean | 0 router violations, sign-off drc and lvs pass | r022 |
-| placed instances | about 48,000 | 45,802 standard cells (110 of them clock gates), 3,549 taps and 12 macros | r022 |
-| scan | 8 chains, all shift | 8 chains shift on the final netlist, through all 110 gates | r022 |
-| power at the workload (plan's goals) | at most 90.5 mW; clock tree 4.0 mW; flops 8.0 mW | 88.89 mW (97.85 in 1.1); clock tree 3.83 mW; flops 7.89 mW | r022 |
-| idle power | | 76.4 mW (85.4 in 1.1), `make power-idle` | r022 |
-| clock gates by their registers (plan) | inside their registers' box, within 15 um of their centre | median 0.6 um, at most 10.1 um | r022 |
+Release 1.2 is built from commit c03d5b6 and was signed off by run r022 at
+1.0 GHz (`runs/r022-release-1.2.rst` has its figures). It recovered power with
+110 integrated clock gates behind one wrapper (`rtl/rpe_clkgate.sv`), which
+stop the clocks of 6,016 flops of the staging ring, the staging entries and
+the packer whenever they do not load: 88.9 mW at the workload against 97.8 mW
+in release 1.1, 76.4 mW against 85.4 mW with the link idle. The design plan's
+section Clock gating gives the breakdown, and rows G1 to G7 of
+`doc/design_review.rst` its review. With 9% less cell area the outline was
+drawn again for the specification's 52%: the L of 165.5 x 148 um, which 1.3
+keeps. Release 1.1 (r018) is built from commit 3a1c190, with ECO 1
+(`doc/eco1.rst`); earlier releases are 1.0 (r013) and 1.0.1 (r016).
 
 ### Exit criteria
 
-Release 1.2 changes the clock trees, so r022 shows the criteria again on its own
-database.
+Release 1.3 has a new layout, so r027 shows the criteria again on its own
+database, at each grade.
 
 | criterion | evidence | run |
 |---|---|---|
-| 1. all targets met in both modes at this outline | SIGNOFF PASS with nothing pending, the plan's power goals met, and every own check passes (table above) | r022 |
-| 2. skew and slack of every cross-ratio path, and a reason for each multicycle | `runs/r022-cross-ratio.rst` (generated by `make cross-ratio-page`): 115 register groups at each corner, worst hold +23 ps, worst setup +133 ps, largest skew 41 ps (71 ps with derates); no multicycle path | r022 |
-| 3. ack latency bound in simulation with a full-rate burst of minimum-size packets | 7 clk_lnk cycles against 10, on the RTL and the final netlist, with 16-byte packets back to back and beats carrying three packets | r022 |
-| 4. hand-off views | `make handoff` (below); at a scratch top the geometry and pin access pass, every signal net routes clean, and every port group times through the models within 5 ps of the flat block in both modes and at both corners, with no hold slack optimistic | r014, r015, r022 |
+| 1. all targets met in both modes at this outline | SIGNOFF PASS at both grades on one database with nothing pending, each grade's power goals met, and every own check passes at both grades (table above) | r027 |
+| 2. skew and slack of every cross-ratio path, and a reason for each multicycle | `runs/r027-cross-ratio.rst` and `runs/r027-cross-ratio-900ps.rst` (generated by `make cross-ratio-page`): 115 register groups at each corner at each grade, worst hold +20 ps, worst setup +237 ps at 1.0 GHz and +140 ps at 900 ps, largest skew 43 ps (75 ps with derates); no multicycle path | r027 |
+| 3. ack latency bound in simulation with a full-rate burst of minimum-size packets | 7 clk_lnk cycles against 10, on the RTL and the final netlist, with 16-byte packets back to back and beats carrying three packets; the bound is in cycles, so it holds at both grades | r027 |
+| 4. hand-off views | `make handoff` (below) for both grades; at a scratch top the geometry and pin access pass, every signal net routes clean, and every port group times through each grade's models within 5 ps of the flat block in both modes and at both corners, with no hold slack optimistic | r027 |
 
 ### Surviving mutants
 
@@ -147,14 +159,16 @@ testbench with twelve runs passing in both simulators, and the unit bench of the
 CRC counting rule; line and branch coverage over 90% (98.9% and 97.7%); mutants over their
 bars, with both survivors proved equivalent; seven planted design faults, each
 caught by the sign-off; the protocol models; synthesis, floorplan, power grid,
-scan, clock trees with clock gates, routing, the closure flow's ECO stage and
-the GDS at the outline drawn for 52%; equivalence of the placed netlist to the
-RTL, gates in; the divided clocks defined at their divider flops; the plan's
-power goals on the total, the clock tree and the flops; the clock gates at
-their registers' centres; release 1.2's sign-off (r022: SIGNOFF PASS with
-nothing pending, and the release bars); the hand-off views, checked against
-each other, routed at a scratch top, and timed there through the models in both
-modes; the four exit criteria above.
+scan, clock trees with clock gates, spare cells, routing, the closure flow's
+ECO stage and the GDS at the outline drawn for 52%; equivalence of the placed
+netlist to the RTL, gates in; the divided clocks defined at their divider
+flops; the plan's power goals on the total, the clock tree and the flops at
+both grades; the clock gates at their registers' centres; scan_en timed in
+the test mode (review row G7); the 900 ps grade's plan and its review (rows V1
+to V7); release 1.3's sign-off at both grades (r027: SIGNOFF PASS with nothing
+pending, and the release bars); the hand-off views of both grades, checked
+against each other, routed at a scratch top, and timed there through the
+models in both modes; the four exit criteria above.
 
 Open:
 
@@ -193,12 +207,20 @@ mismatching packet judged inside it, since the bench cannot see the cycle the
 write takes effect; the unit bench checks that window edge by edge, on the
 checker and the register port with the verdict driven by the bench, not through
 the CRC unit. The clock trees meet the skew and insertion limits with little
-room: clk_mem's skew is 77 ps with derates against 80, clk_lnk's 68 ps (76 ps
-in shift), and clk_lnk's insertion 336 ps with derates against 350 (r022).
-Balancing the gates behind their outputs took about 50 ps from the gate
-enables' setup slack (+110.7 ps against +162.9 ps in r021), and the block's
-worst setup path, in the sequence checker, came in at +80.7 ps against
-+126.7 ps in r021.
+room: in the scan test mode, where clk_lnk's group takes in the macros, its
+skew is 79 ps with derates against 80; clk_mem's is 73 ps with derates after
+the ECO stage's trim, and clk_lnk's insertion 346 ps with derates against 350
+(r027). The routed utilization, 53.58%, leaves 0.42 points below the window's
+top for later changes and their hold buffers. Hold in the scan test mode is
++13.2 ps at `rst_lnk_n` into its synchronizer, the block's lowest. At 1.0 GHz
+the flops draw 7.89 mW against the goal of 8.0 and the clock tree 3.90 mW
+against 4.0, so a change that adds clocked flops needs the goals read again.
+The sign-off notes at 900 ps that the design's flow SDC names
+`constraints/rpe_func.sdc`, which the 900 ps configuration reads only through
+`constraints/rpe_func_900ps.sdc`; the two files are one source, so the note
+is expected. The spare flops' clock pins are tied low; a change that uses one
+must move its clock pin to a nearby leaf of clk_lnk's tree and check the skew
+again.
 
 The testbench of release 1.1 is locked, and the RTL follows it. The outline is a
 165.5 x 148 um bounding box with the 55 x 65 um notch (an L of 20,919 um2),
@@ -240,7 +262,7 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the lock, design, bench, mutant and coverage sign-off groups, the unit bench and its bad input, the surviving mutants' proofs, then synthesis, floorplan, scan and placement, the floorplan, feed point and pin order checks, equivalence of the placed netlist, and the early sign-off of the placed design at both speed grades |
+| `make ci` | the test command: the lock, design, bench, mutant and coverage sign-off groups, the unit bench and its bad input, the check that the sub-makes' own variables leave the layout's stamps alone, then the surviving mutants' proofs beside synthesis, floorplan, scan and placement, the floorplan, feed point and pin order checks, equivalence of the placed netlist, and the early sign-off of the placed design at both speed grades |
 | `make bench` | every testbench run in the simulator |
 | `make unit` | the unit bench of the CRC counting rule's edges (`make check-bad-unit` gives it the count gated again) |
 | `make synth` | synthesis to `build/synth/rpe.v` |
