@@ -135,7 +135,8 @@ database, at each grade.
 The sign-off's mutants check catches 28 of the 30 general mutants and all 20
 control mutants, and the same two as in 1.1 survive. Neither can be seen at the
 block's pins, and `make mutant-proofs` (part of CI) proves both equal to the
-design, the staging one in about eight minutes. `make check-bad-mutant-proofs`
+design, the staging one in about fifteen minutes (897 s in CI at a3681f1), beside the
+flow's part of CI. `make check-bad-mutant-proofs`
 shows both kinds of proof failing on a mutant of the same line that the queue
 writes do show.
 
@@ -277,7 +278,8 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 | `make pin-order-doc` | the pin order table of the integration notes |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
-`.ci/run` installs what CI needs and calls `make ci`. Make `build/` a link to a
+`.ci/run` installs what CI needs and calls `make ci`, which took 20 minutes from a
+clean clone at a3681f1. Make `build/` a link to a
 folder with room (the flow writes several gigabytes). A stage is redone only
 when the content of one of its inputs changes (sources, scripts, the previous
 stage's result, `SLOTS`, or a flow variable given on make's command line); the
