@@ -7,14 +7,16 @@
 # Speed grades
 # One layout is signed off at each grade, and only the functional constraints
 # differ between them. The 1.0 GHz grade keeps the plain names of files and
-# folders, and another grade adds its name (build/checks_900ps). A grade's
+# folders, and another grade adds its name (build/checks_900ps). An ECO's
+# checks take their own prefix (build/checks-eco2_900ps). A grade's
 # file sources rpe_func.sdc from its own folder, so both are read in place.
 GRADES ?= 1000ps 900ps
 GRADE  ?= 1000ps
 grade_suffix = $(if $(filter 1000ps,$(1)),,$(2)$(1))
 GRADE_SDC = constraints/rpe_func$(call grade_suffix,$(GRADE),_).sdc
 
-CHECKS_DIR      ?= $(BUILD)/checks$(call grade_suffix,$(GRADE),_)
+CHECKS_PREFIX   ?= checks
+CHECKS_DIR      ?= $(BUILD)/$(CHECKS_PREFIX)$(call grade_suffix,$(GRADE),_)
 CHECKS_FLOW     := $(abspath $(CHECKS_DIR)/flow)
 CHECKS_RESULTS  := $(BUILD)/flow/results/asap7/rpe/base
 CHECKS_OPENROAD := $(shell command -v openroad)

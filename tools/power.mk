@@ -4,7 +4,8 @@
 IDLE_NETLIST ?= $(BUILD)/flow/results/asap7/rpe/eco/6_final.v
 IDLE_SPEF    ?= $(BUILD)/signoff/full/parasitics/TT.spef
 IDLE_SDC     ?= $(GRADE_SDC)
-IDLE_WORK    ?= $(BUILD)/power-idle$(call grade_suffix,$(GRADE),_)
+IDLE_PREFIX  ?= power-idle
+IDLE_WORK    ?= $(BUILD)/$(IDLE_PREFIX)$(call grade_suffix,$(GRADE),_)
 IDLE_SETTLE_NS ?= 500
 IDLE_WINDOW_NS ?= 2000
 

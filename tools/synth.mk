@@ -59,3 +59,43 @@ equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 # synthesized netlist
 equiv-synth: $(SYNTH_NETLIST)
 	$(call run_equiv,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),0)
+
+# Synthesis of ECO 2's patched copy, the reference of the ECO's equivalence
+ECO2_SYNTH_DIR := $(BUILD)/eco2/synth
+ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/rpe_eco2.json"))["files"]))')
+
+.PHONY: eco2-synth
+
+eco2-synth: $(ECO2_SYNTH_DIR)/rpe.v
+
+$(STAMPS)/eco2-synth: $(ECO2_SRC)/applied FORCE
+	$(call stamp,tools/synth.tcl constraints/rpe_func_900ps.sdc constraints/rpe_func.sdc eco/rpe_eco2.json $(STAMPS)/eco2-src,SLOTS=$(SLOTS))
+
+$(ECO2_SYNTH_DIR)/rpe.v: $(STAMPS)/eco2-synth
+	mkdir -p $(ECO2_SYNTH_DIR)
+	rm -f $@
+	gatesyn tools/synth.tcl $(ECO2_SYNTH_DIR) $(SLOTS) $(SYNTH_THREADS) $(ECO2_RTL_FILES) > $(ECO2_SYNTH_DIR)/synth.log 2>&1 \
+	  || { grep -E 'ERROR|FLOW-04' $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040' $(ECO2_SYNTH_DIR)/synth.log
+	cat $(ECO2_SYNTH_DIR)/summary.txt
+
+# The ECO 2 netlist, scan stitched and routed, against the word-level reading
+# of the patched copy. The spare flop that holds the new register keeps its
+# spare name in the layout, so the proof's copy of the netlist takes the
+# register's name from eco/eco2_registers.txt, or eqcheck finds it no partner.
+ECO2_NETLIST ?= $(BUILD)/flow/results/asap7/rpe/eco2/6_final.v
+
+.PHONY: equiv-eco2 check-bad-equiv-eco2
+
+equiv-eco2: SYNTH_DIR = $(ECO2_SYNTH_DIR)
+equiv-eco2: SYNTH_WORDS = $(ECO2_SYNTH_DIR)/words.v
+equiv-eco2: $(ECO2_SYNTH_DIR)/rpe.v
+	test -s $(ECO2_NETLIST)
+	mkdir -p $(EQUIV_DIR)
+	python3 scripts/rename_instances.py eco/eco2_registers.txt $(ECO2_NETLIST) -o $(EQUIV_DIR)/eco2_netlist.v
+	$(call run_equiv,$(EQUIV_DIR)/eco2,$(EQUIV_DIR)/eco2_netlist.v,1)
+
+# Bad input: release 1.3's own netlist, whose spare flop is still unused
+check-bad-equiv-eco2: $(ECO2_SYNTH_DIR)/rpe.v
+	$(call expect_failure,equiv_eco2_release,$(MAKE) --no-print-directory equiv-eco2 EQUIV_DIR=$(EQUIV_DIR)/bad \
+	  ECO2_NETLIST=$(BUILD)/flow/results/asap7/rpe/eco/6_final.v,NOT-EQUIVALENT)
