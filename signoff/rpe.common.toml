@@ -1,12 +1,5 @@
-# Chemainus-RPE sign-off: what both speed grades' configurations share, the
-# design, its database, macros, inserted scan ports and crossings
-
-design = "design.json"
-
-[files]
-synth = "build/synth/rpe.v"
-def = "build/flow/results/asap7/rpe/eco/final.def"
-gds = "build/flow/results/asap7/rpe/eco/6_final.gds"
+# Chemainus-RPE sign-off: what every configuration shares, the macros,
+# inserted scan ports and crossings
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,5 +1,5 @@
 # Chemainus-RPE sign-off at the 1.0 GHz grade
-include = ["signoff/rpe.limits.toml", "signoff/rpe.common.toml", "signoff/rpe.power.toml", "signoff/rpe.faults.toml"]
+include = ["signoff/rpe.limits.toml", "signoff/rpe.base.toml", "signoff/rpe.common.toml", "signoff/rpe.power.toml", "signoff/rpe.faults.toml"]
 
 [[mode]]
 name = "func"
