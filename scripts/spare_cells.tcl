@@ -21,6 +21,26 @@ if {$block eq "NULL"} {
 }
 set dbu [$block getDbUnitsPerMicron]
 
+# Spares that an ECO has put to use
+# SPARE_USED names a file that lists them, one a line. They must be in use,
+# and they leave their groups' mix and reach.
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {[catch {open $::env(SPARE_USED)} channel]} {
+    fail "cannot read $::env(SPARE_USED)"
+  }
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line ne ""} {
+      lappend used $line
+    }
+  }
+  close $channel
+  if {![llength $used]} {
+    fail "$::env(SPARE_USED) lists no spare"
+  }
+}
+
 # Rule
 # Every point of the rows outside the macros lies within reach of a complete
 # group, and every register of the units where changes are likeliest within
@@ -59,6 +79,7 @@ proc area_of {master} {
 # Spare cells by group
 set errors {}
 set groups [dict create]
+set used_cells [dict create]
 set spare_area 0.0
 set kind_counts [dict create]
 set kind_masters [dict create]
@@ -82,6 +103,10 @@ foreach inst [$block getInsts] {
     lappend errors "$name is not placed"
     continue
   }
+  if {$name in $used} {
+    dict lappend used_cells $group $inst
+    continue
+  }
   dict lappend groups $group $inst
   dict incr kind_counts $kind
   dict set kind_masters $kind [$master getName]
@@ -89,6 +114,26 @@ foreach inst [$block getInsts] {
 }
 if {![dict size $groups]} {
   fail "no spare_* cells in $::env(CHECK_DEF)"
+}
+
+# A used spare drives a net that something reads.
+set used_names [lmap inst [concat {*}[dict values $used_cells]] {$inst getName}]
+foreach name $used {
+  if {$name ni $used_names} {
+    lappend errors "$name is listed as used but is no spare cell of the design"
+    continue
+  }
+  set inst [$block findInst $name]
+  set driving 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      set driving 1
+    }
+  }
+  if {!$driving} {
+    lappend errors "$name is listed as used but drives nothing"
+  }
 }
 
 # Ties and open outputs
@@ -139,6 +184,8 @@ foreach inst [concat {*}[dict values $groups]] {
 }
 
 # Mix and place of each group
+# A group that an ECO has drawn on is short of the cells it used, and only
+# leaves the reach.
 set centres [dict create]
 dict for {group cells} $groups {
   set found [dict create]
@@ -155,7 +202,9 @@ dict for {group cells} $groups {
   foreach {kind pattern count} $mix {
     set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
     if {$have < $count} {
-      lappend errors "group $group has $have $kind of $count"
+      if {![dict exists $used_cells $group]} {
+        lappend errors "group $group has $have $kind of $count"
+      }
       set complete 0
     }
   }
@@ -286,6 +335,11 @@ foreach {kind pattern count} $mix {
   puts [format "%-6s %-22s %6d" $kind $master $have]
 }
 puts [format "groups %d, complete %d, cells %d, area %.1f um2" [dict size $groups] [dict size $centres] $cells $spare_area]
+if {[llength $used]} {
+  puts "used by ECOs: [llength $used_names] cells in [dict size $used_cells] group(s), [join [lsort $used_names] {, }]"
+  set incomplete [lsort [lmap group [dict keys $groups] {expr {[dict exists $centres $group] ? [continue] : $group}}]]
+  puts "groups no longer complete: [join $incomplete {, }]"
+}
 puts [format "spares are %.2f%% of the standard cell and tap area (%.1f um2) and %.2f%% of the rows (%.1f um2)" \
   [expr {100.0 * $spare_area / $cell_area}] $cell_area [expr {100.0 * $spare_area / $row_area}] $row_area]
 puts [format "row points %d, farthest %.1f um from a complete group at (%s), limit %.0f um" $points $worst $worst_point $reach]
