@@ -225,12 +225,15 @@ case that broke the plan or the specification as first written.
        uncounted, 1.1 naks and counts it. The change request says nothing
        changes with the check enabled.
      - minor
-     - Kept: the checker's cycle alone decides, as the specification states.
-       Restoring 1.0.1 would need a one-cycle copy of the enable in ``is_bad``
-       (a new flop, clock sink and scan edit) for this one packet, which is
-       replayed. Listed as open until the customer agrees.
-     - unit bench ``rpe_eco1_edges_tb`` (write swept over the verdict edge,
-       both ways); bench test ``crc_count`` (writes in traffic)
+     - Kept in releases 1.1 to 1.3, where the checker's cycle alone decides.
+       Release 1.3.1 restores 1.0.1's judgement at both write edges with
+       ECO 2, a copy of the enable one cycle late made of spare cells in
+       metal only (``doc/eco2.rst``); the review of that change is rows M1
+       onwards.
+     - ECO 2's unit bench (``make eco2-unit``: write swept over the verdict
+       edge both ways, one and three mismatches), its bench run
+       ``errors,crc_count`` with the fault ``eco2_edge_restored``, and the
+       sign-off of ``signoff/rpe_eco2.toml`` at both grades
    * - E5
      - After a slot overflow the rest of the beat is ignored, so a packet there
        with a good frame and a bad CRC produces no verdict and is counted

@@ -163,7 +163,8 @@ packet is the exception. Keeping 1.0.1's judgement would need a copy of the
 enable one cycle late in ``is_bad``, that is a new flop, a new clock sink and a
 scan chain edit, for a case that only this write can make. We keep the plain
 rule, state it in the interface specification, and list the difference as open
-until the customer agrees to it.
+until the customer agrees to it. Release 1.3.1 removes the difference with a
+metal-only change on 1.3's layout, in both write directions (``doc/eco2.rst``).
 
 Timing
 ------

@@ -578,41 +578,86 @@ error.
 CRC check and its count
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``LNK_CTRL`` bit 0 decides whether a CRC mismatch rejects a packet. It does not
-decide whether the mismatch is counted. Take a packet whose last beat is sampled
-at edge n, so that the checker judges it in the clk_lnk cycle from edge n+4 to
-edge n+5 (pipeline cycle 5 of the plan).
+``LNK_CTRL`` bit 0 enables the CRC check. Take a packet whose last beat is
+sampled at edge n. Its CRC verdict is formed in the clk_lnk cycle from edge n+3
+to edge n+4 and the checker judges it in the cycle from edge n+4 to edge n+5
+(pipeline cycles 4 and 5 of the plan). Bit 0 is read in both cycles, and we call
+the two values the verdict's and the checker's. In normal operation they are
+equal, and then:
 
-- Acceptance: with bit 0 at 1 in that cycle, a packet with a CRC mismatch and no
-  framing error is bad, and is dropped and nak'd as the table under sequence
-  numbers gives. With bit 0 at 0 in that cycle the mismatch is ignored, and the
-  packet is judged as if its CRC were good: it is accepted, acked and queued,
-  or dropped as a replay, as ahead of E, or for room. Framing is checked either
-  way.
-- Count: every packet that the block resolves with a CRC mismatch and no
-  framing error adds one to ``CRC_ERROR_COUNT``, whatever bit 0 holds. The
-  counters change at edge n+7, except ``NAK_COUNT``, which follows at edge n+8.
-  A packet with a framing error is counted once, in ``FRAME_ERROR_COUNT``,
-  whatever its CRC. A mismatching packet judged with bit 0 at 0 is counted also
-  in the counter of its outcome, for example ``ACCEPT_COUNT`` or
-  ``REPLAY_COUNT``. Packets in the ignored rest of a beat after a slot overflow
-  are not resolved and enter no counter (see Framing errors).
-- Writing bit 0: the clk_lnk register port executes a ring write in one clk_lnk
-  cycle, and the new value holds from the next edge. Packets judged up to that
-  edge see the old value and later ones the new value. Since the count does not
-  depend on bit 0, a write while packets are in flight counts no packet twice
-  and loses none from the count.
-- A ring write to ``CRC_ERROR_COUNT`` that is loaded at edge n+7 replaces the
-  count of that edge, so every mismatch of the beat (up to three) is lost from
-  the count, with the check enabled or not. The beat's mismatches add to a
-  value written at edge n+6 or earlier (see the table below).
+- with bit 0 at 1, a packet with a CRC mismatch and no framing error is bad. It
+  is dropped and nak'd as the table under sequence numbers gives, and it adds
+  one to ``CRC_ERROR_COUNT``;
+- with bit 0 at 0, the mismatch is ignored and the packet is judged as if its
+  CRC were good: it is accepted, acked and queued, or dropped as a replay, as
+  ahead of E, or for room. It still adds one to ``CRC_ERROR_COUNT``, so the
+  lane's error rate can be read with the check off.
 
-The rule holds from release 1.1. In releases 1.0 and 1.0.1 the count was gated
-by bit 0, so ``CRC_ERROR_COUNT`` stayed at zero with the check disabled, and
-acceptance also read bit 0 one cycle earlier, in the cycle from edge n+3 to edge
-n+4. They differ in one more case: a mismatching packet judged in the first
-cycle after a write has set bit 0 was accepted by 1.0.1 and is nak'd from 1.1,
-and counted. The transmit engine replays it like any other nak'd packet.
+Framing is checked either way. A packet with a framing error is counted once,
+in ``FRAME_ERROR_COUNT``, whatever its CRC. A mismatching packet whose
+mismatch is ignored is counted also in the counter of its outcome, for example
+``ACCEPT_COUNT`` or ``REPLAY_COUNT``. Packets in the ignored rest of a beat after
+a slot overflow are not resolved and enter no counter (see Framing errors). The
+counters change at edge n+7, except ``NAK_COUNT``, which follows at edge n+8.
+
+Writing bit 0
+^^^^^^^^^^^^^
+
+The clk_lnk register port executes a ring write in one clk_lnk cycle, and the
+new value holds from the next edge. A packet whose checker cycle starts at that
+edge (edge n+4) sees the old value as its verdict's and the new one as the
+checker's. Such a packet is judged as release 1.0.1 judged it, in both
+directions: a mismatch rejects only where both values are 1, and it is counted
+only where both values are equal. The table gives a packet with a CRC mismatch
+and no framing error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit 0, verdict's cycle (n+3 to n+4)
+     - bit 0, checker's cycle (n+4 to n+5)
+     - case
+     - packet
+     - ``CRC_ERROR_COUNT``
+   * - 1
+     - 1
+     - check enabled
+     - bad: dropped and nak'd
+     - counted
+   * - 0
+     - 0
+     - check disabled
+     - judged as if its CRC were good
+     - counted
+   * - 0
+     - 1
+     - write of 1 takes effect at edge n+4
+     - judged as if its CRC were good
+     - not counted
+   * - 1
+     - 0
+     - write of 0 takes effect at edge n+4
+     - judged as if its CRC were good
+     - not counted
+
+So a write while packets are in flight loses from the count only the
+mismatching packets of the one beat judged in the cycle after it (up to three),
+and counts no packet twice.
+
+A ring write to ``CRC_ERROR_COUNT`` that is loaded at edge n+7 replaces the
+count of that edge, so every mismatch of the beat (up to three) is lost from the
+count, with the check enabled or not. The beat's mismatches add to a value
+written at edge n+6 or earlier (see the table below).
+
+Releases
+^^^^^^^^
+
+This rule holds from release 1.3.1. Releases 1.0 and 1.0.1 gated the count by
+bit 0 as well, so ``CRC_ERROR_COUNT`` stayed at zero with the check disabled.
+Releases 1.1 to 1.3 read bit 0 for acceptance in the checker's cycle only and
+counted every mismatch, so they differ from the table in its last two rows: a
+packet of the third row is nak'd and counted there, and one of the fourth row is
+accepted and counted.
 
 Where requests meet
 -------------------
