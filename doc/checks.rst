@@ -359,7 +359,18 @@ reports the groups, the mix and their area. A database without spares fails.
 The floorplan check leaves spare flops whose inputs are all tied out of its
 scan flop count, and the clock checks leave them out of their sinks.
 
-Run it with ``make check-spare-cells``.
+After a metal-only change, ``SPARE_USED`` names a file that lists the spares
+the change used (``eco/eco2_spares.txt`` for ECO 2). Each of them must drive a
+net that something reads, and they are reported apart. Their groups are short
+of the cells used, so they leave the complete groups, and the reach rule is
+held on the rest. A listed spare that drives nothing fails
+(``tests/cases/checks/spare_used_unused.txt``). A used spare flop has a real
+clock, so the clock checks count it as a sink.
+
+Run it with ``make check-spare-cells`` (``SPARE_USED=eco/eco2_spares.txt``
+for the ECO's database). ``make signoff`` runs every own check on ECO 2's
+database with ``CHECKS_PREFIX=checks-eco2``, so its outputs are in
+``build/checks-eco2/`` and ``build/checks-eco2_900ps/``.
 
 Four-state reset
 ----------------

@@ -473,3 +473,95 @@ and what the runs then showed.
        sign-off of both grades and the own cross-ratio reports run on the
        release database.
      - ``make signoff`` at both grades on the release database (r027)
+
+ECO 2 review
+------------
+
+The interface specification's new table, the ECO plan (``doc/eco2.rst``), the
+ECO stage and configuration and release 1.3's reports (r027) were reviewed by
+a reviewer who had no part in the plan, with the trial database and its
+sign-off at 900 ps (r028). The reviewer ran the sequence checker and the
+register block of 1.0.1, 1.3 and the patched 1.3.1 side by side in a unit
+simulation, with writes of ``LNK_CTRL`` bit 0 taking effect at every edge from
+n+2 to n+6 in both directions, and beats of one mismatch, three mismatches,
+and mismatches beside good packets, framing errors, replays and packets ahead
+of E. Every counter and every ack and nak of 1.3.1 matched the table, and
+equalled 1.0.1's at every write edge, the count with the check off aside; 1.3
+differed from it only at n+4, as the specification says. The reviewer also
+checked the trial netlist's spare cells against their Liberty functions. Each
+row is a case as the reviewer put it, with what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - At review the ECO's patch, its fault patch and ``make/eco2.mk`` were not
+       yet in the tree, while ``make/eco2.mk``, the plan and the
+       configuration's fault table named them, so ``make eco2-src`` from a
+       clean clone would stop at the patch.
+     - serious
+     - The patch (RTL, reference model, bench and unit bench), the fault
+       patch and the make include are committed with the stage.
+     - ``make eco2-src`` in CI from a clean clone; the release run r029 from a
+       fresh clone
+   * - M2
+     - The copy that was reviewed held only the RTL change, so its unit bench
+       was ECO 1's. For a write that takes effect at edge n+4 it expects the
+       new value to decide and ``CRC_ERROR_COUNT`` to step by one, while 1.3.1
+       accepts that packet uncounted, so ``make eco2-unit`` would fail on the
+       patched RTL and its bad input would pass.
+     - serious
+     - The patch's unit bench takes the verdict's and the checker's values
+       apart and expects 1.0.1's judgement at both edges, with a case of three
+       mismatches at the edge. It fails on the frozen RTL.
+     - ``make eco2-unit`` (UNIT PASS) and ``make check-bad-eco2-unit`` (the
+       frozen RTL fails), both in CI
+   * - M3
+     - The plan put the scan coverage lost at the spare flop's pins and its
+       output. A pattern generator that takes a non-scan flop as unknown in
+       capture, its usual default, also loses the XOR, the three count gates
+       and the count registers' mismatch inputs, and the acceptance gates'
+       enable while the check is on.
+     - minor
+     - The plan lists all of these and says that the patterns must model the
+       spare flop as loading on shift, or mask ``ev_crc_err`` in capture.
+     - not covered: no test pattern generation runs for this block
+   * - M4
+     - The plan's "about a picosecond" on leaf 7 was an estimate, while the
+       test mode's clk_lnk skew in 1.3 was 79 ps with derates against 80.
+     - minor
+     - The own clock checks run on the ECO database at both grades and in
+       both modes before release.
+     - ``make signoff`` own checks on the ECO database: r028 and r029 (skew
+       71 and 79 ps with derates, insertion 346 ps, as in 1.3)
+   * - M5
+     - The stage stops (FLW 91) on any leaf but ``clknet_leaf_7_clk_lnk_root``,
+       so the plan's fallback leaves cannot be taken without editing it.
+     - minor
+     - Kept: a different leaf is a different ECO, which the plan must name.
+       The fallback is a one-line change of ``planned_leaf`` in
+       ``flow/eco2.tcl``, whose stamp then redoes the stage.
+     - the plan, section Clock leaf
+   * - M6
+     - None found. A link reset one edge long with the check off before it
+       leaves the copy at the old value from the reset edge r to r+1, but no
+       verdict is valid before r+2; the other domains' resets touch neither
+       the enable nor the copy.
+     - none
+     - The plan states the one-edge case.
+     - the reset check on the patched RTL and the ECO netlist (r029); the
+       review's reading of the RTL
+   * - M7
+     - Hold of the new paths was quoted from the flow's extraction only, and
+       not for the test mode.
+     - minor
+     - The run record gives the sign-off's hold at the spare flop's D and at
+       ``ev_crc_err[k]`` in both modes at both grades.
+     - ``make endpoint-slack`` on r029's ECO database with the sign-off's
+       parasitics

@@ -39,7 +39,10 @@ cycle earlier, the value that 1.0.1's verdict register saw. The patched RTL
 because the spare flop takes the enable register's QN. It has no reset, like the
 spare flop. During reset the enable is held at 1 and the copy follows it one
 edge later, and the checker judges nothing until two edges after reset ends, so
-the copy is known before it is read.
+the copy is known before it is read. That holds for a link reset one edge
+long too: if the check was off before a reset at edge r, the copy still holds
+the old value until r+1, but no verdict is valid before edge r+2. The memory,
+fabric and ring resets touch neither the enable nor the copy.
 
 Trace of the final netlist
 --------------------------
@@ -206,12 +209,18 @@ Scan
 The spare flop stays out of the scan chains. Its SE and SI remain on the
 group's tie, so the chains, their lengths and the scan test files are those of
 1.3. In test mode the flop is clocked by clk_lnk like its neighbours and loads
-the enable register's QN on every shift, so after a load it holds the enable
-register's value of the shift before the last one, which a pattern can set
-through the chain. The faults lost are those that need the flop at a value
-that the chain cannot give it: the flop's clock and data pins and its output
-net can only be tested through that one-shift relation. No test pattern
-generation was run for this block, so the coverage change is not measured.
+the enable register's QN on every shift, so after a load it holds the inverted
+value that the enable register held one shift before the last. A pattern can
+set it through the chain, but only where the pattern generator models a
+non-scan flop as loading on shift. Where it models the flop as unknown in
+capture, which is the usual default, ``eco2_check_en_late`` is unknown in
+every pattern, and with it ``eco2_check_edge``, the three count gates
+(``spare_g23_nor2_0``, ``spare_g23_aoi21_0``, ``spare_g23_ao22_0``) for any
+slot with a mismatch, the count registers ``u_seqchk.ev_crc_err[0..2]`` that
+capture them, and ``eco2_judge_en_n`` whenever the enable is 1. The test
+patterns must therefore model ``spare_g23_sdfh_0`` as loading on shift, or mask
+``ev_crc_err`` in capture. No test pattern generation was run for this block,
+so the coverage change is not measured.
 
 Timing of the new paths
 -----------------------
