@@ -280,6 +280,26 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 0
      - 50,331 routed
      - 53.6%
+   * - r028
+     - 5c6a6a2's ECO stage on a copy of r027's build, ECO 2 trial
+     - ECO stage, sign-off's logic and timing at 900 ps, own checks at both grades; whole ECO sign-offs stopped (memory, six sign-offs at once)
+     - +80.4 at 900 ps
+     - 0
+     - +13.2
+     - none (13 nets rerouted, no violation)
+     - 0
+     - 50,331 routed
+     - 53.6%
+   * - r029
+     - 5c6a6a2, release 1.3.1
+     - 1.3 and ECO 2 signed off at both grades, own checks on the ECO's database, ``--release`` of the ECO configurations and the top trial at both grades: SIGNOFF PASS
+     - +80.4 at 900 ps
+     - 0
+     - +13.2
+     - none (14 nets rerouted, no violation)
+     - 0
+     - 50,331 routed
+     - 53.6%
    * - r018
      - 3a1c190, release 1.1
      - whole sign-off of both configurations and ``--release``, SIGNOFF PASS; top trial passes
@@ -314,4 +334,6 @@ report ``r021-cross-ratio.rst``, ``r022-release-1.2.rst`` with
 ``r022-cross-ratio.rst``, ``r023-900ps-trial.rst``, ``r024-spares.rst``,
 ``r025-first-release-run.rst``, ``r026-release-run-stopped.rst``,
 ``r027-release-1.3.rst`` with ``r027-cross-ratio.rst`` and
-``r027-cross-ratio-900ps.rst``.
+``r027-cross-ratio-900ps.rst``, ``r028-eco2-trial.rst``,
+``r029-release-1.3.1.rst`` with ``r029-cross-ratio.rst`` and
+``r029-cross-ratio-900ps.rst``.
