@@ -6,6 +6,40 @@ This page gives what the top-level owner and the neighbours need. The ports and
 their rules are in the interface specification, and the reasons behind the
 numbers are in the design plan.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3's layout with one metal-only change (ECO 2), so
+that the enabled CRC check judges the packet at a write of ``LNK_CTRL`` bit 0
+as release 1.0.1 did. The interface specification gives the rule (CRC check
+and its count), and ``doc/eco2.rst`` the change. Seven spare cells are rewired
+and 14 nets routed again; no cell moved, and the base layers are those of 1.3.
+The release is the database of run r029 (built at commit 5c6a6a2), signed off
+at both grades with nothing pending, together with 1.3's database in the same
+run.
+
+For the top this means:
+
+- Take the netlist, SPEF, GDS and both grades' timing models and constraints
+  of 1.3.1 from one ``make handoff``. The netlist differs from 1.3's in the
+  connections of seven ``spare_g23_*`` cells and six logic cells, and the
+  GDS in the metal and vias of 14 nets. A top that runs LVS or equivalence
+  against the block must read the new netlist.
+- Ports, pin shapes, pin order, the pin table, the outline, the notch and
+  the supplies are unchanged, so the abstract is that of 1.3 and the top's
+  floorplan and routing to the block's pins stand.
+- The models are written again from the ECO's database. Their port arcs and
+  checks are within 0.65 ps of 1.3's, and clk_lnk's minimum period in the
+  slow models rises from 831.8 to 842.1 ps (839.1 ps at the 900 ps grade),
+  because the new acceptance path is the block's longest. clk_lnk's insertion
+  and skew are as in 1.3, with the new flop as one more sink.
+- The scan test files are those of 1.3, since the new flop is not in a chain.
+  The test pattern flow must model ``spare_g23_sdfh_0`` as a non-scan flop
+  that loads on every shift, or mask ``u_seqchk.ev_crc_err`` in capture
+  (``doc/eco2.rst``, Scan).
+- Power at the workload and with the link idle is that of 1.3 within
+  0.01 mW.
+
 Release 1.3
 -----------
 

@@ -11,20 +11,98 @@ fabric on clk_fab (divide by 4). It is one flat block in ASAP7 on an L-shaped
 outline of 165.5 x 148 um, with the PHY's lane-adaptation block in the
 55 x 65 um notch.
 
-![floorplan of the routed design of release 1.3, run r027](runs/img/floorplan_r027.png)
+![floorplan of the routed design of release 1.3.1, run r029](runs/img/floorplan_r029.png)
 
-The picture is the routed design of release 1.3 (r027): the data macros (D0 to
-D7) in facing pairs along the south edge with their pin edges (magenta) toward
-the channels (yellow), the header macros (H0 to H3) on the west edge, the pin
-groups by colour, the notch in light grey, the cell density in grey, and the
-36 spare cell groups as orange squares at their cells' mean.
+The picture is the routed design of release 1.3.1 (r029), which is release
+1.3's layout with a metal-only change: the data macros (D0 to D7) in facing
+pairs along the south edge with their pin edges (magenta) toward the channels
+(yellow), the header macros (H0 to H3) on the west edge, the pin groups by
+colour, the notch in light grey, the cell density in grey, and the spare cell
+groups as orange squares at their cells' mean.
+
+## Release 1.3.1
+
+Release 1.3.1 is built from commit 5c6a6a2 and signed off by run r029, a
+clone made at that commit. It is release 1.3's routed database with ECO 2, a
+metal-only change that makes the enabled CRC check judge every packet as
+release 1.0.1 did, the packet at a write of `LNK_CTRL` bit 0 included, in both
+directions. With the check disabled the counting rule of 1.1 holds: every
+CRC mismatch is counted. This closes review row E4, open since release 1.1. The rule and its table of write edges
+are in the interface specification (CRC check and its count), and the change,
+traced from 1.3's netlist, in `doc/eco2.rst`:
+
+- seven spare cells of group g23 (a scan flop, an inverter, a NAND2, an XOR2,
+  a NOR2, an AOI21 and an AO22) hold the enable one cycle late and gate
+  acceptance and count; no cell is added, removed, resized or moved, and 14
+  nets are routed again (13 whose pins change and one neighbour);
+- the spare flop joins clk_lnk's leaf `clknet_leaf_7_clk_lnk_root` and stays
+  out of the scan chains;
+- the RTL and test changes are a patch (`eco/eco2.patch`) that make applies
+  to a copy of the sources (`make eco2-src`), since the mainline RTL is that of
+  1.3; the ECO stage (`flow/eco2.tcl`) finds the registers by RTL name and the
+  spares by name and distance, checks the structure that the plan expects and
+  changes connections only.
+
+`make signoff` rebuilds 1.3's database (byte for byte r027's), applies the ECO
+and signs off four configurations: `signoff/rpe.toml` and
+`signoff/rpe_900ps.toml` on 1.3's database, `signoff/rpe_eco2.toml` and
+`signoff/rpe_eco2_900ps.toml` on the ECO's, each including its grade's locked
+limits, with a frozen table (ports, pins, pin order, outline, placement, base
+layers and the clock tree, the new sink excepted) and goals written from the
+plan before the first run. Release 1.3 stays reproducible from commit cc5b55e,
+and its database is also `make eco` at this commit.
+
+Run r029 (`make signoff FLOW_THREADS=8 SIGNOFF_FLAGS="-j 4 --record"` from a
+fresh clone at 5c6a6a2 with the locked folder beside it) gave SIGNOFF PASS on
+all four configurations with nothing pending (29 groups on 1.3, 30 on the ECO
+with its frozen check), and `signoff run --release` of both ECO
+configurations passed on the same build. Every own check passed at both
+grades on the ECO's database, and `make top-trial` passed at both grades on
+the ECO's views. The commits after 5c6a6a2 add the run's records, the review
+rows and documents, and a proof of the sequence checker's surviving mutant on
+the patched copy; none touches the RTL, the patch, the constraints, the layout
+flow or the views.
+
+Figures below are from r029's sign-off of the ECO configurations unless a row
+names another run; "before" is 1.3's database in the same run. Paths into the
+SRAM macros rest on their typical-only timing views, so those slacks, and the
+power and IR drop, are estimates.
+
+| target | required | 1.0 GHz | 900 ps |
+|---|---|---|---|
+| change (ECO plan's goals) | metal only: 0 cells added, removed, resized, moved; 13 to 21 nets rerouted | 0, 0, 0, 0; 14 nets | the same layout |
+| setup, both modes and corners | met, 3% uncertainty | +177.4 ps (`u_regs.lnk_crc_check_en` to `u_seqchk.expect_prev[9]` through the new gates, slow corner; 1.3: +183.5 ps) | +80.4 ps (the same path; 1.3: +86.5 ps) |
+| hold, both modes and corners | met, 10 ps uncertainty | +15.5 ps functional, +13.2 ps in scan test (`rst_lnk_n`), as in 1.3; new flop's D +27.1 ps (fast corner) | the same |
+| clock gate enables | met | +208.8 ps setup, +138.7 ps hold, as in 1.3 | +111.8 ps setup, +138.7 ps hold |
+| throughput, ack latency | 1000 beats per 1000 cycles; 10 cycles | 1000; 7 on the patched RTL and on the ECO netlist | 1000; 7 |
+| insertion, slow corner, with derates | 350 ps clk_lnk, 420 ps divided | 346 ps clk_lnk, 359 ps divided (329 and 342 ps without derates), as in 1.3; clk_lnk's tree has 9,043 sinks, one more | the same tree |
+| skew with derates | 80 ps | clk_lnk 71, clk_mem 73, clk_fab 58, clk_ring 44 ps, pairs at most 75 ps, as in 1.3 | the same tree |
+| skew with derates, scan test mode | 80 ps | clk_lnk 79 ps (10,217 sinks), clk_ring 44 ps, as in 1.3 | the same tree |
+| SLVT share | at most 28% | 6.68% of 46,782 cells, as in 1.3 | the same cells |
+| utilization | 50 to 54% | 53.58% routed, as in 1.3 | the same |
+| static IR drop | 2% per rail | 1.23% VDD | 1.37% VDD |
+| spare cells | used ones named apart; the rest within 25 um of every row point, 18 um of the likeliest changes' registers | 7 used, all of group g23; 533 left, 35 groups complete; every row point within 22.2 um of one, the sequence checker's registers within 14.5 um | the same |
+| scan | 8 chains, all shift | 8 chains shift on the ECO netlist; the spare flop is not in a chain (plan, Scan) | the same |
+| power at the workload (goals) | 90.5 mW; clock tree 4.0; flops 8.0 (900 ps: 100.5; 4.45; 8.9) | 89.24 mW; 3.90 mW; 7.89 mW (1.3: 89.24, 3.90, 7.89) | 99.02 mW; 4.32 mW; 8.75 mW (1.3: 99.01, 4.32, 8.75) |
+| idle power | | 76.54 mW (1.3: 76.54), `make power-idle` | 84.92 mW (1.3: 84.92) |
+
+The new path from the enable register through the spare inverter and NAND2
+is now the block's worst setup path at both grades, 6.1 ps below 1.3's worst.
+`runs/r029-release-1.3.1.rst` has the before-and-after tables by path class,
+the new paths' slacks in both modes, and a picture of the ECO region with the
+used spares marked.
+
+![ECO 2's region before and after, run r029](runs/img/eco2_region_r029.png)
 
 ## Release 1.3
 
 Release 1.3 is built from commit cc5b55e and signed off by run r027, a clone
-made at that commit. The commits after it add the run's records and
-documents, and run CI's mutant proofs beside its flow part; none touches the
-RTL, the constraints, the layout flow or the views.
+made at that commit. The commits after it up to 4951ee5 add the run's records
+and documents, and run CI's mutant proofs beside its flow part. Later commits
+add ECO 2 for release 1.3.1 and move the design and database of the sign-off
+configurations into `signoff/rpe.base.toml`; none touches the mainline RTL,
+the constraints or the layout flow up to 1.3's database, which r029 rebuilt
+byte for byte.
 
 One layout signs off at two speed grades: clk_lnk at 1.0 ns, clk_mem at
 2.0 ns and clk_fab at 4.0 ns (`signoff/rpe.toml`), and clk_lnk at 0.9 ns,
@@ -121,7 +199,8 @@ keeps. Release 1.1 (r018) is built from commit 3a1c190, with ECO 1
 ### Exit criteria
 
 Release 1.3 has a new layout, so r027 shows the criteria again on its own
-database, at each grade.
+database, at each grade, and r029 shows them once more on release 1.3.1's
+database (the rows marked r029).
 
 | criterion | evidence | run |
 |---|---|---|
@@ -129,6 +208,10 @@ database, at each grade.
 | 2. skew and slack of every cross-ratio path, and a reason for each multicycle | `runs/r027-cross-ratio.rst` and `runs/r027-cross-ratio-900ps.rst` (generated by `make cross-ratio-page`): 115 register groups at each corner at each grade, worst hold +20 ps, worst setup +237 ps at 1.0 GHz and +140 ps at 900 ps, largest skew 43 ps (75 ps with derates); no multicycle path | r027 |
 | 3. ack latency bound in simulation with a full-rate burst of minimum-size packets | 7 clk_lnk cycles against 10, on the RTL and the final netlist, with 16-byte packets back to back and beats carrying three packets; the bound is in cycles, so it holds at both grades | r027 |
 | 4. hand-off views | `make handoff` (below) for both grades; at a scratch top the geometry and pin access pass, every signal net routes clean, and every port group times through each grade's models within 5 ps of the flat block in both modes and at both corners, with no hold slack optimistic | r027 |
+| 1. (1.3.1) all targets met in both modes | SIGNOFF PASS of the ECO configurations at both grades with nothing pending and their goals met, 1.3's configurations passing in the same run, and every own check passing at both grades on the ECO's database (table of release 1.3.1) | r029 |
+| 2. (1.3.1) cross-ratio paths | `runs/r029-cross-ratio.rst` and `runs/r029-cross-ratio-900ps.rst`: 115 register groups at each corner at each grade, worst hold +20 ps, worst setup +237 ps at 1.0 GHz and +140 ps at 900 ps, largest skew 43 ps (75 ps with derates); no multicycle path | r029 |
+| 3. (1.3.1) ack latency | 7 clk_lnk cycles on the patched RTL and on the ECO netlist | r029 |
+| 4. (1.3.1) hand-off views | `make handoff` from the ECO's database for both grades (views check passing twice); at the scratch top the geometry and pin access pass, every signal net routes clean, and every port group times through each grade's models within -2.1 to +0.7 ps (setup) and -4.8 to -0.1 ps (hold) of the flat block in both modes and at both corners, with both timers, no hold slack optimistic | r029 |
 
 ### Surviving mutants
 
@@ -167,17 +250,15 @@ flops; the plan's power goals on the total, the clock tree and the flops at
 both grades; the clock gates at their registers' centres; scan_en timed in
 the test mode (review row G7); the 900 ps grade's plan and its review (rows V1
 to V7); release 1.3's sign-off at both grades (r027: SIGNOFF PASS with nothing
-pending, and the release bars); the hand-off views of both grades, checked
-against each other, routed at a scratch top, and timed there through the
-models in both modes; the four exit criteria above.
+pending, and the release bars); release 1.3.1, ECO 2 in spare cells and metal
+only, with its specification table, plan, review (rows M1 to M7) and
+sign-off of all four configurations (r029), which closes review row E4; the
+hand-off views of both grades, checked against each other, routed at a
+scratch top, and timed there through the models in both modes; the four exit
+criteria above.
 
 Open:
 
-- Release 1.1's counting rule judges one packet unlike 1.0.1: a mismatching
-  packet whose verdict is loaded at the edge where a write sets `LNK_CTRL` bit 0
-  was accepted by 1.0.1 and is nak'd and replayed from 1.1 on. This needs the
-  customer's agreement, or a one-cycle copy of the enable in the checker (a new
-  flop) to remove it (`doc/eco1.rst`, review row E4).
 - A packet in the ignored rest of a beat after a slot overflow enters no
   counter, so a CRC mismatch there is not counted; the specification says so,
   and no committed test puts a mismatch there (review row E5).
@@ -195,7 +276,33 @@ Open:
   off the shared edges (r014). The scratch top routed without supplies or an
   M8 and M9 grid, and no sign-off ran on a merged top.
 
-Weaknesses we know of: assertions in six RTL units are armed by an initial flag
+Weaknesses of release 1.3.1 that we know of:
+
+- The new acceptance path is the block's worst at both grades (+80.4 ps at
+  900 ps against +86.5 ps in 1.3), because the enable now runs about 35 um to
+  spare group g23 and back through an inverter and a NAND2 of drive 1.
+- The spare flop is not in a scan chain. A pattern generator must model it
+  as loading the enable register's QN on every shift, or the count gates and
+  `ev_crc_err` are lost to test (review row M3); no pattern generation was
+  run, so the coverage change is not measured.
+- The bench cannot see the edge at which a ring write of `LNK_CTRL` lands, so
+  in a write window the reference model accepts any of the three outcomes and
+  takes an unsure count from the next read of `CRC_ERROR_COUNT`; only the
+  write stream of run `errors,crc_count` (every beat with mismatches, so one
+  beat is judged at the edge) and the unit bench check the edge rule exactly.
+  The model's choice of a silent beat inside a write window relies on the
+  ack latency staying 7 cycles. No sign-off mutant falls in the new logic,
+  whose evidence is the unit bench, the bench's write stream and the fault
+  `eco2_edge_restored`.
+- Group g23 is spent (8 of its 15 cells remain, not a complete mix); the other
+  35 groups still meet the reach rule with 22.2 um to spare at worst.
+- The own endpoint-slack script reads the test mode's input ports at the
+  clock's edge, without the sign-off's mean-arrival reference, so it shows
+  a hold of -32.1 ps from `rst_lnk_n` to `u_seqchk.ev_crc_err[0]` in that mode
+  (and -32.0 ps on 1.3's database); the sign-off's own tables, which the run
+  record quotes, give +36.8 ps there.
+
+Weaknesses we know of from earlier releases: assertions in six RTL units are armed by an initial flag
 so that they hold from random start states; the equivalence reference is
 synthesis's own reading of the RTL; the staging protocol model is reduced; the
 workload, wrap and rst_ring runs carry no management records, so a planted
@@ -219,9 +326,9 @@ against 4.0, so a change that adds clocked flops needs the goals read again.
 The sign-off notes at 900 ps that the design's flow SDC names
 `constraints/rpe_func.sdc`, which the 900 ps configuration reads only through
 `constraints/rpe_func_900ps.sdc`; the two files are one source, so the note
-is expected. The spare flops' clock pins are tied low; a change that uses one
+is expected. The unused spare flops' clock pins are tied low; a change that uses one
 must move its clock pin to a nearby leaf of clk_lnk's tree and check the skew
-again.
+again, as ECO 2 did.
 
 The testbench of release 1.1 is locked, and the RTL follows it. The outline is a
 165.5 x 148 um bounding box with the 55 x 65 um notch (an L of 20,919 um2),
@@ -230,9 +337,11 @@ drawn for 52% on the gated design's routed area; its derivation is in
 
 ## Hand-off views
 
-`make handoff` builds them into `build/handoff/` from the final database (the
-closure flow's ECO stage) and checks them against each other, once for each
-speed grade; `make signoff` ends with it. The layout, abstract, netlist,
+`make handoff` builds them into `build/handoff/` from ECO 2's database (release
+1.3.1; `HANDOFF_VARIANT=eco` gives 1.3's) and checks them against each other,
+once for each speed grade; `make signoff` ends with it. ECO 2 changes no port,
+pin or pin order, so a top takes the new netlist, parasitics, GDS and models
+with the same abstract outline and pins. The layout, abstract, netlist,
 parasitics, pin table and the scan test files serve both grades. The
 functional constraints and timing models come once a grade: the 1.0 GHz
 grade's files keep the names of release 1.2, and the 900 ps grade's carry
@@ -263,13 +372,17 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the lock, design, bench, mutant and coverage sign-off groups, the unit bench and its bad input, the check that the sub-makes' own variables leave the layout's stamps alone, then the surviving mutants' proofs beside synthesis, floorplan, scan and placement, the floorplan, feed point and pin order checks, equivalence of the placed netlist, and the early sign-off of the placed design at both speed grades |
+| `make ci` | the test command: the lock, design, bench, mutant and coverage sign-off groups, both unit benches with their bad inputs, the check that the sub-makes' own variables leave the layout's stamps alone, then the surviving mutants' proofs and the ECO's patched copy's lock, design, bench and coverage groups beside synthesis, floorplan, scan and placement, the floorplan, feed point and pin order checks, equivalence of the placed netlist, and the early sign-off of the placed design at both speed grades |
 | `make bench` | every testbench run in the simulator |
 | `make unit` | the unit bench of the CRC counting rule's edges (`make check-bad-unit` gives it the count gated again) |
 | `make synth` | synthesis to `build/synth/rpe.v` |
 | `make place` | floorplan, power grid, scan and placement |
-| `make eco` | clock trees, routing, fill, the closure flow's ECO stage and the GDS |
-| `make signoff` | every stage to the GDS, the sign-off at both speed grades on the same database, the project's own checks (those that read the functional constraints at each grade), the ack latency run on the final netlist, the idle power at each grade, the hand-off views and the pictures |
+| `make eco` | clock trees, routing, fill, the closure flow's ECO stage and the GDS: release 1.3's database |
+| `make eco2-src` | the patched copy of RTL, testbench and models for ECO 2 in `build/eco2/src` |
+| `make eco2-unit` | the unit bench of the write edges on the patched copy (`make check-bad-eco2-unit` gives it 1.3's RTL) |
+| `make eco2` | ECO 2 on 1.3's routed database, its final database and GDS (flow variant `eco2`) |
+| `make equiv-eco2` | equivalence of the ECO netlist with the patched copy's synthesis (`make check-bad-equiv-eco2` gives it 1.3's netlist) |
+| `make signoff` | every stage to the GDS and ECO 2, the sign-off of 1.3 and of ECO 2 at both speed grades side by side, the project's own checks on the ECO's database (those that read the functional constraints at each grade), the ack latency run on the ECO netlist, the idle power at each grade, the hand-off views and the pictures |
 | `make power-idle` | power of the final netlist with the link idle, at each grade's clock rate, on the sign-off's typical parasitics |
 | `make handoff` | the hand-off views of both speed grades in `build/handoff/`, and the check that they agree |
 | `make top-trial` | the hand-off views at a scratch top: geometry, pin access, port timing through the models against flat at each speed grade (`TOP_TRIAL_GRADES=900ps` for one), and routing (outside CI) |
@@ -284,9 +397,10 @@ folder with room (the flow writes several gigabytes). A stage is redone only
 when the content of one of its inputs changes (sources, scripts, the previous
 stage's result, `SLOTS`, or a flow variable given on make's command line); the
 hashes are kept in `build/stamps/`, and deleting a stamp redoes that stage.
-`make signoff SIGNOFF_FLAGS="-j 10 --record"` passes options to the sign-off
-command at both grades, and `signoff run signoff/rpe.toml --release` on the same
-build applies the release bars. `GRADES=1000ps` (or `900ps`) limits the
+`make signoff SIGNOFF_FLAGS="-j 4 --record"` passes options to the four
+sign-offs, which run side by side (four at 4 jobs fit in 47 GB; six did not,
+r028), and `signoff run signoff/rpe_eco2.toml --release` on the same build
+applies the release bars. `GRADES=1000ps` (or `900ps`) limits the
 targets that cover the grades to one of them, and `doc/checks.rst` (Speed
 grades) lists the folders and pages of each.
 
@@ -295,7 +409,9 @@ grades) lists the folders and pages of each.
 - `doc/plan.rst`: the design plan, clocking, floorplan, sizes and margins
 - `doc/interface.rst`: ports, packet format, rules and registers
 - `doc/design_review.rst`: the review tables, of the plan, of ECO 1, of the
-  clock gating and of the speed grade
+  clock gating, of the speed grade and of ECO 2
+- `doc/eco2.rst`: the plan of ECO 2, traced from release 1.3's netlist
+  (release 1.3.1)
 - `doc/eco1.rst`: the plan of ECO 1, traced from release 1.0.1's netlist (the
   record of release 1.1)
 - `doc/protocol_models.rst`: the protocol models
