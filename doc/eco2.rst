@@ -253,8 +253,16 @@ sign-off's timing was run on its result at 900 ps. The new paths:
 Release 1.3's worst setup path at 900 ps was +86.5 ps (r027), so the new path
 takes about 6 ps from the block's margin at that grade. At 1.0 GHz the same
 paths have 100 ps more. The test mode runs at 100 MHz, where only hold matters,
-and the new paths add delay to paths that already held. The sign-off run
-records the figures at both grades, both corners and both modes.
+and the new paths add delay to paths that already held.
+
+The release run r029 gave +177.4 ps at 1.0 GHz and +80.4 ps at 900 ps on the
+new acceptance path (1.3: +183.5 and +86.5 ps on the CRC), +27.1 ps of hold at
+the spare flop's D at the fast corner in both modes, and the count registers'
+slacks of 1.3 within 0.4 ps. ``runs/r029-release-1.3.1.rst`` has the tables
+by path class, corner and mode. The clock checks on the ECO's database read
+the same skew and insertion as 1.3's in both modes (clk_lnk 71 ps functional
+and 79 ps in test mode with derates, insertion 346 ps), so the fallback leaf
+was not needed.
 
 Spare cells after the ECO
 -------------------------
