@@ -44,12 +44,18 @@ stage_second_entry_bit1.miter_files := $(MUTANT_SCAN_STAGE)
 
 .PHONY: mutant-proofs check-bad-mutant-proofs
 
-# Every proof runs, and the target fails if any of them did not pass.
+# Every proof runs, side by side with its own log, since the staging proof
+# alone takes a quarter of an hour, and the target fails if any of them did
+# not pass.
 mutant-proofs: eco2-src
-	@failed=""; \
+	@mkdir -p $(MUTANTS_DIR)
+	@runs=""; \
 	for proof in $(MUTANT_PROOFS); do \
-	  $(MUTANTS_MAKE) $$proof || failed="$$failed $$proof"; \
+	  $(MUTANTS_MAKE) $$proof > $(MUTANTS_DIR)/$$proof.log 2>&1 & runs="$$runs $$!:$$proof"; \
 	done; \
+	failed=""; \
+	for run in $$runs; do wait $${run%%:*} || failed="$$failed $${run#*:}"; done; \
+	for proof in $(MUTANT_PROOFS); do echo "== $$proof"; cat $(MUTANTS_DIR)/$$proof.log; done; \
 	if [ -n "$$failed" ]; then echo "mutant proofs failed:$$failed"; exit 1; fi; \
 	echo "mutant proofs: all passed"
 
