@@ -216,7 +216,9 @@ database (the rows marked r029).
 ### Surviving mutants
 
 The sign-off's mutants check catches 28 of the 30 general mutants and all 20
-control mutants, and the same two as in 1.1 survive. Neither can be seen at the
+control mutants, and the same two as in 1.1 survive; on ECO 2's patched copy
+the figures and survivors are the same (r029), and `make mutant-proofs` proves
+the sequence checker's survivor on that copy too. Neither can be seen at the
 block's pins, and `make mutant-proofs` (part of CI) proves both equal to the
 design, the staging one in about fifteen minutes (897 s in CI at a3681f1), beside the
 flow's part of CI. `make check-bad-mutant-proofs`
@@ -391,8 +393,9 @@ listed in `tools/README.rst`, which also says which tool runs each step.
 | `make pin-order-doc` | the pin order table of the integration notes |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
-`.ci/run` installs what CI needs and calls `make ci`, which took 20 minutes from a
-clean clone at a3681f1. Make `build/` a link to a
+`.ci/run` installs what CI needs and calls `make ci`, which took 20 minutes
+(20 min 19 s) from a clean clone at 90d6b4c, with the mutant proofs side by
+side and the staging proof the longest part. Make `build/` a link to a
 folder with room (the flow writes several gigabytes). A stage is redone only
 when the content of one of its inputs changes (sources, scripts, the previous
 stage's result, `SLOTS`, or a flow variable given on make's command line); the
