@@ -275,6 +275,15 @@ package rpe_ref_pkg;
     logic [11:0] seq;
   } message_t;
 
+  // How a beat's mismatches are judged: with the check on or off, and counted
+  // or not. The beat judged at the edge where a write of bit 0 lands sees both
+  // values, so it is judged with the check off and not counted.
+  typedef struct packed {
+    bit enable;
+    bit counted;
+    bit landed;
+  } check_t;
+
   typedef struct {
     logic [11:0] expected;
     bit          nak_pending;
@@ -317,7 +326,7 @@ package rpe_ref_pkg;
   // one message the beat sends.
   function automatic message_t judge_beat(ref checker_state_t state, input closed_t items[$],
                                           input bit crc_enable, input bit placeable[$],
-                                          ref verdict_t verdicts[$]);
+                                          ref verdict_t verdicts[$], input bit crc_counted = 1'b1);
     message_t message;
     bit caused_nak;
     bit acknowledge;
@@ -328,7 +337,7 @@ package rpe_ref_pkg;
       verdict_t verdict;
       verdict = classify(items[index], crc_enable, state.expected, placeable[index]);
       verdicts.push_back(verdict);
-      if (!items[index].framing_error && !items[index].crc_match) state.crc_errors++;
+      if (!items[index].framing_error && !items[index].crc_match && crc_counted) state.crc_errors++;
       case (verdict)
         V_ACCEPT: begin
           state.expected = state.expected + 1;
@@ -416,6 +425,7 @@ package rpe_ref_pkg;
     message_t       message;
     checker_state_t state;
     verdict_t       verdicts[$];
+    bit             landed;
   } option_t;
 
   class rpe_ref_link;
@@ -425,6 +435,8 @@ package rpe_ref_pkg;
     bit             check_after;
     int             check_first;
     int             check_last;
+    bit             check_landed;
+    int unsigned    crc_unsure;
     bit             no_nak;
     beat_t          pending[$];
     int             recent_beats[$];
@@ -435,6 +447,7 @@ package rpe_ref_pkg;
     int             accepted_time[$];
     string          errors[$];
     int             worst_latency;
+    int             latency;
     int             messages;
     int             ambiguous;
 
@@ -444,8 +457,10 @@ package rpe_ref_pkg;
       mem_pin.reset(1'b1);
       fab_pin.reset(1'b1);
       reset();
+      crc_unsure = 0;
       no_nak = 1'b0;
       worst_latency = 0;
+      latency = -1;
       messages = 0;
       ambiguous = 0;
     endfunction
@@ -455,6 +470,7 @@ package rpe_ref_pkg;
       crc_enable = 1'b1;
       check_first = 0;
       check_last = -1;
+      check_landed = 1'b0;
       pending.delete();
       recent_beats.delete();
       recent_segments.delete();
@@ -489,12 +505,14 @@ package rpe_ref_pkg;
     // A write of LNK_CTRL bit 0 lands somewhere between its command and its
     // answer, and a beat is judged within ACK_BOUND edges of its last beat, so
     // a beat that ends from ACK_BOUND edges before the command up to the answer
-    // may see either value.
+    // may see the old value, the new one or both. Once a beat has seen the new
+    // value, later beats see it too.
     function void check_write_start(int time_cycle, bit value);
       check_before = crc_enable;
       check_after = value;
       check_first = time_cycle - ACK_BOUND;
       check_last = 32'h7FFFFFFF;
+      check_landed = 1'b0;
     endfunction
 
     function void check_write_end(int time_cycle);
@@ -502,19 +520,24 @@ package rpe_ref_pkg;
       check_last = time_cycle;
     endfunction
 
-    // The check only matters to a beat with a CRC mismatch.
-    function void check_values(beat_t beat, ref bit values[$]);
+    // The check only matters to a beat with a CRC mismatch. The old value comes
+    // first, so that a message that either value explains leaves the write
+    // still to land.
+    function void check_values(beat_t beat, ref check_t values[$]);
       bit mismatch;
       mismatch = 1'b0;
       foreach (beat.items[index]) if (!beat.items[index].framing_error && !beat.items[index].crc_match) mismatch = 1'b1;
       values.delete();
       if (beat.beat > check_last) begin
-        values.push_back(crc_enable);
-      end else if (beat.beat < check_first) begin
-        values.push_back(check_before);
+        values.push_back('{enable: crc_enable, counted: 1'b1, landed: 1'b1});
+      end else if (beat.beat < check_first || !mismatch || check_after == check_before) begin
+        values.push_back('{enable: check_before, counted: 1'b1, landed: check_landed});
+      end else if (check_landed) begin
+        values.push_back('{enable: check_after, counted: 1'b1, landed: 1'b1});
       end else begin
-        values.push_back(check_before);
-        if (mismatch && check_after != check_before) values.push_back(check_after);
+        values.push_back('{enable: check_before, counted: 1'b1, landed: 1'b0});
+        values.push_back('{enable: check_after, counted: 1'b1, landed: 1'b1});
+        values.push_back('{enable: 1'b0, counted: 1'b0, landed: 1'b1});
       end
     endfunction
 
@@ -538,7 +561,7 @@ package rpe_ref_pkg;
     function void beat_options(beat_t beat, int time_cycle, ref option_t options[$], input bit relaxed = 1'b0);
       int undecided[$];
       bit placeable[$];
-      bit checks[$];
+      check_t checks[$];
       fact_t facts[$];
       options.delete();
       check_values(beat, checks);
@@ -554,15 +577,26 @@ package rpe_ref_pkg;
           option_t option;
           checker_state_t trial;
           trial = state;
-          option.message = judge_beat(trial, beat.items, checks[check_index], placeable, option.verdicts);
+          option.message = judge_beat(trial, beat.items, checks[check_index].enable, placeable, option.verdicts,
+                                      checks[check_index].counted);
           option.state = trial;
+          option.landed = checks[check_index].landed;
           options.push_back(option);
         end
       end
     endfunction
 
-    function void commit(beat_t beat, option_t option, int time_cycle);
+    // Options that give the same message may differ in the count of CRC
+    // mismatches, at a write of bit 0 only. The model keeps the larger count,
+    // and CRC_ERROR_COUNT may then lie up to crc_unsure below it.
+    function void commit(beat_t beat, option_t option, int time_cycle, option_t options[$]);
+      foreach (options[index]) begin
+        if (options[index].message == option.message && options[index].state.crc_errors < option.state.crc_errors &&
+            option.state.crc_errors - options[index].state.crc_errors > crc_unsure)
+          crc_unsure = option.state.crc_errors - options[index].state.crc_errors;
+      end
       state = option.state;
+      check_landed = option.landed;
       foreach (beat.items[index]) begin
         if (option.verdicts[index] == V_ACCEPT) begin
           accepted.push_back(beat.items[index]);
@@ -592,20 +626,30 @@ package rpe_ref_pkg;
           if (options[index].message == message && matched < 0) matched = index;
           if (!options[index].message.valid && silent < 0) silent = index;
         end
+
+        // While a write of bit 0 lands, a run of silent beats can end in
+        // answers. A beat that may be silent is then taken as silent when the
+        // message comes later than the block's own latency.
+        if (silent >= 0 && matched >= 0 && latency >= 0 && time_cycle - beat.beat > latency &&
+            beat.beat >= check_first && beat.beat <= check_last) begin
+          commit(beat, options[silent], time_cycle, options);
+          continue;
+        end
         if (matched >= 0) begin
           int count;
           count = 0;
           foreach (options[index]) if (options[index].message == message) count++;
           if (count > 1) ambiguous++;
           if (time_cycle - beat.beat > worst_latency) worst_latency = time_cycle - beat.beat;
+          if (silent < 0 && count == 1) latency = time_cycle - beat.beat;
           if (time_cycle - beat.beat > ACK_BOUND)
             errors.push_back($sformatf("cycle %0d: %s for the beat at edge %0d, %0d cycles late", time_cycle,
                                        message_text(message), beat.beat, time_cycle - beat.beat - ACK_BOUND));
-          commit(beat, options[matched], time_cycle);
+          commit(beat, options[matched], time_cycle, options);
           return;
         end
         if (silent >= 0) begin
-          commit(beat, options[silent], time_cycle);
+          commit(beat, options[silent], time_cycle, options);
           continue;
         end
         errors.push_back($sformatf("cycle %0d: %s seen for the beat at edge %0d, expected %s",
@@ -618,7 +662,7 @@ package rpe_ref_pkg;
         beat_options(beat, time_cycle, options, 1'b1);
         foreach (options[index]) if (options[index].message == message) matched = index;
         if (matched >= options.size()) matched = options.size() - 1;
-        commit(beat, options[matched], time_cycle);
+        commit(beat, options[matched], time_cycle, options);
         return;
       end
     endfunction
@@ -634,7 +678,7 @@ package rpe_ref_pkg;
         silent = -1;
         foreach (options[index]) if (!options[index].message.valid && silent < 0) silent = index;
         if (silent >= 0) begin
-          commit(beat, options[silent], time_cycle);
+          commit(beat, options[silent], time_cycle, options);
         end else begin
           errors.push_back($sformatf("cycle %0d: no message for the beat at edge %0d, expected %s",
                                      time_cycle, beat.beat,
@@ -643,9 +687,16 @@ package rpe_ref_pkg;
           beat_options(beat, time_cycle, options, 1'b1);
           foreach (options[index]) if (!options[index].message.valid) silent = index;
           if (silent >= options.size()) silent = options.size() - 1;
-          commit(beat, options[silent], time_cycle);
+          commit(beat, options[silent], time_cycle, options);
         end
       end
+    endfunction
+
+    // CRC_ERROR_COUNT was read on a quiet link, short of the model by deficit
+    // (at most crc_unsure), and the model takes it.
+    function void settle_crc_count(int unsigned deficit);
+      state.crc_errors -= deficit;
+      crc_unsure = 0;
     endfunction
 
     // At a link reset: packets that may have been accepted in the beats not
@@ -852,6 +903,15 @@ package rpe_ref_pkg;
       placeable = '{1'b1};
       message = judge_beat(state, items, 1'b0, placeable, verdicts);
       if (message != {1'b1, 1'b0, 12'd3} || verdicts[0] != V_ACCEPT || state.crc_errors != 2) failures += fault(`__LINE__);
+
+      // at the edge of a write of bit 0 it is accepted and not counted
+      begin
+        checker_state_t edge_state;
+        edge_state = state;
+        items[0].packet.seq = 4;
+        message = judge_beat(edge_state, items, 1'b0, placeable, verdicts, 1'b0);
+        if (message != {1'b1, 1'b0, 12'd4} || verdicts[0] != V_ACCEPT || edge_state.crc_errors != 2) failures += fault(`__LINE__);
+      end
 
       // no room: drop with nak
       item.crc_match = 1'b1;

@@ -1346,6 +1346,12 @@ module rpe_tb;
     end
     expected_register(address, expected, mask);
     if (error_flag) fail($sformatf("read of register %h set the error bit", address));
+
+    // a count that a write of bit 0 left unsure is taken from the block
+    if (address == CRC_ERROR_COUNT && link.crc_unsure > 0 && expected - result <= link.crc_unsure) begin
+      link.settle_crc_count(expected - result);
+      return;
+    end
     if ((result & mask) != (expected & mask))
       fail($sformatf("register %h reads %h, expected %h", address, result, expected));
   endtask
@@ -1891,14 +1897,21 @@ module rpe_tb;
     if (error_flag) fail($sformatf("read of register %h set the error bit", address));
   endtask
 
-  // On a quiet link CRC_ERROR_COUNT has moved by exactly the number of packets
-  // sent with a CRC mismatch since the last look.
+  // On a quiet link CRC_ERROR_COUNT has moved by the number of packets sent
+  // with a CRC mismatch since the last look. A packet judged at the edge where
+  // a write of bit 0 lands is not counted, so where the model could not tell
+  // whether a beat was judged there, the count may fall short by that beat's
+  // mismatches.
   task automatic check_crc_count(string phase, bit baseline = 1'b0);
     logic [31:0] value;
+    int unsigned deficit;
     ring_read(CRC_ERROR_COUNT, value);
-    if (!baseline && value - crc_count_read != crc_injected - crc_count_sent)
-      fail($sformatf("%s: CRC_ERROR_COUNT moved by %0d for %0d packets with a CRC mismatch", phase,
-                     value - crc_count_read, crc_injected - crc_count_sent));
+    deficit = (crc_injected - crc_count_sent) - (value - crc_count_read);
+    if (!baseline && deficit > link.crc_unsure)
+      fail($sformatf("%s: CRC_ERROR_COUNT moved by %0d for %0d packets with a CRC mismatch, %0d of them unsure",
+                     phase, value - crc_count_read, crc_injected - crc_count_sent, link.crc_unsure));
+    else if (!baseline && deficit > 0)
+      link.settle_crc_count(deficit);
     crc_count_read = value;
     crc_count_sent = crc_injected;
   endtask
@@ -2002,6 +2015,80 @@ module rpe_tb;
     check_registers();
   endtask
 
+  // Every beat ends two replays of 16 bytes with a CRC mismatch, from well
+  // before a write of bit 0 to well after it, so one beat is judged at the edge
+  // where the write lands. That beat is acked as a replay and not counted, and
+  // the others are counted. The model follows the acks and naks, but cannot
+  // tell the edge's ack from its neighbour's, so the count is checked here.
+  task automatic crc_write_stream(bit value);
+    int          beat_mismatches [int];
+    int          source_first;
+    int          sent_before;
+    int          deficit;
+    bit          found;
+    bit          streaming;
+    bit          previous;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    string       phase;
+
+    phase = $sformatf("LNK_CTRL written to %0d under a stream of mismatches", value);
+    previous = link.crc_enable;
+    set_traffic(1, 1, 1, 0, 0, 0, 0, 0);
+    quiet_start(0);
+    ring_read(CRC_ERROR_COUNT, count_before);
+    crc_victims.delete();
+    sent_before = crc_injected;
+    source_first = tx_sources + 1;
+    inject(INJ_ALIGN, 0);
+    streaming = 1'b1;
+    fork
+      while (streaming) begin
+        if (inject_q.size() < 4) begin
+          inject(INJ_STRAY, INJ_CRC);
+          inject(INJ_STRAY, INJ_CRC);
+        end
+        @(negedge clk_lnk);
+      end
+      begin
+        wait_cycles(40);
+        ring_write(LNK_CTRL, value, 1'b0);
+        wait_cycles(40);
+        streaming = 1'b0;
+      end
+    join
+    wait_injects();
+    wait_cycles(40);
+    drain();
+
+    // mismatches per beat of the stream
+    foreach (mismatch_beat[source]) begin
+      if (source >= source_first) begin
+        if (!beat_mismatches.exists(mismatch_beat[source])) beat_mismatches[mismatch_beat[source]] = 0;
+        beat_mismatches[mismatch_beat[source]]++;
+      end
+    end
+
+    ring_read(CRC_ERROR_COUNT, count_after);
+    deficit = (crc_injected - sent_before) - int'(count_after - count_before);
+    found = 1'b0;
+    foreach (beat_mismatches[beat]) begin
+      if (beat >= link.check_first && beat <= link.check_last && beat_mismatches[beat] == deficit) found = 1'b1;
+    end
+    if (deficit <= 0 || !found)
+      fail($sformatf("%s: CRC_ERROR_COUNT moved by %0d for %0d packets with a mismatch, short by %0d, not by the mismatches of one beat that ended while the write landed",
+                     phase, count_after - count_before, crc_injected - sent_before, deficit));
+    else if (deficit > link.crc_unsure)
+      fail($sformatf("%s: CRC_ERROR_COUNT short by %0d where the acks and naks allow %0d", phase, deficit,
+                     link.crc_unsure));
+    else
+      link.settle_crc_count(deficit);
+    $display("%s (%0d to %0d): %0d mismatches in %0d beats, CRC_ERROR_COUNT +%0d", phase, previous, value,
+             crc_injected - sent_before, beat_mismatches.size(), count_after - count_before);
+    crc_count_read = count_after;
+    crc_count_sent = crc_injected;
+  endtask
+
   task automatic run_crc_count();
     inject_kind_t kinds[$];
     logic [31:0] naks_before;
@@ -2102,6 +2189,10 @@ module rpe_tb;
     drain();
     check_crc_count("LNK_CTRL written under traffic");
     check_registers();
+
+    // LNK_CTRL written, on and back off, while every beat ends in replays with
+    // a mismatch
+    for (int value = 1; value >= 0; value--) crc_write_stream(value[0]);
 
     // CRC_ERROR_COUNT written while back-to-back packets, each with a
     // mismatch, are counted. It counts on from the written value, and an event

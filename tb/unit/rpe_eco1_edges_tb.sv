@@ -165,6 +165,7 @@ module rpe_eco1_edges_tb;
   bit          model_on = 1'b0;
   int          ring_latency = 3;
   logic        expect_enable = 1'b1;
+  logic        enable_before = 1'b1;
   logic [31:0] expect_count [COUNTERS];
   int          expect_add [HORIZON][COUNTERS];
   logic [SLOTS-1:0] expect_ev_accept [HORIZON];
@@ -196,7 +197,8 @@ module rpe_eco1_edges_tb;
     end
   endtask
 
-  // Judge a beat by the rule, with bit 0 as the register holds it from this edge.
+  // Judge a beat by the rule, with bit 0 as the register holds it from this edge
+  // and as it held it in the cycle before.
   task automatic judge_beat(int now);
     logic [SLOTS-1:0] accept_mask;
     logic [SLOTS-1:0] crc_mask;
@@ -220,8 +222,8 @@ module rpe_eco1_edges_tb;
           frame_mask[k] = 1'b1;
           bad = 1'b1;
         end else begin
-          crc_mask[k] = packet.mismatch;
-          bad = packet.mismatch && expect_enable;
+          crc_mask[k] = packet.mismatch && (enable_before == expect_enable);
+          bad = packet.mismatch && enable_before && expect_enable;
         end
         behind = expect_seq_number - packet.seq;
         if (bad) begin
@@ -271,6 +273,7 @@ module rpe_eco1_edges_tb;
     end
 
     // a ring write loaded at this edge replaces the count of this edge
+    enable_before = expect_enable;
     if (edge_index == load_edge && load_index == 0) begin
       expect_enable = load_data[0];
     end
@@ -460,7 +463,7 @@ module rpe_eco1_edges_tb;
   endfunction
 
   // 1 and 2: a LNK_CTRL write whose new value arrives at edge M
-  task automatic enable_write_case(int number, logic from_value, int offset);
+  task automatic enable_write_case(int number, logic from_value, int offset, int mismatches);
     packet_t [SLOTS-1:0] packets;
     int          start;
     int          verdict_edge;
@@ -470,6 +473,7 @@ module rpe_eco1_edges_tb;
     logic [31:0] accept_before;
     logic [31:0] crc_before;
     logic        bad;
+    logic        counted;
     int          accept_seen;
     int          crc_seen;
     int          nak_seen;
@@ -484,7 +488,9 @@ module rpe_eco1_edges_tb;
     verdict_edge  = start + ring_latency + 3;
     arrive_edge   = verdict_edge - offset;
     packets       = '0;
-    packets[0]    = make_packet(expect_seq_number, 1'b1, 1'b0);
+    for (int k = 0; k < mismatches; k++) begin
+      packets[k] = make_packet(expect_seq_number + 12'(k), 1'b1, 1'b0);
+    end
     run(arrive_edge - ring_latency, 0, 32'(!from_value), verdict_edge, packets, verdict_edge + 8);
 
     if (crc_check_en !== !from_value) begin
@@ -495,17 +501,21 @@ module rpe_eco1_edges_tb;
     crc_seen    = int'(u_regs.lnk_count[CRC_ERROR_COUNT] - crc_before);
     nak_seen    = nak_messages - naks_before;
 
-    // the packet sees the new value from edge M on
-    bad = (offset >= 0) ? !from_value : from_value;
-    check("accepted", 32'(accept_seen), 32'(!bad));
+    // The checker sees the new value from edge M on and its copy of the enable
+    // from M+1 on. A verdict loaded at M sees both values, so its packets are
+    // accepted and not counted.
+    bad     = (offset > 0) ? !from_value : ((offset < 0) ? from_value : 1'b0);
+    counted = (offset != 0);
+    check("accepted", 32'(accept_seen), bad ? 32'd0 : 32'(mismatches));
     check("nak'd", 32'(nak_seen), 32'(bad));
-    check("CRC_ERROR_COUNT step", 32'(crc_seen), 32'd1);
+    check("CRC_ERROR_COUNT step", 32'(crc_seen), counted ? 32'(mismatches) : 32'd0);
 
     clear_nak();
     idle(2);
-    $display("case %0d  LNK_CTRL %0d->%0d arrives at M, verdict at M%s: accept %0d nak %0d CRC_ERROR_COUNT +%0d (expected accept %0d nak %0d +1)  %s",
-             number, from_value, !from_value, offset_text(offset), accept_seen, nak_seen, crc_seen,
-             !bad, bad, verdict_text(errors == errors_before));
+    $display("case %0d  LNK_CTRL %0d->%0d arrives at M, verdict at M%s, mismatches in %0d slot%s: accept %0d nak %0d CRC_ERROR_COUNT +%0d (expected accept %0d nak %0d +%0d)  %s",
+             number, from_value, !from_value, offset_text(offset), mismatches, plural(mismatches), accept_seen,
+             nak_seen, crc_seen, bad ? 0 : mismatches, bad, counted ? mismatches : 0,
+             verdict_text(errors == errors_before));
   endtask
 
   // 3: a CRC_ERROR_COUNT write loaded at edge n+offset
@@ -714,11 +724,13 @@ module rpe_eco1_edges_tb;
              ring_latency, verdict_text(errors == errors_before));
 
     for (int offset = -2; offset <= 2; offset++) begin
-      enable_write_case(1, 1'b0, offset);
+      enable_write_case(1, 1'b0, offset, 1);
     end
+    enable_write_case(1, 1'b0, 0, 3);
     for (int offset = -2; offset <= 2; offset++) begin
-      enable_write_case(2, 1'b1, offset);
+      enable_write_case(2, 1'b1, offset, 1);
     end
+    enable_write_case(2, 1'b1, 0, 3);
 
     for (int enable = 1; enable >= 0; enable--) begin
       for (int mismatches = 1; mismatches <= 3; mismatches += 2) begin
