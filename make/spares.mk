@@ -4,7 +4,7 @@
 
 SPARE_CHECK = $(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/spare_cells.tcl)
 
-# SPARE_USED lists the spares that an ECO has used (eco/eco2_spares.txt).
+# SPARE_USED lists the spares that an ECO has used, one name a line.
 SPARE_USED ?=
 
 check-spare-cells:

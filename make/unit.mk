@@ -17,7 +17,7 @@ define unit_bench
 	  [ $$status -eq 0 ] && ! grep -q '^%Error' $(2)/run.log && [ "$$(tail -n 1 $(2)/run.log)" = "UNIT PASS" ]
 endef
 
-.PHONY: unit unit-gated check-bad-unit
+.PHONY: unit unit-gated unit-late-removed check-bad-unit
 
 unit:
 	$(call unit_bench,rtl,$(UNIT_WORK)/rtl)
@@ -30,5 +30,15 @@ unit-gated:
 	patch -p1 -s --no-backup-if-mismatch -d $(UNIT_WORK)/gated-src < tests/faults/crc_count_gated.patch
 	$(call unit_bench,$(UNIT_WORK)/gated-src/rtl,$(UNIT_WORK)/gated)
 
+# Bad input: the checker judging and counting by the enable of its own cycle,
+# as in release 1.3
+unit-late-removed:
+	rm -rf $(UNIT_WORK)/late-src
+	mkdir -p $(UNIT_WORK)/late-src
+	cp -r rtl $(UNIT_WORK)/late-src/
+	patch -p1 -s --no-backup-if-mismatch -d $(UNIT_WORK)/late-src < tests/faults/crc_check_late_removed.patch
+	$(call unit_bench,$(UNIT_WORK)/late-src/rtl,$(UNIT_WORK)/late)
+
 check-bad-unit:
 	$(call expect_failure,unit_gated,$(MAKE) --no-print-directory unit-gated,UNIT FAIL)
+	$(call expect_failure,unit_late_removed,$(MAKE) --no-print-directory unit-late-removed,UNIT FAIL)

@@ -104,6 +104,20 @@ module rpe_seqchk
   logic [SLOTS-1:0]                 is_bad;
   logic [SLOTS-1:0][2**SLOTS-1:0]   outcome;
 
+  // Check enable of the verdict's cycle. The CRC unit's verdict register is
+  // loaded in cycle 4 and this checker judges it in cycle 5, so a write of
+  // LNK_CTRL bit 0 can land between the two. crc_check_en_late holds the
+  // enable of cycle 4: a CRC mismatch rejects a packet only when the enable is
+  // 1 in both cycles, and is counted only when the two agree (interface
+  // specification, CRC check and its count). The copy needs no reset: it loads
+  // the enable at every edge, reset included, so from the second edge of a
+  // link reset it holds the enable's reset value of 1.
+  logic crc_check_en_late;
+
+  always_ff @(posedge clk) begin
+    crc_check_en_late <= crc_check_en;
+  end
+
   always_comb begin
     outcome = '0;
     for (int k = 0; k < SLOTS; k++) begin
@@ -113,7 +127,7 @@ module rpe_seqchk
       vc        = verdict[k].vc;
       has_line  = (vc != 2'd3) && (verdict[k].len != 4'd0);
       domain_ok = (vc == 2'd3) ? !fab_rst : !mem_rst;
-      is_bad[k] = verdict[k].frame_err || (verdict[k].crc_err && crc_check_en);
+      is_bad[k] = verdict[k].frame_err || (verdict[k].crc_err && crc_check_en && crc_check_en_late);
       for (int p = 0; p < 2 ** k; p++) begin
         int  ahead;
         int  hdr_ahead;
@@ -256,7 +270,8 @@ module rpe_seqchk
         plain = verdict[k].valid && !is_bad[k];
         ev_accept[k]    <= accept[k];
         ev_frame_err[k] <= verdict[k].valid && verdict[k].frame_err;
-        ev_crc_err[k]   <= verdict[k].valid && !verdict[k].frame_err && verdict[k].crc_err;
+        ev_crc_err[k]   <= verdict[k].valid && !verdict[k].frame_err && verdict[k].crc_err
+                           && (crc_check_en == crc_check_en_late);
         ev_drop[k]      <= plain && is_match[k] && !accept[k];
         ev_dup[k]       <= plain && !is_match[k] && is_replay[k];
         ev_seq_ahead[k] <= plain && !is_match[k] && !is_replay[k];

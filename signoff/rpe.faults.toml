@@ -35,3 +35,9 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/crc_count_gated.patch"
 fails = "bench:run/test=errors,crc_count*"
+
+# The packet at the edge of a LNK_CTRL bit 0 write judged and counted by the
+# new value alone, as before release 1.3.1
+[[fault]]
+patch = "tests/faults/crc_check_late_removed.patch"
+fails = "bench:run/test=errors,crc_count*"
