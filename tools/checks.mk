@@ -7,8 +7,8 @@
 # Speed grades
 # One layout is signed off at each grade, and only the functional constraints
 # differ between them. The 1.0 GHz grade keeps the plain names of files and
-# folders, and another grade adds its name (build/checks_900ps). An ECO's
-# checks take their own prefix (build/checks-eco2_900ps). A grade's
+# folders, and another grade adds its name (build/checks_900ps). A trial's
+# checks may take their own prefix (build/checks-trial_900ps). A grade's
 # file sources rpe_func.sdc from its own folder, so both are read in place.
 GRADES ?= 1000ps 900ps
 GRADE  ?= 1000ps
@@ -225,7 +225,7 @@ check-bad-cross-ratio:
 
 check-bad-utilization:
 	$(call expect_failure,utilization,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/utilization.tcl) \
-	  RUN_LOG_NAME_STEM=bad_utilization CHECK_DEF=$(abspath tests/cases/checks/utilization_sparse.def),limits 50 to 54%)
+	  RUN_LOG_NAME_STEM=bad_utilization CHECK_DEF=$(abspath tests/cases/checks/utilization_sparse.def),limits 50 to 52%)
 
 # A gate about 120 um from the four registers that it clocks
 check-bad-gate-placement:

@@ -1,11 +1,8 @@
 # Hand-off views of the final database, written by laypnr through the flow's run target
-#
-# Release 1.3.1 hands off the database of ECO 2 (flow variant eco2). Release
-# 1.3's views come from HANDOFF_VARIANT=eco.
 
 HANDOFF_DIR      := $(BUILD)/handoff
 HANDOFF_WORK     := $(BUILD)/handoff-work
-HANDOFF_VARIANT  ?= eco2
+HANDOFF_VARIANT  ?= eco
 HANDOFF_RESULTS  := $(FLOW_WORK)/results/asap7/rpe/$(HANDOFF_VARIANT)
 HANDOFF_LOGS     := $(FLOW_WORK)/logs/asap7/rpe/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS  := slow fast

@@ -46,7 +46,7 @@ ECO_INPUTS   := flow/eco.tcl flow/route_image.tcl
 # from the floorplan (run r026).
 PROJECT_VARIABLES := THREADS SLOTS BUILD SYNTH_DIR SYNTH_THREADS FLOW_WORK FLOW_THREADS FLOW_NETLIST FLOW_SDC \
   EQUIV_% BENCH_% CHECK% SCAN_NETLIST XCHECK_NETLIST PLACED_% FINAL_DEF SIGNOFF_% MODEL_% HANDOFF_% \
-  GRADE GRADES IDLE_% TOP_TRIAL_% TOP_ROUTE_% RUN MUTANT_% SPARE_% ECO2_%
+  GRADE GRADES IDLE_% TOP_TRIAL_% TOP_ROUTE_% RUN MUTANT_% SPARE_% CORE_AREA_UM2
 FLOW_SETTINGS = $(foreach name,$(sort $(filter-out $(PROJECT_VARIABLES),$(COMMAND_VARIABLES))),$(name)=$($(name)))
 
 .PHONY: floorplan place check-floorplan cts route final gds eco
@@ -163,37 +163,3 @@ $(STAMPS)/eco-gds: $(ECO_RESULTS)/final.def FORCE
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco-gds
 	$(ORFS) FLOW_VARIANT=eco do-gds
-
-# ECO 2 on release 1.3's routed database, as the flow variant eco2: spare cells
-# rewired in metal only, then the final database, its DEF for sign-off and the
-# GDS as above
-ECO2_RESULTS := $(FLOW_WORK)/results/asap7/rpe/eco2
-ECO2_REPORTS := $(FLOW_REPORTS)/asap7/rpe/eco2
-ECO2_INPUTS  := flow/eco2.tcl flow/via_resistance.tcl flow/route_image.tcl
-
-.PHONY: eco2
-
-eco2: $(ECO2_RESULTS)/6_final.gds
-
-$(STAMPS)/eco2: $(ECO_RESULTS)/final.def FORCE
-	$(call stamp,$(STAMPS)/eco $(ECO2_INPUTS))
-
-$(ECO2_RESULTS)/final.def: $(STAMPS)/eco2
-	rm -rf $(ECO2_RESULTS)
-	mkdir -p $(ECO2_RESULTS)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_0_release.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_0_release.sdc
-	cp $(ECO_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
-	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(abspath flow/eco2.tcl) RUN_LOG_NAME_STEM=6_0_eco2
-	$(ORFS) FLOW_VARIANT=eco2 do-6_1_fill.sdc do-6_final.sdc do-6_report
-	cp $(ECO2_RESULTS)/6_final.def $@
-	QT_QPA_PLATFORM=offscreen $(ORFS) FLOW_VARIANT=eco2 run OPENROAD_EXE=$(OPENROAD) \
-	  RUN_SCRIPT=$(abspath flow/route_image.tcl) RUN_LOG_NAME_STEM=6_route_image \
-	  LAYOUT_IMAGE=$(abspath $(FLOW_REPORTS))/rpe_route_eco2.png
-	cat $(ECO2_REPORTS)/rpe_final.rpt
-
-$(STAMPS)/eco2-gds: $(ECO2_RESULTS)/final.def FORCE
-	$(call stamp,$(STAMPS)/eco2)
-
-$(ECO2_RESULTS)/6_final.gds: $(STAMPS)/eco2-gds
-	$(ORFS) FLOW_VARIANT=eco2 do-gds

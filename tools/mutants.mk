@@ -10,17 +10,11 @@ MUTANTS_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # Each patch under tests/cases/mutants/ is applied to a copy of its unit's
 # files. A unit holds the readers of the mutated logic and takes its other pins
 # as free inputs, so a proof of the unit holds in the block.
-MUTANT_PROOFS    := mutant-proof-seqchk_dup_match_stuck mutant-miter-stage_third_entry_bit1 \
-  mutant-proof-eco2_seqchk_dup_match_stuck
+MUTANT_PROOFS    := mutant-proof-seqchk_dup_match_stuck mutant-miter-stage_third_entry_bit1
 MUTANT_BAD       := stage_second_entry_bit1
 
 seqchk_dup_match_stuck.top   := rpe_seqchk
 seqchk_dup_match_stuck.files := rtl/rpe_pkg.sv rtl/rpe_seqchk.sv
-
-# ECO 2 changes the sequence checker, so its survivor is proved on the patched
-# copy too.
-eco2_seqchk_dup_match_stuck.top   := rpe_seqchk
-eco2_seqchk_dup_match_stuck.files := $(ECO2_SRC)/rtl/rpe_pkg.sv $(ECO2_SRC)/rtl/rpe_seqchk.sv
 
 # Only the scanner limits what the slots hold, so the staging mutants need it in
 # their unit. For eqcheck the unit runs on to the packer, the last reader of the
@@ -47,7 +41,7 @@ stage_second_entry_bit1.miter_files := $(MUTANT_SCAN_STAGE)
 # Every proof runs, side by side with its own log, since the staging proof
 # alone takes a quarter of an hour, and the target fails if any of them did
 # not pass.
-mutant-proofs: eco2-src
+mutant-proofs:
 	@mkdir -p $(MUTANTS_DIR)
 	@runs=""; \
 	for proof in $(MUTANT_PROOFS); do \

@@ -60,42 +60,55 @@ equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 equiv-synth: $(SYNTH_NETLIST)
 	$(call run_equiv,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),0)
 
-# Synthesis of ECO 2's patched copy, the reference of the ECO's equivalence
-ECO2_SYNTH_DIR := $(BUILD)/eco2/synth
-ECO2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/rpe_eco2.json"))["files"]))')
+# ECO 2's roll-in
+# Release 1.3.1 carried the check enable's late copy as a patch on a copy of
+# 5c6a6a2's RTL, where the spare flop held it inverted (crc_check_off_late). The
+# mainline holds it in true polarity (crc_check_en_late). The patched copy is
+# rebuilt from the repository's history and synthesized, and the mainline's
+# synthesized netlist is proved against its word-level reading, with that one
+# register renamed to the copy's name and the complement allowed. A shallow
+# clone lacks the commit, and the proof then fails.
+ROLLIN_COMMIT    := 5c6a6a2
+ROLLIN_DIR       := $(BUILD)/rollin
+ROLLIN_REGISTERS := tests/cases/rollin_registers.txt
+ROLLIN_GOLDEN    := $(ROLLIN_DIR)/golden
+ROLLIN_FAULT     := tests/faults/crc_check_late_removed.patch
 
-.PHONY: eco2-synth
+.PHONY: equiv-rollin rollin-proof check-bad-equiv-rollin
 
-eco2-synth: $(ECO2_SYNTH_DIR)/rpe.v
+$(ROLLIN_GOLDEN)/rpe.v: $(STAMPS)/synth
+	rm -rf $(ROLLIN_DIR)/src $(ROLLIN_GOLDEN)
+	mkdir -p $(ROLLIN_DIR)/src $(ROLLIN_GOLDEN)
+	git archive $(ROLLIN_COMMIT) rtl tb models eco/eco2.patch | tar -x -C $(ROLLIN_DIR)/src
+	patch -p1 -s --no-backup-if-mismatch -d $(ROLLIN_DIR)/src < $(ROLLIN_DIR)/src/eco/eco2.patch
+	gatesyn tools/synth.tcl $(ROLLIN_GOLDEN) $(SLOTS) $(SYNTH_THREADS) $(addprefix $(ROLLIN_DIR)/src/,$(RTL_FILES)) \
+	  > $(ROLLIN_GOLDEN)/synth.log 2>&1 || { grep -E 'ERROR|FLOW-04' $(ROLLIN_GOLDEN)/synth.log; exit 1; }
 
-$(STAMPS)/eco2-synth: $(ECO2_SRC)/applied FORCE
-	$(call stamp,tools/synth.tcl constraints/rpe_func_900ps.sdc constraints/rpe_func.sdc eco/rpe_eco2.json $(STAMPS)/eco2-src,SLOTS=$(SLOTS))
+# The proof of a netlist of the mainline's RTL (ROLLIN_NETLIST) in ROLLIN_WORK
+ROLLIN_NETLIST ?= $(SYNTH_NETLIST)
+ROLLIN_WORK    ?= $(EQUIV_DIR)/rollin
 
-$(ECO2_SYNTH_DIR)/rpe.v: $(STAMPS)/eco2-synth
-	mkdir -p $(ECO2_SYNTH_DIR)
-	rm -f $@
-	gatesyn tools/synth.tcl $(ECO2_SYNTH_DIR) $(SLOTS) $(SYNTH_THREADS) $(ECO2_RTL_FILES) > $(ECO2_SYNTH_DIR)/synth.log 2>&1 \
-	  || { grep -E 'ERROR|FLOW-04' $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-040' $(ECO2_SYNTH_DIR)/synth.log
-	cat $(ECO2_SYNTH_DIR)/summary.txt
+rollin-proof: SYNTH_DIR = $(ROLLIN_GOLDEN)
+rollin-proof: SYNTH_WORDS = $(ROLLIN_GOLDEN)/words.v
+rollin-proof: export EQUIV_POLARITY = either
+rollin-proof: $(ROLLIN_GOLDEN)/rpe.v
+	test -s $(ROLLIN_NETLIST)
+	mkdir -p $(ROLLIN_WORK)
+	python3 scripts/rename_instances.py $(ROLLIN_REGISTERS) $(ROLLIN_NETLIST) -o $(ROLLIN_WORK)/mainline.v
+	$(call run_equiv,$(ROLLIN_WORK)/proof,$(ROLLIN_WORK)/mainline.v,0)
 
-# The ECO 2 netlist, scan stitched and routed, against the word-level reading
-# of the patched copy. The spare flop that holds the new register keeps its
-# spare name in the layout, so the proof's copy of the netlist takes the
-# register's name from eco/eco2_registers.txt, or eqcheck finds it no partner.
-ECO2_NETLIST ?= $(BUILD)/flow/results/asap7/rpe/eco2/6_final.v
+equiv-rollin: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory rollin-proof
 
-.PHONY: equiv-eco2 check-bad-equiv-eco2
+# Bad input: the mainline with the late copy read nowhere, as in release 1.3
+$(ROLLIN_DIR)/fault/rpe.v: $(STAMPS)/synth
+	rm -rf $(ROLLIN_DIR)/fault
+	mkdir -p $(ROLLIN_DIR)/fault/src
+	cp -r rtl $(ROLLIN_DIR)/fault/src/
+	patch -p1 -s --no-backup-if-mismatch -d $(ROLLIN_DIR)/fault/src < $(ROLLIN_FAULT)
+	gatesyn tools/synth.tcl $(ROLLIN_DIR)/fault $(SLOTS) $(SYNTH_THREADS) $(addprefix $(ROLLIN_DIR)/fault/src/,$(RTL_FILES)) \
+	  > $(ROLLIN_DIR)/fault/synth.log 2>&1 || { grep -E 'ERROR|FLOW-04' $(ROLLIN_DIR)/fault/synth.log; exit 1; }
 
-equiv-eco2: SYNTH_DIR = $(ECO2_SYNTH_DIR)
-equiv-eco2: SYNTH_WORDS = $(ECO2_SYNTH_DIR)/words.v
-equiv-eco2: $(ECO2_SYNTH_DIR)/rpe.v
-	test -s $(ECO2_NETLIST)
-	mkdir -p $(EQUIV_DIR)
-	python3 scripts/rename_instances.py eco/eco2_registers.txt $(ECO2_NETLIST) -o $(EQUIV_DIR)/eco2_netlist.v
-	$(call run_equiv,$(EQUIV_DIR)/eco2,$(EQUIV_DIR)/eco2_netlist.v,1)
-
-# Bad input: release 1.3's own netlist, whose spare flop is still unused
-check-bad-equiv-eco2: $(ECO2_SYNTH_DIR)/rpe.v
-	$(call expect_failure,equiv_eco2_release,$(MAKE) --no-print-directory equiv-eco2 EQUIV_DIR=$(EQUIV_DIR)/bad \
-	  ECO2_NETLIST=$(BUILD)/flow/results/asap7/rpe/eco/6_final.v,NOT-EQUIVALENT)
+check-bad-equiv-rollin: $(ROLLIN_GOLDEN)/rpe.v $(ROLLIN_DIR)/fault/rpe.v
+	$(call expect_failure,equiv_rollin_fault,$(MAKE) --no-print-directory rollin-proof \
+	  ROLLIN_NETLIST=$(ROLLIN_DIR)/fault/rpe.v ROLLIN_WORK=$(EQUIV_DIR)/rollin-bad,NOT-EQUIVALENT)
