@@ -34,7 +34,14 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # The platform sets this list after reading the design, so it is overridden.
 # DFFHQx4 has no scan twin. Scan flops stay free, so repair can size them.
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+# The kit's hold buffers (HB1xp67 to HB4xp67) are free as well: hold repair
+# with BUFx2 alone took 7,733 buffers and 609 um2 in r029, and with the hold
+# buffers a trial on r029's trees needed 3,628 and 272 um2 where the same
+# repair with buffers had put 6,774 and 522 um2. The other weak cells (xp)
+# stay barred.
+WEAK_CELLS := $(sort $(filter-out HB%,$(shell sed -n 's/^MACRO \([A-Za-z0-9]*xp[0-9]*_ASAP7_75t_[RLS]*\).*/\1/p' \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LR]_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef)))
+override DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_CELLS) ICG* DFFHQx4_ASAP7*
 export DONT_USE_CELLS
 
 # Floorplan

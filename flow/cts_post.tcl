@@ -363,6 +363,25 @@ source [file join $flow_dir shift_mode.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# Area recovery
+# The netlist is mapped for the 900 ps grade on every path, and most paths
+# need less. Cells on paths with more slack than the setup margin become
+# smaller or take a higher threshold voltage, and hold is repaired again. The
+# spare flops keep their masters for later ECOs.
+set free_spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend free_spares $inst
+  }
+}
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+foreach inst $free_spares {
+  $inst setDoNotTouch 0
+}
+repair_timing_helper -hold
+
 detailed_placement
 check_placement -verbose
 

@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 
 set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
 set utilization [expr {100.0 * $used / $core_area}]
-set passed [expr {$utilization >= 50.0 && $utilization <= 54.0}]
+set passed [expr {$utilization >= 50.0 && $utilization <= 52.0}]
 
 puts "utilization of $::env(CHECK_DEF)"
 puts [format "%-22s %8s %12s" part instances "area (um2)"]
@@ -62,6 +62,6 @@ foreach kind {cells taps macros fill} label {"standard cells" "taps" "macros" "f
   puts [format "%-22s %8d %12.1f" $label [dict get $counts $kind] [dict get $areas $kind]]
 }
 puts [format "%-22s %8s %12.1f" "core area" "" $core_area]
-puts [format "utilization %.2f%%, limits 50 to 54%%" $utilization]
+puts [format "utilization %.2f%%, limits 50 to 52%%" $utilization]
 puts [expr {$passed ? "PASS" : "FAIL"}]
 exit [expr {$passed ? 0 : 1}]

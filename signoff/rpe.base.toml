@@ -1,4 +1,4 @@
-# Release 1.3's design and database, judged at both speed grades
+# The design and its final database, judged at both speed grades
 
 design = "design.json"
 

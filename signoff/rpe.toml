@@ -9,15 +9,14 @@ sdc = ["constraints/rpe_func.sdc"]
 name = "shift"
 sdc = ["constraints/rpe_shift.sdc"]
 
-# Power at the workload, expected from the plan (Speed grades, Power at
-# 900 ps): release 1.2 drew 88.9 mW, 3.83 mW of it in the clock tree and
-# 7.89 mW in the flops (r022). The layout of 1.3 is built for 900 ps, with
-# about 1,100 more SLVT cells, some larger flops and 555 spare cells whose
-# inputs and clocks are tied, which puts it at about 89.4, 3.85 and 7.92 mW.
-# The maxima of 1.2 stay.
+# Power at the workload, expected from the plan (Area and utilization):
+# release 1.3.1 drew 89.25 mW, 3.90 mW of it in the clock tree and 7.89 mW in
+# the flops (r029). Release 1.4 keeps the trees and flops, has fewer and
+# smaller hold cells and downsizes cells off the critical paths, so it is
+# held to 1.3.1's total and to 1.3's maxima for the tree and the flops.
 [[goal]]
 figure = "power_mw"
-max = 90.5
+max = 89.25
 
 [[goal]]
 figure = "clock_power_mw"

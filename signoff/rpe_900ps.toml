@@ -14,14 +14,14 @@ sdc = ["constraints/rpe_shift.sdc"]
 [power]
 workload = "test=workload +period_ns=0.9"
 
-# Power at the workload, expected from the plan (Speed grades, Power at
-# 900 ps): release 1.2's database drew 98.6 mW at this grade, 4.25 mW of it
-# in the clock tree and 8.75 mW in the flops, and the layout of 1.3 adds
-# about 0.5 mW, which puts it at about 99.1, 4.27 and 8.78 mW. The maxima
-# are the 1.0 GHz grade's scaled with the clock rate (by 1.111).
+# Power at the workload, expected from the plan (Area and utilization):
+# release 1.3.1 drew 99.02 mW at this grade, 4.32 mW of it in the clock tree
+# and 8.75 mW in the flops (r029). As at 1.0 GHz, the total is held to 1.3.1's
+# and the tree and flops to 1.3's maxima, the 1.0 GHz grade's scaled with the
+# clock rate (by 1.111).
 [[goal]]
 figure = "power_mw"
-max = 100.5
+max = 99.02
 
 [[goal]]
 figure = "clock_power_mw"
