@@ -652,8 +652,8 @@ at that edge still holds with the gates in. The cross-ratio report of the
 release run lists them with the others. The token return and the header
 macro's clk_fab read have no gate on either side.
 
-Area and utilization
-~~~~~~~~~~~~~~~~~~~~
+Area at release 1.2
+~~~~~~~~~~~~~~~~~~~
 
 With the first 94 gates synthesis gave 31,227 cells and 8,463.5 um2, against
 38,020 cells and 9,312.9 um2 for release 1.1 (9.1% less area). The selects were
@@ -1184,3 +1184,257 @@ Clocked at clk_lnk, the 72 spare flops would draw about 0.12 mW at 1.0 GHz
 and 0.13 mW at 900 ps (1.36 uW of internal power each with the data held, in
 the kit's typical Liberty, and 0.23 uW for 0.48 fF of clock pin at 0.7 V),
 before the tree buffers that would reach them.
+
+Area and utilization
+--------------------
+
+The specification asks for 52% utilization: standard cells with taps, and
+macros, over the L's core of 20,232 um2. That is 10,520 um2 at most. The
+routed design of release 1.3.1 holds 10,841 um2 (53.58%). The table splits it
+by class, as ``scripts/area_classes.py`` finds them in the final DEF and the
+synthesized netlist, beside release 1.2's (r022). Logic is counted at its
+synthesized size, and what the layout's resizing added to it is a class of its
+own. A cell of logic goes to the unit of the first register that its output
+reaches. The Vt mix is the share of LVT, RVT and SLVT area in 1.3.1.
+
+.. list-table:: Routed area by class, um2
+   :header-rows: 1
+
+   * - class
+     - 1.2 (r022)
+     - 1.3.1 (r029)
+     - change
+     - LVT / RVT / SLVT %
+   * - logic, CRC
+     - 617.7
+     - 619.5
+     - +1.8
+     - 14 / 83 / 3
+   * - logic, data queues
+     - 36.8
+     - 33.8
+     - -3.0
+     - 0 / 94 / 6
+   * - logic, fabric dispatcher
+     - 21.6
+     - 22.1
+     - +0.5
+     - 1 / 99 / 0
+   * - logic, header queues
+     - 13.1
+     - 17.6
+     - +4.5
+     - 6 / 74 / 20
+   * - logic, DRAM dispatcher
+     - 129.0
+     - 132.5
+     - +3.5
+     - 7 / 89 / 4
+   * - logic, packer
+     - 518.0
+     - 518.4
+     - +0.4
+     - 26 / 68 / 6
+   * - logic, registers and counters
+     - 168.6
+     - 169.1
+     - +0.5
+     - 6 / 85 / 9
+   * - logic, register ring
+     - 33.0
+     - 33.1
+     - +0.1
+     - 1 / 98 / 1
+   * - logic, scanner
+     - 144.8
+     - 145.2
+     - +0.4
+     - 3 / 94 / 2
+   * - logic, sequence checker
+     - 134.4
+     - 135.6
+     - +1.2
+     - 43 / 45 / 12
+   * - logic, staging
+     - 483.8
+     - 485.3
+     - +1.5
+     - 16 / 76 / 8
+   * - logic, tokens
+     - 110.4
+     - 111.5
+     - +1.1
+     - 16 / 77 / 7
+   * - logic, clocks, resets, ports and the rest
+     - 40.5
+     - 41.0
+     - +0.5
+     - 
+   * - flops and lockup latches
+     - 3,787.4
+     - 3,786.6
+     - -0.8
+     - 3 / 96 / 1
+   * - clock gates
+     - 30.5
+     - 30.5
+     - +0.0
+     - 0 / 100 / 0
+   * - clock tree cells
+     - 299.4
+     - 280.8
+     - -18.6
+     - 11 / 3 / 86
+   * - setup repair buffers
+     - 175.9
+     - 178.8
+     - +2.9
+     - 15 / 60 / 25
+   * - setup repair upsizing
+     - 14.7
+     - 11.6
+     - -3.1
+     - 14 / 69 / 17
+   * - hold buffers
+     - 598.4
+     - 608.9
+     - +10.5
+     - 0 / 100 / 0
+   * - slew, capacitance and fanout repair
+     - 9.9
+     - 8.0
+     - -1.9
+     - 31 / 43 / 26
+   * - port buffers
+     - 80.2
+     - 78.7
+     - -1.5
+     - 0 / 99 / 1
+   * - tie cells
+     - 33.8
+     - 33.8
+     - +0.0
+     - 100 / 0 / 0
+   * - taps
+     - 103.5
+     - 103.5
+     - +0.0
+     - 100 / 0 / 0
+   * - spare cells
+     - 0.0
+     - 71.4
+     - +71.4
+     - 4 / 96 / 0
+   * - macros
+     - 3,183.5
+     - 3,183.5
+     - +0.0
+     - 
+   * - total
+     - 10,768.9
+     - 10,841.1
+     - +72.2
+     - 
+   * - utilization of the 20,232 um2 core
+     - 53.23%
+     - 53.58%
+     -
+     -
+
+Release 1.2 was already at 53.23%, so the 900 ps layout of 1.3 did not cost
+the area that its timing might suggest. The 72 um2 between the two releases
+are the 540 spare cells (71.4 um2). Logic, flops and repair moved by a few um2
+each, and the trees lost 19 um2 when the divided trees were trimmed. The
+utilization check allowed 50 to 54% until now, so neither release failed it.
+From 1.4 it holds the design to the specification's 52.0%, and to 50% at the
+low end.
+
+Hold buffers are the largest class that the layout adds: 7,733 cells and
+609 um2, 5.6% of the total. About 3,900 of them sit in chains of five to seven
+``BUFx2`` ahead of the macros' inputs, which need 50 ps of hold at every
+corner, about 1,900 are single buffers ahead of scan inputs, and 1,500 pad
+short register-to-register paths. The kit has hold buffers (``HB1xp67`` to
+``HB4xp67``, 31 to 89 ps at the slow corner) that give three to five times
+the delay of a ``BUFx2`` for 0.8 to 1.4 times its area, but the flow's list
+of barred weak cells (``*xp*``) held them out of repair.
+
+Measures
+~~~~~~~~
+
+Each measure was tried on r029's database after the trees, before the first
+run. The trial took out every hold buffer, repaired hold again and then
+recovered area, with no cell barred, so its downsizing could also use the
+weak cells that the flow keeps barred. Its figures are in r030's record.
+
+.. list-table:: Measures and their expected saving
+   :header-rows: 1
+
+   * - measure
+     - trial on r029's trees
+     - expected in the routed design
+   * - the kit's hold buffers free for hold repair, other weak cells still barred
+     - 6,774 buffers and 522 um2 became 3,628 cells and 272 um2
+     - about -290 um2 (609 um2 of hold cells become about 320)
+   * - after the trees, cells on paths with more slack than the 40 ps setup
+       margin made smaller or of a higher Vt, spares kept, then hold repaired again
+     - -116 um2, then +28 um2 of hold cells
+     - under -90 um2, since the weak cells stay barred
+   * - total
+     -
+     - about -380 um2, 10,460 um2 or 51.7%
+
+Synthesis stays as it is. The netlist is mapped for 900 ps, but release 1.2's
+logic, mapped for 1.0 GHz, was within 15 um2 of 1.3.1's, so mapping each path
+class to its own period would save little. The spares, their groups and the
+reach rule stay as in 1.3.1.
+
+The setup margin bounds the downsizing, so the 900 ps grade keeps about the
+40 ps that the flow repairs to, against +80.4 ps in 1.3.1. Hold is repaired
+to the same 20 ps margin at the fast corner after the downsizing, so fewer
+hold cells do not mean less hold slack. A hold buffer has a larger delay
+spread between corners than a ``BUFx2``, and that spread falls on paths with
+setup slack to spare, since hold repair only pads paths that meet setup.
+
+Clock margins
+~~~~~~~~~~~~~
+
+The trees are planned to sit at least 5 ps inside every skew limit in both
+modes and at least 10 ps inside each insertion limit, with derates: 75 ps of
+skew, 340 ps of clk_lnk insertion and 410 ps of divided insertion. Release
+1.3.1 had 71 ps in the functional mode (clk_lnk group), 79 ps in test mode,
+75 ps between clk_lnk and clk_mem registers, and 346 ps of clk_lnk insertion
+(r029, slow corner, with derates).
+
+In test mode every clock comes from clk_lnk, so the check takes all of its
+sinks as one group: the macros' clock pins on the divided trees, the lockup
+latches on clk_fab and the clk_lnk registers. The latest sink was a data
+macro's read clock (334 ps without derates, 351 with), and the earliest a
+lockup latch on clk_fab (286 and 272 ps). In the functional mode the two sit
+in different groups. Each macro clock pin has a buffer beside it, driven from
+the input net of the nearest leaf cell. That leaf is up to 38 um away from a
+data macro's pin, and the macros came 15 to 30 ps after the registers around
+them. The first measure drives the macro buffers from one level higher in
+their tree, which takes a buffer stage off the macros and leaves the latest
+test-mode sink a clk_lnk register. It also moves the macros' capture edge
+earlier, which eases their 50 ps of input hold.
+
+clk_lnk's insertion follows the balance. The trees meet at the mean of the
+latest ratio tree, clk_mem's (315.5 ps in r029), and delay cells ahead of
+clk_lnk's root stop within 7 ps of it. In r029 the last cell overshot to
+321.6 ps, and the latest clk_lnk register, a staging ring register behind its
+gate, came 7 ps later still (329 ps, 346 with derates). The gates are balanced
+against the middle of clk_lnk's registers and only moved up a level when 12
+ps late. Both steps are at the margin, and a second run is planned to
+tighten them if the first leaves clk_lnk's insertion above 340 ps.
+
+The tree cells stay as in 1.3.1, so the margins cost no clock power beyond
+the macro buffers' longer input wires, under 0.01 mW.
+
+Power
+~~~~~
+
+The power goals are 1.3.1's totals, 89.25 mW at 1.0 GHz and 99.02 mW at
+900 ps (r029), with the clock tree within 4.0 and 4.45 mW and the flops within
+8.0 and 8.9 mW, as at 1.3. Fewer and smaller cells switch less: 4,100 fewer
+hold cells on data that toggles at the workload, and downsized logic. The
+tree and the flops are unchanged.

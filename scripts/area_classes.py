@@ -30,6 +30,7 @@ Fill cells are left out. A cell that no rule names stops the script.
 
 import argparse
 import collections
+import csv
 import re
 import sys
 
@@ -254,21 +255,21 @@ def main():
     logic = sorted(k for k in area if k.startswith("logic, "))
     rows = logic + [k for k in order if k in area]
     total = sum(area.values())
-    lines = ["class,cells,area_um2,share_pct,lvt_pct,rvt_pct,slvt_pct"]
+    table = [["class", "cells", "area_um2", "share_pct", "lvt_pct", "rvt_pct", "slvt_pct"]]
     for cls in rows:
         vts = vt_area[cls]
         base = sum(abs(v) for k, v in vts.items() if k != "macro") or 1.0
         share = [100.0 * abs(vts.get(vt, 0.0)) / base for vt in ("LVT", "RVT", "SLVT")]
-        lines.append(f"{cls},{count[cls]},{area[cls]:.1f},{100.0 * area[cls] / total:.2f},"
-                     f"{share[0]:.0f},{share[1]:.0f},{share[2]:.0f}")
-    lines.append(f"total,{sum(count[c] for c in rows if c != 'upsizing')},{total:.1f},100.00,,,")
+        table.append([cls, count[cls], f"{area[cls]:.1f}", f"{100.0 * area[cls] / total:.2f}",
+                      f"{share[0]:.0f}", f"{share[1]:.0f}", f"{share[2]:.0f}"])
+    table.append(["total", sum(count[c] for c in rows if c != "upsizing"), f"{total:.1f}", "100.00", "", "", ""])
     if args.core_um2:
-        lines.append(f"utilization_pct,,{100.0 * total / args.core_um2:.2f},,,,")
-    text = "\n".join(lines) + "\n"
-    if args.output:
-        with open(args.output, "w") as handle:
-            handle.write(text)
-    print(text, end="")
+        table.append(["utilization_pct", "", f"{100.0 * total / args.core_um2:.2f}", "", "", "", ""])
+    output = open(args.output, "w", newline="") if args.output else None
+    for target in filter(None, [sys.stdout, output]):
+        csv.writer(target, lineterminator="\n").writerows(table)
+    if output:
+        output.close()
 
 
 if __name__ == "__main__":
