@@ -127,7 +127,7 @@ SIGNOFF_FLAGS ?=
 
 # The grades' sign-offs run side by side, each with its log beside its
 # folder, and the target fails when any of them failed.
-signoff: eco unit check-bad-unit equiv-rollin check-feed-points
+signoff: eco unit check-bad-unit equiv-rollin check-bad-equiv-rollin check-feed-points
 	@mkdir -p $(BUILD)/signoff
 	@runs=""; \
 	$(foreach grade,$(GRADES),\
