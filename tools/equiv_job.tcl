@@ -83,13 +83,7 @@ puts $job "verilog_design1_top: 'rpe'"
 puts $job "verilog_design2_top: 'rpe'"
 puts $job "liberty_files: \[[join $quoted {, }]\]"
 puts $job "registers: paired"
-# A register that a change took into true polarity pairs with its complement
-# only where the caller allows it.
-if {[info exists ::env(EQUIV_POLARITY)] && $::env(EQUIV_POLARITY) ne ""} {
-  puts $job "polarity: $::env(EQUIV_POLARITY)"
-} else {
-  puts $job "polarity: same"
-}
+puts $job "polarity: same"
 puts $job "golden_x: free"
 
 # The reference is synthesis's own reading of the RTL in word cells, with the

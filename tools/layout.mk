@@ -29,6 +29,7 @@ flow_keep = $(foreach file,$(1),-o $(abspath $(FLOW_RESULTS))/$(file))
 # A hook added to flow/config.mk, or a file that a hook sources, must be listed
 # here as well, or a change to it will not redo its stage.
 FLOORPLAN_INPUTS := flow/config.mk $(FLOW_NETLIST) $(FLOW_SDC) constraints/rpe_func.sdc flow/outline.tcl flow/floorplan.tcl \
+  flow/floorplan_post.tcl flow/macro_ties.tcl \
   flow/pin_order.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/global_place_post.tcl flow/spares.tcl flow/scan_place.tcl flow/scan_stitch.tcl \
   scripts/place_report.tcl scripts/layout_image.tcl

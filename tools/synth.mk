@@ -65,9 +65,11 @@ equiv-synth: $(SYNTH_NETLIST)
 # 5c6a6a2's RTL, where the spare flop held it inverted (crc_check_off_late). The
 # mainline holds it in true polarity (crc_check_en_late). The patched copy is
 # rebuilt from the repository's history and synthesized, and the mainline's
-# synthesized netlist is proved against its word-level reading, with that one
-# register renamed to the copy's name and the complement allowed. A shallow
-# clone lacks the commit, and the proof then fails.
+# synthesized netlist is proved against its word-level reading. In the proof's
+# copy of the netlist that one register takes the copy's name and holds the
+# complement, between two inverters (tests/cases/rollin_registers.txt), since
+# the checker pairs registers of one polarity only beside these divided
+# clocks. A shallow clone lacks the commit, and the proof then fails.
 ROLLIN_COMMIT    := 5c6a6a2
 ROLLIN_DIR       := $(BUILD)/rollin
 ROLLIN_REGISTERS := tests/cases/rollin_registers.txt
@@ -90,7 +92,6 @@ ROLLIN_WORK    ?= $(EQUIV_DIR)/rollin
 
 rollin-proof: SYNTH_DIR = $(ROLLIN_GOLDEN)
 rollin-proof: SYNTH_WORDS = $(ROLLIN_GOLDEN)/words.v
-rollin-proof: export EQUIV_POLARITY = either
 rollin-proof: $(ROLLIN_GOLDEN)/rpe.v
 	test -s $(ROLLIN_NETLIST)
 	mkdir -p $(ROLLIN_WORK)
