@@ -47,10 +47,11 @@ export DONT_USE_CELLS
 # Floorplan
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(SCAN_SWAP_TCL)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 SCAN_SWAP_TCL   ?= $(FLOW_DIR)/scan_swap.tcl
+export SCAN_SWAP_TCL
 # The swap replaces the divider flops, so it reads the constraints again.
 export SWAP_SDC_FILE = $(FLOW_SDC)
 SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl

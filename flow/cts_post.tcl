@@ -284,7 +284,10 @@ set trial [trial_run]
 if {![regexp {range clk_lnk_root (\S+) (\S+)} $trial -> lnk_early lnk_late]} {
   utl::error FLW 42 "the trial routing reported no arrival for clk_lnk_root"
 }
-set gate_target [expr {($lnk_early + $lnk_late) / 2.0}]
+# The delay steps land a gate 8 ps early to 12 ps late, and a late gate's
+# registers set clk_lnk's insertion (in r029 a staging ring register, 346 ps
+# with derates against 350). So the gates aim 4 ps before the middle.
+set gate_target [expr {($lnk_early + $lnk_late) / 2.0 - 4.0}]
 estimate_parasitics -placement
 unset_timing_derate
 set delayed 0
@@ -346,7 +349,7 @@ foreach {buffer output} $::gate_delay_cells {
   dict incr used [[$buffer getMaster] getName]
 }
 utl::info FLW 46 "gates' delay cells: [expr {[llength $::gate_delay_cells] / 2}] ([join [lmap {cell count} $used {string cat "$count $cell"}] {, }]), for [dict get $::gate_delay_sides behind] gates behind them and [dict get $::gate_delay_sides ahead] ahead"
-utl::info FLW 44 "gates against the middle of clk_lnk's registers, [format %.1f $gate_target] ps: $delayed early ones delayed, $lifted late ones moved up a level"
+utl::info FLW 44 "gates against 4 ps before the middle of clk_lnk's registers, [format %.1f $gate_target] ps: $delayed early ones delayed, $lifted late ones moved up a level"
 detailed_placement
 set trial [trial_run]
 if {[regexp {gated registers (\S+) to (\S+)} $trial -> early late]} {
@@ -363,25 +366,6 @@ source [file join $flow_dir shift_mode.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper
-
-# Area recovery
-# The netlist is mapped for the 900 ps grade on every path, and most paths
-# need less. Cells on paths with more slack than the setup margin become
-# smaller or take a higher threshold voltage, and hold is repaired again. The
-# spare flops keep their masters for later ECOs.
-set free_spares {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend free_spares $inst
-  }
-}
-repair_timing -recover_power 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
-foreach inst $free_spares {
-  $inst setDoNotTouch 0
-}
-repair_timing_helper -hold
-
 detailed_placement
 check_placement -verbose
 

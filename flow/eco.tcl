@@ -178,7 +178,8 @@ if {$slew_violations > 0} {
 # port registers below the macros were clocked from 288 ps (slow corner,
 # extracted, without derates). A tree cell above the earliest registers'
 # leaves is moved from SLVT to RVT, which has the same footprint and needs no
-# new routing, until the skew with derates is 4 ps inside the limit. The
+# new routing, until the skew with derates is 6 ps inside the limit, so that
+# the sign-off's extraction keeps the planned 5 ps. The
 # cells chosen are those one level above the leaf buffers, and the leaves
 # themselves once those are all RVT.
 proc slow_arrivals {clock} {
@@ -230,7 +231,7 @@ foreach clock {clk_mem clk_fab} {
     }
     set derated [expr {1.05 * $latest - 0.95 * $earliest}]
     utl::info FLW 62 "$clock tree: [dict size $arrivals] sinks, [format %.1f $earliest] to [format %.1f $latest] ps at the slow corner, [format %.1f $derated] ps with derates"
-    if {$derated <= 76.0} break
+    if {$derated <= 74.0} break
     set level_above {}
     set leaves {}
     dict for {pin times} $arrivals {
@@ -247,6 +248,7 @@ foreach clock {clk_mem clk_fab} {
     foreach group [list [lsort -unique $level_above] [lsort -unique $leaves]] {
       foreach name $group {
         set cell [get_cells $name]
+        if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} continue
         set master [get_property $cell ref_name]
         if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_R} slower]} {
           replace_cell $cell $slower
