@@ -55,11 +55,13 @@ foreach entry $::macro_clock_pins {
   [$buffer findITerm Y] connect $output
   [$macro findITerm $pin] connect $output
 
-  # Beside the pin edge, outside the keep-out; legalized below
-  set macro_box [$macro getBBox]
-  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-  set edge [expr {$side < 0 ? [$macro_box xMin] : [$macro_box xMax]}]
-  $buffer setLocation [expr {$edge + $side * round(2.0 * $dbu)}] $pin_y
+  # Beside the leaf, legalized below. Placed beside the pin, the buffer took
+  # its input over the wire from the leaf's net, up to 38 um, and the macros
+  # came 20 ps after the registers of their tree (r030: clk_mem registers from
+  # 291 ps, the macros up to 338 ps at the slow corner). The strong buffer
+  # drives that wire better than the leaf's net does.
+  lassign [$nearest getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x [expr {$leaf_y + [[$nearest getMaster] getHeight]}]
   $buffer setPlacementStatus PLACED
   utl::info FLW 31 "$macro_name $pin on $net_name, beside [$nearest getName] ([format %.1f [expr {$distance / double($dbu)}]] um away)"
 }
