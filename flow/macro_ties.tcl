@@ -7,8 +7,13 @@
 set block [ord::get_db_block]
 set merged 0
 set kept 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
   set ties [dict create]
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
