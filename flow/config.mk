@@ -77,10 +77,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Repair margins, in ps
 # At the first run on this outline (r009) the flow's estimates read hold at
 # the fast corner 10 ps better, and clk_lnk setup 8 ps worse, than the
-# sign-off's extraction. Repair works to 20 ps of hold and 40 ps of setup, so
-# the sign-off keeps about 10 ps of hold and r007's setup margin.
+# sign-off's extraction, so repair works to 20 ps of hold and the sign-off
+# keeps about 15 ps. The setup margin was 40 ps, and at 900 ps the routed
+# design then read 71 ps in the flow and 86 ps in the sign-off (r027). Every
+# ps of it costs setup repair area, so repair works to 25 ps, which leaves
+# the 900 ps grade about 55 ps at the sign-off.
 export HOLD_SLACK_MARGIN      = 20
-export SETUP_SLACK_MARGIN     = 40
+export SETUP_SLACK_MARGIN     = 25
 export TREE_SDC_FILE          = $(FLOW_SDC)
 export SHIFT_SDC_FILE         = $(PROJECT_DIR)/constraints/rpe_shift.sdc
 export CTS_ARGS               = -clk_nets {clk_lnk_root clk_mem_root clk_fab_root clk_ring_root} -max_skew 30

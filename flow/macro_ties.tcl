@@ -49,6 +49,10 @@ foreach macro $macros {
     }
     $keeper setLocation [expr {$sum_x / [llength $pairs]}] [expr {$sum_y / [llength $pairs]}]
     $keeper setPlacementStatus PLACED
+
+    # Design repair would give each pin its own tie again.
+    $keeper setDoNotTouch 1
+    $shared setDoNotTouch 1
     incr kept
   }
 }
