@@ -81,9 +81,8 @@ proc load_session {} {
     read_liberty $lib
   }
   read_def $def
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
 
+  # Parasitics of a routed database
   set spef_variable CHECK_SPEF_[string toupper $corner]
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
@@ -92,9 +91,10 @@ proc load_session {} {
       break
     }
   }
+  set spef ""
   if {[info exists ::env($spef_variable)]} {
-    read_spef $::env($spef_variable)
-    set parasitics "SPEF $::env($spef_variable)"
+    set spef $::env($spef_variable)
+    set parasitics "SPEF $spef"
   } elseif {$routed} {
     # The platform's layer values replace the rules' resistance and capacitance
     # when they are set ahead of extraction, so they are set only for estimates.
@@ -107,13 +107,31 @@ proc load_session {} {
     # from a written SPEF, so the parasitics go through one, as in the sign-off.
     set spef [file join [pwd] check_[pid].spef]
     write_spef $spef
-    read_spef $spef
-    file delete $spef
     set parasitics "extracted"
+  }
+
+  # Constraints
+  # The SDC counts port delays from a register near the clock's mean arrival.
+  # It finds that register only when the trees are marked as built and the
+  # parasitics are read, and otherwise counts from the clock's edge at the
+  # port. A routed database has its trees. The SPEF is read again after the
+  # SDC, because a load set once the SDC has asked for arrivals is not timed
+  # until then.
+  if {$spef ne ""} {
+    read_spef $spef
+    set ::clock_tree_built 1
+  }
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  if {$spef ne ""} {
+    read_spef $spef
   } else {
     source $::env(SET_RC_TCL)
     estimate_parasitics -placement
     set parasitics "placement estimate"
+  }
+  if {$parasitics eq "extracted"} {
+    file delete $spef
   }
   puts "note parasitics: $parasitics"
   return [list $mode $corner]
