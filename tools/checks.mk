@@ -84,7 +84,7 @@ checks:
 	echo "checks: all passed at $(GRADES)"
 
 checks-bad: check-bad-clock-skew check-bad-divided-clocks check-bad-cross-ratio check-bad-cross-ratio-page check-bad-mutant-proofs check-bad-utilization check-bad-vt-share check-bad-gate-placement check-bad-spare-cells \
-  check-bad-reset-xcheck check-bad-gate-xcheck check-bad-scan-shift check-bad-views check-bad-power-idle
+  check-bad-reset-xcheck check-bad-gate-xcheck check-bad-scan-shift check-bad-views check-bad-power-idle check-bad-endpoint-slack
 
 # Clock insertion and skew
 check-clock-skew:
@@ -274,9 +274,16 @@ check-bad-scan-shift: $(CHECKS_DIR)/scan/cells.v
 # Slack at the registers of ECO 1, a report for the run records with no limit
 ENDPOINTS ?= u_crc.verdict[19]* u_crc.verdict[40]* u_crc.verdict[61]* u_seqchk.ev_crc_err*
 
-.PHONY: endpoint-slack
+.PHONY: endpoint-slack check-bad-endpoint-slack
 endpoint-slack:
 	@mkdir -p $(CHECKS_DIR)
 	set -o pipefail; $(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/endpoint_slack.tcl) RUN_LOG_NAME_STEM=endpoint_slack \
 	  CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_MODES="$(CHECK_MODES)" CHECK_CORNERS="$(CHECK_CORNERS)" ENDPOINTS="$(ENDPOINTS)" \
 	  | tee $(CHECKS_DIR)/endpoint_slack.txt
+
+# The link reset's input delay counts from the clock edge, without the register
+# near the mean arrival. It needs a database with clock trees in CHECK_DEF.
+check-bad-endpoint-slack:
+	$(call expect_failure,endpoint_slack,$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/endpoint_slack.tcl) \
+	  RUN_LOG_NAME_STEM=bad_endpoint_slack CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_CORNERS=slow \
+	  CHECK_MODES="shift $(abspath tests/cases/checks/shift_inputs_at_edge.sdc)" ENDPOINTS="u_seqchk.ev_crc_err[0]*",from the clock edge$(comma) not the mean arrival$(comma) on 1 ports: rst_lnk_n)
