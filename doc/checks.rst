@@ -85,9 +85,12 @@ Three more checks run beside them:
        to a grade
    * - ``endpoint-slack``
      - ``scripts/endpoint_slack.tcl``
-     - a report of setup and hold slack at named registers, with no limit; it
-       fails only when a register is missing
-     - none, since it judges nothing
+     - a report of setup and hold slack at named registers and each path's
+       start, with no limit; it fails when a register is missing or, on a
+       database with trees, when an input delay on a clock that reaches
+       registers counts from the clock's edge
+     - ``check-bad-endpoint-slack``: ``shift_inputs_at_edge.sdc``, whose
+       ``rst_lnk_n`` delay has no reference register
 
 The idle testbench drives clk_lnk at 1.0 GHz. For each grade, ``make power-idle``
 compiles a copy of it in the grade's folder with clk_lnk's half cycle set to
@@ -182,6 +185,16 @@ via resistance, as the sign-off does, and writes a SPEF and reads it back before
 timing. Timed straight from the extraction, one clk_lnk sink of the routed design
 of r006 read 298 ps of insertion, where the SPEF gives 367 ps, and the sign-off
 reads the SPEF.
+
+The SDCs give every port delay against the register nearest the clock's mean
+arrival, and find that register only once the trees are marked as built and the
+parasitics are read. So with a SPEF or a routed database the session reads the
+parasitics first, marks the trees as built, reads the SDC and then the SPEF again,
+in the order that the sign-off uses. On a placed database the port delays count
+from the clock's edge at the port. Read the other way round on r029's ECO
+database, the test mode's input delays counted from that edge, and the hold from
+``rst_lnk_n`` to ``u_seqchk.ev_crc_err[0]`` read -32.1 ps at the slow corner,
+where the sign-off reads the pin's worst hold as +96.3 ps from another register.
 
 Every register and macro clock pin is a sink, and belongs to the balance group of
 each clock that reaches it. A macro's clock pins are its inputs that the Liberty
