@@ -86,9 +86,10 @@ export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 25
 export TREE_SDC_FILE          = $(FLOW_SDC)
 export SHIFT_SDC_FILE         = $(PROJECT_DIR)/constraints/rpe_shift.sdc
+# Leaf clusters
 # The tree builder drove most leaf clusters with BUFx16f (383 of them, 123 um2
-# of the tree's 290 in r034). BUFx12f drives a cluster of 20 flops within the
-# slew limit for a fifth less area.
+# of the tree's 290 in r034). With BUFx12f, which takes a fifth less area, the
+# trees took 974 cells and 220 um2, and no skew grew (r038).
 export CTS_ARGS               = -clk_nets {clk_lnk_root clk_mem_root clk_fab_root clk_ring_root} -max_skew 30 \
   -sink_clustering_buffer BUFx12f_ASAP7_75t_SL
 # The trees are balanced on a trial routing, and the flow withholds the
