@@ -565,3 +565,86 @@ row is a case as the reviewer put it, with what was done.
        ``ev_crc_err[k]`` in both modes at both grades.
      - ``make endpoint-slack`` on r029's ECO database with the sign-off's
        parasitics
+
+Area recovery review
+--------------------
+
+The area plan of release 1.4 (the plan, Area and utilization), the roll-in of
+ECO 2 and its proof, r029's reports and the first runs' scripts were reviewed
+by a reviewer who had no part in them. The reviewer timed each change on
+r029's database with placement estimates before and after, and worked the
+plan's figures through again. It found no fault in the rolled-in register's
+reset (it is unknown until the second edge of a link reset, the one-edge case
+of row M6) or in the spare cells' protection and reach (22.2 um against 25,
+14.6 um against 18 by the listed units), and confirmed that the new register
+joins a scan chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Macro clock buffers one level up their trees put 19 of 24 on one clk_mem
+       net, whose driver went from 29 to 87 ps of slew at the slow corner. Its
+       424 registers came 32 ps later, the data macros g_ram[0] to g_ram[5]
+       came later, not earlier, and 878 ends lost over 5 ps of hold at the fast
+       corner (``u_dataq.line_wptr[0]`` from 36.8 to 4.9 ps).
+     - major
+     - Dropped. Each macro buffer stands beside its leaf and drives the wire
+       to the macro pin.
+     - r031 (the flow stopped: clk_fab 80.4 ps with derates); r033 and r038,
+       own clock checks; r039's sign-off
+   * - N2
+     - Nothing in the plan lowered clk_lnk's insertion from 346 ps to the
+       planned 340 with derates. The overshoot that the plan blamed was the
+       flow's estimate, and trimming clk_lnk's delay cells would push the
+       ``dq_wdata`` to macro pairs from 75 to about 91 ps.
+     - minor
+     - The gates aim 4 ps early, and the leaf clusters take ``BUFx12f``;
+       clk_lnk's delay cells stay. The insertion still misses the margin
+       (not the limit), and the README lists it.
+     - own clock checks of r033, r034, r038 and r039
+   * - N3
+     - The hold buffers drive weakly: above 15 fF at the slow corner an HB cell
+       passes the 320 ps slew limit, 75 of r029's hold buffers drove more
+       than that, and an HB4's delay moves three times as much with load as a
+       ``BUFx2``'s, which widens the gap between the flow's hold and the
+       sign-off's.
+     - minor
+     - Design repair after hold repair mends any slew that an HB cell breaks,
+       and hold is judged at the sign-off in both modes.
+     - r038's final report (no slew violator, worst slew 83 ps inside the
+       limit); r039's sign-off, electrical and hold in both modes
+   * - N4
+     - The trial's savings rested on no run record, left out r029's 959 hold
+       buffers after global routing and had every weak cell free, while the
+       bound is now 52.0%.
+     - minor
+     - The trial and every run after it are recorded, and the saving is
+       measured on routed designs.
+     - r030 to r038 records; r039's utilization check
+   * - N5
+     - Figures in the plan did not add up (the area column's rounding, the
+       fewer hold cells, the hold buffers' delay ratios, the split of the hold
+       buffers by load).
+     - minor
+     - Corrected in the plan from the DEF.
+     - ``make area-classes``
+   * - N6
+     - The roll-in proof allowed every register to pair with its complement,
+       its bad input ran in no target, and the documents did not say what it
+       covers.
+     - minor
+     - The proof's copy of the netlist holds the one rolled-in register in
+       complement between two inverters, and every other register pairs with
+       one polarity. ``make signoff`` runs the bad input. The proof covers the
+       synthesized netlist of the mainline against ECO 2's patched copy of
+       5c6a6a2, synthesized again; the routed netlist is proved against the
+       mainline RTL by the sign-off's equivalence check.
+     - ``make equiv-rollin`` (EQUIVALENT) and ``check-bad-equiv-rollin``
+       (NOT-EQUIVALENT) in r039

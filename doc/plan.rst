@@ -1341,7 +1341,8 @@ reaches. The Vt mix is the share of LVT, RVT and SLVT area in 1.3.1.
      -
      -
 
-Release 1.2 was already at 53.23%, so the 900 ps layout of 1.3 did not cost
+The rows are rounded, and the total is the script's sum. Release 1.2 was
+already at 53.23%, so the 900 ps layout of 1.3 did not cost
 the area that its timing might suggest. The 72 um2 between the two releases
 are the 540 spare cells (71.4 um2). Logic, flops and repair moved by a few um2
 each, and the trees lost 19 um2 when the divided trees were trimmed. The
@@ -1350,50 +1351,62 @@ From 1.4 it holds the design to the specification's 52.0%, and to 50% at the
 low end.
 
 Hold buffers are the largest class that the layout adds: 7,733 cells and
-609 um2, 5.6% of the total. About 3,900 of them sit in chains of five to seven
-``BUFx2`` ahead of the macros' inputs, which need 50 ps of hold at every
-corner, about 1,900 are single buffers ahead of scan inputs, and 1,500 pad
-short register-to-register paths. The kit has hold buffers (``HB1xp67`` to
-``HB4xp67``, 31 to 89 ps at the slow corner) that give three to five times
-the delay of a ``BUFx2`` for 0.8 to 1.4 times its area, but the flow's list
-of barred weak cells (``*xp*``) held them out of repair.
+609 um2, 5.6% of the total. About 3,960 of them sit in chains of one to nine
+cells ahead of the macros' inputs, which need 50 ps of hold at every corner
+(975 of them ``BUFx4``), about 1,740 ahead of scan inputs and about 1,980 on
+other paths. The kit's hold buffers (``HB1xp67`` to ``HB4xp67``) give 1.3 to
+3.2 times the delay of a ``BUFx2`` at the slow corner, and 1.2 to 2.8 times at
+the fast one, for 0.8 to 1.4 times its area, but the flow's list of barred
+weak cells (``*xp*``) held them out of repair.
 
 Measures
 ~~~~~~~~
 
-Each measure was tried on r029's database after the trees, before the first
-run. The trial took out every hold buffer, repaired hold again and then
-recovered area, with no cell barred, so its downsizing could also use the
-weak cells that the flow keeps barred. Its figures are in r030's record.
+The first measure was tried on r029's database after the trees, before the
+first run: with its hold buffers removed and hold repaired again, 6,774
+buffers and 522 um2 became 3,628 cells and 272 um2 (r030's record). The
+planned measures and what the runs made of them:
 
-.. list-table:: Measures and their expected saving
+.. list-table:: Measures and their saving in the routed design
    :header-rows: 1
 
    * - measure
-     - trial on r029's trees
-     - expected in the routed design
-   * - the kit's hold buffers free for hold repair, other weak cells still barred
-     - 6,774 buffers and 522 um2 became 3,628 cells and 272 um2
-     - about -290 um2 (609 um2 of hold cells become about 320)
-   * - after the trees, cells on paths with more slack than the 40 ps setup
-       margin made smaller or of a higher Vt, spares kept, then hold repaired again
-     - -116 um2, then +28 um2 of hold cells
-     - under -90 um2, since the weak cells stay barred
-   * - total
-     -
-     - about -380 um2, 10,460 um2 or 51.7%
+     - expected
+     - measured
+   * - the kit's hold buffers free for hold repair, the other weak cells
+       still barred
+     - about -290 um2
+     - -260 um2 (r030: 7,733 cells and 609 um2 became 4,953 and 349)
+   * - cells with more than the setup margin downsized after the trees, hold
+       repaired again
+     - under -90 um2
+     - none: setup repair at global routing took it back (r030), so the step
+       was dropped
+   * - one tie cell a macro and value, kept from design repair
+     - -33 um2
+     - -33 um2 (r034: 772 ties became 16)
+   * - setup repaired to 25 ps in place of 40 (the 900 ps grade read 15 ps
+       better at the sign-off than in the flow in r027)
+     - some of the 190 um2 of setup buffers and upsizing
+     - -13 um2 (r034)
+   * - leaf clusters driven by ``BUFx12f`` in place of ``BUFx16f``
+     - about -23 um2
+     - -70 um2 (r038: 1,276 tree cells and 290 um2 became 974 and 220)
 
-Synthesis stays as it is. The netlist is mapped for 900 ps, but release 1.2's
-logic, mapped for 1.0 GHz, was within 15 um2 of 1.3.1's, so mapping each path
-class to its own period would save little. The spares, their groups and the
-reach rule stay as in 1.3.1.
+Two other tries saved nothing and were dropped: the scan chains ordered tile
+by tile, against the hold buffers ahead of scan inputs (r036), and the macro
+clock buffers one level up their trees (r031, review row N1). Synthesis stays
+as it is. The netlist is mapped for 900 ps, but release 1.2's logic, mapped
+for 1.0 GHz, was within 15 um2 of 1.3.1's, so mapping each path class to its
+own period would save little. The spare cells, their groups and the reach
+rule stay as in 1.3.1. The rule placed 38 groups (570 cells) in r034 to r039,
+two more than in 1.3.1, since the placement of the DRAM dispatcher's
+registers changed.
 
-The setup margin bounds the downsizing, so the 900 ps grade keeps about the
-40 ps that the flow repairs to, against +80.4 ps in 1.3.1. Hold is repaired
-to the same 20 ps margin at the fast corner after the downsizing, so fewer
-hold cells do not mean less hold slack. A hold buffer has a larger delay
-spread between corners than a ``BUFx2``, and that spread falls on paths with
-setup slack to spare, since hold repair only pads paths that meet setup.
+Hold is repaired to the same 20 ps margin at the fast corner, in both modes.
+A hold buffer has a larger delay spread between corners than a ``BUFx2``, and
+that spread falls on paths with setup slack to spare, since hold repair only
+pads paths that meet setup.
 
 Clock margins
 ~~~~~~~~~~~~~
@@ -1413,10 +1426,12 @@ lockup latch on clk_fab (286 and 272 ps). In the functional mode the two sit
 in different groups. Each macro clock pin has a buffer beside it, driven from
 the input net of the nearest leaf cell. That leaf is up to 38 um away from a
 data macro's pin, and the macros came 15 to 30 ps after the registers around
-them. The first measure drives the macro buffers from one level higher in
-their tree, which takes a buffer stage off the macros and leaves the latest
-test-mode sink a clk_lnk register. It also moves the macros' capture edge
-earlier, which eases their 50 ps of input hold.
+them. The plan was to drive the macro buffers from one level higher in their tree.
+That overloaded one clk_mem net and moved a header macro from the latest
+sink to the earliest (r031, review row N1). Each macro buffer now stands
+beside its leaf and drives the wire to the macro pin (r033), and with the
+leaf clusters on ``BUFx12f`` the macros' pairs came to 65 ps and the test
+mode's group to 75 ps (r038, the own check's extraction).
 
 clk_lnk's insertion follows the balance. The trees meet at the mean of the
 latest ratio tree, clk_mem's (315.5 ps in r029), and delay cells ahead of
@@ -1424,17 +1439,19 @@ clk_lnk's root stop within 7 ps of it. In r029 the last cell overshot to
 321.6 ps, and the latest clk_lnk register, a staging ring register behind its
 gate, came 7 ps later still (329 ps, 346 with derates). The gates are balanced
 against the middle of clk_lnk's registers and only moved up a level when 12
-ps late. Both steps are at the margin, and a second run is planned to
-tighten them if the first leaves clk_lnk's insertion above 340 ps.
+ps late. From r032 on they aim 4 ps before the middle. The insertion still
+read 332 to 346 ps with derates between runs (r033, r034, r038), its latest
+sinks staging ring registers behind their gates, so the planned 10 ps margin
+is not met (see the release run's record).
 
-The tree cells stay as in 1.3.1, so the margins cost no clock power beyond
-the macro buffers' longer input wires, under 0.01 mW.
+The margins cost no tree cells: the macro buffers moved, and the leaf
+clusters took smaller cells, which also draw less clock power.
 
 Power
 ~~~~~
 
 The power goals are 1.3.1's totals, 89.25 mW at 1.0 GHz and 99.02 mW at
 900 ps (r029), with the clock tree within 4.0 and 4.45 mW and the flops within
-8.0 and 8.9 mW, as at 1.3. Fewer and smaller cells switch less: 4,100 fewer
-hold cells on data that toggles at the workload, and downsized logic. The
-tree and the flops are unchanged.
+8.0 and 8.9 mW, as at 1.3. Fewer and smaller cells switch less: about 2,600
+fewer hold cells on data that toggles at the workload, and smaller leaf
+buffers in the trees. The flops are unchanged.
