@@ -74,7 +74,7 @@ ROLLIN_COMMIT    := 5c6a6a2
 ROLLIN_DIR       := $(BUILD)/rollin
 ROLLIN_REGISTERS := tests/cases/rollin_registers.txt
 ROLLIN_GOLDEN    := $(ROLLIN_DIR)/golden
-ROLLIN_FAULT     := tests/faults/crc_check_late_removed.patch
+ROLLIN_FAULT     := tests/faults/crc_count_gated.patch
 
 .PHONY: equiv-rollin rollin-proof check-bad-equiv-rollin
 
@@ -101,7 +101,9 @@ rollin-proof: $(ROLLIN_GOLDEN)/rpe.v
 equiv-rollin: $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory rollin-proof
 
-# Bad input: the mainline with the late copy read nowhere, as in release 1.3
+# Bad input: the mainline with the count gated by the check again, as in
+# release 1.0.1. (With the late copy read nowhere, synthesis drops the
+# register, and the proof's copy has none to rename.)
 $(ROLLIN_DIR)/fault/rpe.v: $(STAMPS)/synth
 	rm -rf $(ROLLIN_DIR)/fault
 	mkdir -p $(ROLLIN_DIR)/fault/src
