@@ -104,7 +104,7 @@ equiv-rollin: $(SYNTH_NETLIST)
 # Bad input: the mainline with the count gated by the check again, as in
 # release 1.0.1. (With the late copy read nowhere, synthesis drops the
 # register, and the proof's copy has none to rename.)
-$(ROLLIN_DIR)/fault/rpe.v: $(STAMPS)/synth
+$(ROLLIN_DIR)/fault/rpe.v: $(STAMPS)/synth $(ROLLIN_FAULT)
 	rm -rf $(ROLLIN_DIR)/fault
 	mkdir -p $(ROLLIN_DIR)/fault/src
 	cp -r rtl $(ROLLIN_DIR)/fault/src/
