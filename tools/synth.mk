@@ -104,7 +104,10 @@ equiv-rollin: $(SYNTH_NETLIST)
 # Bad input: the mainline with the count gated by the check again, as in
 # release 1.0.1. (With the late copy read nowhere, synthesis drops the
 # register, and the proof's copy has none to rename.)
-$(ROLLIN_DIR)/fault/rpe.v: $(STAMPS)/synth $(ROLLIN_FAULT)
+$(STAMPS)/rollin-fault: FORCE
+	$(call stamp,$(ROLLIN_FAULT))
+
+$(ROLLIN_DIR)/fault/rpe.v: $(STAMPS)/synth $(STAMPS)/rollin-fault
 	rm -rf $(ROLLIN_DIR)/fault
 	mkdir -p $(ROLLIN_DIR)/fault/src
 	cp -r rtl $(ROLLIN_DIR)/fault/src/
