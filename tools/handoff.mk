@@ -30,7 +30,8 @@ HANDOFF_LIBERTY    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF
 HANDOFF_TOP_SDC    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rpe_$(mode)_$(corner)_top.sdc))
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/rpe.gds $(HANDOFF_DIR)/rpe.v $(HANDOFF_DIR)/rpe.lef $(HANDOFF_DIR)/rpe_pins.csv \
-  $(HANDOFF_SDC) $(HANDOFF_SOURCE_SDC) $(HANDOFF_TOP_SDC) $(HANDOFF_DIR)/rpe.spef $(HANDOFF_LIBERTY)
+  $(HANDOFF_SDC) $(HANDOFF_SOURCE_SDC) $(HANDOFF_TOP_SDC) $(HANDOFF_DIR)/rpe.spef $(HANDOFF_LIBERTY) \
+  $(HANDOFF_DIR)/rpe_scan_chains.txt
 
 # laypnr on a views script, on the final database, with the flow's environment
 HANDOFF_RUN = $(ORFS) FLOW_VARIANT=$(HANDOFF_VARIANT) run VIEW_DATABASE=$(abspath $(HANDOFF_RESULTS))/6_final.odb
@@ -87,6 +88,15 @@ $(foreach mode,$(HANDOFF_GRADED_MODES),$(HANDOFF_DIR)/rpe_$(mode)_source.sdc): $
 	test "$$(grep -c '^source .* rpe_func_source\.sdc\]$$' $@.next)" = 1
 	! grep -q 'rpe_func\.sdc' $@.next
 	mv $@.next $@
+
+# Scan chains as stitched, each chain's flops from scan_in to scan_out, for
+# the test pattern flow
+HANDOFF_SCAN_LIST := $(FLOW_REPORTS)/asap7/rpe/base/scan_chains.txt
+
+$(HANDOFF_DIR)/rpe_scan_chains.txt: $(HANDOFF_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	test -s $(HANDOFF_SCAN_LIST)
+	cp $(HANDOFF_SCAN_LIST) $@
 
 # Pin order
 $(HANDOFF_DIR)/rpe_pins.csv: $(HANDOFF_RESULTS)/6_final.def scripts/pin_table.py
