@@ -36,7 +36,7 @@ crashes and a report that has no verdict all count as failures, never as a pass.
    * - ``check-utilization``
      - ``scripts/utilization.tcl``
      - ``CHECK_DEF``, the outline in ``flow/outline.tcl``
-     - 50% to 54%
+     - 50% to 52%
    * - ``check-vt-share``
      - ``scripts/vt_share.tcl``
      - ``CHECK_DEF``
@@ -318,7 +318,8 @@ core area of the L. Fill and decap cells are left out, because they only occupy
 what placement left free. The core area is taken from ``flow/outline.tcl``, and
 the check first makes sure that the database's die is that outline. With the
 outline of 165.5 x 148 um less the 55 x 65 um notch, the core is 20,232 um2, so
-the window of 50% to 54% is 10,116 to 10,925 um2 of cells, spares and macros.
+the window of 50% to 52% is 10,116 to 10,520 um2 of cells, spares and macros (up
+to release 1.3.1 the check allowed 54%, 10,925 um2).
 
 Run it with ``make check-utilization``. It works on a placed or a final database.
 
@@ -533,7 +534,7 @@ expected reason.
      - clk_lnk timed at 1000 ps, not at the 900 ps grade
    * - ``check-bad-utilization``
      - ``utilization_sparse.def``, three macros and a few cells on the L
-     - utilization outside 50% to 54%
+     - utilization outside 50% to 52%
    * - ``check-bad-vt-share``
      - ``vt_slvt_heavy.def``, two SLVT cells in five, with fill, decap and a tap
        that must not count
