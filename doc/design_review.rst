@@ -531,7 +531,11 @@ row is a case as the reviewer put it, with what was done.
      - minor
      - The plan lists all of these and says that the patterns must model the
        spare flop as loading on shift, or mask ``ev_crc_err`` in capture.
-     - not covered: no test pattern generation runs for this block
+       Closed by release 1.4, where the register is mainline RTL
+       (``u_seqchk.crc_check_en_late``) and a scan flop of chain 1.
+     - r039: the stitch report and the hand-off's ``rpe_scan_chains.txt``
+       (chain 1), and the scan check, which shifts every chain on the final
+       netlist; no test pattern generation runs for this block
    * - M4
      - The plan's "about a picosecond" on leaf 7 was an estimate, while the
        test mode's clk_lnk skew in 1.3 was 79 ps with derates against 80.

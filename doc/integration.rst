@@ -6,6 +6,37 @@ This page gives what the top-level owner and the neighbours need. The ports and
 their rules are in the interface specification, and the reasons behind the
 numbers are in the design plan.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the same block at 1.3.1's outline, pins, pin
+order and macro placement, on the same floorplan scripts. Its RTL carries ECO
+2's rule as mainline logic (the check enable's copy one cycle late,
+``u_seqchk.crc_check_en_late``), and its area came down from 53.58% to 51.92%
+of the core. The release is the database of run r039, signed off at both
+grades with nothing pending.
+
+For the top this means:
+
+- Take the netlist, SPEF, GDS, both grades' timing models and constraints and
+  the scan chain list of 1.4 from one ``make handoff``. Placement and routing
+  are new throughout, so every view changes, and a top that runs LVS or
+  equivalence against the block must read the new netlist. The netlist has
+  one more flop than 1.3's (10,385), ``crc_check_en_late``, and the spare flop
+  that held it in 1.3.1 is gone with the old layout.
+- Ports, pin shapes, pin order, the pin table, the outline, the notch and
+  the supplies are unchanged (ABSTRACTDIFF), so the top's floorplan and
+  routing to the block's pins stand.
+- The models are written again from r039's database. MODELS
+- The scan chains are stitched again with the new placement, and
+  ``crc_check_en_late`` is a member of chain 1. The hand-off's
+  ``rpe_scan_chains.txt`` lists each chain's flops from ``scan_in`` to
+  ``scan_out``, and the test pattern flow must read it in place of 1.3's
+  chains. No register of the block is outside the chains now, so 1.3.1's
+  note on the spare flop no longer applies.
+- Power at the workload is 87.95 mW at 1.0 GHz and 97.58 mW at 900 ps, 1.3 and
+  1.4 mW below 1.3.1's, and the IR drop is that of 1.3.1.
+
 Release 1.3.1
 -------------
 

@@ -16,6 +16,13 @@ if {[catch {lassign [load_session] mode corner} message]} {
 # Set after the SDC is read, which runs in this scope and may use the same names.
 set insertion_limits {clk_lnk 350 divided 420}
 set skew_limit 80
+
+# Planned margins inside the limits, reported beside each figure
+set insertion_margin 10
+set skew_margin 5
+proc margin {value limit planned} {
+  format "margin %.0f ps of %d planned" [expr {$limit - $value}] $planned
+}
 set ratio_clocks {clk_lnk clk_mem clk_fab}
 
 # The divider flops are the sources of the generated clocks, not data registers,
@@ -143,8 +150,9 @@ foreach {label arrivals} [list without $plain with $derated] {
       set limit -
       set result report
     }
+    set note [expr {$limit eq "-" ? "" : "[margin [format %.0f $latest] $limit $insertion_margin], "}]
     row $mode $corner $label "insertion, $tree tree" $count [format %.0f $latest] $limit $result \
-      "latest $worst"
+      "${note}latest $worst"
   }
 }
 set stray [lsort -unique [dict values $trees]]
@@ -190,7 +198,7 @@ dict for {clock members} $groups {
     set skew [expr {$latest - $earliest}]
     row $mode $corner $label "skew, $clock group" [llength $members] \
       [format %.0f $skew] $skew_limit [judge [expr {$skew <= $skew_limit}]] \
-      "latest [format %.0f $latest] $latest_pin, earliest [format %.0f $earliest] $earliest_pin"
+      "[margin [format %.0f $skew] $skew_limit $skew_margin], latest [format %.0f $latest] $latest_pin, earliest [format %.0f $earliest] $earliest_pin"
   }
 }
 
@@ -221,7 +229,7 @@ foreach key [lsort [dict keys $worst]] {
   set capture_times [lmap value [dict get $arrivals $capture_pin] { format %.0f $value }]
   row $mode $corner $label "skew, $launch to $capture pairs" [dict get $counts $key] \
     [format %.0f $skew] $skew_limit [judge [expr {$skew <= $skew_limit}]] \
-    "launch [join $launch_times /] $launch_pin, capture [join $capture_times /] $capture_pin"
+    "[margin [format %.0f $skew] $skew_limit $skew_margin], launch [join $launch_times /] $launch_pin, capture [join $capture_times /] $capture_pin"
 }
 
 puts "session done"
