@@ -1,6 +1,11 @@
 ECO 2: the CRC check at a write of LNK_CTRL, in spare cells
 ===========================================================
 
+This page is the record of release 1.3.1, which is built from commit 5c6a6a2
+(``make signoff`` there rebuilds it, the ECO included). From release 1.4 the
+rule is part of the mainline RTL (``u_seqchk.crc_check_en_late``), and the
+ECO's patch, configurations and flow stage are no longer in the repository.
+
 Release 1.3.1 is release 1.3 (commit cc5b55e) with one metal-only change. With
 the CRC check enabled, every packet is judged as release 1.0.1 judged it, the
 packet at a write of ``LNK_CTRL`` bit 0 included. The rule and its table are in

@@ -25,9 +25,15 @@ For the top this means:
   one more flop than 1.3's (10,385), ``crc_check_en_late``, and the spare flop
   that held it in 1.3.1 is gone with the old layout.
 - Ports, pin shapes, pin order, the pin table, the outline, the notch and
-  the supplies are unchanged (ABSTRACTDIFF), so the top's floorplan and
-  routing to the block's pins stand.
-- The models are written again from r039's database. MODELS
+  the supplies are unchanged, so the top's floorplan and routing to the
+  block's pins stand. Against 1.3.1's views the pin table is identical and
+  the LEF is identical outside its obstructions. These still cover the L on
+  M1 to M7 and differ only where the routing near the edges differs, under
+  the top's own layers (r039).
+- The models are written again from r039's database. clk_lnk's minimum
+  period in the slow models falls from 842.1 to 838.1 ps (835.1 ps at the
+  900 ps grade), and clk_lnk's insertion is that of 1.3.1 (346 ps with
+  derates), with the divided trees earlier (345 against 359 ps).
 - The scan chains are stitched again with the new placement, and
   ``crc_check_en_late`` is a member of chain 1. The hand-off's
   ``rpe_scan_chains.txt`` lists each chain's flops from ``scan_in`` to

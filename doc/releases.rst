@@ -155,3 +155,34 @@ release bars. ``make signoff`` at 5c6a6a2 rebuilds it. Open: the new acceptance
 path is the block's worst at both grades, the spare flop is outside the scan
 chains and no pattern generation was run (review row M3), and group g23 is
 spent.
+
+Release 1.4
+-----------
+
+Built from commit f33de13 and signed off by r039 (``runs/r039-release-1.4.rst``),
+a clone started at af8cb0b whose later commits change only the roll-in
+proof's rules and the hand-off's scan list. ECO 2's rule is mainline RTL: the
+sequence checker keeps the check enable one cycle late
+(``u_seqchk.crc_check_en_late``, a scan flop of chain 1), proved equal to ECO
+2's patched copy of 5c6a6a2. The layout is new, at 1.3.1's outline, pins, pin
+order and macro placement, and its area came down from 53.58% to 51.92% of the
+core: the kit's hold buffers in hold repair, one tie cell a macro, setup
+repaired to 25 ps and leaf clusters on ``BUFx12f`` (runs r030 to r038).
+
+=================  ==========================================  ============
+figure (r039)      1.0 GHz                                     900 ps
+=================  ==========================================  ============
+setup slack        +171.1 ps (``u_packer.line_rows[12]``)      +74.1 ps
+hold slack         +17.1 ps, both modes                        the same
+power, idle        87.951 mW, 76.388 mW                        97.585 mW,
+                                                               84.757 mW
+clocks             clk_lnk insertion 346 ps, skew 71 ps,       the same
+                   test mode 75 ps, with derates
+area               10,503.8 um2, 51.92%, 43,291 cells,         the same
+                   SLVT 6.53%
+IR drop            1.23% VDD                                   1.37% VDD
+=================  ==========================================  ============
+
+Both configurations gave SIGNOFF PASS with nothing pending, and 30 checks
+each with the release bars. Open: clk_lnk's insertion is 4 ps inside its limit
+against the planned 10, and no test pattern generation was run.

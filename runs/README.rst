@@ -310,6 +310,86 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 0
      - 54,124 placed
      - 52.9%
+   * - r030
+     - aee5c4e, the kit's hold buffers and downsizing after the trees
+     - routed; sign-off not started (the roll-in proof refused its job)
+     - +60.7 in the flow
+     - 0
+     - not read
+     - none over the real tracks
+     - 0
+     - 47,703 with taps
+     - 52.4%
+   * - r031
+     - b8225a1 (a trial commit, not kept), macro clock buffers one level up
+     - routed; the routed-database stage stopped (clk_fab 80.4 ps with derates)
+     - not read
+     -
+     -
+     - none over the real tracks
+     - 0
+     - 47,539 with taps
+     - 52.4%
+   * - r032
+     - b5cbbf0, ties merged, gates aimed early
+     - routed
+     - +60.4 in the flow
+     - 0
+     - not read
+     - none over the real tracks
+     - 0
+     - 47,815 with taps
+     - 52.5%
+   * - r033
+     - dbc03d2, macro clock buffers beside the leaf
+     - routed; own clock check (clk_lnk to clk_mem pairs 81 ps, FAIL)
+     - +62.4 in the flow
+     - 0
+     - not read
+     - none over the real tracks
+     - 0
+     - 47,699 with taps
+     - 52.4%
+   * - r034
+     - ba37262, ties kept, setup repaired to 25 ps (r035, a trial commit ff6b2be not kept, the same layout)
+     - routed; own clock check
+     - +38.8 in the flow
+     - 0
+     - not read
+     - none over the real tracks
+     - 0
+     - 46,926 with taps
+     - 52.2%
+   * - r036
+     - f7f175d (a trial commit, not kept), scan chains by tile
+     - routed
+     - +37.4 in the flow
+     - 0
+     - not read
+     - none over the real tracks
+     - 0
+     - 47,100 with taps
+     - 52.4%
+   * - r038
+     - b5f3698, leaf clusters on BUFx12f
+     - routed; own clock check
+     - +64.9 in the flow
+     - 0
+     - not read
+     - none over the real tracks
+     - 0
+     - 46,852 with taps
+     - 51.9%
+   * - r039
+     - af8cb0b to f33de13, release 1.4 (r038's layout)
+     - whole sign-off of both grades and ``--release``, SIGNOFF PASS; own checks, hand-off and top trial
+     - +74.1 at 900 ps
+     - 0
+     - +17.1
+     - none over the real tracks
+     - 0
+     - 43,291 (sign-off count)
+     - 51.9%
 
 From r004 on, slack is after routing with extracted parasitics and propagated
 clocks (from r023 on at the 900 ps grade, which the layout is built for), and overflow counts tracks over the reduced capacity of global routing
@@ -336,4 +416,9 @@ report ``r021-cross-ratio.rst``, ``r022-release-1.2.rst`` with
 ``r027-release-1.3.rst`` with ``r027-cross-ratio.rst`` and
 ``r027-cross-ratio-900ps.rst``, ``r028-eco2-trial.rst``,
 ``r029-release-1.3.1.rst`` with ``r029-cross-ratio.rst`` and
-``r029-cross-ratio-900ps.rst``.
+``r029-cross-ratio-900ps.rst``, ``r030-hold-cells.rst``,
+``r031-macro-taps-one-level-up.rst``, ``r032-ties-and-gate-aim.rst`` (with r033),
+``r034-ties-kept-setup-margin.rst`` (with r035), ``r036-scan-order-by-tile.rst``,
+``r038-leaf-clusters.rst``, ``r039-release-1.4.rst`` with ``r039-cross-ratio.rst``
+and ``r039-cross-ratio-900ps.rst``. r037 was a release run at r034's commit,
+stopped for r038.

@@ -1,7 +1,7 @@
 r031: macro clock buffers one level up (stopped)
 ================================================
 
-r030's settings plus one change: each macro clock buffer took its input from
+r030's settings plus one change (trial commit b8225a1, not kept): each macro clock buffer took its input from
 one level above the nearest leaf of its tree, to take a buffer stage off the
 macros, the latest sinks of clk_mem and of the test mode's group (r029: 342 ps
 at the slow corner, test-mode skew 79 ps with derates against 80).

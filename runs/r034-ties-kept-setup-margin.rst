@@ -4,7 +4,7 @@ r034: ties kept, setup repaired to 25 ps
 r034 (ba37262) keeps the merged macro ties under ``dont_touch`` and repairs
 setup to 25 ps in place of 40. In r027 the 900 ps grade read 71 ps in the
 flow's final report and 86 ps at the sign-off, so 25 ps in the flow leaves
-the grade about 55 ps at the sign-off. r035 (ff6b2be) added a change that
+the grade about 55 ps at the sign-off. r035 (trial commit ff6b2be, not kept) added a change that
 took the macro buffers one level up, at most two on a net; its layout is r034's
 to the figure, since no buffer met the condition, and the change was dropped.
 

@@ -18,8 +18,9 @@ the south edge and the header macros on the west edge.
 
 ## Release 1.4
 
-Release 1.4 is built from commit af8cb0b and signed off by run r039, which
-gives every figure below. It carries ECO 2's rule in the RTL (the check
+Release 1.4 is built from commit f33de13 and signed off by run r039 (a clone
+started at af8cb0b; the commits between change only the roll-in proof's
+rules and the hand-off's scan list), which gives every figure below. It carries ECO 2's rule in the RTL (the check
 enable's copy one cycle late, `u_seqchk.crc_check_en_late`, now a scan flop)
 and recovers area at 1.3.1's outline, pins and macro placement. Paths into
 the SRAM macros rest on their typical-only views, so those slacks, the power
@@ -30,16 +31,16 @@ and the IR drop are estimates.
 | setup, both modes and corners | met, 3% uncertainty | +171.1 ps (`u_packer.line_ptr[2]` to `line_rows[12]`, slow corner) | +74.1 ps (the same path) |
 | hold, both modes and corners | met, 10 ps uncertainty | +17.1 ps (fast corner, a scan input in test mode) | the same |
 | throughput, ack latency | 1000 beats per 1000 cycles; 10 cycles | 1000; 7, also on the final netlist | 1000; 7 |
-| insertion, slow corner, with derates | 350 ps clk_lnk, 420 ps divided (plan: 10 ps inside) | CLKINS | the same tree |
-| skew with derates | 80 ps (plan: 5 ps inside) | CLKSKEW | the same tree |
-| skew with derates, scan test mode | 80 ps (plan: 5 ps inside) | SHIFTSKEW | the same tree |
-| SLVT share | at most 28% | SLVT | the same cells |
+| insertion, slow corner, with derates | 350 ps clk_lnk, 420 ps divided (plan: 10 ps inside) | 346 ps clk_lnk (4 ps inside), 345 ps divided (1.3.1: 346, 359) | the same tree |
+| skew with derates | 80 ps (plan: 5 ps inside) | clk_lnk 71, clk_mem 67, clk_fab 57, clk_ring 45 ps; pairs at most 65 ps (1.3.1: 71, 73, 58, 44; 75) | the same tree |
+| skew with derates, scan test mode | 80 ps (plan: 5 ps inside) | 75 ps (1.3.1: 79) | the same tree |
+| SLVT share | at most 28% | 6.53% of 43,291 cells | the same cells |
 | utilization | 50 to 52% | 51.92% (10,503.8 um2; 1.3.1: 53.58%) | the same |
 | static IR drop | 2% per rail | 1.23% VDD | 1.37% VDD |
-| spare cells | within 25 um of every row point, 18 um of the likeliest changes' registers | SPARES | the same |
-| scan | 8 chains, all shift | SCAN | the same |
+| spare cells | within 25 um of every row point, 18 um of the likeliest changes' registers | 38 groups, 570 cells, every row point within 19.8 um of a complete group | the same |
+| scan | 8 chains, all shift | 8 chains of 1,293 to 1,297 flops shift on the final netlist; `crc_check_en_late` in chain 1 | the same |
 | power at the workload (goals) | 89.25 mW; clock tree 4.0; flops 8.0 (900 ps: 99.02; 4.45; 8.9) | 87.95 mW; 3.65 mW; 7.87 mW | 97.58 mW; 4.04 mW; 8.73 mW |
-| idle power | | IDLE1 | IDLE9 |
+| idle power | | 76.39 mW | 84.76 mW |
 
 `signoff/rpe.toml` and `signoff/rpe_900ps.toml` give SIGNOFF PASS on the same
 database with nothing pending (29 groups each), and `--release` passes on
@@ -66,7 +67,7 @@ Closed in 1.4:
 
 Open in 1.4:
 
-- INSOPEN
+- clk_lnk's insertion is 346 ps with derates, 4 ps inside its limit against the planned 10; its latest sinks are staging ring registers behind their gates (r039).
 - The spare rule placed 38 groups (570 cells) where 1.3.1 had 36 (540).
 - About 2,000 single hold buffers stand ahead of scan inputs, on links
   whose next flop takes a later clock; ordering the chains by tile did not
