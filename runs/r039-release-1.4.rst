@@ -310,7 +310,21 @@ identical, and the LEF is identical outside its obstructions, line for line
 20,638 um2 a layer in 1.3.1, 20,188 to 20,623 in 1.4) and differ only in the
 routing near the edges, under the top's layers.
 
-TOPTRIAL
+``make top-trial`` placed the views at the scratch top at both grades and
+passed every part::
+
+   TOP TRIAL GEOMETRY PASS
+   TOP TRIAL ACCESS PASS
+   TOP TRIAL TIMING PASS, laypnr, 1000ps grade
+   TOP TRIAL TIMING PASS, OpenSTA, 1000ps grade
+   TOP TRIAL TIMING PASS, laypnr, 900ps grade
+   TOP TRIAL TIMING PASS, OpenSTA, 900ps grade
+   TOP TRIAL ROUTE PASS
+
+The models read the port groups' setup from 1.7 ps worse to 0.9 ps better
+than flat timing of the block's netlist and SPEF, and hold from 4.9 to 0.2 ps
+worse (1.3.1: -2.1 to +0.7, and -4.8 to -0.1), so no model is optimistic
+about hold.
 
 What was not checked
 --------------------
