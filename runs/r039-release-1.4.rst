@@ -326,6 +326,43 @@ than flat timing of the block's netlist and SPEF, and hold from 4.9 to 0.2 ps
 worse (1.3.1: -2.1 to +0.7, and -4.8 to -0.1), so no model is optimistic
 about hold.
 
+Endpoint slack in test mode
+---------------------------
+
+The own endpoint-slack script timed the test mode's input ports from the
+clock edge at the port, where the constraints count from the registers' mean
+clock arrival once the trees are built. Its session now reads the parasitics
+and marks the trees as built before the constraints, as the sign-off does
+(5ec9d43). On r029's ECO database, shift mode, the D pin of
+``u_seqchk.ev_crc_err[0]``, with the sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, check
+     - before
+     - after
+     - sign-off
+   * - slow, hold
+     - -32.1 ps (from ``rst_lnk_n``)
+     - +96.3 ps (from ``u_crc.verdict[20]``)
+     - +96.3 ps
+   * - fast, hold
+     - -57.2 ps
+     - +36.8 ps (from ``u_crc.verdict[20]``)
+     - +36.8 ps
+   * - slow, setup
+     - 6,515.1 ps
+     - 6,180.8 ps (from ``rst_lnk_n``)
+     - 6,180.8 ps
+
+The earlier record set the slow corner's -32.1 ps beside the sign-off's fast
++36.8 ps. ``make check-bad-endpoint-slack`` gives the script a test-mode
+constraint whose ``rst_lnk_n`` delay has no reference register, and it fails
+as it must (``from the clock edge, not the mean arrival, on 1 ports:
+rst_lnk_n``). The functional mode's figures and the other clock checks on
+that database did not change.
+
 What was not checked
 --------------------
 
