@@ -315,9 +315,9 @@ passed every part::
 
    TOP TRIAL GEOMETRY PASS
    TOP TRIAL ACCESS PASS
-   TOP TRIAL TIMING PASS, laypnr, 1000ps grade
+   TOP TRIAL TIMING PASS, the router's timer, 1000ps grade
    TOP TRIAL TIMING PASS, OpenSTA, 1000ps grade
-   TOP TRIAL TIMING PASS, laypnr, 900ps grade
+   TOP TRIAL TIMING PASS, the router's timer, 900ps grade
    TOP TRIAL TIMING PASS, OpenSTA, 900ps grade
    TOP TRIAL ROUTE PASS
 
