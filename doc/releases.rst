@@ -159,7 +159,7 @@ spent.
 Release 1.4
 -----------
 
-Built from commit f33de13 and signed off by r039 (``runs/r039-release-1.4.rst``),
+Built from commit d8b943d and signed off by r039 (``runs/r039-release-1.4.rst``),
 a clone started at af8cb0b whose later commits change only the roll-in
 proof's rules and the hand-off's scan list. ECO 2's rule is mainline RTL: the
 sequence checker keeps the check enable one cycle late

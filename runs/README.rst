@@ -381,7 +381,7 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 46,852 with taps
      - 51.9%
    * - r039
-     - af8cb0b to f33de13, release 1.4 (r038's layout)
+     - af8cb0b to d8b943d, release 1.4 (r038's layout)
      - whole sign-off of both grades and ``--release``, SIGNOFF PASS; own checks, hand-off and top trial
      - +74.1 at 900 ps
      - 0

@@ -7,10 +7,10 @@ release run: ``make signoff FLOW_THREADS=6 SYNTH_THREADS=6 SIGNOFF_FLAGS="-j 4
 --record"`` in a fresh clone with the locked folder beside it, started at
 af8cb0b. The roll-in proof's bad input then failed for its own reason (with
 the late copy unread, synthesis drops the register, so the proof's copy had
-none to rename), and after two commits to the proof's make rules (ff4d35c,
-a1e8115) the same command went on in the same clone. The layout's stamps did
+none to rename), and after two commits to the proof's make rules (ee513d0,
+84f19fd) the same command went on in the same clone. The layout's stamps did
 not change, so nothing of the layout was built again, and its DEF is r038's
-byte for byte. After the run, ``make handoff`` at f33de13 added the scan chain
+byte for byte. After the run, ``make handoff`` at d8b943d added the scan chain
 list to the views, ``signoff run --release`` ran on both configurations and
 ``make top-trial`` at both grades.
 
@@ -209,7 +209,7 @@ Clocks
 ------
 
 The own clock check with the sign-off's parasitics, slow corner, with
-derates (the margin column came after the run, from f81bf74, and was run on
+derates (the margin column came after the run, from ca57a48, and was run on
 r039's database)::
 
    func  | insertion, clk_lnk tree | 9043 | 346 | 350 | pass | margin 4 ps of 10 planned, latest u_stage.ring[1529]

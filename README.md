@@ -18,7 +18,7 @@ the south edge and the header macros on the west edge.
 
 ## Release 1.4
 
-Release 1.4 is built from commit f33de13 and signed off by run r039 (a clone
+Release 1.4 is built from commit d8b943d and signed off by run r039 (a clone
 started at af8cb0b; the commits between change only the roll-in proof's
 rules and the hand-off's scan list), which gives every figure below. It carries ECO 2's rule in the RTL (the check
 enable's copy one cycle late, `u_seqchk.crc_check_en_late`, now a scan flop)
