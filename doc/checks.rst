@@ -252,7 +252,11 @@ into macros clocked by clk_mem. ``shift`` has a single ratio clock and reports n
 pairs.
 
 Run it with ``make check-clock-skew``. The output is one table for all modes and
-corners, followed by ``PASS`` or ``FAIL`` on the last line.
+corners, followed by ``PASS`` or ``FAIL`` on the last line. Each row's detail
+starts with the figure's margin inside its limit beside the margin that the
+plan asks for (10 ps of insertion, 5 ps of skew), for example ``margin 4 ps of
+10 planned``. The planned margin is reported, not judged: only the limit
+decides the result.
 
 Divided clock paths
 -------------------
