@@ -72,3 +72,32 @@ bench-netlist:
 	done
 	$(call bench_runs,$(BENCH_NETLIST_RUNS),$(BENCH_NETLIST_WORK),$(BENCH_CELLS) $(addprefix -v ,$(BENCH_VT_MODELS)) \
 	  -v $(BENCH_CELL_DIR)/empty.v -nospecify $(BENCH_NETLIST_OPTIONS) $(abspath $(BENCH_NETLIST)) $(BENCH_TB_FILES))
+
+# Scan shift on the RTL in test mode, with the design's assertions on
+# (tb/scan/rpe_shift_rtl_tb.sv), in Poppy. Each run is SLOTS:reset order. A
+# run passes when Poppy exits 0, no ERROR or FATAL line was printed and its
+# last SHIFT line is SHIFT PASS.
+SHIFT_RTL_RUNS ?= 3:0123 3:3120 2:2301 2:1032
+SHIFT_RTL_WORK ?= $(BUILD)/shift-rtl
+SHIFT_RTL_DIR  ?= rtl
+SHIFT_RTL_FILES = $(patsubst rtl/%,$(SHIFT_RTL_DIR)/%,$(RTL_FILES)) models/fakeregfile_128x64.v models/fakeregfile_64x64.v
+
+.PHONY: shift-rtl
+
+shift-rtl:
+	@test -n "$(BENCH_CELLS)" || { echo "shift-rtl: no kit cell models under FLOW_HOME"; exit 1; }
+	@mkdir -p $(SHIFT_RTL_WORK)
+	@failed=0; \
+	for run in $(SHIFT_RTL_RUNS); do \
+	  slots=$${run%%:*}; order=$${run#*:}; log=$(SHIFT_RTL_WORK)/slots$$slots-order$$order.log; \
+	  poppy sim $(BENCH_CELLS) -nospecify $(SHIFT_RTL_FILES) tb/scan/rpe_shift_rtl_tb.sv --top rpe_shift_rtl_tb \
+	    --seed $(BENCH_SEED) --threads $(THREADS) -G SLOTS=$$slots +reset_order=$$order > $$log 2>&1; code=$$?; \
+	  last=$$(grep -E '^SHIFT (PASS|FAIL)' $$log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "SHIFT PASS" ] && ! grep -qE '^(ERROR|FATAL)' $$log; then \
+	    echo "shift-rtl SLOTS=$$slots order $$order: pass ($$(grep -E '^SHIFT SLOTS' $$log | cut -d: -f2-))"; \
+	  else \
+	    echo "shift-rtl SLOTS=$$slots order $$order: FAIL (exit $$code, see $$log)"; \
+	    grep -E -A1 '^(ERROR|FATAL)' $$log | head -n 6; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "SHIFT RTL FAIL"; exit 1; fi; echo "SHIFT RTL PASS"
