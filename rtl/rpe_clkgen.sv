@@ -47,11 +47,13 @@ module rpe_clkgen (
   end
 
   // The phase registers must track the dividers from the first sync pulse on.
-  // Before it both may hold anything, so the check is inductive.
-  phase_restart: assert property (@(posedge clk_lnk)
+  // Before it both may hold anything, so the check is inductive. The phase of
+  // the divided clocks against clk_lnk is a rule of functional mode: in test
+  // mode both divided clocks are clk_lnk.
+  phase_restart: assert property (@(posedge clk_lnk) disable iff (test_mode)
     sync_q |=> (mem_div == 1'b0 && fab_div == 1'b0 && mem_phase == 1'b0 && fab_phase == 1'b0));
 
-  phase_tracks_divider: assert property (@(posedge clk_lnk)
+  phase_tracks_divider: assert property (@(posedge clk_lnk) disable iff (test_mode)
     (mem_phase == mem_div && fab_phase == fab_div) |=> (mem_phase == mem_div && fab_phase == fab_div));
 
   // divider bypass

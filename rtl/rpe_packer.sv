@@ -386,9 +386,13 @@ module rpe_packer
     end
   end
 
-  // queue writes change only where clk_mem falls
+  // Queue writes change only where clk_mem falls. The registers' stability is
+  // a rule of the functional clocks: in scan shift both divided clocks are
+  // clk_lnk and test_enable opens the gates, so the gated registers load at
+  // every clk_lnk edge.
   assert property (@(posedge clk) (head_write || mgmt_write || line_write) |-> mem_phase);
-  assert property (@(posedge clk) !mem_phase |=> $stable(hq_wen) && $stable(hq_wdata) && $stable(hq3_word)
+  assert property (@(posedge clk) disable iff (test_enable)
+                   !mem_phase |=> $stable(hq_wen) && $stable(hq_wdata) && $stable(hq3_word)
                    && $stable(hq3_last) && $stable(dq_wen) && $stable(dq_wdata));
   assert property (@(posedge clk) mem_phase |=> $onehot0(hq_wen) && $onehot0(dq_wen));
 
