@@ -82,7 +82,7 @@ SHIFT_RTL_WORK ?= $(BUILD)/shift-rtl
 SHIFT_RTL_DIR  ?= rtl
 SHIFT_RTL_FILES = $(patsubst rtl/%,$(SHIFT_RTL_DIR)/%,$(RTL_FILES)) models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 
-.PHONY: shift-rtl
+.PHONY: shift-rtl shift-rtl-unmended check-bad-shift-rtl
 
 shift-rtl:
 	@test -n "$(BENCH_CELLS)" || { echo "shift-rtl: no kit cell models under FLOW_HOME"; exit 1; }
@@ -101,3 +101,15 @@ shift-rtl:
 	  fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "SHIFT RTL FAIL"; exit 1; fi; echo "SHIFT RTL PASS"
+
+# Bad input: the packer's stability assertion without its test-enable
+# qualifier, as in release 1.4
+shift-rtl-unmended:
+	rm -rf $(SHIFT_RTL_WORK)/unmended-src
+	mkdir -p $(SHIFT_RTL_WORK)/unmended-src
+	cp -r rtl $(SHIFT_RTL_WORK)/unmended-src/
+	patch -p1 -s --no-backup-if-mismatch -d $(SHIFT_RTL_WORK)/unmended-src < tests/faults/shift_stability_unqualified.patch
+	$(MAKE) --no-print-directory shift-rtl SHIFT_RTL_DIR=$(SHIFT_RTL_WORK)/unmended-src/rtl SHIFT_RTL_WORK=$(SHIFT_RTL_WORK)/unmended
+
+check-bad-shift-rtl:
+	$(call expect_failure,shift_rtl_unmended,$(MAKE) --no-print-directory shift-rtl-unmended,rpe_packer.sv:[0-9]*: \[ProcAssertFail\] concurrent assertion failed)
