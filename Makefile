@@ -98,12 +98,13 @@ check-flow-settings:
 	  *) echo "FLOW SETTINGS FAIL: a flow variable does not reach the layout's stamps: '$$settings'"; exit 1;; esac
 	@echo "FLOW SETTINGS PASS: $(words $(STAMP_FREE_VARIABLES)) project variables leave the stamps alone, CORE_UTILIZATION reaches them"
 
-# CI: sources and bench, the unit bench, the surviving mutants' proofs, flow
-# through global placement, equivalence, early sign-off at each grade
+# CI: sources and bench, the unit bench, the RTL shift run, the surviving
+# mutants' proofs, flow through global placement, equivalence, early sign-off
+# at each grade
 # The proofs take one thread for eight minutes or more, so they run beside the
 # flow's part with their own log, and CI fails when either failed.
 CI_FLOW_TARGETS := place check-floorplan check-feed-points check-pin-order equiv early
-ci: signoff-sources check-flow-settings unit check-bad-unit
+ci: signoff-sources check-flow-settings unit check-bad-unit shift-rtl check-bad-shift-rtl
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory mutant-proofs > $(BUILD)/mutant-proofs.log 2>&1 & proofs=$$!; \
 	$(MAKE) --no-print-directory $(CI_FLOW_TARGETS); flow=$$?; \
@@ -127,7 +128,7 @@ SIGNOFF_FLAGS ?=
 
 # The grades' sign-offs run side by side, each with its log beside its
 # folder, and the target fails when any of them failed.
-signoff: eco unit check-bad-unit equiv-rollin check-bad-equiv-rollin check-feed-points
+signoff: eco unit check-bad-unit shift-rtl check-bad-shift-rtl equiv-rollin check-bad-equiv-rollin check-feed-points
 	@mkdir -p $(BUILD)/signoff
 	@runs=""; \
 	$(foreach grade,$(GRADES),\
