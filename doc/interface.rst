@@ -168,8 +168,11 @@ Resets
 Each reset pin is asynchronous. It is synchronized in its own domain with two
 registers and used synchronously, so a reset takes effect two to three edges of
 its clock after the pin falls and ends two to three edges after the pin rises.
+Each reset pin must be held low for at least four edges of its domain's clock.
 While a domain is in reset, no port of that domain accepts a transfer: beats are
 ignored, ``dram_valid`` and ``fab_valid`` are low and ``ring_out_valid`` is low.
+A reset of the link, memory or fabric side also returns that domain's registers
+(the clock column under Registers) to their reset values.
 
 .. list-table::
    :header-rows: 1
@@ -284,11 +287,13 @@ error and opens a new one.
 The block resolves at most ``SLOTS`` packets per beat (3 in this build). If more
 packets have segments in one beat, the first packet that finds no slot is
 reported as one framing error and the rest of that beat is ignored, so its
-packets enter no counter. With three
-slots this can only happen in a beat that already holds framing errors, so the
-frame error counter can then count fewer events than there were. With two slots
-it happens whenever three packets touch one beat, which needs packets shorter
-than 32 bytes; those packets are nak'd and replayed.
+packets enter no counter. That packet is judged with the next beat that has
+``phy_valid`` high, in its first slot, so that beat resolves at most
+``SLOTS``-1 further packets. With three slots this can only happen in a beat
+that already holds framing errors, so the frame error counter can then count
+fewer events than there were. With two slots it happens whenever three packets
+touch one beat, or two start in the beat after an overflow, which needs packets
+shorter than 32 bytes; those packets are nak'd and replayed.
 
 Queue words
 ~~~~~~~~~~~
@@ -377,10 +382,14 @@ freed, so the counts stay balanced.
 
 A queue entry is freed when its packet has been transferred on the DRAM or fabric
 port, which also frees its line. The block counts entries in use from acceptance
-to freeing, so a packet sent without a token (an overrun) finds no free entry and
-is dropped with a nak. Staging holds 16 packets and 64 payload segments, counted
-from the moment a packet is written tentatively; a packet that finds no room is
-treated the same way.
+to freeing. A packet sent without a token is an overrun. An overrun is accepted
+if an entry has been freed whose token is still on its way, and the transmit
+engine then holds one token too many; otherwise it finds no free entry and is
+dropped with a nak. Staging holds 16 packets and 64 payload segments, counted
+from the moment a packet is written tentatively until its header is written to
+its queue, or, for a dropped packet, until the head of staging passes it, one a
+cycle. How soon that happens is free, except as Throughput promises. A packet
+that finds no room is dropped with a nak.
 
 Each channel is a FIFO: packets leave in the order they were accepted. Between
 channels the order is free.
@@ -464,7 +473,8 @@ follow it without a gap, leaves two cycles after it arrived.
 
    * - case
      - outcome
-   * - a frame for this node arrives while an access is executing
+   * - a frame for this node arrives while an access is executing (from the
+       cycle its command word arrives until its answer's data word has left)
      - not executed; passed on one cycle later with done and error set and its
        data word unchanged (refused, so the master retries)
    * - a frame for this node whose data word does not follow in the next cycle
@@ -571,7 +581,8 @@ registers start from a defined state.
      - 0
      - records transferred
 
-Counters are 32 bits and wrap. Unmapped addresses read zero and set the error
+Counters are 32 bits and wrap. Bits that a register does not name read zero,
+and writes to them are dropped. Unmapped addresses read zero and set the error
 bit; writes to them are dropped. Writes to ``LNK_STATUS`` are dropped without
 error.
 
@@ -599,6 +610,7 @@ mismatch is ignored is counted also in the counter of its outcome, for example
 ``ACCEPT_COUNT`` or ``REPLAY_COUNT``. Packets in the ignored rest of a beat after
 a slot overflow are not resolved and enter no counter (see Framing errors). The
 counters change at edge n+7, except ``NAK_COUNT``, which follows at edge n+8.
+In ``LNK_STATUS``, E changes at edge n+5 and N at edge n+6.
 
 Writing bit 0
 ^^^^^^^^^^^^^

@@ -240,8 +240,9 @@ Tokens are credits. The transmit engine spends a header token for every packet
 and a data token for every memory-channel packet with payload, and each comes
 back as a pulse when the dispatcher frees the entry. The link side keeps each
 queue's count of entries in use from acceptance on, so a packet that finds no
-entry (an overrun) or no staging room is dropped and nak'd, and the link replays
-it. Channel 3 counts two-word records: 32 records in its 64-word macro, one header
+entry or no staging room is dropped and nak'd, and the link replays it. A packet
+sent without a token (an overrun) finds no entry unless one has been freed whose
+token is still on its way (interface specification, Tokens and queues). Channel 3 counts two-word records: 32 records in its 64-word macro, one header
 token each, no data token.
 
 Queues
