@@ -61,7 +61,7 @@ crashes and a report that has no verdict all count as failures, never as a pass.
      - ``SCAN_NETLIST``
      - all eight chains shift a pattern through at their traced length
 
-Three more checks run beside them:
+Four more checks run beside them:
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +76,15 @@ Three more checks run beside them:
        at every edge (last line ``UNIT PASS``)
      - ``check-bad-unit``: the RTL with ``tests/faults/crc_count_gated.patch``,
        which gates the count again
+   * - ``shift-rtl``
+     - ``tb/scan/rpe_shift_rtl_tb.sv``
+     - scan shift on the RTL in test mode, at ``SLOTS`` 3 and 2 and two reset
+       orders each, runs with the design's assertions on and none fails; two of
+       the packer's clock gates pass every shift edge, and ``scan_out`` reads 0
+       (last line ``SHIFT PASS``)
+     - ``check-bad-shift-rtl``: the RTL with
+       ``tests/faults/shift_stability_unqualified.patch``, whose packer checks
+       its queue write registers' stability in shift too
    * - ``power-idle``
      - ``tb/power/rpe_idle_tb.sv``, ``scripts/power_idle.tcl``
      - at each grade, the VCD of the idle testbench on the final netlist

@@ -55,7 +55,7 @@ must start from them. They are therefore not in clk_lnk's balance group, and no
 logic reads them. Two phase registers on the balanced clk_lnk tree repeat the
 dividers' state (``mem_phase``, ``fab_phase``), and every clk_lnk unit that moves
 data to or from a divided domain takes the phase from them. An assertion checks
-that they track the dividers after every sync pulse.
+that they track the dividers after every sync pulse, in functional mode.
 
 Every clk_lnk register that clk_mem or clk_fab logic reads, or that drives a
 macro on those clocks (the queue write enables, addresses and data), changes only
@@ -65,7 +65,11 @@ and a zero-delay simulation, where the divided clock moves a delta after the
 clk_lnk registers, sees the same values as the silicon. The opposite direction
 needs no such rule, because clk_lnk registers sample before the divided clocks
 move. clk_mem and clk_fab move in the same step through equal mux depth, so their
-paths to each other need none either.
+paths to each other need none either. The phase registers' tracking and this
+rule are functional mode's: in test mode the divided clocks are clk_lnk and
+``scan_en`` opens the clock gates, so the assertions that check them are off
+while ``test_mode`` (the phase) or ``scan_en`` (the queue write registers) is
+high.
 
 ``lnk_sync`` is captured in a balanced port register like the beat. The cycle
 after, it loads the restart state into the dividers and the phase registers
