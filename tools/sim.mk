@@ -94,7 +94,7 @@ shift-rtl:
 	    --seed $(BENCH_SEED) --threads $(THREADS) -G SLOTS=$$slots +reset_order=$$order > $$log 2>&1; code=$$?; \
 	  last=$$(grep -E '^SHIFT (PASS|FAIL)' $$log | tail -n 1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "SHIFT PASS" ] && ! grep -qE '^(ERROR|FATAL)' $$log; then \
-	    echo "shift-rtl SLOTS=$$slots order $$order: pass ($$(grep -E '^SHIFT SLOTS' $$log | cut -d: -f2-))"; \
+	    echo "shift-rtl SLOTS=$$slots order $$order: pass ($$(grep -E '^SHIFT SLOTS' $$log | cut -d: -f2- | cut -c2-))"; \
 	  else \
 	    echo "shift-rtl SLOTS=$$slots order $$order: FAIL (exit $$code, see $$log)"; \
 	    grep -E -A1 '^(ERROR|FATAL)' $$log | head -n 6; failed=1; \
