@@ -6,6 +6,19 @@ This page gives what the top-level owner and the neighbours need. The ports and
 their rules are in the interface specification, and the reasons behind the
 numbers are in the design plan.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes only assertions in the RTL, which synthesis ignores: the
+packer's check of its queue write registers is off while ``scan_en`` is high,
+and the clock generator's phase checks while ``test_mode`` is high, so a
+top-level simulation that shifts scan through the block's RTL runs with the
+assertions on. The synthesized netlist is 1.4's byte for byte, and the release
+is the same database as 1.4, built again and signed off at both grades by run
+r040 with nothing pending. For the top this means: the netlist, SPEF, GDS,
+timing models, constraints and scan chain list of 1.4 stand; take only the new
+RTL for simulation.
+
 Release 1.4
 -----------
 

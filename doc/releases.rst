@@ -186,3 +186,16 @@ IR drop            1.23% VDD                                   1.37% VDD
 Both configurations gave SIGNOFF PASS with nothing pending, and 30 checks
 each with the release bars. Open: clk_lnk's insertion is 4 ps inside its limit
 against the planned 10, and no test pattern generation was run.
+
+Release 1.4.1
+-------------
+
+Built from commit a4b832c and signed off by r040
+(``runs/r040-release-1.4.1.rst``). The RTL's assertions of functional-mode
+rules are off in test mode: the packer's check that its queue write registers
+hold while ``mem_phase`` is low is off while ``scan_en`` is high, and the clock
+generator's two checks of the divided clocks' phase while ``test_mode`` is
+high. A scan shift on the RTL now runs with the assertions on
+(``make shift-rtl``). Synthesis writes 1.4's netlist byte for byte, the routed
+netlist, DEF and SPEF are 1.4's, and the GDS differs only in its date stamps,
+so every figure of 1.4 stands; r040 gave them again.

@@ -390,6 +390,16 @@ corner. Utilization is cells, taps and macros over the L's core area.
      - 0
      - 43,291 (sign-off count)
      - 51.9%
+   * - r040
+     - a4b832c, release 1.4.1 (1.4's layout, assertions qualified for test mode)
+     - whole sign-off of both grades and ``--release``, SIGNOFF PASS; own checks, hand-off and top trial; DEF, netlist and SPEF those of 1.4 built again
+     - +74.1 at 900 ps
+     - 0
+     - +17.1
+     - none over the real tracks
+     - 0
+     - 43,291 (sign-off count)
+     - 51.9%
 
 From r004 on, slack is after routing with extracted parasitics and propagated
 clocks (from r023 on at the 900 ps grade, which the layout is built for), and overflow counts tracks over the reduced capacity of global routing
@@ -420,5 +430,6 @@ report ``r021-cross-ratio.rst``, ``r022-release-1.2.rst`` with
 ``r031-macro-taps-one-level-up.rst``, ``r032-ties-and-gate-aim.rst`` (with r033),
 ``r034-ties-kept-setup-margin.rst`` (with r035), ``r036-scan-order-by-tile.rst``,
 ``r038-leaf-clusters.rst``, ``r039-release-1.4.rst`` with ``r039-cross-ratio.rst``
-and ``r039-cross-ratio-900ps.rst``. r037 was a release run at r034's commit,
+and ``r039-cross-ratio-900ps.rst``, ``r040-release-1.4.1.rst`` (whose
+cross-ratio pages are r039's). r037 was a release run at r034's commit,
 stopped for r038.

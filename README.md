@@ -11,20 +11,22 @@ fabric on clk_fab (divide by 4). It is one flat block in ASAP7 on an L-shaped
 outline of 165.5 x 148 um, with the PHY's lane-adaptation block in the
 55 x 65 um notch.
 
-![floorplan of the routed design of release 1.4, run r039](runs/img/floorplan_r039.png)
+![floorplan of the routed design of releases 1.4 and 1.4.1, run r039](runs/img/floorplan_r039.png)
 
-The picture is release 1.4's routed design (r039), with the data macros on
-the south edge and the header macros on the west edge.
+The picture is release 1.4's routed design (r039), which 1.4.1 keeps, with the
+data macros on the south edge and the header macros on the west edge.
 
-## Release 1.4
+## Release 1.4.1
 
-Release 1.4 is built from commit d8b943d and signed off by run r039 (a clone
-started at af8cb0b; the commits between change only the roll-in proof's
-rules and the hand-off's scan list), which gives every figure below. It carries ECO 2's rule in the RTL (the check
-enable's copy one cycle late, `u_seqchk.crc_check_en_late`, now a scan flop)
-and recovers area at 1.3.1's outline, pins and macro placement. Paths into
-the SRAM macros rest on their typical-only views, so those slacks, the power
-and the IR drop are estimates.
+Release 1.4.1 is built from commit a4b832c and signed off by run r040, which
+gives every figure below. It is release 1.4 (commit d8b943d, run r039) with
+the RTL's assertions of functional-mode rules off in test mode, so that scan
+shift runs on the RTL with the assertions on. Synthesis writes 1.4's netlist
+byte for byte, and the layout is 1.4's. Release 1.4 carries ECO 2's rule in
+the RTL (the check enable's copy one cycle late, `u_seqchk.crc_check_en_late`,
+now a scan flop) and recovers area at 1.3.1's outline, pins and macro
+placement. Paths into the SRAM macros rest on their typical-only views, so
+those slacks, the power and the IR drop are estimates.
 
 | target | required | 1.0 GHz | 900 ps |
 |---|---|---|---|
@@ -44,10 +46,19 @@ and the IR drop are estimates.
 
 `signoff/rpe.toml` and `signoff/rpe_900ps.toml` give SIGNOFF PASS on the same
 database with nothing pending (29 groups each), and `--release` passes on
-both. The run record `runs/r039-release-1.4.rst` sets 1.3.1 beside 1.4 by area
-class, path class, clock and power.
+both (r040). The run record `runs/r039-release-1.4.rst` sets 1.3.1 beside 1.4
+by area class, path class, clock and power.
 
 ## Closed and open
+
+Closed in 1.4.1:
+
+- Scan shift on the RTL with the design's assertions on (`make shift-rtl`,
+  SLOTS 3 and 2, with a bad input): the packer's stability check of its queue
+  write registers is off while `scan_en` is high, and the clock generator's
+  phase checks while `test_mode` is high.
+- The ECOs' scripts and patches are back in the tree under `eco/`, outside
+  the build and CI.
 
 Closed in 1.4:
 
@@ -65,7 +76,7 @@ Closed in 1.4:
   constraints' reference (`u_seqchk.ev_crc_err[0]`: +96.3 ps slow, +36.8 ps
   fast, the sign-off's figures on r029's database).
 
-Open in 1.4:
+Open in 1.4.1 (as in 1.4):
 
 - clk_lnk's insertion is 346 ps with derates, 4 ps inside its limit against the planned 10; its latest sinks are staging ring registers behind their gates (r039).
 - The spare rule placed 38 groups (570 cells) where 1.3.1 had 36 (540).
@@ -92,11 +103,12 @@ versions, and which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off groups on the sources, the unit bench, the mutant proofs, the flow to placement with its checks and equivalence, and the early sign-off at both grades |
+| `make ci` | the test command: sign-off groups on the sources, the unit bench, the RTL shift run, the mutant proofs, the flow to placement with its checks and equivalence, and the early sign-off at both grades |
 | `make bench` | every testbench run in the simulator |
 | `make unit` | the unit bench of the CRC rule's edges (`make check-bad-unit` gives it two faulty copies) |
+| `make shift-rtl` | scan shift on the RTL in test mode with the design's assertions on (`make check-bad-shift-rtl` gives it a faulty copy) |
 | `make synth`, `make place`, `make eco` | synthesis; floorplan, scan and placement; trees, routing, the routed-database stage and the GDS |
-| `make signoff` | every stage to the GDS, the roll-in proof, the sign-off at both grades, the own checks, the ack latency, the idle power, the hand-off views, the pictures and the area by class |
+| `make signoff` | every stage to the GDS, the unit bench, the RTL shift run, the roll-in proof, the sign-off at both grades, the own checks, the ack latency, the idle power, the hand-off views, the pictures and the area by class |
 | `make handoff` | the hand-off views of both grades in `build/handoff/`, checked against each other |
 | `make top-trial` | the views at a scratch top: geometry, pin access, timing against flat, routing |
 | `make checks`, `make checks-bad` | the project's own checks, and each on its bad input |
@@ -113,6 +125,7 @@ a folder with room. A stage is redone when one of its inputs' content changes.
 
 | release | commit | signed off by |
 |---|---|---|
+| 1.4 | d8b943d | r039 |
 | 1.3.1 | 5c6a6a2 | r029 |
 | 1.3 | cc5b55e | r027 |
 | 1.2 | c03d5b6 | r022 |
@@ -131,4 +144,5 @@ a folder with room. A stage is redone when one of its inputs' content changes.
 - `doc/checks.rst`: the project's own checks
 - `doc/releases.rst`: the releases
 - `doc/eco1.rst`, `doc/eco2.rst`, `doc/protocol_models.rst`: ECO 1 and ECO 2 (releases 1.1 and 1.3.1), the protocol models
+- `eco/`: the scripts and patches of ECO 1 and ECO 2, kept as they stand at 3a1c190 and 5c6a6a2, the commits at which they run; nothing in the build or CI reads them
 - `runs/`: the table of runs and their records
