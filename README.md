@@ -116,7 +116,7 @@ versions, and which tool runs each step.
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
 `.ci/run` installs what CI needs and calls `make ci`; from a clean clone at
-ca57a48 it passed in 18 min 40 s. Make `build/` a link to
+7f573b4 it passed in 10 min 7 s on an otherwise idle machine. Make `build/` a link to
 a folder with room. A stage is redone when one of its inputs' content changes.
 `SIGNOFF_FLAGS="-j 4 --record"` passes options to the sign-offs, and
 `signoff run signoff/rpe.toml --release` applies the release bars.
