@@ -27,21 +27,19 @@ hold while ``mem_phase`` is low failed at the second clk_lnk edge after
 mode both divided clocks are clk_lnk, so the rule that the assertion guards
 does not apply. The new bench ``tb/scan/rpe_shift_rtl_tb.sv`` (``make
 shift-rtl``: SLOTS 3 and 2, two reset orders each, two shifts of 1,400 cycles
-with a capture edge between them) showed it before the change, at 7e46524::
-
-   ERROR: rtl/rpe_packer.sv:391: [ProcAssertFail] concurrent assertion failed
-          Time: 655000  Scope: rpe_shift_rtl_tb.dut.u_packer
-   SHIFT RTL FAIL
-
-(all four runs, at 655 ns). At 5a82271 the assertion has ``disable iff
-(test_enable)``, and the clock generator's two phase assertions have ``disable
-iff (test_mode)``; in r040 all four runs passed::
+with a capture edge between them) showed it before the change, at 7e46524:
+in all four runs the simulator reported that assertion
+(``rtl/rpe_packer.sv`` line 391, scope ``rpe_shift_rtl_tb.dut.u_packer``)
+failed at 655 ns, and the target ended with ``SHIFT RTL FAIL``. At 5a82271
+the assertion has ``disable iff (test_enable)``, and the clock generator's two
+phase assertions have ``disable iff (test_mode)``; in r040 all four runs
+passed::
 
    shift-rtl SLOTS=3 order 0123: pass ( 2800 edges with scan_en high, the packer's two gates passed 5600 edges)
    shift-rtl SLOTS=2 order 1032: pass ( 2800 edges with scan_en high, the packer's two gates passed 5600 edges)
    SHIFT RTL PASS
-   shift_rtl_unmended: failed as expected (rpe_packer.sv:[0-9]*: \[ProcAssertFail\] concurrent assertion failed)
 
+and ``make check-bad-shift-rtl`` failed as it must, on the packer's assertion.
 The bad input (``tests/faults/shift_stability_unqualified.patch``) is the
 packer's assertion as released in 1.4. The other assertions of the RTL were
 read and left on in test mode, since their rules are built into the logic or
@@ -58,11 +56,8 @@ inputs are d8b943d's), to the final database. Against that build:
 - synthesis of a4b832c writes the same ``rpe.v`` and word-level reference byte
   for byte (sha256 of ``rpe.v`` f94be000...b467e7);
 - the equivalence check of the new RTL's reference against 1.4's final netlist,
-  ``make equiv PLACED_NETLIST=<1.4's 6_final.v>``, gave::
-
-     Verdict: EQUIVALENT (exit 0): ... mode strict, register by register,
-     assuming inputs held at constants: scan_en=0 ...
-
+  ``make equiv PLACED_NETLIST=<1.4's 6_final.v>``, found them equivalent
+  (exit 0) in strict mode, register by register, with ``scan_en`` held at 0,
   in 14 s, with the 24 lockup latches taken as buffers, as in the placed
   netlist's proof;
 - r040's final DEF, routed netlist and SPEF are 1.4's byte for byte, and its
